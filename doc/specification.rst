@@ -1,0 +1,618 @@
+.. ===========================================================================
+.. specification.rst : Berneray-MME block specification
+.. ===========================================================================
+
+===========================
+Berneray-MME specification
+===========================
+
+1 Design
+========
+
+Berneray-MME estimates a direct and a reflected signal path for each
+tracking channel of a geodetic GNSS receiver. Each 1 ms epoch the tracking
+block writes 48 channels of 32 complex correlator taps. For every channel the
+block correlates the taps with a replica kernel at 64 candidate delays,
+searches the 768 pairs of a direct delay and a reflected offset for the best
+two-path least-squares fit, solves the complex amplitudes of the winning pair
+and returns their magnitudes and phases with the residual of the fit.
+
+The block is one flat hard macro, ``berneray_mme``, on IHP SG13G2. The core
+clock ``clk`` runs at 137 MHz (7.30 ns) and the AXI4-Lite clock
+``s_axi_aclk`` at half that rate from the same source. The block contains
+seven single-port SRAM macros and about 33,000 standard cells at the default
+size.
+
+The size parameter ``LANES`` (legal values 1 to 3, default 2) sets the number
+of search lanes. A lane holds two correlation delays, each with an I and a Q
+multiply-accumulate, one pair evaluator and one inverse Gram memory. The main
+figures follow from ``LANES`` as listed below.
+
+=====================================  ==========  ==========  ==========
+Figure                                 LANES = 1   LANES = 2   LANES = 3
+=====================================  ==========  ==========  ==========
+Delays per group (2 x LANES)           2           4           6
+Groups per channel                     32          16          11
+Cycles per channel                     1,024       512         352
+Result latency bound (cycles)          1,120       600         450
+Epoch of 48 channels at 7.30 ns        360 us      180 us      124 us
+Inverse Gram memories                  1           2           3
+=====================================  ==========  ==========  ==========
+
+The ports, registers and the outcome of colliding requests are specified in
+the interface description (Berneray-MME interface, all sections). The review
+of the plan and of this specification is kept in the Berneray-MME design
+review.
+
+2 Function
+==========
+
+This section defines every result bit. The reference model
+(``model/mme_model.py``) implements the same steps in integer arithmetic, and
+the block matches it bit for bit. All shifts of signed values are arithmetic,
+so a right shift rounds toward minus infinity.
+
+2.1 Taps and vector words
+-------------------------
+
+A channel's vector is 16 words of 64 bits. Word ``w`` carries taps ``2w`` and
+``2w+1`` as signed 16-bit values, laid out as shown below.
+
+======  =====================
+Bits    Field
+======  =====================
+15:0    I of tap 2w
+31:16   Q of tap 2w
+47:32   I of tap 2w+1
+63:48   Q of tap 2w+1
+======  =====================
+
+The channel's block exponent ``e`` (0 to 31) is the one given with word 15.
+
+2.2 Kernel correlation
+----------------------
+
+A kernel is 188 signed 10-bit entries ``h[0]`` to ``h[187]``. The complex
+correlation at delay ``d`` (0 to 63) is
+
+.. math::
+
+   y(d) = \sum_{k=0}^{31} x[k] \cdot h[4k - d + 63]
+
+computed separately for I and Q. A product is 26 bits and the sum of 32
+products fits 31 bits signed, so the accumulators never overflow.
+
+The kernel memory word at address ``w`` (0 to 187) holds ``h[w]``,
+``h[w-1]`` up to ``h[w-5]`` in bits 9:0, 19:10 and so on to 59:50, with 0
+in place of an entry whose index is below 0, and bits 63:60 zero. One read
+at ``w = 4k - 2 LANES g + 63`` gives the entries of all delays of group
+``g`` at tap ``k``, and the table is the same for every value of ``LANES``.
+
+2.3 Rounding
+------------
+
+Each correlation is shifted right by the channel's exponent, rounded half up
+and saturated to 12 bits:
+
+.. math::
+
+   r = \mathrm{sat}_{12}\left(\left\lfloor \frac{y + 2^{e-1}}{2^e} \right\rfloor\right)
+   \quad (e > 0), \qquad r = \mathrm{sat}_{12}(y) \quad (e = 0)
+
+where ``sat12`` limits to -2048 .. 2047. The sum ``y + 2^(e-1)`` needs 32
+bits at ``e = 31``.
+
+2.4 Pair search
+---------------
+
+A pair is a direct delay ``d1`` (0 to 47) and an offset ``m`` (1 to 16), with
+reflected delay ``d2 = d1 + m`` and pair index ``p = 16 d1 + m - 1`` (0 to
+767). Its inverse Gram word is read at address
+
+.. math::
+
+   a = 64 \cdot \mathit{kernel\_select} + 4 (m - 1) + (d_1 \bmod 4)
+
+and holds ``g11`` in bits 15:0, ``g22`` in 31:16 and ``g12`` in 47:32, each
+signed. The coefficients are the inverse of the pair's 2 x 2 Gram matrix
+scaled by ``2^F`` with ``F`` = 31 fraction bits (section 2.8), so
+``g11`` belongs to the direct delay and ``g22`` to the reflected one. The
+table is written by the host, which computes it from the kernel and
+saturates any coefficient beyond 16 bits.
+
+With ``r1 = r(d1)`` and ``r2 = r(d2)`` the cost of a pair is
+
+.. math::
+
+   P_1 = I_1^2 + Q_1^2, \quad P_2 = I_2^2 + Q_2^2, \quad X = I_1 I_2 + Q_1 Q_2
+
+   C = -\left(g_{11} P_1 + g_{22} P_2 + 2 g_{12} X\right)
+
+``P`` is at most 2^23 (24 bits unsigned), ``X`` fits 25 bits signed and ``C``
+fits 42 bits signed. The pair of lowest cost wins. On equal cost the lower
+pair index wins, whatever the order in which pairs are evaluated. A channel
+whose correlations are all zero therefore returns pair 0 (``d1 = 0``,
+``d2 = 1``).
+
+2.5 Solver and CORDIC
+---------------------
+
+The complex amplitudes of the winning pair are
+
+.. math::
+
+   a_1 = g_{11} r_1 + g_{12} r_2, \qquad a_2 = g_{12} r_1 + g_{22} r_2
+
+for I and Q separately (29 bits signed each). Each amplitude goes through a
+vectoring CORDIC of 16 iterations on 32-bit signed ``x`` and ``y`` and a
+16-bit angle ``z`` in units of 2^-16 turn:
+
+1. If ``x < 0``, then ``x = -x``, ``y = -y`` and ``z = 32768``; else ``z = 0``.
+2. For ``i = 0`` to 15: if ``y >= 0``, then ``x' = x + (y >> i)``,
+   ``y' = y - (x >> i)`` and ``z' = z + A[i]``; else ``x' = x - (y >> i)``,
+   ``y' = y + (x >> i)`` and ``z' = z - A[i]``. Both updates use the old
+   ``x`` and ``y``.
+3. The magnitude field is ``min(x >> 12, 4095)``. The phase field is
+   ``((z + 8) >> 4) mod 4096``, a binary angle with 4096 units to the turn.
+
+The angle table ``A[i] = round(65536 atan(2^-i) / 2 pi)`` is listed below.
+
+====  =====  =====  =====  =====  =====  =====  =====  =====
+i     0      1      2      3      4      5      6      7
+A[i]  8192   4836   2555   1297   651    326    163    81
+i     8      9      10     11     12     13     14     15
+A[i]  41     20     10     5      3      1      1      0
+====  =====  =====  =====  =====  =====  =====  =====  =====
+
+The magnitude carries the CORDIC gain of 1.64676. It is left in the result,
+and the host removes it together with the other fixed scale factors
+(section 2.8).
+
+2.6 Tap energy and residual
+---------------------------
+
+The tap energy ``E = sum (I^2 + Q^2)`` over the 32 taps is at most 2^36 (37
+bits unsigned). It is brought to the scale of the cost as
+
+.. math::
+
+   S = \min\left(\left\lfloor E \cdot 2^{F - 2e} \right\rfloor,\; 2^{41} - 1\right)
+
+that is, a left shift by ``31 - 2e`` where ``2e <= 31`` and a right shift by
+``2e - 31`` otherwise. The exponent enters twice because the cost is
+quadratic in the rounded correlations, which carry ``2^-e``, while the Gram
+coefficients carry ``2^F`` (section 9, item S-1). The clamp changes no
+result, because ``|C| <= 2^40`` and any ``S`` at the clamp saturates the
+residual.
+
+The residual field is
+
+.. math::
+
+   \mathit{residual} = \min\left(\max\left(0, \lfloor (S + C) / 2^{18} \rfloor\right),\; 16383\right)
+
+For a channel that one pair fits exactly, ``S + C`` is zero apart from
+rounding, at any exponent.
+
+2.7 Result word
+---------------
+
+The 80-bit result word of a channel is laid out as shown below.
+
+======  ==================================================
+Bits    Field
+======  ==================================================
+5:0     Channel number
+11:6    Direct delay ``d1`` (0 to 47)
+17:12   Reflected delay ``d2`` (1 to 63)
+29:18   Direct magnitude, unsigned
+41:30   Reflected magnitude, unsigned
+53:42   Direct phase, binary angle
+65:54   Reflected phase, binary angle
+79:66   Residual, unsigned, saturated
+======  ==================================================
+
+2.8 Fixed-point constants
+-------------------------
+
+The constants below are design parameters of the RTL and the model. They
+were chosen with the reference model on BPSK and BOC(1,1) kernels of 511 peak
+at a tap spacing of 0.15 chip, so that the coefficients of well separated
+pairs keep about 12 significant bits and a full-scale path gives a magnitude
+near 2,500.
+
+=======================  =======  ==========================================
+Constant                 Value    Use
+=======================  =======  ==========================================
+Gram fraction bits F     31       ``g = round(G^-1 2^F)``, saturated
+CORDIC iterations        16       Section 2.5
+Magnitude shift          12       Magnitude field ``x >> 12``
+Residual shift           18       Residual field ``(S + C) >> 18``
+Energy clamp             2^41-1   Section 2.6
+=======================  =======  ==========================================
+
+A path of complex amplitude ``alpha`` (in kernel units) at the winning delay
+reads back as magnitude ``1.64676 |alpha| 2^(F - e - 12)``.
+
+3 Architecture
+==============
+
+3.1 Units
+---------
+
+The block is one pipeline behind a single sequencer. The units and their
+modules are listed below.
+
+======================  ======================  ==============================================
+Unit                    Module                  Function
+======================  ======================  ==============================================
+Vector input            ``mme_vector_input``    Port register, two-entry buffer, tap-bank
+                                                writes, pending bit, next-word count and
+                                                exponent of each channel
+Sequencer               ``mme_sequencer``       Round-robin channel choice, context latch,
+                                                group and tap counters, memory addresses
+Correlator              ``mme_correlator``      I and Q multiply-accumulate of one delay
+Tap energy              ``mme_tap_energy``      Energy of group 0's taps, scaled energy
+Rounder                 ``mme_rounder``         Exponent shift, round, saturate, power
+Correlation window      ``mme_window``          Last 16 + 4 x LANES rounded delays
+Pair evaluator          ``mme_pair_evaluator``  Cost of one pair per cycle
+Minimum compare         ``mme_minimum``         Running minimum with its operands
+Solver                  ``mme_solver``          Complex amplitudes of the winning pair
+CORDIC                  ``mme_cordic``          Magnitude and phase of one amplitude
+Result buffer           ``mme_result_buffer``   Two-entry buffer at the result port
+Register file           ``mme_regfile``         AXI4-Lite slave, registers, table requests
+Table port              ``mme_table_port``      Core-side table reads and writes
+Wrappers                ``mme_sram_256x64``,    SRAM macros, clock gate, reset
+                        ``mme_sram_256x48``,    synchronizer
+                        ``mme_clock_gate``,
+                        ``mme_reset_sync``
+======================  ======================  ==============================================
+
+3.2 Group schedule
+------------------
+
+A channel is processed in ``G = ceil(64 / (2 LANES))`` groups of
+``2 LANES`` consecutive delays. Group ``g`` holds delays ``2 LANES g`` to
+``2 LANES g + 2 LANES - 1``, and lane ``l`` takes delays
+``2 LANES g + 2l`` and ``2 LANES g + 2l + 1``. At ``LANES = 3`` the last
+group's delays 64 and 65 are computed and never used.
+
+Each group takes 32 cycles, one tap per cycle in order ``k = 0`` to 31. The
+tap word ``k >> 1`` of the channel is read from its tap bank in the cycle of
+every even ``k`` and held beside the memory. The kernel word
+``4k - 2 LANES g + 63`` is read every cycle from the kernel memory that the
+channel's kernel select names. The next group starts in the following cycle
+and the next channel in the cycle after the last group's tap 31, so the
+engine runs without bubbles while channels are pending.
+
+The correlator of delay ``2 LANES g + j`` takes entry ``j`` of the kernel
+word. Its accumulator loads the first product of a group and adds the rest,
+and its sum is handed to the rounder in the cycle after the last product.
+
+3.3 Tap energy
+--------------
+
+While group 0 is read, the tap energy unit adds ``I^2 + Q^2`` of each tap
+into a 37-bit sum. After the group it forms the scaled energy ``S`` of
+section 2.6 with the channel's exponent. ``S`` joins the channel's context
+tag.
+
+3.4 Rounders and correlation window
+-----------------------------------
+
+Each group's ``2 LANES`` complex sums are rounded (section 2.3) and the
+power ``P = I^2 + Q^2`` of each rounded value is formed. The window holds I,
+Q and P of the last ``16 + 4 LANES`` delays. It shifts by one group when a
+group's rounded values arrive. The extra ``2 LANES`` entries beyond the 16
+offsets and the group itself cover the overlap between the evaluation of one
+group and the arrival of the next.
+
+3.5 Pair slots
+--------------
+
+During the 32 cycles after group ``g`` has been rounded, lane ``l`` evaluates
+every pair whose reflected delay is one of its two delays, one pair per
+cycle. In slot ``s`` (0 to 31) it takes
+
+.. math::
+
+   d_2 = 2\,\mathrm{LANES}\,g + 2l + (s \bmod 2), \qquad
+   m = 16 - \lfloor s / 2 \rfloor, \qquad d_1 = d_2 - m
+
+A slot whose ``d1`` lies outside 0 to 47, or whose ``d2`` exceeds 63, is
+masked and takes no part in the minimum. Every pair is evaluated exactly once
+per channel, by the lane that holds its reflected delay. The direct
+correlation comes from the window and the reflected one from the lane's own
+rounded values. Each lane reads its own copy of the inverse Gram table, one
+word per cycle, at the pair's address with the channel's kernel select from
+the context tag.
+
+The offsets run from 16 down to 1, so that the valid pairs of the last group
+come first. At ``LANES = 2`` and 3 the last group's last valid slot is slot
+6, and at ``LANES = 1`` it is slot 2. The channel's minimum is final once
+that slot has passed the minimum compare, and the remaining slots of the last
+group are not waited for.
+
+3.6 Minimum compare
+-------------------
+
+Each lane keeps a running minimum of (cost, pair index), ordered by cost and
+then by index, so that a tie goes to the lower index whatever the evaluation
+order. The minimum carries the pair's rounded correlations ``r1`` and
+``r2`` (48 bits) and its Gram word (48 bits), because the window has long
+since dropped the delays of an early winner. The lane minima are merged by
+the same order once the channel's last valid slot has passed, and the winner
+goes to the solver with the context tag. The running minima restart at the
+channel's first valid slot.
+
+3.7 Context tag
+---------------
+
+A channel's context is latched at its first tap read: channel number,
+exponent, kernel select, and later its scaled energy. It travels with the
+channel's data through the rounders, the Gram addressing, the minimum
+compare, the solver, the CORDIC and the result buffer. The next channel
+starts in the cycle after the last group is read, while the previous
+channel's tail is still in the pipeline, so no unit after the sequencer reads
+a per-channel value from a shared register or table.
+
+3.8 Solver, CORDIC and result
+-----------------------------
+
+The solver forms the two complex amplitudes of section 2.5 and the residual
+of section 2.6. Two CORDIC units, one for each amplitude, run their 16
+iterations in parallel. The result word then enters the result buffer.
+
+3.9 Latency
+-----------
+
+The budget below counts cycles at ``LANES = 2`` from a channel's first tap
+read to the cycle in which its result is valid at the port. The
+requirement's bound is 600 cycles from the last word of the vector, of which
+the vector input and the sequencer's start take at most 6. Extra pipeline
+stages must not spend the remaining margin.
+
+===================================================  ======
+Step                                                 Cycles
+===================================================  ======
+16 groups of correlation                             512
+Memory, multiply, accumulate, rounding, window       8
+Last group's valid slots (slots 0 to 6)              7
+Pair evaluator pipeline and minimum compare          8
+Lane merge and solver                                8
+CORDIC (16 iterations)                               18
+Result buffer                                        2
+Total, at most                                       563
+===================================================  ======
+
+At one lane the same steps give at most 1,079 cycles, and at three lanes at
+most 403.
+
+3.10 Vector input and pending table
+-----------------------------------
+
+Each accepted word is written into the channel's tap bank: channel ``c`` in
+bank ``c mod 3`` at address ``16 (c div 3) + w``. A word is written in a
+cycle in which the engine is not reading that bank, which is at least every
+second cycle. The per-channel state is a pending bit, a 4-bit next-word count
+and a 5-bit exponent (48 x 10 bits).
+
+The words of a channel must arrive in order 0 to 15. Word 0 is always taken
+and restarts the channel. A word whose index is not the expected one is
+accepted, dropped and flagged in a sticky status bit, and the channel's count
+returns to 0, so that it waits for a new word 0. A channel becomes pending
+when its word 15 arrives in order and it is enabled, and its exponent is the
+one given with that word. A word for a channel of 48 or more is accepted,
+dropped and flagged in its own sticky bit.
+
+A word for a channel that is pending, or whose groups are being read, is
+held at the head of the buffer, with ``vec_ready`` low once the buffer is
+full, until the channel's last group has been read. A disabled channel never
+becomes pending, and clearing a channel's enable also clears its pending bit,
+so a held word cannot wait forever.
+
+3.11 Sequencer
+--------------
+
+While RUN is set the sequencer takes the next pending, enabled channel in
+round-robin order after the last one started, clears its pending bit and
+latches its context. The choice for the next channel is made ahead, so that
+it starts in the cycle after the current channel's last tap read. With RUN
+clear no new channel starts, and a channel that has started runs to its
+result.
+
+4 Stall
+=======
+
+The result port's ``res_ready`` is registered at the west edge. In the cycle
+after that register falls, every pipeline register holds its value: the
+sequencer and its counters, the memory read enables, the read-data capture
+registers, correlators, tap energy, rounders, window, pair evaluators,
+minimum compare, solver and CORDIC. The freeze acts through the clock gates
+of the pipeline stages and through the memory enables, so the stall net
+reaches about 60 gate enables and the seven memories rather than every flop.
+A memory that has been read keeps its output while the stall lasts, because
+no read is issued.
+
+The vector input, the pending table, the register file, the table port and
+the result buffer keep working, since they are ports and not pipeline
+stages. The result buffer has two entries, so the result produced in the
+cycle in which the stall is not yet in force is kept, and no result is lost
+or sent twice. A third result cannot arrive while two wait, because results
+are at least 352 unstalled cycles apart and every unstalled cycle follows a
+cycle in which ``res_ready`` was high.
+
+The receiver must drive ``res_ready`` without waiting for ``res_valid``.
+After reset the registered ready is low, so a receiver that waits for
+``res_valid`` would never see one.
+
+5 Clocks, resets and modes
+==========================
+
+5.1 Clocks
+----------
+
+The core clock ``clk`` runs at 7.30 ns. The AXI clock ``s_axi_aclk`` runs at
+14.6 ns from the same source, divided outside the block, with rising edges
+aligned to every second ``clk`` edge. The two are timed together as
+synchronous clocks, so the crossings between them carry no synchronizers. A
+signal from ``clk`` to ``s_axi_aclk`` is held for at least two ``clk``
+cycles, because a one-cycle pulse can fall between ``s_axi_aclk`` edges. A
+signal from ``s_axi_aclk`` to ``clk`` is held for a whole ``s_axi_aclk``
+cycle, which is two ``clk`` cycles, and the core domain acts on a level,
+never on a single sampled edge.
+
+5.2 Resets
+----------
+
+Each domain has its own active-low reset, ``rst_n`` for ``clk`` and
+``s_axi_aresetn`` for ``s_axi_aclk``. Each is asserted asynchronously and
+released through a two-stage synchronizer in its own domain. A register
+whose output is read in the other domain takes its reset synchronously from
+its own domain's synchronized reset, so it changes only on its own clock's
+edges and every crossing stays timed. Each domain learns of the other's
+reset through a two-stage synchronizer. In test mode the synchronizers are
+bypassed, so that both resets are controlled from their ports.
+
+A reset must last at least 8 ``clk`` cycles (four ``s_axi_aclk`` cycles).
+That covers the two synchronizer stages of the other domain, one full
+``s_axi_aclk`` cycle for the synchronous resets of the AXI registers, and two
+cycles of margin for the release.
+
+A core reset alone (``rst_n``) returns the engine, the vector input, the
+pending table and the result buffer to idle. Words in flight are lost, every
+channel's next-word count returns to 0, and ``vec_ready`` and ``res_valid``
+are low while it lasts. Register accesses go on, and table accesses end with
+SLVERR and no effect. STATUS shows the core reset.
+
+An AXI reset alone (``s_axi_aresetn``) holds every AXI ready and valid low
+and returns the registers to their reset values. RUN and all channel enables
+then read 0, so every pending bit clears and the engine starts no new
+channel. A channel already started runs to its result. A table request in
+progress is withdrawn, and the core drops its acknowledgement.
+
+With both resets together the block starts from its reset state. The release
+order of the two resets is free.
+
+5.3 Modes
+---------
+
+The block has two modes. In ``func`` the clocks run at 7.30 and 14.6 ns with
+``scan_en`` and ``test_mode`` low. In ``shift`` both clock ports run at 40 ns
+(25 MHz) from the tester with ``scan_en`` and ``test_mode`` high. Every
+register is a scan flop on one of eight chains, balanced within one flop. A
+chain that passes from one clock to the other has a lockup latch at the
+change. The clock gates take ``scan_en`` on their test enable, so every
+register shifts.
+
+6 Memories
+==========
+
+The memories are the kit's single-port macros, each behind a wrapper that
+ties the BIST pins inactive and ``A_DLY`` high. They are listed below.
+
+===================  ==================================  =====  ==============================  =======================
+Memory               Macro                               Count  Contents                        Access
+===================  ==================================  =====  ==============================  =======================
+Tap banks 0 to 2     ``RM_IHPSG13_1P_256x64_c2_bm_bist``  3      Channel c in bank c mod 3 at    Read every second cycle,
+                                                                16 (c div 3) + word             written by vector input
+Kernel BPSK, BOC     ``RM_IHPSG13_1P_256x64_c2_bm_bist``  2      188 kernel words                Read every cycle, table
+                                                                                                access while idle
+Inverse Gram         ``RM_IHPSG13_1P_256x48_c2_bm_bist``  LANES  128 words, the same in each     Read every cycle, all
+                                                                                                copies written at once
+===================  ==================================  =====  ==============================  =======================
+
+The read data of every macro arrives about 5.2 ns after its clock at the
+slow corner, which leaves about 1.4 ns of the cycle. Each macro's read data
+is therefore captured in registers placed at its pins, and the macro clocks
+are taken from near the root of the tree, about 0.8 ns ahead of the register
+leaves at the slow corner. The macros' input hold times reach 1.05 to 1.08 ns
+on data and 1.38 ns on address at the slow corner, so the early clock covers
+most of them and hold buffers at the macro pins mend the rest.
+
+7 Floorplan and clocking
+========================
+
+7.1 Outline
+-----------
+
+The outline is a rectangle of about 1.6:1 with its long side on the west.
+The macros take 607,600 um2 (five 784.48 x 118.78 um and two 596.48 x
+118.78 um at ``LANES = 2``). At a starting utilization of 52% with the
+plan's estimate of 650,000 um2 of logic the core is about 1,230 um east to
+west by 1,970 um north to south. The core must also be at least as tall as
+the macro column with its channels plus 40 um: seven macros of 118.78 um and
+seven channels of at least 100 um need 1,532 um, and at most 1,872 um with
+150 um channels. The outline is set at RTL freeze from the measured areas.
+
+7.2 Placement
+-------------
+
+The macros stand in one column flush with the east edge of the core, in the
+order of the data flow from north to south: tap banks 0, 1 and 2, kernel
+BPSK, kernel BOC, then the inverse Gram memories. They are placed R0 with
+their pins along their south edges, and each has a channel of 100 to 150 um
+below it. The capture registers and address drivers of each macro sit in its
+channel. The logic fills the western strip of about 440 um and the channels,
+in the same north-to-south order. The vector input lies at the north-west by
+its pins, the correlators and rounders west of the tap and kernel memories,
+the window and pair evaluators beside the Gram memories, and the solver,
+CORDIC and result buffer at the south-west by the result pins. The register
+file lies at the south by the AXI pins.
+
+The west edge carries, from the north end, ``vec_data[0]`` to
+``vec_data[63]``, ``vec_channel``, ``vec_word``, ``vec_exponent``,
+``vec_valid``, ``vec_ready``, then ``res_data[0]`` to ``res_data[79]``,
+``res_valid`` and ``res_ready``. The south edge carries the AXI4-Lite port,
+the clocks, the resets and the scan ports.
+
+7.3 Power and routing
+---------------------
+
+The grid uses Metal1 rails, Metal5 straps across the macros' Metal4 supply
+pins, and TopMetal1 straps that are also the block's supply pins. TopMetal2
+is not used, because it belongs to the die grid. Signal and clock routing
+uses Metal1 to TopMetal1, and signals cross the macros on Metal5 and
+TopMetal1 only. The static IR drop limit is 3% of the supply on each rail.
+
+7.4 Clock trees
+---------------
+
+The ``clk`` tree feeds the macros from near its root, about 0.8 ns ahead of
+the register leaves at the slow corner, and the registers through the about
+60 stage clock gates. The ``s_axi_aclk`` tree feeds the register file only.
+The fanout of every clock buffer is at most 8.
+
+8 Size
+======
+
+The plan's estimate at ``LANES = 2`` is 35,900 cells, about 11,500 for each
+lane. The default of ``LANES`` is the value whose first synthesis comes
+nearest 33,000 cells. The counts by unit are recorded with the synthesis
+runs.
+
+9 Departures from the plan
+==========================
+
+This specification supersedes the architecture plan where the two differ.
+The departures and their reasons are listed below.
+
+====  ==========================================================================
+Item  Departure and reason
+====  ==========================================================================
+S-1   The plan scales the tap energy by the exponent once, as the correlations
+      are. The cost is quadratic in the rounded correlations and scales as
+      ``2^-2e``, so a channel fitted exactly at exponent ``e`` would report a
+      residual at ``e + 1``. The scaled energy is ``E 2^(F - 2e)`` (section
+      2.6).
+S-2   The plan leaves the fixed-point scales open. They are fixed in section
+      2.8.
+S-3   The plan gives the kernel word as ``h[w]`` to ``h[w - 2 LANES + 1]``. The
+      word always holds six entries, so the table is the same for every
+      ``LANES``.
+S-4   The plan orders offsets so that the last group's valid pairs come first
+      but does not fix the slot order. Section 3.5 fixes it, which ends the
+      last group after 7 slots rather than the 16 the plan budgets.
+S-5   Word 0 of a channel is always taken and restarts the channel, which the
+      plan implies and the interface now states.
+====  ==========================================================================
