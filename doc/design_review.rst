@@ -1,0 +1,144 @@
+.. ===========================================================================
+.. design_review.rst : review findings and their cover
+.. ===========================================================================
+
+===========================
+Berneray-MME design review
+===========================
+
+1 Scope
+=======
+
+The plan was reviewed before any design work by readings that had only the
+requirements and the plan, each working concrete cases through it. The
+specification was then reviewed in the same way, and a second review of the
+plan added the cases marked R2. Each finding below gives the failing case,
+its severity, the fix or the reason for none, and the test or run that
+covers it. Test names are the testbench runs (``+test=NAME``) and the
+project's own checks.
+
+2 Findings
+==========
+
+The findings are listed below in the order in which they were raised.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 40 8 28 18
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix or reason for none
+     - Cover
+   * - DR-1
+     - Winner ``d1 = 20``, ``m = 6``: the pair is evaluated near cycle 230,
+       but ``y(20)`` has left the window long before the solver runs near
+       cycle 542, so the solver has no operands. Every winner with
+       ``d1 < 40`` fails.
+     - high
+     - The running minimum, per lane and across lanes, carries ``r1``,
+       ``r2`` and the Gram word (specification, section 3.6).
+     - Directed winners at ``d1`` = 0, 3, 20 and 47; workload compared bit
+       for bit
+   * - DR-2
+     - Channel 5 (BOC, exponent 9) followed at once by channel 6 (BPSK,
+       exponent 7): a kernel select or exponent read from shared state in
+       channel 5's tail gives channel 6's values.
+     - high
+     - A context tag latched at the first tap read travels with the data to
+       the result (section 3.7).
+     - Back-to-back channels with alternating kernels and exponents, 40-cycle
+       stalls at channel boundaries with next-epoch words written during
+       them
+   * - DR-3
+     - With a positive definite inverse Gram matrix the cost is negative for
+       every pair with non-zero correlations, so a residual built from the
+       cost alone is always 0.
+     - medium
+     - Tap energy over the 32 taps, scaled to the cost, plus the cost,
+       shifted and saturated to 14 bits (section 2.6).
+     - Pure two-path case with residual near 0 and a noisy case with a large
+       residual, against the model
+   * - DR-4
+     - A receiver that raises ``res_ready`` only after ``res_valid``: the
+       registered ready is 0 after reset, the pipeline never runs and the
+       vector input stops too.
+     - medium
+     - The interface requires ``res_ready`` to be driven without waiting for
+       ``res_valid`` (interface, section 3).
+     - The testbench's ready generator under an assertion
+   * - DR-5
+     - ``s_axi_aresetn`` falls 0.5 ns before the ``clk`` edge of a channel
+       start and RUN clears asynchronously, so core registers see different
+       values and the channel runs twice or half. A table write seen while
+       the AXI side has not yet seen a core reset is answered OKAY and lost.
+     - medium
+     - Registers read across domains reset synchronously from their own
+       domain's synchronized reset, each domain sees the other's reset
+       through a synchronizer, and table access is answered by the core's
+       acknowledgement or SLVERR (specification, section 5.2).
+     - AXI reset in each ``clk`` phase around a channel start; core reset
+       during table writes with read-back; both resets at minimum length
+   * - DR-6
+     - A core reset empties the input buffer after words 5 and 6 of channel
+       9; the sender resumes at word 7 and word 15 makes channel 9 pending
+       with stale taps. A repeated word 15 gives a second result.
+     - medium
+     - A 4-bit next-word count per channel; an out-of-order word is dropped
+       with a sticky error and the channel waits for a new word 0 (interface,
+       section 2).
+     - Resume after reset, repeated word 15, word 15 before word 14, channel
+       48 and above
+   * - DR-7
+     - The first estimate made the nearest-to-33,000 rule pick three lanes,
+       whose eight macros do not fit the core's height.
+     - medium
+     - The estimate is 35,900 cells at two lanes; the core is at least as
+       tall as the macro column plus 40 um (specification, section 7.1).
+     - Cell counts at one, two and three lanes from the first synthesis; the
+       floorplan check holds the column inside the core
+   * - DR-8
+     - The macros' input hold reaches 1.05 to 1.08 ns on data and 1.38 ns on
+       address at the slow corner, so a 0.3 ns early macro clock misses by
+       about 0.5 ns on each of about 700 inputs.
+     - low
+     - Macro clocks about 0.8 ns ahead of the register leaves and hold
+       buffers at the macro pins (specification, section 6).
+     - Routed hold at the fast and slow corners in both modes
+   * - R2-1
+     - Tap energy scaled by ``2^-e`` while the cost scales by ``2^-2e``: a
+       channel fitted exactly at exponent ``e`` and sent again with doubled
+       taps at ``e + 1`` reports its whole energy as residual. The model
+       followed the same rule, so the comparison passed.
+     - high
+     - The scaled energy is ``E 2^(F - 2e)`` with ``F`` = 31 fraction bits
+       (specification, section 2.6 and section 9, item S-1).
+     - One fitted channel at exponents ``e - 1``, ``e`` and ``e + 1`` with
+       equal residuals
+   * - SR-1
+     - Sixteen-bit inverse Gram coefficients cannot hold both the
+       well-separated pairs (about 3,000 at ``F`` = 31 for the BPSK kernel)
+       and the pairs one grid step apart (over 450,000). The host saturates
+       the latter, which keeps them from winning but costs their fit.
+     - low
+     - None in the block: ``F`` is chosen for the separable pairs, which
+       decide the estimate (section 2.8). The host's table generator
+       saturates and the model uses the same table.
+     - Workload and directed cases use saturated tables
+   * - SR-2
+     - A third result could arrive while two wait in the result buffer and
+       be lost.
+     - low
+     - None needed: results are at least 352 unstalled cycles apart and
+       every unstalled cycle follows one in which ``res_ready`` was high, so
+       the buffer drains first (specification, section 4).
+     - Random ``res_ready`` run: no result lost or duplicated
+   * - SR-3
+     - The plan budgets 16 cycles for the last group's pair slots, which
+       leaves a thin margin to the 600-cycle bound.
+     - low
+     - The slot order runs offsets from 16 down to 1 and interleaves the
+       lane's two delays, so the last group ends after 7 slots (section
+       3.5).
+     - Latency figure of the workload run
