@@ -20,10 +20,11 @@ and returns their magnitudes and phases with the residual of the fit.
 The block is one flat hard macro, ``berneray_mme``, on IHP SG13G2. The core
 clock ``clk`` runs at 137 MHz (7.30 ns) and the AXI4-Lite clock
 ``s_axi_aclk`` at half that rate from the same source. The block contains
-seven single-port SRAM macros and about 33,000 standard cells at the default
-size.
+five 256 x 64 SRAM macros and one 256 x 48 SRAM macro for each lane. The
+plan's size was two lanes, seven macros and about 33,000 standard cells; the
+first synthesis set the default to one lane (section 8).
 
-The size parameter ``LANES`` (legal values 1 to 3, default 2) sets the number
+The size parameter ``LANES`` (legal values 1 to 3, default 1) sets the number
 of search lanes. A lane holds two correlation delays, each with an I and a Q
 multiply-accumulate, one pair evaluator and one inverse Gram memory. The main
 figures follow from ``LANES`` as listed below.
@@ -537,20 +538,20 @@ most of them and hold buffers at the macro pins mend the rest.
 -----------
 
 The outline is a rectangle of about 1.6:1 with its long side on the west.
-The macros take 607,600 um2 (five 784.48 x 118.78 um and two 596.48 x
-118.78 um at ``LANES = 2``). At a starting utilization of 52% with the
-plan's estimate of 650,000 um2 of logic the core is about 1,230 um east to
-west by 1,970 um north to south. The core must also be at least as tall as
-the macro column with its channels plus 40 um: seven macros of 118.78 um and
-seven channels of at least 100 um need 1,532 um, and at most 1,872 um with
-150 um channels. The outline is set at RTL freeze from the measured areas.
+At the default of one lane the macros take 536,753 um2 (five 784.48 x
+118.78 um and one 596.48 x 118.78 um). The core is sized from the measured
+cell and macro areas at a starting utilization of 52%, and it must also be at
+least as tall as the macro column with its channels plus 40 um: six macros
+of 118.78 um and six channels of at least 100 um need 1,353 um, and 1,653 um
+with 150 um channels. The outline is fixed at RTL freeze from the measured
+areas.
 
 7.2 Placement
 -------------
 
 The macros stand in one column flush with the east edge of the core, in the
 order of the data flow from north to south: tap banks 0, 1 and 2, kernel
-BPSK, kernel BOC, then the inverse Gram memories. They are placed R0 with
+BPSK, kernel BOC, then the inverse Gram memory of each lane. They are placed R0 with
 their pins along their south edges, and each has a channel of 100 to 150 um
 below it. The capture registers and address drivers of each macro sit in its
 channel. The logic fills the western strip of about 440 um and the channels,
@@ -586,10 +587,26 @@ The fanout of every clock buffer is at most 8.
 8 Size
 ======
 
-The plan's estimate at ``LANES = 2`` is 35,900 cells, about 11,500 for each
-lane. The default of ``LANES`` is the value whose first synthesis comes
-nearest 33,000 cells. The counts by unit are recorded with the synthesis
-runs.
+The plan estimated 35,900 cells at ``LANES = 2``, about 11,500 for each lane,
+and set the default of ``LANES`` to the value whose first synthesis comes
+nearest 33,000 cells. The first synthesis of the full RTL (the flow's Yosys
+and ABC area script at the slow corner, ABC's buffers left out, macros left
+out) gave the counts below, recorded by the flow's cell count report.
+
+=======  ======  ====================
+LANES    Cells   Distance from 33,000
+=======  ======  ====================
+1        37,839  4,839
+2        56,887  23,887
+3        76,349  43,349
+=======  ======  ====================
+
+The default is therefore ``LANES = 1``. A lane costs about 19,000 cells
+rather than 11,500, mostly in the pair evaluator's 16 x 24 multipliers and
+their carry-save trees, because the kit has no full-adder cell. At one lane
+the block has six macros, a channel takes 1,024 cycles, an epoch of 48
+channels about 360 us, and the result bound is 1,120 cycles, as the
+requirements allow for one lane.
 
 9 Departures from the plan
 ==========================
@@ -615,4 +632,7 @@ S-4   The plan orders offsets so that the last group's valid pairs come first
       last group after 7 slots rather than the 16 the plan budgets.
 S-5   Word 0 of a channel is always taken and restarts the channel, which the
       plan implies and the interface now states.
+S-6   The plan expects ``LANES = 2``. The first synthesis puts one lane
+      nearest 33,000 cells, so the default is 1 (section 8), with six macros
+      and the one-lane figures of section 1.
 ====  ==========================================================================

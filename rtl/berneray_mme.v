@@ -3,7 +3,7 @@
 // ============================================================================
 
 module berneray_mme #(
-    parameter LANES = 2
+    parameter LANES = 1
 ) (
     input  wire         clk,
     input  wire         rst_n,
