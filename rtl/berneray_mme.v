@@ -75,6 +75,7 @@ module berneray_mme #(
     wire [47:0]  enable;
     wire [47:0]  kernel_select;
     wire         idle;
+    reg          idle_status;
 
     wire         table_request;
     wire         table_write;
@@ -127,7 +128,7 @@ module berneray_mme #(
         .table_acknowledge   (table_acknowledge),
         .table_ok            (table_ok),
         .table_read_data     (table_read_data),
-        .idle                (idle),
+        .idle                (idle_status),
         .core_reset_n        (core_rst_n),
         .order_error         (order_error),
         .channel_error       (channel_error),
@@ -463,5 +464,14 @@ module berneray_mme #(
 
     // no channel being read or in the tail
     assign idle = engine_idle & ~solver_busy & ~direct_busy & ~reflected_busy;
+
+    // STATUS.IDLE is read in the AXI domain, so it comes from a register
+    // that resets synchronously and changes only on clk edges.
+    always @(posedge clk) begin
+        if (!core_rst_n)
+            idle_status <= 1'b1;
+        else
+            idle_status <= idle;
+    end
 
 endmodule
