@@ -1,0 +1,232 @@
+// ============================================================================
+// mme_vector_input.v : vector port, input buffer and channel state
+// ============================================================================
+
+module mme_vector_input (
+    input  wire         clk,
+    input  wire         rst_n,
+
+    input  wire [63:0]  vec_data,
+    input  wire [5:0]   vec_channel,
+    input  wire [3:0]   vec_word,
+    input  wire [4:0]   vec_exponent,
+    input  wire         vec_valid,
+    output reg          vec_ready,
+
+    input  wire [47:0]  enable,
+    input  wire         start,
+    input  wire [5:0]   start_channel,
+    input  wire         reading,
+    input  wire [5:0]   reading_channel,
+
+    input  wire [2:0]   tap_read_enable,
+    output wire [2:0]   tap_write_enable,
+    output wire [7:0]   tap_write_address,
+    output wire [63:0]  tap_write_data,
+
+    output reg  [47:0]  pending,
+    output reg  [239:0] exponents,
+
+    input  wire         order_error_clear,
+    input  wire         channel_error_clear,
+    output reg          order_error,
+    output reg          channel_error,
+
+    output wire         busy
+);
+
+    localparam CHANNELS = 48;
+
+    integer channel;
+
+    // ---------------------------------------------------------------- port register
+    reg         ready_armed;
+    reg         port_valid;
+    reg [63:0]  port_data;
+    reg [5:0]   port_channel;
+    reg [3:0]   port_word;
+    reg [4:0]   port_exponent;
+
+    // The register loads whenever vec_ready is high. The ready rule below
+    // guarantees that its previous word moves into the buffer at that edge.
+    always @(posedge clk) begin
+        if (vec_ready) begin
+            port_data     <= vec_data;
+            port_channel  <= vec_channel;
+            port_word     <= vec_word;
+            port_exponent <= vec_exponent;
+        end
+    end
+
+    // bank, row and range of the port word
+    wire       port_bad = (port_channel >= CHANNELS);
+    wire [5:0] port_bank_index = port_channel % 6'd3;
+    wire [5:0] port_row_wide = port_channel / 6'd3;
+    wire [2:0] port_bank = port_bad ? 3'b000 : (3'b001 << port_bank_index[1:0]);
+    wire [3:0] port_row = port_row_wide[3:0];
+
+    // ---------------------------------------------------------------- two-entry buffer
+    reg         head_valid;
+    reg [63:0]  head_data;
+    reg [5:0]   head_channel;
+    reg [3:0]   head_word;
+    reg [4:0]   head_exponent;
+    reg [2:0]   head_bank;
+    reg [3:0]   head_row;
+    reg         head_bad;
+
+    reg         tail_valid;
+    reg [63:0]  tail_data;
+    reg [5:0]   tail_channel;
+    reg [3:0]   tail_word;
+    reg [4:0]   tail_exponent;
+    reg [2:0]   tail_bank;
+    reg [3:0]   tail_row;
+    reg         tail_bad;
+
+    wire head_pop;
+
+    // buffer moves
+    wire port_move = port_valid & ~(tail_valid & ~head_pop);
+    wire head_load = ~head_valid | head_pop;
+    wire tail_load = port_move & ((head_valid & ~head_pop) | (tail_valid & head_pop));
+    wire head_valid_next = head_load ? (tail_valid | port_move) : 1'b1;
+    wire tail_valid_next = tail_load | (tail_valid & ~head_pop);
+
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            ready_armed <= 1'b0;
+            vec_ready   <= 1'b0;
+            port_valid  <= 1'b0;
+            head_valid  <= 1'b0;
+            tail_valid  <= 1'b0;
+        end else begin
+            ready_armed <= 1'b1;
+            vec_ready   <= ready_armed & ~tail_valid_next;
+            port_valid  <= vec_ready ? vec_valid : (port_valid & ~port_move);
+            head_valid  <= head_valid_next;
+            tail_valid  <= tail_valid_next;
+        end
+    end
+
+    always @(posedge clk) begin
+        if (head_load) begin
+            head_data     <= tail_valid ? tail_data     : port_data;
+            head_channel  <= tail_valid ? tail_channel  : port_channel;
+            head_word     <= tail_valid ? tail_word     : port_word;
+            head_exponent <= tail_valid ? tail_exponent : port_exponent;
+            head_bank     <= tail_valid ? tail_bank     : port_bank;
+            head_row      <= tail_valid ? tail_row      : port_row;
+            head_bad      <= tail_valid ? tail_bad      : port_bad;
+        end
+        if (tail_load) begin
+            tail_data     <= port_data;
+            tail_channel  <= port_channel;
+            tail_word     <= port_word;
+            tail_exponent <= port_exponent;
+            tail_bank     <= port_bank;
+            tail_row      <= port_row;
+            tail_bad      <= port_bad;
+        end
+    end
+
+    assign busy = port_valid | head_valid;
+
+    // ---------------------------------------------------------------- head word outcome
+    reg  [191:0] next_word;
+    reg  [47:0]  head_select;
+    reg  [47:0]  start_select;
+    reg  [3:0]   head_count;
+    reg          head_pending;
+
+    // channel decode and state lookup
+    always @* begin
+        head_count   = 4'd0;
+        head_pending = 1'b0;
+        for (channel = 0; channel < CHANNELS; channel = channel + 1) begin
+            head_select[channel]  = (head_channel == channel[5:0]);
+            start_select[channel] = start & (start_channel == channel[5:0]);
+            head_count   = head_count | ({4{head_select[channel]}} & next_word[4*channel +: 4]);
+            head_pending = head_pending | (head_select[channel] & pending[channel]);
+        end
+    end
+
+    // A channel that has just been started may not show `reading` yet, so
+    // the start itself also holds its words.
+    wire head_held = head_pending
+                   | (reading & (reading_channel == head_channel))
+                   | (start & (start_channel == head_channel));
+
+    wire head_in_order = (head_word == 4'd0) | (head_word == head_count);
+    wire head_wanted = head_valid & ~head_bad & ~head_held & head_in_order;
+    wire head_drop = head_valid & (head_bad | (~head_held & ~head_in_order));
+
+    // the engine's read of a bank goes first
+    assign tap_write_enable = {3{head_wanted}} & head_bank & ~tap_read_enable;
+    assign tap_write_address = {head_row, head_word};
+    assign tap_write_data = head_data;
+
+    wire head_write = |tap_write_enable;
+    wire head_complete = head_write & (head_word == 4'd15);
+    assign head_pop = head_write | head_drop;
+
+    wire [3:0] head_count_next = head_write ? (head_word + 4'd1) : 4'd0;
+
+    // ---------------------------------------------------------------- channel state
+    genvar state_index;
+
+    generate
+        for (state_index = 0; state_index < CHANNELS; state_index = state_index + 1) begin : channel_state
+            wire head_here = head_select[state_index];
+
+            always @(posedge clk or negedge rst_n) begin
+                if (!rst_n) begin
+                    next_word[4*state_index +: 4] <= 4'd0;
+                    exponents[5*state_index +: 5] <= 5'd0;
+                    pending[state_index]          <= 1'b0;
+                end else begin
+                    if (head_pop & head_here) begin
+                        next_word[4*state_index +: 4] <= head_count_next;
+                    end
+                    if (head_complete & head_here) begin
+                        exponents[5*state_index +: 5] <= head_exponent;
+                    end
+                    pending[state_index] <= enable[state_index]
+                                          & ((pending[state_index] & ~start_select[state_index])
+                                          |  (head_complete & head_here));
+                end
+            end
+        end
+    endgenerate
+
+    // ---------------------------------------------------------------- sticky errors
+    reg order_clear_seen;
+    reg channel_clear_seen;
+
+    // The clear is a level of one AXI cycle, two core cycles. Only its first
+    // core cycle clears, so an error in the second one is kept.
+    wire order_clear_edge = order_error_clear & ~order_clear_seen;
+    wire channel_clear_edge = channel_error_clear & ~channel_clear_seen;
+
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            order_clear_seen   <= 1'b0;
+            channel_clear_seen <= 1'b0;
+        end else begin
+            order_clear_seen   <= order_error_clear;
+            channel_clear_seen <= channel_error_clear;
+        end
+    end
+
+    // read in the AXI domain, so reset synchronously
+    always @(posedge clk) begin
+        if (!rst_n) begin
+            order_error   <= 1'b0;
+            channel_error <= 1'b0;
+        end else begin
+            order_error   <= (head_drop & ~head_bad) | (order_error & ~order_clear_edge);
+            channel_error <= (head_drop & head_bad) | (channel_error & ~channel_clear_edge);
+        end
+    end
+
+endmodule
