@@ -61,8 +61,13 @@ AXI4-Lite are not present.
 A word is transferred at a rising edge of ``clk`` at which ``vec_valid`` and
 ``vec_ready`` are both high. The sender may raise ``vec_valid`` at any time
 and must hold the word until it is transferred. ``vec_ready`` is low while
-``rst_n`` is asserted and until the core reset has been released for two
-cycles, and while the two-entry input buffer is full.
+``rst_n`` is asserted, and after its release until the synchronized core
+reset has been released for two cycles: it stays low over at least the first
+four rising edges of ``clk`` after ``rst_n`` rises, and it is high by the
+sixth unless the buffer is full. A word offered from the first cycle after the
+release waits and is taken once ``vec_ready`` rises. ``vec_ready`` is also
+low while the input buffer is full. A word whose channel is held occupies
+the port register and the two buffer entries before ``vec_ready`` falls.
 
 Every transferred word is accepted, including words that are then dropped.
 The outcomes are listed below, in the order in which they are checked. The
@@ -120,8 +125,12 @@ map does not name gives SLVERR, with read data 0 and no effect of a write.
 Write strobes select the bytes of a register that a write changes, and of a
 table word.
 
-While ``s_axi_aresetn`` is asserted, and for two ``s_axi_aclk`` cycles after
-its release, every ready and valid output of the slave is low.
+While ``s_axi_aresetn`` is asserted, and after its release until the
+synchronized AXI reset has been released for two cycles, every ready and
+valid output of the slave is low: they stay low over at least the first four
+rising edges of ``s_axi_aclk`` after ``s_axi_aresetn`` rises, and the slave
+takes a request by the sixth. A request offered from the first cycle after
+the release waits and is then taken.
 
 4.2 Register map
 ----------------
