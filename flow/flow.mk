@@ -1,0 +1,107 @@
+# ============================================================================
+# flow.mk : synthesis, floorplan and placement targets
+# ============================================================================
+
+FLOW_HOME  ?= /opt/orfs/flow
+FLOW_CORES ?= 8
+LANES      ?= 1
+FLOW_WORK  ?= build/flow
+
+FLOW_RESULTS = $(FLOW_WORK)/results/ihp-sg13g2/berneray_mme/base
+FLOW_REPORTS = $(FLOW_WORK)/reports/ihp-sg13g2/berneray_mme/base
+FLOW_STAMPS  = $(FLOW_WORK)/stamps
+
+# ORFS runs in a clean make of its own. TMPDIR stays short, because ABC
+# hangs on a long one.
+ORFS = env -u MAKEFLAGS -u MFLAGS -u MAKELEVEL TMPDIR=/tmp \
+       $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+       DESIGN_CONFIG=$(CURDIR)/flow/config.mk NUM_CORES=$(FLOW_CORES)
+
+.PHONY: FORCE synth floorplan place cells check-floorplan check-floorplan-fault
+
+# ---------------------------------------------------------------- stage inputs
+# A stage is redone when the content of its inputs changes, not their dates.
+# Each stamp holds a hash of the stage's inputs and of the stage before it,
+# and is rewritten only when that hash changes.
+SYNTH_INPUTS     = $(sort $(wildcard rtl/*.v)) constraints/berneray_mme.sdc flow/config.mk
+FLOORPLAN_INPUTS = flow/outline.tcl flow/tracks.tcl flow/routing_layers.tcl flow/pins.tcl \
+                   flow/scan_replace.tcl flow/macros.tcl flow/rows.tcl flow/pdn.tcl
+PLACE_INPUTS     = flow/placement.tcl flow/after_global_place.tcl flow/scan_stitch.tcl \
+                   flow/placed_repair.tcl flow/placed_timing.tcl flow/placed_picture.tcl flow/placed_picture.py
+CELL_INPUTS      = $(sort $(wildcard rtl/*.v)) flow/config.mk flow/unit_cells.tcl
+
+flow_hash = $(shell { echo "$(2)"; cat $(1); } | sha256sum | cut -c1-40)
+
+define hash_stamp
+$(1): FORCE
+	@mkdir -p $$(@D)
+	@echo "$(2)" | cmp -s - $$@ || echo "$(2)" > $$@
+endef
+
+SYNTH_HASH     := $(call flow_hash,$(SYNTH_INPUTS),lanes $(LANES))
+FLOORPLAN_HASH := $(call flow_hash,$(FLOORPLAN_INPUTS),$(SYNTH_HASH))
+PLACE_HASH     := $(call flow_hash,$(PLACE_INPUTS),$(FLOORPLAN_HASH))
+
+$(eval $(call hash_stamp,$(FLOW_STAMPS)/synth.hash,$(SYNTH_HASH)))
+$(eval $(call hash_stamp,$(FLOW_STAMPS)/floorplan.hash,$(FLOORPLAN_HASH)))
+$(eval $(call hash_stamp,$(FLOW_STAMPS)/place.hash,$(PLACE_HASH)))
+
+# ---------------------------------------------------------------- stages
+FLOW_RUN = $(ORFS) WORK_HOME=$(CURDIR)/$(FLOW_WORK) LANES=$(LANES)
+
+synth: $(FLOW_STAMPS)/synth.done
+floorplan: $(FLOW_STAMPS)/floorplan.done
+place: $(FLOW_STAMPS)/place.done
+
+$(FLOW_STAMPS)/synth.done: $(FLOW_STAMPS)/synth.hash
+	$(FLOW_RUN) clean_synth
+	$(FLOW_RUN) do-yosys-canonicalize do-yosys do-1_synth
+	touch $@
+
+$(FLOW_STAMPS)/floorplan.done: $(FLOW_STAMPS)/floorplan.hash $(FLOW_STAMPS)/synth.done
+	$(FLOW_RUN) clean_floorplan
+	$(FLOW_RUN) do-floorplan
+	touch $@
+
+$(FLOW_STAMPS)/place.done: $(FLOW_STAMPS)/place.hash $(FLOW_STAMPS)/floorplan.done
+	$(FLOW_RUN) clean_place
+	$(FLOW_RUN) do-place
+	$(FLOW_RUN) RUN_SCRIPT=$(CURDIR)/flow/placed_repair.tcl RUN_LOG_NAME_STEM=3_6_place_repair_timing run
+	$(FLOW_RUN) RUN_SCRIPT=$(CURDIR)/flow/placed_timing.tcl RUN_LOG_NAME_STEM=3_7_placed_timing run
+	$(FLOW_RUN) RUN_SCRIPT=$(CURDIR)/flow/placed_picture.tcl RUN_LOG_NAME_STEM=3_8_placed_picture run
+	touch $@
+
+# ---------------------------------------------------------------- cell counts
+# One synthesis at each legal LANES value with the unit boundaries kept.
+CELL_LANES = 1 2 3
+
+$(foreach lanes,$(CELL_LANES),$(eval $(call hash_stamp,build/flow-lanes-$(lanes)/cells.hash,\
+    $(call flow_hash,$(CELL_INPUTS),lanes $(lanes)))))
+
+build/flow-lanes-%/unit_stat.txt: build/flow-lanes-%/cells.hash
+	$(ORFS) WORK_HOME=$(CURDIR)/build/flow-lanes-$* LANES=$* STAT_FILE=$(CURDIR)/$@ \
+	    RUN_YOSYS_ARGS="-c $(CURDIR)/flow/unit_cells.tcl" run-yosys > build/flow-lanes-$*/unit_cells.log 2>&1
+
+cells: runs/cell_counts.rst
+
+runs/cell_counts.rst: $(foreach lanes,$(CELL_LANES),build/flow-lanes-$(lanes)/unit_stat.txt) scripts/cell_counts.tcl
+	tclsh scripts/cell_counts.tcl $@ $(foreach lanes,$(CELL_LANES),$(lanes) build/flow-lanes-$(lanes)/unit_stat.txt)
+
+# ---------------------------------------------------------------- floorplan check
+CHECK_ENV = CHECK_CONFIG=flow/config.mk CHECK_OUTLINE=$(FLOW_REPORTS)/outline.rpt
+
+check-floorplan: $(FLOW_STAMPS)/place.done
+	$(CHECK_ENV) CHECK_ODB=$(FLOW_RESULTS)/3_6_place_repair_timing.odb \
+	    openroad -no_splash -exit scripts/check_floorplan.tcl
+
+# The check must fail on a placed database with a macro moved into the
+# channel above it and two west pins swapped.
+check-floorplan-fault: $(FLOW_STAMPS)/place.done
+	mkdir -p $(FLOW_WORK)/fault
+	FAULT_IN=$(FLOW_RESULTS)/3_6_place_repair_timing.odb FAULT_OUT=$(FLOW_WORK)/fault/placed.odb \
+	    openroad -no_splash -exit scripts/floorplan_fault.tcl
+	! $(CHECK_ENV) CHECK_ODB=$(FLOW_WORK)/fault/placed.odb \
+	    openroad -no_splash -exit scripts/check_floorplan.tcl > $(FLOW_WORK)/fault/check.log 2>&1
+	grep -q "channel below u_tap_bank_0" $(FLOW_WORK)/fault/check.log
+	grep -q "west pins out of order" $(FLOW_WORK)/fault/check.log
+	@echo "check-floorplan-fault: the check failed on the altered database, as it must"

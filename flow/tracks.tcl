@@ -1,0 +1,10 @@
+# ============================================================================
+# tracks.tcl : routing tracks on the cell pin grid
+# ============================================================================
+
+# The platform's tracks miss the cells' pin grid of 0.48 um across and
+# 0.42 um up, which slows detailed routing by about a third.
+foreach layer {Metal1 Metal2 Metal3 Metal4 Metal5} {
+    make_tracks $layer -x_offset 0.0 -x_pitch 0.48 -y_offset 0.0 -y_pitch 0.42
+}
+make_tracks TopMetal1 -x_offset 1.46 -x_pitch 2.28 -y_offset 1.46 -y_pitch 2.28
