@@ -8,9 +8,9 @@ module mme_booth_rows #(
     parameter WIDTH              = 31,
     parameter NEGATE             = 0
 ) (
-    input  wire [MULTIPLICAND_WIDTH-1:0]                        multiplicand,
-    input  wire [MULTIPLIER_WIDTH-1:0]                          multiplier,
-    output wire [((MULTIPLIER_WIDTH+1)/2+1)*WIDTH-1:0]          rows
+    input  wire [MULTIPLICAND_WIDTH-1:0]               multiplicand,
+    input  wire [MULTIPLIER_WIDTH-1:0]                 multiplier,
+    output wire [((MULTIPLIER_WIDTH+1)/2+1)*WIDTH-1:0] rows
 );
 
     // Both operands are signed. The rows, taken modulo 2^WIDTH, add up to
@@ -18,6 +18,25 @@ module mme_booth_rows #(
     localparam DIGITS   = (MULTIPLIER_WIDTH + 1) / 2;
     localparam EXTENDED = 2 * DIGITS;
     localparam SELECTED = MULTIPLICAND_WIDTH + 1;
+
+    // Each row carries its inverted sign bit in place of a sign extension,
+    // and the constant below takes back 2^(SELECTED-1) for every row. The
+    // increments of the inverted rows lie below the constant's lowest bit.
+    function [WIDTH-1:0] sign_constant;
+        input integer digits;
+        integer digit;
+        reg [WIDTH-1:0] total;
+        reg [WIDTH-1:0] one;
+        begin
+            total = {WIDTH{1'b0}};
+            one   = {{(WIDTH-1){1'b0}}, 1'b1};
+            for (digit = 0; digit < digits; digit = digit + 1)
+                total = total - (one << (SELECTED - 1 + 2 * digit));
+            sign_constant = total;
+        end
+    endfunction
+
+    localparam [WIDTH-1:0] CONSTANT = sign_constant(DIGITS);
 
     // operands
     wire signed [MULTIPLIER_WIDTH-1:0]   multiplier_signed   = multiplier;
@@ -43,17 +62,16 @@ module mme_booth_rows #(
             wire two      = (high & ~mid & ~low) | (~high & mid & low);
             wire negative = (NEGATE != 0) ? ~high : high;
 
-            wire        [SELECTED-1:0] magnitude = ({SELECTED{one}} & single) | ({SELECTED{two}} & double);
-            wire signed [SELECTED-1:0] selected  = magnitude ^ {SELECTED{negative}};
-            wire signed [WIDTH-1:0]    extended  = selected;
+            wire [SELECTED-1:0] magnitude = ({SELECTED{one}} & single) | ({SELECTED{two}} & double);
+            wire [SELECTED-1:0] selected  = magnitude ^ {SELECTED{negative}};
+            wire [WIDTH-1:0]    biased    = {~selected[SELECTED-1], selected[SELECTED-2:0]};
 
-            assign rows[digit*WIDTH +: WIDTH] = extended << (2 * digit);
+            assign rows[digit*WIDTH +: WIDTH] = biased << (2 * digit);
             assign negatives[2*digit]         = negative;
             assign negatives[2*digit+1]       = 1'b0;
         end
     endgenerate
 
-    // increments of the inverted rows
-    assign rows[DIGITS*WIDTH +: WIDTH] = negative_row;
+    assign rows[DIGITS*WIDTH +: WIDTH] = negative_row | CONSTANT;
 
 endmodule

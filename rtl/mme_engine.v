@@ -235,6 +235,8 @@ module mme_engine #(
     // Group tag through the rounders
     // ------------------------------------------------------------------------
 
+    // Stage 4 rounds the first delay of each lane, stage 5 the second, and
+    // the window loads the group in stage 7.
     reg [7:4] group_valid;
     reg [4:0] shift_group;
     reg [5:0] shift_channel;
@@ -243,6 +245,7 @@ module mme_engine #(
     reg [4:0] round_group;
     reg [5:0] round_channel;
     reg       round_kernel;
+    reg [4:0] round_exponent;
     reg [4:0] square_group;
     reg [5:0] square_channel;
     reg       square_kernel;
@@ -265,6 +268,7 @@ module mme_engine #(
         round_group    <= shift_group;
         round_channel  <= shift_channel;
         round_kernel   <= shift_kernel;
+        round_exponent <= shift_exponent;
         square_group   <= round_group;
         square_channel <= round_channel;
         square_kernel  <= round_kernel;
@@ -296,23 +300,27 @@ module mme_engine #(
     // Rounders
     // ------------------------------------------------------------------------
 
-    wire [48*DELAYS-1:0] newest;
+    wire [48*LANES-1:0] first_rounded;
+    wire [48*LANES-1:0] second_rounded;
 
+    genvar lane;
     generate
-        for (delay = 0; delay < DELAYS; delay = delay + 1) begin : rounder
+        for (lane = 0; lane < LANES; lane = lane + 1) begin : rounder
             mme_rounder u_rounder (
-                .clk         (clk),
-                .scan_enable (scan_enable),
-                .shift_load  (~stall & group_valid[4]),
-                .round_load  (~stall & group_valid[5]),
-                .square_load (~stall & group_valid[6]),
-                .power_load  (~stall & group_valid[7]),
-                .exponent    (shift_exponent),
-                .sum_i       (sums_i[31*delay +: 31]),
-                .sum_q       (sums_q[31*delay +: 31]),
-                .rounded_i   (newest[48*delay +: 12]),
-                .rounded_q   (newest[48*delay + 12 +: 12]),
-                .power       (newest[48*delay + 24 +: 24])
+                .clk           (clk),
+                .scan_enable   (scan_enable),
+                .hold_load     (~stall & group_valid[4]),
+                .round_load    (~stall & (group_valid[4] | group_valid[5])),
+                .square_load   (~stall & (group_valid[5] | group_valid[6])),
+                .first_load    (~stall & group_valid[6]),
+                .select_second (group_valid[5]),
+                .exponent      (group_valid[5] ? round_exponent : shift_exponent),
+                .first_i       (sums_i[31*(2*lane) +: 31]),
+                .first_q       (sums_q[31*(2*lane) +: 31]),
+                .second_i      (sums_i[31*(2*lane+1) +: 31]),
+                .second_q      (sums_q[31*(2*lane+1) +: 31]),
+                .first         (first_rounded[48*lane +: 48]),
+                .second        (second_rounded[48*lane +: 48])
             );
         end
     endgenerate
@@ -346,7 +354,8 @@ module mme_engine #(
         .arrival_channel     (power_channel),
         .arrival_kernel      (power_kernel),
         .energy              (energy),
-        .newest              (newest),
+        .first_rounded       (first_rounded),
+        .second_rounded      (second_rounded),
         .slot_valid          (slot_valid),
         .slot                (slot),
         .slot_group          (slot_group),
@@ -373,7 +382,6 @@ module mme_engine #(
     wire [48*LANES-1:0] cost_gram;
     wire [LANES-1:0]    lane_busy;
 
-    genvar lane;
     generate
         for (lane = 0; lane < LANES; lane = lane + 1) begin : pair
             mme_pair_evaluator #(

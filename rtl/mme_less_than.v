@@ -11,14 +11,19 @@ module mme_less_than #(
     output wire             less
 );
 
-    // The carry of a - b runs span by span. Each span forms its carry out
-    // for both carries in, and the carry from below selects, as in "Design
-    // of high speed 64bit adder" (Oh, Lee, Kim, Sang), section 3.
+    // a < b exactly when a + ~b + 1 has no carry out. Each span forms its
+    // carry out for both carries in and the span carries are selected
+    // through a prefix tree, as in "Design of high speed 64bit adder" (Oh,
+    // Lee, Kim, Sang), section 3.
     localparam SPANS = (WIDTH + SPAN - 1) / SPAN;
 
-    wire [SPANS:0] carry;
+    wire [WIDTH-1:0] bit_generate  = a & ~b;
+    wire [WIDTH-1:0] bit_propagate = a | ~b;
 
-    assign carry[0] = 1'b1;
+    wire [SPANS-1:0] span_generate;
+    wire [SPANS-1:0] span_propagate;
+    wire [SPANS-1:0] total_generate;
+    wire [SPANS-1:0] total_propagate;
 
     genvar index;
     generate
@@ -26,13 +31,32 @@ module mme_less_than #(
             localparam LOW  = index * SPAN;
             localparam BITS = (WIDTH - LOW < SPAN) ? WIDTH - LOW : SPAN;
 
-            wire greater_equal = a[LOW +: BITS] >= b[LOW +: BITS];
-            wire greater       = a[LOW +: BITS] >  b[LOW +: BITS];
+            wire [BITS-1:0] local_generate;
+            wire [BITS-1:0] local_propagate;
 
-            assign carry[index+1] = carry[index] ? greater_equal : greater;
+            mme_prefix #(
+                .WIDTH (BITS)
+            ) u_prefix (
+                .generate_in   (bit_generate[LOW +: BITS]),
+                .propagate_in  (bit_propagate[LOW +: BITS]),
+                .generate_out  (local_generate),
+                .propagate_out (local_propagate)
+            );
+
+            assign span_generate[index]  = local_generate[BITS-1];
+            assign span_propagate[index] = local_propagate[BITS-1];
         end
     endgenerate
 
-    assign less = ~carry[SPANS];
+    mme_prefix #(
+        .WIDTH (SPANS)
+    ) u_span_prefix (
+        .generate_in   (span_generate),
+        .propagate_in  (span_propagate),
+        .generate_out  (total_generate),
+        .propagate_out (total_propagate)
+    );
+
+    assign less = ~(total_generate[SPANS-1] | total_propagate[SPANS-1]);
 
 endmodule

@@ -1,24 +1,55 @@
 // ============================================================================
-// mme_rounder.v : exponent shift, rounding, saturation and power
+// mme_rounder.v : exponent shift, rounding, saturation and power of a lane
 // ============================================================================
 
 module mme_rounder (
     input  wire        clk,
     input  wire        scan_enable,
-    input  wire        shift_load,
+    input  wire        hold_load,
     input  wire        round_load,
     input  wire        square_load,
-    input  wire        power_load,
+    input  wire        first_load,
+    input  wire        select_second,
     input  wire [4:0]  exponent,
-    input  wire [30:0] sum_i,
-    input  wire [30:0] sum_q,
-    output reg  [11:0] rounded_i,
-    output reg  [11:0] rounded_q,
-    output reg  [23:0] power
+    input  wire [30:0] first_i,
+    input  wire [30:0] first_q,
+    input  wire [30:0] second_i,
+    input  wire [30:0] second_q,
+    output reg  [47:0] first,
+    output wire [47:0] second
 );
 
+    // The two delays of a lane share the rounder, one cycle apart. The
+    // second sum is held here because its accumulator restarts at once.
+    // Results are {P, Q, I}; the second one is taken from the power adder
+    // in the cycle in which the window loads it.
+
     // ------------------------------------------------------------------------
-    // Shift to one bit below the result, saturate to 13 bits
+    // Second sum
+    // ------------------------------------------------------------------------
+
+    wire hold_clk;
+
+    mme_clock_gate u_hold_gate (
+        .clk         (clk),
+        .enable      (hold_load),
+        .scan_enable (scan_enable),
+        .gated_clk   (hold_clk)
+    );
+
+    reg [30:0] held_i;
+    reg [30:0] held_q;
+
+    always @(posedge hold_clk) begin
+        held_i <= second_i;
+        held_q <= second_q;
+    end
+
+    wire [30:0] sum_i = select_second ? held_i : first_i;
+    wire [30:0] sum_q = select_second ? held_q : first_q;
+
+    // ------------------------------------------------------------------------
+    // Shift, saturate, round half up
     // ------------------------------------------------------------------------
 
     // The sum is shifted by e - 1 so that the rounding bit survives, which
@@ -31,29 +62,8 @@ module mme_rounder (
     wire fits_i = (shifted_i[31:12] == {20{1'b0}}) | (shifted_i[31:12] == {20{1'b1}});
     wire fits_q = (shifted_q[31:12] == {20{1'b0}}) | (shifted_q[31:12] == {20{1'b1}});
 
-    wire [12:0] limited_i = fits_i ? shifted_i[12:0] : {shifted_i[31], {12{~shifted_i[31]}}};
-    wire [12:0] limited_q = fits_q ? shifted_q[12:0] : {shifted_q[31], {12{~shifted_q[31]}}};
-
-    wire shift_clk;
-
-    mme_clock_gate u_shift_gate (
-        .clk         (clk),
-        .enable      (shift_load),
-        .scan_enable (scan_enable),
-        .gated_clk   (shift_clk)
-    );
-
-    reg [12:0] half_i;
-    reg [12:0] half_q;
-
-    always @(posedge shift_clk) begin
-        half_i <= limited_i;
-        half_q <= limited_q;
-    end
-
-    // ------------------------------------------------------------------------
-    // Round half up
-    // ------------------------------------------------------------------------
+    wire [12:0] half_i = fits_i ? shifted_i[12:0] : {shifted_i[31], {12{~shifted_i[31]}}};
+    wire [12:0] half_q = fits_q ? shifted_q[12:0] : {shifted_q[31], {12{~shifted_q[31]}}};
 
     // only 4095 overflows, to 2048
     wire [11:0] nearest_i = (half_i == 13'h0FFF) ? 12'h7FF : half_i[12:1] + {11'd0, half_i[0]};
@@ -131,7 +141,7 @@ module mme_rounder (
         carry_save     <= square_sum;
     end
 
-    wire [23:0] power_sum;
+    wire [23:0] power;
 
     mme_adder #(
         .WIDTH (24),
@@ -139,22 +149,22 @@ module mme_rounder (
     ) u_adder (
         .a   (carry_save[23:0]),
         .b   (carry_save[47:24]),
-        .sum (power_sum)
+        .sum (power)
     );
 
-    wire power_clk;
+    assign second = {power, square_value_q, square_value_i};
 
-    mme_clock_gate u_power_gate (
+    wire first_clk;
+
+    mme_clock_gate u_first_gate (
         .clk         (clk),
-        .enable      (power_load),
+        .enable      (first_load),
         .scan_enable (scan_enable),
-        .gated_clk   (power_clk)
+        .gated_clk   (first_clk)
     );
 
-    always @(posedge power_clk) begin
-        rounded_i <= square_value_i;
-        rounded_q <= square_value_q;
-        power     <= power_sum;
+    always @(posedge first_clk) begin
+        first <= second;
     end
 
 endmodule

@@ -16,7 +16,8 @@ module mme_window #(
     input  wire [5:0]             arrival_channel,
     input  wire                   arrival_kernel,
     input  wire [40:0]            energy,
-    input  wire [2*LANES*48-1:0]  newest,
+    input  wire [LANES*48-1:0]    first_rounded,
+    input  wire [LANES*48-1:0]    second_rounded,
     output reg                    slot_valid,
     output reg  [4:0]             slot,
     output reg  [4:0]             slot_group,
@@ -37,18 +38,19 @@ module mme_window #(
     // ------------------------------------------------------------------------
 
     // Entry i holds delay 2 LANES g + 2 LANES - 1 - i of the group g that
-    // arrived last. The rounder outputs are entries 0 to 2 LANES - 1.
+    // arrived last. Lane l delivers delays 2l and 2l + 1 of the group.
+    reg  [DELAYS*48-1:0]  newest;
     reg  [16*48-1:0]      older;
-    wire [ENTRIES*48-1:0] entries;
+    wire [DELAYS*48-1:0]  arriving;
+    wire [ENTRIES*48-1:0] entries = {older, newest};
 
     genvar index;
     generate
-        for (index = 0; index < DELAYS; index = index + 1) begin : recent
-            assign entries[index*48 +: 48] = newest[(DELAYS-1-index)*48 +: 48];
+        for (index = 0; index < LANES; index = index + 1) begin : arrival
+            assign arriving[(DELAYS-1-2*index)*48 +: 48] = first_rounded[index*48 +: 48];
+            assign arriving[(DELAYS-2-2*index)*48 +: 48] = second_rounded[index*48 +: 48];
         end
     endgenerate
-
-    assign entries[ENTRIES*48-1:DELAYS*48] = older;
 
     wire shift_clk;
 
@@ -60,6 +62,7 @@ module mme_window #(
     );
 
     always @(posedge shift_clk) begin
+        newest           <= arriving;
         older            <= entries[16*48-1:0];
         slot_group       <= arrival_group;
         slot_first_group <= arrival_first_group;
