@@ -106,6 +106,7 @@ module mme_correlator (
         .rows_out (addends_q)
     );
 
+    // carry-select sums ("Design of high speed 64bit adder", section 3)
     mme_adder #(
         .WIDTH (31),
         .SPAN  (6)

@@ -165,8 +165,8 @@ module mme_engine #(
     end
 
     // read data at the macro pins
-    reg [63:0]      tap_word [0:2];
-    reg [ENTRY-1:0] kernel_word [0:1];
+    wire [3*64-1:0]    tap_words;
+    wire [2*ENTRY-1:0] kernel_words;
 
     genvar bank;
     generate
@@ -180,9 +180,13 @@ module mme_engine #(
                 .gated_clk   (bank_clk)
             );
 
+            reg [63:0] word;
+
             always @(posedge bank_clk) begin
-                tap_word[bank] <= tap_read_data[64*bank +: 64];
+                word <= tap_read_data[64*bank +: 64];
             end
+
+            assign tap_words[64*bank +: 64] = word;
         end
 
         for (bank = 0; bank < 2; bank = bank + 1) begin : kernel_capture
@@ -195,17 +199,21 @@ module mme_engine #(
                 .gated_clk   (kernel_clk)
             );
 
+            reg [ENTRY-1:0] word;
+
             always @(posedge kernel_clk) begin
-                kernel_word[bank] <= kernel_read_data[64*bank +: ENTRY];
+                word <= kernel_read_data[64*bank +: ENTRY];
             end
+
+            assign kernel_words[ENTRY*bank +: ENTRY] = word;
         end
     endgenerate
 
     // tap and kernel entries of the step
-    wire [63:0]      bank_word   = (multiply_bank == 2'd2) ? tap_word[2] :
-                                   (multiply_bank == 2'd1) ? tap_word[1] : tap_word[0];
-    wire [31:0]      tap         = multiply_odd ? bank_word[63:32] : bank_word[31:0];
-    wire [ENTRY-1:0] entries     = multiply_kernel ? kernel_word[1] : kernel_word[0];
+    wire [63:0]      bank_word = (multiply_bank == 2'd2) ? tap_words[191:128] :
+                                 (multiply_bank == 2'd1) ? tap_words[127:64] : tap_words[63:0];
+    wire [31:0]      tap       = multiply_odd ? bank_word[63:32] : bank_word[31:0];
+    wire [ENTRY-1:0] entries   = multiply_kernel ? kernel_words[2*ENTRY-1:ENTRY] : kernel_words[ENTRY-1:0];
 
     wire multiply_load   = ~stall & multiply_valid;
     wire accumulate_load = ~stall & accumulate_valid;

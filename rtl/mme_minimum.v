@@ -32,7 +32,8 @@ module mme_minimum #(
 );
 
     // A record is {found, cost, index, gram, reflected y, direct y}. Records
-    // are ordered by cost and then by pair index; one without a pair loses.
+    // are ordered by cost and then by pair index, and one without a pair
+    // loses.
     localparam RECORD = 1 + 42 + 10 + 48 + 24 + 24;
     localparam KEY    = 42 + 10;
 

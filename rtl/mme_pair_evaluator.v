@@ -65,11 +65,11 @@ module mme_pair_evaluator #(
     wire [7:0] reflected_delay = DELAYS * slot_group + 2 * LANE + slot[0];
     wire [7:0] direct_delay    = reflected_delay + {4'd0, slot[4:1]} - 8'd16;
 
-    wire in_range     = ~direct_delay[7] & (direct_delay <= 8'd47) & (reflected_delay <= 8'd63);
-    wire pair_valid   = slot_valid & in_range;
-    wire pair_start   = slot_valid & slot_first_group & (slot == 5'd0);
-    wire pair_last    = slot_valid & slot_last_group & (slot == LAST_SLOT);
-    wire [9:0] index  = {direct_delay[5:0], ~slot[4:1]};
+    wire       in_range   = ~direct_delay[7] & (direct_delay <= 8'd47) & (reflected_delay <= 8'd63);
+    wire       pair_valid = slot_valid & in_range;
+    wire       pair_start = slot_valid & slot_first_group & (slot == 5'd0);
+    wire       pair_last  = slot_valid & slot_last_group & (slot == LAST_SLOT);
+    wire [9:0] index      = {direct_delay[5:0], ~slot[4:1]};
 
     // ------------------------------------------------------------------------
     // Control
@@ -130,7 +130,14 @@ module mme_pair_evaluator #(
         operand_direct    <= direct;
         operand_reflected <= reflected;
         operand_index     <= index;
-        address           <= {1'b0, slot_kernel, ~slot[4:1], direct_delay[1:0]};
+    end
+
+    // address 64 ksel + 4 (m - 1) + d1 mod 4
+    always @(posedge operand_clk or negedge rst_n) begin
+        if (!rst_n)
+            address <= 8'd0;
+        else
+            address <= {1'b0, slot_kernel, ~slot[4:1], direct_delay[1:0]};
     end
 
     assign gram_read_enable  = valid[1] & ~stall;

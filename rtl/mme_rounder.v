@@ -21,8 +21,8 @@ module mme_rounder (
 
     // The two delays of a lane share the rounder, one cycle apart. The
     // second sum is held here because its accumulator restarts at once.
-    // Results are {P, Q, I}; the second one is taken from the power adder
-    // in the cycle in which the window loads it.
+    // Results are {P, Q, I}. The second one comes straight from the power
+    // adder, in the cycle in which the window loads it.
 
     // ------------------------------------------------------------------------
     // Second sum

@@ -102,8 +102,8 @@ module mme_window #(
     // Operands of the slot
     // ------------------------------------------------------------------------
 
-    // The direct delay lies ceil(slot / 2) entries nearer the new end for
-    // every step of the slot counter.
+    // The direct operand of slot s lies ceil(s / 2) entries below the
+    // lane's base entry, because the offset falls by one every two slots.
     wire [16:0] offset;
 
     assign offset[0]  = (slot == 5'd0);
