@@ -5,19 +5,17 @@
 SIGNOFF_CONFIG := signoff/berneray_mme.toml
 PYTHON         ?= python3
 
-.PHONY: all ci cases cases-check bench signoff lock clean
+.PHONY: all ci cases cases-check bench early signoff lock clean
 
 all: bench
 
 # ---------------------------------------------------------------- tests
 cases:
-	$(PYTHON) tests/gen_cases.py --out tests/cases
+	$(PYTHON) tests/gen_cases.py
 
 # the committed cases must equal what the generator writes now
-cases-check:
-	rm -rf build/cases-check
-	$(PYTHON) tests/gen_cases.py --out build/cases-check
-	diff -r tests/cases build/cases-check
+cases-check: cases
+	git diff --exit-code -- tests/cases
 
 lock:
 	signoff lock
@@ -28,8 +26,12 @@ bench:
 # ---------------------------------------------------------------- flow
 -include flow/flow.mk
 
+# constraints and taps on the placed database
+early: $(FLOW_STAMPS)/place.done
+	signoff run $(SIGNOFF_CONFIG) --early $(FLOW_RESULTS)/3_6_place_repair_timing.odb --out build/signoff-early
+
 # ---------------------------------------------------------------- CI
-ci: cases-check bench
+ci: cases-check bench place early check-floorplan check-floorplan-fault
 
 # ---------------------------------------------------------------- sign-off
 signoff:
