@@ -43,11 +43,19 @@ export CORNERS   = slow fast
 export LIB_FILES = $(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib $(ADDITIONAL_SLOW_LIBS)
 
 # ---------------------------------------------------------------- synthesis
-# Flat, with the ABC script that maps for delay. The RTL holds its own
-# clock gates, so no gating pass runs.
-export SYNTH_HIERARCHICAL     = 0
-export ABC_AREA               = 1
-export ABC_CLOCK_PERIOD_IN_PS = 7300
+# Hierarchical, with constants carried across the boundaries, and a flat
+# netlist once OpenROAD links it. Flat synthesis rebuilt the RTL's prefix
+# and carry-select adders into ripple chains (74 levels and 8.1 ns into a
+# correlator sum, against 29 levels and 3.3 ns kept apart). ABC's area
+# script maps for delay. The RTL holds its own clock gates, so no gating
+# pass runs.
+export SYNTH_HIERARCHICAL = 1
+export SYNTH_OPT_HIER     = 1
+export ABC_AREA           = 1
+
+# ABC times gates alone, so it gets the cycle less the setup time,
+# uncertainty, derate and wire that the placed paths carry.
+export ABC_CLOCK_PERIOD_IN_PS = 5000
 export REMOVE_ABC_BUFFERS     = 1
 
 # ---------------------------------------------------------------- floorplan

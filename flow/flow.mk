@@ -28,7 +28,6 @@ FLOORPLAN_INPUTS = flow/outline.tcl flow/tracks.tcl flow/routing_layers.tcl flow
                    flow/scan_replace.tcl flow/macros.tcl flow/rows.tcl flow/pdn.tcl
 PLACE_INPUTS     = flow/placement.tcl flow/after_global_place.tcl flow/scan_stitch.tcl \
                    flow/placed_repair.tcl flow/placed_timing.tcl flow/placed_picture.tcl flow/placed_picture.py
-CELL_INPUTS      = $(sort $(wildcard rtl/*.v)) flow/config.mk flow/unit_cells.tcl
 
 flow_hash = $(shell { echo "$(2)"; cat $(1); } | sha256sum | cut -c1-40)
 
@@ -72,20 +71,23 @@ $(FLOW_STAMPS)/place.done: $(FLOW_STAMPS)/place.hash $(FLOW_STAMPS)/floorplan.do
 	touch $@
 
 # ---------------------------------------------------------------- cell counts
-# One synthesis at each legal LANES value with the unit boundaries kept.
+# The flow's own hierarchical synthesis at each legal LANES value, counted
+# by unit before OpenROAD flattens it.
 CELL_LANES = 1 2 3
 
-$(foreach lanes,$(CELL_LANES),$(eval $(call hash_stamp,build/flow-lanes-$(lanes)/cells.hash,\
-    $(call flow_hash,$(CELL_INPUTS),lanes $(lanes)))))
+$(foreach lanes,$(CELL_LANES),$(eval $(call hash_stamp,build/flow-lanes-$(lanes)/stamps/synth.hash,$\
+    $(call flow_hash,$(SYNTH_INPUTS),lanes $(lanes)))))
 
-build/flow-lanes-%/unit_stat.txt: build/flow-lanes-%/cells.hash
-	$(ORFS) WORK_HOME=$(CURDIR)/build/flow-lanes-$* LANES=$* STAT_FILE=$(CURDIR)/$@ \
-	    RUN_YOSYS_ARGS="-c $(CURDIR)/flow/unit_cells.tcl" run-yosys > build/flow-lanes-$*/unit_cells.log 2>&1
+build/flow-lanes-%/stamps/synth.done: build/flow-lanes-%/stamps/synth.hash
+	$(ORFS) WORK_HOME=$(CURDIR)/build/flow-lanes-$* LANES=$* clean_synth
+	$(ORFS) WORK_HOME=$(CURDIR)/build/flow-lanes-$* LANES=$* do-yosys-canonicalize do-yosys
+	touch $@
 
 cells: runs/cell_counts.rst
 
-runs/cell_counts.rst: $(foreach lanes,$(CELL_LANES),build/flow-lanes-$(lanes)/unit_stat.txt) scripts/cell_counts.tcl
-	tclsh scripts/cell_counts.tcl $@ $(foreach lanes,$(CELL_LANES),$(lanes) build/flow-lanes-$(lanes)/unit_stat.txt)
+runs/cell_counts.rst: $(foreach lanes,$(CELL_LANES),build/flow-lanes-$(lanes)/stamps/synth.done) scripts/cell_counts.tcl
+	tclsh scripts/cell_counts.tcl $@ $(foreach lanes,$(CELL_LANES),$(lanes) \
+	    build/flow-lanes-$(lanes)/reports/ihp-sg13g2/berneray_mme/base/synth_stat.txt)
 
 # ---------------------------------------------------------------- floorplan check
 CHECK_ENV = CHECK_CONFIG=flow/config.mk CHECK_OUTLINE=$(FLOW_REPORTS)/outline.rpt

@@ -13,13 +13,14 @@ set row_height [expr {[[[lindex [$block getRows] 0] getSite] getHeight] / double
 
 # ---------------------------------------------------------------- column order
 # North to south in the order of the data flow, each entry a master and an
-# instance pattern. The Gram memories follow in lane order.
+# instance pattern (the separator is a dot or a slash, as synthesis left
+# it). The Gram memories follow in lane order.
 set column_order {
-    RM_IHPSG13_1P_256x64_c2_bm_bist u_tap_bank_0.*
-    RM_IHPSG13_1P_256x64_c2_bm_bist u_tap_bank_1.*
-    RM_IHPSG13_1P_256x64_c2_bm_bist u_tap_bank_2.*
-    RM_IHPSG13_1P_256x64_c2_bm_bist u_kernel_bpsk.*
-    RM_IHPSG13_1P_256x64_c2_bm_bist u_kernel_boc.*
+    RM_IHPSG13_1P_256x64_c2_bm_bist u_tap_bank_0[./]*
+    RM_IHPSG13_1P_256x64_c2_bm_bist u_tap_bank_1[./]*
+    RM_IHPSG13_1P_256x64_c2_bm_bist u_tap_bank_2[./]*
+    RM_IHPSG13_1P_256x64_c2_bm_bist u_kernel_bpsk[./]*
+    RM_IHPSG13_1P_256x64_c2_bm_bist u_kernel_boc[./]*
     RM_IHPSG13_1P_256x48_c2_bm_bist gram_lane*
 }
 

@@ -66,4 +66,4 @@ for name, colour in list(COLOURS.items()) + [("die", 0x000000)]:
 
 view.zoom_fit()
 view.max_hier()
-view.save_image(picture_path, 620, 980)
+view.save_image(picture_path, 480, 760)

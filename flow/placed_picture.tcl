@@ -9,23 +9,23 @@ set dbu   [$block getDbUnitsPerMicron]
 # ---------------------------------------------------------------- unit of a named cell
 proc unit_of_name {name} {
     foreach {pattern unit} {
-        {u_engine.correlator*}     correlators
-        {u_engine.rounder*}        rounders
-        {u_engine.u_window.*}      window
-        {u_engine.pair*}           "pair evaluators"
-        {u_engine.u_minimum.*}     "minimum compare"
-        {u_engine.u_tap_energy.*}  "tap energy"
-        {u_engine.*}               "sequencer and capture"
-        {u_vector_input.*}         "vector input"
-        {u_solver.*}               solver
-        {u_cordic_*}               CORDIC
-        {u_result_buffer.*}        "result buffer"
-        {u_regfile.*}              "registers and tables"
-        {u_table_port.*}           "registers and tables"
-        {u_reset_*}                "registers and tables"
-        {u_tap_bank_*}             "memory ports"
-        {u_kernel_*}               "memory ports"
-        {gram_lane*}               "memory ports"
+        {u_engine[./]correlator*}          correlators
+        {u_engine[./]rounder*}             rounders
+        {u_engine[./]u_window[./]*}        window
+        {u_engine[./]pair*}                "pair evaluators"
+        {u_engine[./]u_minimum[./]*}       "minimum compare"
+        {u_engine[./]u_tap_energy[./]*}    "tap energy"
+        {u_engine[./]*}                    "sequencer and capture"
+        {u_vector_input[./]*}              "vector input"
+        {u_solver[./]*}                    solver
+        {u_cordic_*}                       CORDIC
+        {u_result_buffer[./]*}             "result buffer"
+        {u_regfile[./]*}                   "registers and tables"
+        {u_table_port[./]*}                "registers and tables"
+        {u_reset_*}                        "registers and tables"
+        {u_tap_bank_*}                     "memory ports"
+        {u_kernel_*}                       "memory ports"
+        {gram_lane*}                       "memory ports"
     } {
         if {[string match $pattern $name]} {
             return $unit

@@ -38,6 +38,7 @@ puts $report [format "%-24s %10d" "standard cells" $cells]
 puts $report [format "%-24s %10.0f um2" "standard cell area" $cell_area]
 
 # ---------------------------------------------------------------- worst paths by unit
+# Endpoints within 0.5 ns of failing, grouped by the units at both ends.
 # The unit is the first part of a register's hierarchical name.
 proc unit_of {pin} {
     set name [get_full_name $pin]
@@ -48,7 +49,7 @@ proc unit_of {pin} {
 }
 
 set paths [find_timing_paths -path_delay max -group_path_count 5000 -endpoint_path_count 1 \
-    -slack_max 0.0 -sort_by_slack]
+    -slack_max 0.5 -sort_by_slack]
 set groups [dict create]
 foreach path $paths {
     set start [get_property $path startpoint]
@@ -62,7 +63,7 @@ foreach path $paths {
 }
 
 puts $report ""
-puts $report [format "%-44s %9s %9s  %s" "units (start -> end)" endpoints "worst ns" "worst path"]
+puts $report [format "%-44s %9s %9s  %s" "units (start -> end)" "under 0.5" "worst ns" "worst path"]
 set ranked {}
 dict for {key value} $groups {
     lappend ranked [list $key {*}$value]

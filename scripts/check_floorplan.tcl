@@ -139,7 +139,7 @@ if {$core_height < $column_height + 40.0} {
 }
 
 # ---------------------------------------------------------------- macro column
-set expected_order {u_tap_bank_0.* u_tap_bank_1.* u_tap_bank_2.* u_kernel_bpsk.* u_kernel_boc.*}
+set expected_order {u_tap_bank_0[./]* u_tap_bank_1[./]* u_tap_bank_2[./]* u_kernel_bpsk[./]* u_kernel_boc[./]*}
 set grams {}
 foreach inst $macros {
     if {[regexp {^gram_lane\\?\[(\d+)\\?\]} [$inst getName] -> lane]} {
@@ -391,7 +391,9 @@ proc shift_loads {net} {
         }
     }
     foreach bterm [$net getBTerms] {
-        lappend found $bterm
+        if {[string match scan_out* [$bterm getName]]} {
+            lappend found $bterm
+        }
     }
     return $found
 }
@@ -419,7 +421,7 @@ for {set chain 0} {$chain < 8} {incr chain} {
     set last_domain ""
     set last_flop ""
     while {1} {
-        set loads [lsearch -all -inline -not [shift_loads $net] $bterm]
+        set loads [shift_loads $net]
         if {[llength $loads] != 1} {
             set problem "[llength $loads] scan loads after [expr {$last_flop eq "" ? "scan_in" : [$last_flop getName]}]"
             break

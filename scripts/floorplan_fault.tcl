@@ -11,7 +11,11 @@ set block [ord::get_db_block]
 set dbu   [$block getDbUnitsPerMicron]
 
 # ---------------------------------------------------------------- macro into a channel
-set macro [$block findInst u_tap_bank_1.u_macro]
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock] && [string match {u_tap_bank_1[./]*} [$inst getName]]} {
+        set macro $inst
+    }
+}
 lassign [$macro getLocation] x y
 $macro setPlacementStatus PLACED
 $macro setLocation $x [expr {$y + 60 * $dbu}]

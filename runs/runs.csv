@@ -1,0 +1,6 @@
+run,lanes,stage,setup_wns_ns,setup_tns_ns,hold_wns_ns,overflow,drc,std_cell_area_um2,std_cells,commit,record
+placed_lanes2_rebuffer,2,place,-5.891,-1067.1,0.043,not run,not run,1054827,76096,before ac3cfc7 (flow not committed),placed_lanes2_rebuffer.rst
+placed_lanes1_flat,1,place,-1.306,-39.0,-0.382,not run,not run,702421,48250,ac3cfc7 with RTL working tree,placed_lanes1_hierarchical.rst
+placed_lanes1_flat_rtl,1,place,-1.291,-43.3,-0.562,not run,not run,682243,46158,ac3cfc7 with RTL working tree,placed_lanes1_hierarchical.rst
+placed_lanes1_abc5,1,place,-1.068,-25.0,-0.427,not run,not run,687930,46532,7737e73 with flow working tree,placed_lanes1_hierarchical.rst
+placed_lanes1_hierarchical,1,place,0.010,0.0,-0.353,not run,not run,775144,57974,7737e73 with flow working tree,placed_lanes1_hierarchical.rst
