@@ -97,7 +97,8 @@ check-floorplan: $(FLOW_STAMPS)/place.done
 	    openroad -no_splash -exit scripts/check_floorplan.tcl
 
 # The check must fail on a placed database with a macro moved into the
-# channel above it and two west pins swapped.
+# channel above it, two west pins swapped and a chain that ends on a
+# synchronizer's first stage.
 check-floorplan-fault: $(FLOW_STAMPS)/place.done
 	mkdir -p $(FLOW_WORK)/fault
 	FAULT_IN=$(FLOW_RESULTS)/3_6_place_repair_timing.odb FAULT_OUT=$(FLOW_WORK)/fault/placed.odb \
@@ -106,4 +107,5 @@ check-floorplan-fault: $(FLOW_STAMPS)/place.done
 	    openroad -no_splash -exit scripts/check_floorplan.tcl > $(FLOW_WORK)/fault/check.log 2>&1
 	grep -q "channel below u_tap_bank_0" $(FLOW_WORK)/fault/check.log
 	grep -q "west pins out of order" $(FLOW_WORK)/fault/check.log
+	grep -q "the first stage of a synchronizer" $(FLOW_WORK)/fault/check.log
 	@echo "check-floorplan-fault: the check failed on the altered database, as it must"

@@ -109,22 +109,36 @@ if {[llength $flops] < $chain_count} {
 }
 
 # ---------------------------------------------------------------- synchronizer stages
-# A flop whose Q feeds nothing but the D pin of one flop in its own domain
-# is shifted straight into that flop. A synchronizer's first stage is then
-# never last in a chain and feeds only its second stage.
+# A flop whose Q feeds nothing but the D pin of one flop in its own domain,
+# directly or through buffers, is shifted straight into that flop. A
+# synchronizer's first stage is then never last in a chain and feeds only
+# its second stage, even after repair has taken its buffers out.
+proc scan_sinks {net} {
+    set sinks {}
+    foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} {
+            continue
+        }
+        set inst [$iterm getInst]
+        set output [$inst findITerm X]
+        if {[string match sg13g2_buf_* [[$inst getMaster] getName]] && [$output getNet] ne "NULL"} {
+            lappend sinks {*}[scan_sinks [$output getNet]]
+        } else {
+            lappend sinks $iterm
+        }
+    }
+    if {[llength [$net getBTerms]]} {
+        lappend sinks port
+    }
+    return $sinks
+}
+
 foreach inst $flops {
     set loads {}
     foreach pin {Q Q_N} {
         set iterm [$inst findITerm $pin]
         if {$iterm ne "NULL" && [$iterm getNet] ne "NULL"} {
-            foreach load [[$iterm getNet] getITerms] {
-                if {[$load isInputSignal]} {
-                    lappend loads $load
-                }
-            }
-            if {[llength [[$iterm getNet] getBTerms]]} {
-                lappend loads port
-            }
+            lappend loads {*}[scan_sinks [$iterm getNet]]
         }
     }
     if {[llength $loads] != 1 || [lindex $loads 0] eq "port"} {

@@ -398,6 +398,43 @@ proc shift_loads {net} {
     return $found
 }
 
+# Input pins that a net reaches through buffers, scan inputs left out
+proc functional_sinks {net} {
+    set sinks {}
+    foreach iterm [$net getITerms] {
+        set inst [$iterm getInst]
+        if {![$iterm isInputSignal] || [[$iterm getMTerm] getName] eq "SCD"} {
+            continue
+        }
+        if {[is_buffer $inst] && [[$inst findITerm X] getNet] ne "NULL"} {
+            lappend sinks {*}[functional_sinks [[$inst findITerm X] getNet]]
+        } else {
+            lappend sinks $iterm
+        }
+    }
+    if {[llength [$net getBTerms]]} {
+        lappend sinks port
+    }
+    return $sinks
+}
+
+# The cell that drives a net, through buffers
+proc functional_source {net} {
+    for {set depth 0} {$net ne "NULL" && $depth < 32} {incr depth} {
+        set driver ""
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} {
+                set driver [$iterm getInst]
+            }
+        }
+        if {$driver eq "" || ![is_buffer $driver]} {
+            return $driver
+        }
+        set net [[$driver findITerm A] getNet]
+    }
+    return ""
+}
+
 set scan_flops {}
 foreach inst [$block getInsts] {
     if {[$inst findITerm SCD] ne "NULL"} {
@@ -484,21 +521,15 @@ for {set chain 0} {$chain < 8} {incr chain} {
         continue
     }
 
-    # The last flop must not be a synchronizer's first stage: its Q may feed
-    # no single flop's D pin alone.
-    set functional {}
-    foreach pin {Q Q_N} {
-        set iterm [$last_flop findITerm $pin]
-        if {$iterm ne "NULL" && [$iterm getNet] ne "NULL"} {
-            foreach load [[$iterm getNet] getITerms] {
-                if {[$load isInputSignal] && ![is_buffer [$load getInst]]} {
-                    lappend functional $load
-                }
-            }
-        }
-    }
-    if {[llength $functional] == 1 && [[[lindex $functional 0] getMTerm] getName] eq "D"} {
-        fail "chain $chain ends on [$last_flop getName], which feeds only a flop's D pin"
+    # The last flop must not be a synchronizer's first stage: a flop whose
+    # D comes from a tie cell or from a flop of the other clock, and whose
+    # Q feeds, through buffers, the D pin of one flop alone.
+    set functional [lsearch -all -inline -not [functional_sinks [[$last_flop findITerm Q] getNet]] port]
+    set source [functional_source [[$last_flop findITerm D] getNet]]
+    set foreign [expr {$source ne "" && ([string match sg13g2_tie* [[$source getMaster] getName]]
+                       || ([$source findITerm CLK] ne "NULL" && [clock_root [$source findITerm CLK]] ne $last_domain))}]
+    if {$foreign && [llength $functional] == 1 && [[[lindex $functional 0] getMTerm] getName] eq "D"} {
+        fail "chain $chain ends on [$last_flop getName], the first stage of a synchronizer"
     }
     lappend chains [list $chain $length $latches]
 }

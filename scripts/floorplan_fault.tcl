@@ -3,8 +3,9 @@
 # ============================================================================
 
 # Reads FAULT_IN and writes FAULT_OUT with tap bank 1 moved 60 um north,
-# into the channel below tap bank 0, and vec_data[3] and vec_data[4]
-# swapped on the west edge. check_floorplan.tcl must fail on it.
+# into the channel below tap bank 0, vec_data[3] and vec_data[4] swapped
+# on the west edge, and a scan chain cut short to end on the first stage of
+# the core reset synchronizer. check_floorplan.tcl must fail on it.
 
 read_db $::env(FAULT_IN)
 set block [ord::get_db_block]
@@ -32,5 +33,45 @@ foreach {name y} [list {vec_data[3]} $y4 {vec_data[4]} $y3] {
     place_pin -pin_name $name -layer Metal3 -location [list [expr {$x3 / double($dbu)}] [expr {$y / double($dbu) + 0.15}]] \
         -pin_size {1.0 0.30} -force_to_die_boundary
 }
+
+# ---------------------------------------------------------------- chain ending on a first stage
+foreach inst [$block getInsts] {
+    if {[string match {u_reset_core[./]first_stage*} [$inst getName]]} {
+        set first_stage $inst
+    }
+}
+set net [[$first_stage findITerm Q] getNet]
+foreach iterm [$net getITerms] {
+    if {[[$iterm getMTerm] getName] eq "SCD"} {
+        set cut $iterm
+    }
+}
+
+# follow the chain to the buffer that drives its scan_out port
+set shift $net
+set output_buffer ""
+while {$output_buffer eq ""} {
+    set step ""
+    foreach iterm [$shift getITerms] {
+        set inst [$iterm getInst]
+        set pin [[$iterm getMTerm] getName]
+        if {$pin eq "SCD" || ($pin eq "D" && [string match sg13g2_dllrq* [[$inst getMaster] getName]])} {
+            set step [[$inst findITerm Q] getNet]
+        }
+        if {[[$iterm getMTerm] getName] eq "A" && [$inst findITerm X] ne "NULL"} {
+            foreach bterm [[[$inst findITerm X] getNet] getBTerms] {
+                if {[string match scan_out* [$bterm getName]]} {
+                    set output_buffer $inst
+                }
+            }
+        }
+    }
+    if {$output_buffer eq ""} {
+        set shift $step
+    }
+}
+$cut disconnect
+[$output_buffer findITerm A] disconnect
+[$output_buffer findITerm A] connect $net
 
 write_db $::env(FAULT_OUT)
