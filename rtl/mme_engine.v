@@ -249,11 +249,9 @@ module mme_engine #(
     reg [4:0] shift_group;
     reg [5:0] shift_channel;
     reg       shift_kernel;
-    reg [4:0] shift_exponent;
     reg [4:0] round_group;
     reg [5:0] round_channel;
     reg       round_kernel;
-    reg [4:0] round_exponent;
     reg [4:0] square_group;
     reg [5:0] square_channel;
     reg       square_kernel;
@@ -268,15 +266,21 @@ module mme_engine #(
             group_valid <= {group_valid[6:4], accumulate_valid & accumulate_last};
     end
 
+    // exponent of the group being rounded, steady for both rounding steps
+    reg [4:0] group_exponent;
+
+    always @(posedge control_clk) begin
+        if (accumulate_valid & accumulate_last)
+            group_exponent <= accumulate_exponent;
+    end
+
     always @(posedge control_clk) begin
         shift_group    <= accumulate_group;
         shift_channel  <= accumulate_channel;
         shift_kernel   <= accumulate_kernel;
-        shift_exponent <= accumulate_exponent;
         round_group    <= shift_group;
         round_channel  <= shift_channel;
         round_kernel   <= shift_kernel;
-        round_exponent <= shift_exponent;
         square_group   <= round_group;
         square_channel <= round_channel;
         square_kernel  <= round_kernel;
@@ -300,7 +304,7 @@ module mme_engine #(
         .scale_load       (~stall & group_valid[4] & (shift_group == 5'd0)),
         .tap_i            (tap[15:0]),
         .tap_q            (tap[31:16]),
-        .exponent         (shift_exponent),
+        .exponent         (group_exponent),
         .energy           (energy)
     );
 
@@ -322,7 +326,7 @@ module mme_engine #(
                 .square_load   (~stall & (group_valid[5] | group_valid[6])),
                 .first_load    (~stall & group_valid[6]),
                 .select_second (group_valid[5]),
-                .exponent      (group_valid[5] ? round_exponent : shift_exponent),
+                .exponent      (group_exponent),
                 .first_i       (sums_i[31*(2*lane) +: 31]),
                 .first_q       (sums_q[31*(2*lane) +: 31]),
                 .second_i      (sums_i[31*(2*lane+1) +: 31]),

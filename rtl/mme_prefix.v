@@ -51,6 +51,12 @@ module mme_prefix #(
                 end
             end
         end
+
+        // The inner generate nodes are kept, so that a synthesis pass that
+        // maps for area cannot fold the tree back into a ripple.
+        if (LEVELS > 0) begin : inner
+            (* keep *) wire [LEVELS*WIDTH-1:0] kept_generates = generates[LEVELS*WIDTH-1:0];
+        end
     endgenerate
 
     assign generate_out  = generates[LEVELS*WIDTH +: WIDTH];

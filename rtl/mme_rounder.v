@@ -65,9 +65,30 @@ module mme_rounder (
     wire [12:0] half_i = fits_i ? shifted_i[12:0] : {shifted_i[31], {12{~shifted_i[31]}}};
     wire [12:0] half_q = fits_q ? shifted_q[12:0] : {shifted_q[31], {12{~shifted_q[31]}}};
 
+    wire [11:0] up_i;
+    wire [11:0] up_q;
+
+    mme_adder #(
+        .WIDTH (12),
+        .SPAN  (4)
+    ) u_round_i (
+        .a   (half_i[12:1]),
+        .b   ({11'd0, half_i[0]}),
+        .sum (up_i)
+    );
+
+    mme_adder #(
+        .WIDTH (12),
+        .SPAN  (4)
+    ) u_round_q (
+        .a   (half_q[12:1]),
+        .b   ({11'd0, half_q[0]}),
+        .sum (up_q)
+    );
+
     // only 4095 overflows, to 2048
-    wire [11:0] nearest_i = (half_i == 13'h0FFF) ? 12'h7FF : half_i[12:1] + {11'd0, half_i[0]};
-    wire [11:0] nearest_q = (half_q == 13'h0FFF) ? 12'h7FF : half_q[12:1] + {11'd0, half_q[0]};
+    wire [11:0] nearest_i = (half_i == 13'h0FFF) ? 12'h7FF : up_i;
+    wire [11:0] nearest_q = (half_q == 13'h0FFF) ? 12'h7FF : up_q;
 
     wire round_clk;
 
