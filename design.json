@@ -37,9 +37,11 @@
     "data": [
       "tests/cases"
     ],
-    "seconds": 40,
+    "seconds": 12,
     "plusargs": [
-      "+test=workload"
+      "+test=workload",
+      "+test=words",
+      "+test=directed"
     ]
   },
   "spec": "doc/specification.rst",
