@@ -88,3 +88,41 @@ input buffer at the north-west, and the select net needs 1.7 ns of
 buffers. No clock tree, routing or extraction was run, and the flow-mode
 view (scan_en free, both corners) still shows -0.029 ns on scan_en's
 paths to the scan enables, which are timed at the functional period there.
+
+6. Later runs
+-------------
+
+The flow was run three more times while the engine's RTL kept changing,
+with no change to the flow that affects placement. The figures stay
+within the placed target of -0.37 ns and move with the RTL.
+
+=====================================  =========  =========  ==============  =======  ============
+Run                                    WNS (ns)   TNS (ns)   Hold WNS (ns)   Cells    Area (um2)
+=====================================  =========  =========  ==============  =======  ============
+placed_lanes1_hierarchical_rtl1904     -0.062     -0.062     -0.362          58,249   775,877
+placed_lanes1_scan_buffers             +0.017     0.0        not kept        not kept not kept
+placed_lanes1_rtl_f736cff              -0.056     -0.118     -0.405          57,916   776,035
+=====================================  =========  =========  ==============  =======  ============
+
+In placed_lanes1_rtl_f736cff the worst path runs from
+``u_engine/multiply_bank[1]`` through the tap-word select and the tap
+energy's squaring rows into ``u_engine/u_tap_energy/carry_save[60]``, about
+2.2 ns of select and buffering ahead of 4.1 ns of rows and tree. The
+vector input's 48-entry table select from ``head_channel`` comes next
+(+0.055 ns, 371 endpoints within 0.5 ns), then the registered res_ready
+into the vector input's ``head_channel`` (+0.106 ns).
+
+runs/placed.png shows that run, with the standard cells coloured by unit:
+vector input blue, sequencer and capture cyan, correlators green, rounders
+light green, tap energy olive, window orange, pair evaluator red, minimum
+compare pink, solver purple, CORDIC lilac, result buffer brown, register
+file and tables light pink, macros grey. Cells that synthesis left
+unnamed take the unit of a register that they drive
+(flow/placed_picture.tcl).
+
+A static drop analysis of the placed_lanes1_hierarchical database
+(OpenROAD's analyze_power_grid, typical corner, default switching
+activity, the TopMetal1 straps as sources) gave a worst drop of 12.3 mV on
+VDD and 17.1 mV on VSS, 1.0% and 1.4% of 1.2 V. It is an estimate with
+estimated activity and no clock tree, and the drop of the die grid above
+comes on top.

@@ -4,3 +4,6 @@ placed_lanes1_flat,1,place,-1.306,-39.0,-0.382,not run,not run,702421,48250,ac3c
 placed_lanes1_flat_rtl,1,place,-1.291,-43.3,-0.562,not run,not run,682243,46158,ac3cfc7 with RTL working tree,placed_lanes1_hierarchical.rst
 placed_lanes1_abc5,1,place,-1.068,-25.0,-0.427,not run,not run,687930,46532,7737e73 with flow working tree,placed_lanes1_hierarchical.rst
 placed_lanes1_hierarchical,1,place,0.010,0.0,-0.353,not run,not run,775144,57974,7737e73 with flow working tree,placed_lanes1_hierarchical.rst
+placed_lanes1_hierarchical_rtl1904,1,place,-0.062,-0.062,-0.362,not run,not run,775877,58249,348ced9 with RTL working tree,placed_lanes1_hierarchical.rst
+placed_lanes1_scan_buffers,1,place,0.017,0.0,not kept,not run,not run,not kept,not kept,1a9cbe8 with RTL working tree,placed_lanes1_hierarchical.rst
+placed_lanes1_rtl_f736cff,1,place,-0.056,-0.118,-0.405,not run,not run,776035,57916,1a9cbe8 flow with f736cff and RTL working tree,placed_lanes1_hierarchical.rst

@@ -35,39 +35,60 @@ foreach {name y} [list {vec_data[3]} $y4 {vec_data[4]} $y3] {
 }
 
 # ---------------------------------------------------------------- chain ending on a first stage
+# Input pins and ports that a net reaches through buffers
+proc sinks {net} {
+    set found {}
+    foreach iterm [$net getITerms] {
+        set inst [$iterm getInst]
+        if {![$iterm isInputSignal]} {
+            continue
+        }
+        if {[string match sg13g2_buf_* [[$inst getMaster] getName]]} {
+            lappend found {*}[sinks [[$inst findITerm X] getNet]]
+        } else {
+            lappend found $iterm
+        }
+    }
+    lappend found {*}[$net getBTerms]
+    return $found
+}
+
 foreach inst [$block getInsts] {
     if {[string match {u_reset_core[./]first_stage*} [$inst getName]]} {
         set first_stage $inst
     }
 }
 set net [[$first_stage findITerm Q] getNet]
-foreach iterm [$net getITerms] {
-    if {[[$iterm getMTerm] getName] eq "SCD"} {
-        set cut $iterm
-    }
-}
 
-# follow the chain to the buffer that drives its scan_out port
+# follow the chain from the first stage to its scan_out port
 set shift $net
-set output_buffer ""
-while {$output_buffer eq ""} {
+set cut ""
+set port ""
+while {$port eq ""} {
     set step ""
-    foreach iterm [$shift getITerms] {
-        set inst [$iterm getInst]
-        set pin [[$iterm getMTerm] getName]
+    foreach sink [sinks $shift] {
+        if {[string match *dbBTerm* $sink]} {
+            if {[string match scan_out* [$sink getName]]} {
+                set port $sink
+            }
+            continue
+        }
+        set inst [$sink getInst]
+        set pin [[$sink getMTerm] getName]
         if {$pin eq "SCD" || ($pin eq "D" && [string match sg13g2_dllrq* [[$inst getMaster] getName]])} {
+            if {$cut eq ""} {
+                set cut $sink
+            }
             set step [[$inst findITerm Q] getNet]
         }
-        if {[[$iterm getMTerm] getName] eq "A" && [$inst findITerm X] ne "NULL"} {
-            foreach bterm [[[$inst findITerm X] getNet] getBTerms] {
-                if {[string match scan_out* [$bterm getName]]} {
-                    set output_buffer $inst
-                }
-            }
-        }
     }
-    if {$output_buffer eq ""} {
-        set shift $step
+    set shift $step
+}
+
+# the port's buffer takes the first stage, and the rest of the chain is cut off
+foreach iterm [[$port getNet] getITerms] {
+    if {[$iterm isOutputSignal]} {
+        set output_buffer [$iterm getInst]
     }
 }
 $cut disconnect
