@@ -21,8 +21,9 @@ export SDC_FILE           = $(PROJECT_DIR)/constraints/berneray_mme.sdc
 # test_mode free, so that shift paths are repaired too.
 export FLOW_SCAN_FREE = 1
 
-# ORFS drops SDC_FILE after synthesis, and the clock tree step reads the
-# constraints again, so the path is passed under a name of its own.
+# ORFS drops SDC_FILE after synthesis. The placed timing report reads the
+# functional constraints again, so the path is passed under a name of its
+# own.
 export MODE_SDC_FILE = $(SDC_FILE)
 
 # ---------------------------------------------------------------- SRAM macros
@@ -89,6 +90,5 @@ export TNS_END_PERCENT     = 100
 
 # ---------------------------------------------------------------- clock tree
 # The kit's fanout limit of 8 binds the tree too.
-export CTS_CLUSTER_SIZE       = 8
-export CTS_BUF_DISTANCE       = 100
-export SKIP_CTS_REPAIR_TIMING = 1
+export CTS_CLUSTER_SIZE = 8
+export CTS_BUF_DISTANCE = 100
