@@ -37,9 +37,10 @@
     "data": [
       "tests/cases"
     ],
-    "seconds": 12,
+    "seconds": 14,
     "plusargs": [
       "+test=workload",
+      "+test=tables",
       "+test=words",
       "+test=directed"
     ]

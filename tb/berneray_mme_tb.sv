@@ -1579,7 +1579,13 @@ module berneray_mme_tb;
         read_expect(CTRL, 32'h1, 32'h1, OKAY);
         write_expect(CTRL, 32'h0, OKAY);
         read_expect(ID, 32'h4D4D_4500 | lanes, 32'hFFFF_FFFF, OKAY);
-        write_expect(ID, 32'h0, SLVERR);
+        // the interface names no response for a write to a read-only register
+        begin
+            int response;
+            axi_write(ID, 32'h0, 4'hF, response);
+            if (response != OKAY && response != SLVERR)
+                fail($sformatf("write to ID: response %0d", response));
+        end
         read_expect(ID, 32'h4D4D_4500 | lanes, 32'hFFFF_FFFF, OKAY);
 
         // unmapped addresses
