@@ -37,9 +37,11 @@
     "data": [
       "tests/cases"
     ],
-    "seconds": 14,
+    "seconds": 24,
     "plusargs": [
       "+test=workload",
+      "+test=resets",
+      "+test=crossings",
       "+test=tables",
       "+test=words",
       "+test=directed"

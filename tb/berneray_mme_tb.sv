@@ -354,7 +354,28 @@ module berneray_mme_tb;
         bit          any_value;
     } expectation_t;
 
-    expectation_t expected [CHANNELS][$];
+    // A fixed array per channel: a queue of structs inside an unpacked array
+    // lost entries on push_back under Verilator 5.046.
+    localparam int EXPECTED_MAX = 8;
+
+    expectation_t expected       [CHANNELS][EXPECTED_MAX];
+    int           expected_count [CHANNELS];
+
+    function automatic void expected_push(int channel, expectation_t entry);
+        if (expected_count[channel] == EXPECTED_MAX) begin
+            fail($sformatf("bench error: more than %0d results outstanding for channel %0d", EXPECTED_MAX, channel));
+            return;
+        end
+        expected[channel][expected_count[channel]] = entry;
+        expected_count[channel]++;
+    endfunction
+
+    function automatic void expected_pop(int channel);
+        for (int i = 1; i < expected_count[channel]; i++)
+            expected[channel][i - 1] = expected[channel][i];
+        if (expected_count[channel] > 0)
+            expected_count[channel]--;
+    endfunction
 
     int          next_word        [CHANNELS];
     logic [63:0] received         [CHANNELS][16];
@@ -374,7 +395,7 @@ module berneray_mme_tb;
     function automatic int outstanding(bit mandatory_only);
         int count = 0;
         for (int channel = 0; channel < CHANNELS; channel++)
-            foreach (expected[channel][i])
+            for (int i = 0; i < expected_count[channel]; i++)
                 if (!mandatory_only || !expected[channel][i].optional)
                     count++;
         return count;
@@ -429,7 +450,7 @@ module berneray_mme_tb;
             fail($sformatf("bench error: no case for the vector of channel %0d, exponent %0d", channel, exponent));
             return;
         end
-        expected[channel].push_back(entry);
+        expected_push(channel, entry);
     endfunction
 
     function automatic void result_transferred(logic [79:0] result);
@@ -445,7 +466,7 @@ module berneray_mme_tb;
         last_result_cycle[channel] = cycle;
 
         // first exact match, else first wildcard, past optional entries only
-        foreach (expected[channel][i]) begin
+        for (int i = 0; i < expected_count[channel]; i++) begin
             if (!expected[channel][i].any_value && expected[channel][i].result === result) begin
                 match = i;
                 break;
@@ -454,7 +475,7 @@ module berneray_mme_tb;
                 break;
         end
         if (match < 0)
-            foreach (expected[channel][i]) begin
+            for (int i = 0; i < expected_count[channel]; i++) begin
                 if (expected[channel][i].any_value) begin
                     match = i;
                     break;
@@ -464,7 +485,7 @@ module berneray_mme_tb;
             end
 
         if (match < 0) begin
-            if (expected[channel].size() == 0)
+            if (expected_count[channel] == 0)
                 fail($sformatf("channel %0d: result with no vector outstanding (duplicate or spurious): got %020h",
                                channel, result));
             else
@@ -473,13 +494,13 @@ module berneray_mme_tb;
             return;
         end
         for (int i = 0; i < match; i++)
-            void'(expected[channel].pop_front());
-        void'(expected[channel].pop_front());
+            expected_pop(channel);
+        expected_pop(channel);
     endfunction
 
     function automatic void core_reset_asserted();
         for (int channel = 0; channel < CHANNELS; channel++) begin
-            expected[channel].delete();
+            expected_count[channel] = 0;
             next_word[channel] = 0;
         end
         order_error_expected = 1'b0;
@@ -488,7 +509,7 @@ module berneray_mme_tb;
 
     function automatic void axi_reset_asserted();
         for (int channel = 0; channel < CHANNELS; channel++)
-            foreach (expected[channel][i])
+            for (int i = 0; i < expected_count[channel]; i++)
                 expected[channel][i].optional = 1'b1;
         enable_at_reset = enable_shadow;
         kernel_at_reset = kernel_shadow;
@@ -939,11 +960,11 @@ module berneray_mme_tb;
     task automatic prepare_channel(int index);
         int channel = case_channel(index);
         int waited = 0;
-        while (expected[channel].size() != 0) begin
+        while (expected_count[channel] != 0) begin
             @(posedge clk);
             if (++waited > RESULT_TIMEOUT) begin
                 fail($sformatf("channel %0d: result never arrived", channel));
-                expected[channel].delete();
+                expected_count[channel] = 0;
             end
         end
         if (kernel_shadow[channel] != case_kernel(index))
@@ -966,23 +987,23 @@ module berneray_mme_tb;
             if (++waited > RESULT_TIMEOUT) begin
                 fail($sformatf("%s: %0d results never arrived", what, outstanding(1)));
                 for (int channel = 0; channel < CHANNELS; channel++)
-                    foreach (expected[channel][i])
+                    for (int i = 0; i < expected_count[channel]; i++)
                         if (!expected[channel][i].optional)
                             $display("BENCH FAIL   missing channel %0d case %0d %020h", channel,
                                      expected[channel][i].case_index, expected[channel][i].result);
                 for (int channel = 0; channel < CHANNELS; channel++)
-                    expected[channel].delete();
+                    expected_count[channel] = 0;
             end
         end
     endtask
 
     task automatic wait_channel(int channel, string what);
         int waited = 0;
-        while (expected[channel].size() != 0) begin
+        while (expected_count[channel] != 0) begin
             @(posedge clk);
             if (++waited > RESULT_TIMEOUT) begin
                 fail($sformatf("%s: channel %0d result never arrived", what, channel));
-                expected[channel].delete();
+                expected_count[channel] = 0;
             end
         end
     endtask
@@ -1010,7 +1031,7 @@ module berneray_mme_tb;
         wait_cycles(2 * channel_cycles() + 200);
         wait_idle(what);
         for (int channel = 0; channel < CHANNELS; channel++)
-            expected[channel].delete();
+            expected_count[channel] = 0;
     endtask
 
     task automatic check_sticky(string what);
@@ -1679,7 +1700,7 @@ module berneray_mme_tb;
                     fail("words of a pending channel were not held");
                 write_enables(enable_shadow & ~(48'd1 << 9));
                 // the pending vector is dropped with its result
-                expected[9].delete();
+                expected_count[9] = 0;
             end
         join
         wait_cycles(20);
