@@ -37,9 +37,11 @@
     "data": [
       "tests/cases"
     ],
-    "seconds": 24,
+    "seconds": 32,
     "plusargs": [
       "+test=workload",
+      "+test=stalls",
+      "+test=ready",
       "+test=resets",
       "+test=crossings",
       "+test=tables",

@@ -980,10 +980,16 @@ module berneray_mme_tb;
             @(posedge clk);
     endtask
 
+    // the time-out restarts at every result, so a slow ready plan is allowed
     task automatic wait_results(string what);
         int waited = 0;
+        int seen = results_seen;
         while (outstanding(1) != 0) begin
             @(posedge clk);
+            if (results_seen != seen) begin
+                seen = results_seen;
+                waited = 0;
+            end
             if (++waited > RESULT_TIMEOUT) begin
                 fail($sformatf("%s: %0d results never arrived", what, outstanding(1)));
                 for (int channel = 0; channel < CHANNELS; channel++)
