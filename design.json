@@ -37,7 +37,7 @@
     "data": [
       "tests/cases"
     ],
-    "seconds": 32,
+    "seconds": 10,
     "plusargs": [
       "+test=workload",
       "+test=stalls",
