@@ -92,7 +92,7 @@ paths to the scan enables, which are timed at the functional period there.
 6. Later runs
 -------------
 
-The flow was run three more times while the engine's RTL kept changing,
+The flow was run four more times while the engine's RTL kept changing,
 with no change to the flow that affects placement. The figures stay
 within the placed target of -0.37 ns and move with the RTL.
 
@@ -102,6 +102,7 @@ Run                                    WNS (ns)   TNS (ns)   Hold WNS (ns)   Cel
 placed_lanes1_hierarchical_rtl1904     -0.062     -0.062     -0.362          58,249   775,877
 placed_lanes1_scan_buffers             +0.017     0.0        not kept        not kept not kept
 placed_lanes1_rtl_f736cff              -0.056     -0.118     -0.405          57,916   776,035
+placed_lanes1_flow_1f5eca2             -0.070     -0.073     -0.574          57,746   776,380
 =====================================  =========  =========  ==============  =======  ============
 
 In placed_lanes1_rtl_f736cff the worst path runs from
