@@ -17,6 +17,7 @@ module mme_cordic (
 );
 
     // ---------------------------------------------------------------- clock gates
+    reg  turning;
     reg  running;
     wire run = ~stall;
 
@@ -32,39 +33,55 @@ module mme_cordic (
 
     mme_clock_gate u_gate_vector (
         .clk         (clk),
-        .enable      (run & (start | running)),
+        .enable      (run & (start | turning | running)),
         .scan_enable (scan_enable),
         .gated_clk   (vector_clk)
     );
 
     // ---------------------------------------------------------------- iteration count
-    // The down count drives the y shifter and the up count the x shifter, so
-    // that each select net has half the load. A plain copy of the up count
-    // would be merged back by synthesis.
+    // Each half of each shifter has its own count of the shift. The y
+    // shifter counts down, and every count feeds back only on itself, so
+    // that synthesis keeps the copies apart.
     reg [3:0] iteration;
-    reg [3:0] iterations_left;
+    reg [3:0] x_shift_high;
+    reg [3:0] y_shift_left_low;
+    reg [3:0] y_shift_left_high;
+
+    wire [3:0] x_shift_low = iteration;
+    wire [3:0] y_shift_low  = ~y_shift_left_low;
+    wire [3:0] y_shift_high = ~y_shift_left_high;
+
+    wire last = running & (iteration == 4'd15);
 
     always @(posedge control_clk or negedge rst_n) begin
         if (!rst_n) begin
-            running         <= 1'b0;
-            iteration       <= 4'd0;
-            iterations_left <= 4'd15;
-            done            <= 1'b0;
+            turning           <= 1'b0;
+            running           <= 1'b0;
+            iteration         <= 4'd0;
+            x_shift_high      <= 4'd0;
+            y_shift_left_low  <= 4'd15;
+            y_shift_left_high <= 4'd15;
+            done              <= 1'b0;
         end else begin
-            if (start) begin
-                running         <= 1'b1;
-                iteration       <= 4'd0;
-                iterations_left <= 4'd15;
+            turning <= start;
+            if (turning) begin
+                running           <= 1'b1;
+                iteration         <= 4'd0;
+                x_shift_high      <= 4'd0;
+                y_shift_left_low  <= 4'd15;
+                y_shift_left_high <= 4'd15;
             end else if (running) begin
-                running         <= (iteration != 4'd15);
-                iteration       <= iteration + 4'd1;
-                iterations_left <= iterations_left - 4'd1;
+                running           <= ~last;
+                iteration         <= iteration + 4'd1;
+                x_shift_high      <= x_shift_high + 4'd1;
+                y_shift_left_low  <= y_shift_left_low - 4'd1;
+                y_shift_left_high <= y_shift_left_high - 4'd1;
             end
-            done <= running & (iteration == 4'd15);
+            done <= last;
         end
     end
 
-    assign busy = start | running | done;
+    assign busy = start | turning | running | done;
 
     // ---------------------------------------------------------------- angle table
     // atan(2^-i) in units of 2^-16 turn
@@ -91,43 +108,174 @@ module mme_cordic (
         endcase
     end
 
-    // ---------------------------------------------------------------- pre-rotation
-    // A vector in the left half-plane is turned by half a turn first.
-    wire [31:0] real_wide      = {{3{real_part[28]}}, real_part};
-    wire [31:0] imaginary_wide = {{3{imaginary_part[28]}}, imaginary_part};
-    wire        left_half      = real_part[28];
-
-    wire [31:0] start_x = left_half ? 32'd0 - real_wide      : real_wide;
-    wire [31:0] start_y = left_half ? 32'd0 - imaginary_wide : imaginary_wide;
-    wire [15:0] start_z = left_half ? 16'h8000 : 16'h0000;
-
-    // ---------------------------------------------------------------- micro-rotation
+    // ---------------------------------------------------------------- vector registers
     reg  [31:0] x;
     reg  [31:0] y;
     reg  [15:0] z;
-    reg         clockwise;
+    reg         left_half;
 
-    wire [3:0]  y_shift   = ~iterations_left;
-    wire [31:0] x_shifted = $signed(x) >>> iteration;
-    wire [31:0] y_shifted = $signed(y) >>> y_shift;
+    // The sign of y is held twice, once for each adder, so that each copy
+    // drives half the load.
+    reg         y_negative;
+    reg         y_positive;
 
-    wire [31:0] next_x = x + (y_shifted ^ {32{~clockwise}}) + {31'd0, ~clockwise};
-    wire [31:0] next_y = y + (x_shifted ^ {32{clockwise}})  + {31'd0, clockwise};
-    wire [15:0] next_z = z + (angle ^ {16{~clockwise}})     + {15'd0, ~clockwise};
+    genvar level;
+    genvar index;
 
-    // The direction has its own register, so that the sign of y loads only
-    // the y adder and shifter.
+    // ---------------------------------------------------------------- pre-rotation
+    // The amplitude is loaded as it comes, and a vector in the left
+    // half-plane is turned by half a turn in the next cycle, so that the
+    // negation does not follow the solver's adder in the same cycle. A bit
+    // of -v is the bit of v inverted where any lower bit of v is set.
+    // Every prefix level in this file is kept as a net of its own, because
+    // the area mapping otherwise folds the trees back into ripple chains
+    // that miss the cycle after placement.
+    wire [63:0] turn_operand = {y, x};
+    wire [63:0] any_lower;
+
+    generate
+        for (level = 0; level <= 5; level = level + 1) begin : lower
+            for (index = 0; index < 64; index = index + 1) begin : node
+                localparam SPAN  = level == 0 ? 1 : 1 << (level - 1);
+                localparam BELOW = (index / 32) * 32 + (((index % 32) / SPAN) * SPAN) - 1;
+
+                (* keep *) wire any;
+
+                if (level == 0) begin : bits
+                    assign any = turn_operand[index];
+                end else if (((index % 32) / SPAN) % 2 == 1) begin : combine
+                    assign any = lower[level-1].node[index].any | lower[level-1].node[BELOW].any;
+                end else begin : pass
+                    assign any = lower[level-1].node[index].any;
+                end
+            end
+        end
+
+        for (index = 0; index < 64; index = index + 1) begin : below
+            if (index % 32 == 0) begin : first
+                assign any_lower[index] = 1'b0;
+            end else begin : other
+                assign any_lower[index] = lower[5].node[index-1].any;
+            end
+        end
+    endgenerate
+
+    wire [31:0] turned_x = x ^ ({32{left_half}} & any_lower[31:0]);
+    wire [31:0] turned_y = y ^ ({32{left_half}} & any_lower[63:32]);
+
+    // ---------------------------------------------------------------- shifters
+    // Arithmetic right shifts of x and y by the iteration. Each half of a
+    // shifter takes its select bits from a count of its own, so that no
+    // select net drives more than 16 multiplexers.
+    wire [63:0] shift_in = {y, x};
+    wire [63:0] shifted;
+
+    generate
+        for (level = 0; level <= 4; level = level + 1) begin : shift
+            for (index = 0; index < 64; index = index + 1) begin : node
+                localparam DISTANCE = level == 0 ? 0 : 1 << (level - 1);
+                localparam SOURCE   = (index % 32) + DISTANCE < 32 ? index + DISTANCE : (index / 32) * 32 + 31;
+
+                wire value;
+
+                if (level == 0) begin : bits
+                    assign value = shift_in[index];
+                end else begin : stage
+                    wire select = index < 16 ? x_shift_low[level-1]  :
+                                  index < 32 ? x_shift_high[level-1] :
+                                  index < 48 ? y_shift_low[level-1]  :
+                                               y_shift_high[level-1];
+
+                    assign value = select ? shift[level-1].node[SOURCE].value : shift[level-1].node[index].value;
+                end
+
+                if (level == 4) begin : tap
+                    assign shifted[index] = value;
+                end
+            end
+        end
+    endgenerate
+
+    wire [31:0] x_shifted = shifted[31:0];
+    wire [31:0] y_shifted = shifted[63:32];
+
+    // ---------------------------------------------------------------- micro-rotation
+    // Sklansky prefix of the x and y sums side by side. The carry into each
+    // sum enters the generate term of its bit 0.
+    wire [63:0] addend_a  = {y, x};
+    wire [63:0] addend_b  = {x_shifted ^ {32{y_positive}}, y_shifted ^ {32{y_negative}}};
+    wire [1:0]  carry_in  = {y_positive, y_negative};
+    wire [63:0] carries;
+
+    generate
+        for (level = 0; level <= 5; level = level + 1) begin : prefix
+            for (index = 0; index < 64; index = index + 1) begin : node
+                localparam SPAN  = level == 0 ? 1 : 1 << (level - 1);
+                localparam BELOW = (index / 32) * 32 + (((index % 32) / SPAN) * SPAN) - 1;
+
+                (* keep *) wire carry_generate;
+                (* keep *) wire carry_propagate;
+
+                if (level == 0 && index % 32 == 0) begin : first
+                    assign carry_generate  = (addend_a[index] & addend_b[index]) |
+                                             ((addend_a[index] ^ addend_b[index]) & carry_in[index / 32]);
+                    assign carry_propagate = addend_a[index] ^ addend_b[index];
+                end else if (level == 0) begin : bits
+                    assign carry_generate  = addend_a[index] & addend_b[index];
+                    assign carry_propagate = addend_a[index] ^ addend_b[index];
+                end else if (((index % 32) / SPAN) % 2 == 1) begin : combine
+                    assign carry_generate  = prefix[level-1].node[index].carry_generate |
+                                             (prefix[level-1].node[index].carry_propagate &
+                                              prefix[level-1].node[BELOW].carry_generate);
+                    if (level < 5) begin : spread
+                        assign carry_propagate = prefix[level-1].node[index].carry_propagate &
+                                                 prefix[level-1].node[BELOW].carry_propagate;
+                    end else begin : unused
+                        assign carry_propagate = prefix[level-1].node[index].carry_propagate;
+                    end
+                end else begin : pass
+                    assign carry_generate  = prefix[level-1].node[index].carry_generate;
+                    assign carry_propagate = prefix[level-1].node[index].carry_propagate;
+                end
+            end
+        end
+
+        for (index = 0; index < 64; index = index + 1) begin : carry
+            if (index % 32 == 0) begin : first
+                assign carries[index] = carry_in[index / 32];
+            end else begin : other
+                assign carries[index] = prefix[5].node[index-1].carry_generate;
+            end
+        end
+    endgenerate
+
+    wire [63:0] sums   = addend_a ^ addend_b ^ carries;
+    wire [31:0] next_x = sums[31:0];
+    wire [31:0] next_y = sums[63:32];
+
+    // Both angle steps are formed, so that the direction only selects one.
+    wire [15:0] z_up   = z + angle;
+    wire [15:0] z_down = z - angle;
+    wire [15:0] next_z = y_negative ? z_down : z_up;
+
+    // ---------------------------------------------------------------- update
     always @(posedge vector_clk) begin
         if (start) begin
-            x         <= start_x;
-            y         <= start_y;
-            z         <= start_z;
-            clockwise <= ~start_y[31];
+            x         <= {{3{real_part[28]}}, real_part};
+            y         <= {{3{imaginary_part[28]}}, imaginary_part};
+            left_half <= real_part[28];
+        end else if (turning) begin
+            x          <= turned_x;
+            y          <= turned_y;
+            z          <= {left_half, 15'd0};
+            y_negative <= turned_y[31];
+            y_positive <= ~turned_y[31];
         end else begin
-            x         <= next_x;
-            y         <= next_y;
-            z         <= next_z;
-            clockwise <= ~next_y[31];
+            x          <= next_x;
+            y          <= next_y;
+            z          <= next_z;
+            y_negative <= next_y[31];
+            y_positive <= ~next_y[31];
         end
     end
 
