@@ -21,7 +21,7 @@ lock:
 	signoff lock
 
 bench:
-	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench --out build/signoff-bench
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants --out build/signoff-bench
 
 # ---------------------------------------------------------------- flow
 -include flow/flow.mk
