@@ -39,8 +39,8 @@ The findings are listed below in the order in which they were raised.
      - high
      - The running minimum, per lane and across lanes, carries ``r1``,
        ``r2`` and the Gram word (specification, section 3.6).
-     - Directed winners at ``d1`` = 0, 3, 20 and 47; workload compared bit
-       for bit
+     - ``directed`` (winners at ``d1`` = 0, 3, 20 and 47); ``workload``
+       compared bit for bit
    * - DR-2
      - Channel 5 (BOC, exponent 9) followed at once by channel 6 (BPSK,
        exponent 7): a kernel select or exponent read from shared state in
@@ -48,9 +48,9 @@ The findings are listed below in the order in which they were raised.
      - high
      - A context tag latched at the first tap read travels with the data to
        the result (section 3.7).
-     - Back-to-back channels with alternating kernels and exponents, 40-cycle
-       stalls at channel boundaries with next-epoch words written during
-       them
+     - ``stalls``: back-to-back channels with alternating kernels and
+       exponents, 40-cycle stalls around channel boundaries with next-epoch
+       words written during them
    * - DR-3
      - With a positive definite inverse Gram matrix the cost is negative for
        every pair with non-zero correlations, so a residual built from the
@@ -58,8 +58,8 @@ The findings are listed below in the order in which they were raised.
      - medium
      - Tap energy over the 32 taps, scaled to the cost, plus the cost,
        shifted and saturated to 14 bits (section 2.6).
-     - Pure two-path case with residual near 0 and a noisy case with a large
-       residual, against the model
+     - ``directed``: pure two-path case with residual near 0 and a noisy case
+       with a large residual, against the model
    * - DR-4
      - A receiver that raises ``res_ready`` only after ``res_valid``: the
        registered ready is 0 after reset, the pipeline never runs and the
@@ -67,7 +67,7 @@ The findings are listed below in the order in which they were raised.
      - medium
      - The interface requires ``res_ready`` to be driven without waiting for
        ``res_valid`` (interface, section 3).
-     - The testbench's ready generator under an assertion
+     - ``ready``: the ready generator under an assertion
    * - DR-5
      - ``s_axi_aresetn`` falls 0.5 ns before the ``clk`` edge of a channel
        start and RUN clears asynchronously, so core registers see different
@@ -78,8 +78,9 @@ The findings are listed below in the order in which they were raised.
        domain's synchronized reset, each domain sees the other's reset
        through a synchronizer, and table access is answered by the core's
        acknowledgement or SLVERR (specification, section 5.2).
-     - AXI reset in each ``clk`` phase around a channel start; core reset
-       during table writes with read-back; both resets at minimum length
+     - ``crossings``: AXI reset in 16 ``clk`` phases around a channel start,
+       core and AXI reset in each cycle of a table write with read-back;
+       ``resets``: both resets at minimum length, alone and together
    * - DR-6
      - A core reset empties the input buffer after words 5 and 6 of channel
        9; the sender resumes at word 7 and word 15 makes channel 9 pending
@@ -88,8 +89,8 @@ The findings are listed below in the order in which they were raised.
      - A 4-bit next-word count per channel; an out-of-order word is dropped
        with a sticky error and the channel waits for a new word 0 (interface,
        section 2).
-     - Resume after reset, repeated word 15, word 15 before word 14, channel
-       48 and above
+     - ``words``: resume after reset, repeated word 15, word 15 before word
+       14, channel 48 and above
    * - DR-7
      - The first estimate made the nearest-to-33,000 rule pick three lanes,
        whose eight macros do not fit the core's height.
@@ -105,7 +106,8 @@ The findings are listed below in the order in which they were raised.
      - low
      - Macro clocks about 0.8 ns ahead of the register leaves and hold
        buffers at the macro pins (specification, section 6).
-     - Routed hold at the fast and slow corners in both modes
+     - Routed hold at the fast and slow corners in both modes (not yet run:
+       the flow stops after placement)
    * - R2-1
      - Tap energy scaled by ``2^-e`` while the cost scales by ``2^-2e``: a
        channel fitted exactly at exponent ``e`` and sent again with doubled
@@ -114,8 +116,8 @@ The findings are listed below in the order in which they were raised.
      - high
      - The scaled energy is ``E 2^(F - 2e)`` with ``F`` = 31 fraction bits
        (specification, section 2.6 and section 9, item S-1).
-     - One fitted channel at exponents ``e - 1``, ``e`` and ``e + 1`` with
-       equal residuals
+     - ``directed``: one fitted channel at exponents ``e - 1``, ``e`` and
+       ``e + 1`` with equal residuals
    * - SR-1
      - Sixteen-bit inverse Gram coefficients cannot hold both the
        well-separated pairs (about 3,000 at ``F`` = 31 for the BPSK kernel)
@@ -133,7 +135,7 @@ The findings are listed below in the order in which they were raised.
      - None needed: results are at least 352 unstalled cycles apart and
        every unstalled cycle follows one in which ``res_ready`` was high, so
        the buffer drains first (specification, section 4).
-     - Random ``res_ready`` run: no result lost or duplicated
+     - ``ready`` and ``stalls``: no result lost or duplicated
    * - SR-3
      - The plan budgets 16 cycles for the last group's pair slots, which
        leaves a thin margin to the 600-cycle bound.
@@ -141,4 +143,14 @@ The findings are listed below in the order in which they were raised.
      - The slot order runs offsets from 16 down to 1 and interleaves the
        lane's two delays, so the last group ends after 7 slots (section
        3.5).
-     - Latency figure of the workload run
+     - ``workload``: latency figure
+   * - SR-4
+     - The first synthesis counts 37,839 cells at one lane and 56,887 at two,
+       so the rule of the plan puts the default at one lane, while the locked
+       goals (24,700 cycles per epoch, 600 cycles of latency) are the
+       two-lane figures.
+     - medium
+     - The default is one lane, as the rule requires (specification, section
+       8). The goals stay open until they are issued for one lane.
+     - ``workload``: 49,204 and 1,076 cycles against the one-lane bounds of
+       49,248 and 1,120
