@@ -8,3 +8,4 @@ placed_lanes1_hierarchical_rtl1904,1,place,-0.062,-0.062,-0.362,not run,not run,
 placed_lanes1_scan_buffers,1,place,0.017,0.0,not kept,not run,not run,not kept,not kept,1a9cbe8 with RTL working tree,placed_lanes1_hierarchical.rst
 placed_lanes1_rtl_f736cff,1,place,-0.056,-0.118,-0.405,not run,not run,776035,57916,1a9cbe8 flow with f736cff and RTL working tree,placed_lanes1_hierarchical.rst
 placed_lanes1_flow_1f5eca2,1,place,-0.070,-0.073,-0.574,not run,not run,776380,57746,1f5eca2 flow with f8f46ec and RTL working tree,placed_lanes1_hierarchical.rst
+ci_a1ab234,1,place,-0.070,-0.073,-0.574,not run,not run,618357,47087,a1ab234 clean clone (.ci/run),placed_lanes1_hierarchical.rst
