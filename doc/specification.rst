@@ -255,7 +255,7 @@ Sequencer               ``mme_sequencer``       Round-robin channel choice, cont
 Correlator              ``mme_correlator``      I and Q multiply-accumulate of one delay
 Tap energy              ``mme_tap_energy``      Energy of group 0's taps, scaled energy
 Rounder                 ``mme_rounder``         Exponent shift, round, saturate, power
-Correlation window      ``mme_window``          Last 16 + 4 x LANES rounded delays
+Correlation window      ``mme_window``          Last 16 + 2 x LANES rounded delays
 Pair evaluator          ``mme_pair_evaluator``  Cost of one pair per cycle
 Minimum compare         ``mme_minimum``         Running minimum with its operands
 Solver                  ``mme_solver``          Complex amplitudes of the winning pair
@@ -302,11 +302,13 @@ tag.
 -----------------------------------
 
 Each group's ``2 LANES`` complex sums are rounded (section 2.3) and the
-power ``P = I^2 + Q^2`` of each rounded value is formed. The window holds I,
-Q and P of the last ``16 + 4 LANES`` delays. It shifts by one group when a
-group's rounded values arrive. The extra ``2 LANES`` entries beyond the 16
-offsets and the group itself cover the overlap between the evaluation of one
-group and the arrival of the next.
+power ``P = I^2 + Q^2`` of each rounded value is formed. Each lane has one
+rounder, which takes the lane's two delays one cycle apart; the second sum
+is held meanwhile, because its accumulator restarts with the next group. The
+window holds I, Q and P of the last ``16 + 2 LANES`` delays and shifts by one
+group when a group's rounded values arrive. Every slot reads the window in
+the first stage of the pair evaluator, so all 32 slots of a group have read
+it before the next group loads, and no overlap entries are needed.
 
 3.5 Pair slots
 --------------
@@ -632,6 +634,10 @@ S-4   The plan orders offsets so that the last group's valid pairs come first
       last group after 7 slots rather than the 16 the plan budgets.
 S-5   Word 0 of a channel is always taken and restarts the channel, which the
       plan implies and the interface now states.
+S-7   The plan's window holds 16 + 4 x LANES delays and has a rounder for
+      each delay. The window holds 16 + 2 x LANES delays, because every slot
+      reads it in the evaluator's first stage, and one rounder serves each
+      lane's two delays in turn (section 3.4).
 S-6   The plan expects ``LANES = 2``. The first synthesis puts one lane
       nearest 33,000 cells, so the default is 1 (section 8), with six macros
       and the one-lane figures of section 1.
