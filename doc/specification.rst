@@ -634,11 +634,11 @@ S-4   The plan orders offsets so that the last group's valid pairs come first
       last group after 7 slots rather than the 16 the plan budgets.
 S-5   Word 0 of a channel is always taken and restarts the channel, which the
       plan implies and the interface now states.
+S-6   The plan expects ``LANES = 2``. The first synthesis puts one lane
+      nearest 33,000 cells, so the default is 1 (section 8), with six macros
+      and the one-lane figures of section 1.
 S-7   The plan's window holds 16 + 4 x LANES delays and has a rounder for
       each delay. The window holds 16 + 2 x LANES delays, because every slot
       reads it in the evaluator's first stage, and one rounder serves each
       lane's two delays in turn (section 3.4).
-S-6   The plan expects ``LANES = 2``. The first synthesis puts one lane
-      nearest 33,000 cells, so the default is 1 (section 8), with six macros
-      and the one-lane figures of section 1.
 ====  ==========================================================================
