@@ -17,7 +17,7 @@ ORFS = env -u MAKEFLAGS -u MFLAGS -u MAKELEVEL TMPDIR=/tmp \
        $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
        DESIGN_CONFIG=$(CURDIR)/flow/config.mk NUM_CORES=$(FLOW_CORES)
 
-.PHONY: FORCE synth floorplan place cells check-floorplan check-floorplan-fault
+.PHONY: FORCE synth floorplan place cts grt route final cells check-floorplan check-floorplan-fault
 
 # ---------------------------------------------------------------- stage inputs
 # A stage is redone when the content of its inputs changes, not their dates.
@@ -28,6 +28,12 @@ FLOORPLAN_INPUTS = flow/outline.tcl flow/tracks.tcl flow/routing_layers.tcl flow
                    flow/scan_replace.tcl flow/macros.tcl flow/rows.tcl flow/pdn.tcl
 PLACE_INPUTS     = flow/placement.tcl flow/after_global_place.tcl flow/scan_stitch.tcl \
                    flow/placed_repair.tcl flow/placed_timing.tcl flow/placed_picture.tcl flow/placed_picture.py
+CTS_INPUTS       = flow/clock_tree.tcl constraints/flow_test_ports.sdc
+GRT_INPUTS       = flow/routing_layers.tcl
+FINAL_INPUTS     = flow/routed_picture.tcl flow/routed_picture.py
+
+# Plain fill cells only, because the kit's decap cells break rule M1.b.
+ROUTE_FILL = FILL_CELLS='sg13g2_fill_1 sg13g2_fill_2'
 
 flow_hash = $(shell { echo "$(2)"; cat $(1); } | sha256sum | cut -c1-40)
 
@@ -40,10 +46,18 @@ endef
 SYNTH_HASH     := $(call flow_hash,$(SYNTH_INPUTS),lanes $(LANES))
 FLOORPLAN_HASH := $(call flow_hash,$(FLOORPLAN_INPUTS),$(SYNTH_HASH))
 PLACE_HASH     := $(call flow_hash,$(PLACE_INPUTS),$(FLOORPLAN_HASH))
+CTS_HASH       := $(call flow_hash,$(CTS_INPUTS),$(PLACE_HASH))
+GRT_HASH       := $(call flow_hash,$(GRT_INPUTS),$(CTS_HASH))
+ROUTE_HASH     := $(call flow_hash,/dev/null,$(GRT_HASH) $(ROUTE_FILL))
+FINAL_HASH     := $(call flow_hash,$(FINAL_INPUTS),$(ROUTE_HASH))
 
 $(eval $(call hash_stamp,$(FLOW_STAMPS)/synth.hash,$(SYNTH_HASH)))
 $(eval $(call hash_stamp,$(FLOW_STAMPS)/floorplan.hash,$(FLOORPLAN_HASH)))
 $(eval $(call hash_stamp,$(FLOW_STAMPS)/place.hash,$(PLACE_HASH)))
+$(eval $(call hash_stamp,$(FLOW_STAMPS)/cts.hash,$(CTS_HASH)))
+$(eval $(call hash_stamp,$(FLOW_STAMPS)/grt.hash,$(GRT_HASH)))
+$(eval $(call hash_stamp,$(FLOW_STAMPS)/route.hash,$(ROUTE_HASH)))
+$(eval $(call hash_stamp,$(FLOW_STAMPS)/final.hash,$(FINAL_HASH)))
 
 # ---------------------------------------------------------------- stages
 FLOW_RUN = $(ORFS) WORK_HOME=$(CURDIR)/$(FLOW_WORK) LANES=$(LANES)
@@ -68,6 +82,38 @@ $(FLOW_STAMPS)/place.done: $(FLOW_STAMPS)/place.hash $(FLOW_STAMPS)/floorplan.do
 	$(FLOW_RUN) RUN_SCRIPT=$(CURDIR)/flow/placed_repair.tcl RUN_LOG_NAME_STEM=3_6_place_repair_timing run
 	$(FLOW_RUN) RUN_SCRIPT=$(CURDIR)/flow/placed_timing.tcl RUN_LOG_NAME_STEM=3_7_placed_timing run
 	$(FLOW_RUN) RUN_SCRIPT=$(CURDIR)/flow/placed_picture.tcl RUN_LOG_NAME_STEM=3_8_placed_picture run
+	touch $@
+
+# The clock tree is the flow's own step. It writes 4_1_cts.odb, which the
+# flow copies to 4_cts.odb for global routing.
+cts: $(FLOW_STAMPS)/cts.done
+grt: $(FLOW_STAMPS)/grt.done
+route: $(FLOW_STAMPS)/route.done
+final: $(FLOW_STAMPS)/final.done
+
+$(FLOW_STAMPS)/cts.done: $(FLOW_STAMPS)/cts.hash $(FLOW_STAMPS)/place.done
+	$(FLOW_RUN) clean_cts
+	$(FLOW_RUN) RUN_SCRIPT=$(CURDIR)/flow/clock_tree.tcl RUN_LOG_NAME_STEM=4_1_cts run
+	cp $(FLOW_RESULTS)/4_1_cts.odb $(FLOW_RESULTS)/4_cts.odb
+	cp $(FLOW_RESULTS)/4_1_cts.sdc $(FLOW_RESULTS)/4_cts.sdc
+	touch $@
+
+$(FLOW_STAMPS)/grt.done: $(FLOW_STAMPS)/grt.hash $(FLOW_STAMPS)/cts.done
+	rm -f $(FLOW_RESULTS)/5_*
+	$(FLOW_RUN) do-5_1_grt
+	touch $@
+
+$(FLOW_STAMPS)/route.done: $(FLOW_STAMPS)/route.hash $(FLOW_STAMPS)/grt.done
+	rm -f $(FLOW_RESULTS)/5_2_* $(FLOW_RESULTS)/5_3_* $(FLOW_RESULTS)/5_route*
+	$(FLOW_RUN) $(ROUTE_FILL) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+	touch $@
+
+# No density fill in the block: the die's own fill covers it.
+$(FLOW_STAMPS)/final.done: $(FLOW_STAMPS)/final.hash $(FLOW_STAMPS)/route.done
+	$(FLOW_RUN) clean_finish
+	$(FLOW_RUN) FILL_CONFIG= do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report
+	$(FLOW_RUN) do-gds
+	$(FLOW_RUN) RUN_SCRIPT=$(CURDIR)/flow/routed_picture.tcl RUN_LOG_NAME_STEM=6_routed_picture run
 	touch $@
 
 # ---------------------------------------------------------------- cell counts
