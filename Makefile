@@ -23,6 +23,9 @@ lock:
 bench:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants --out build/signoff-bench
 
+# stall freeze on the RTL and on netlists
+include mk/stall_freeze.mk
+
 # ---------------------------------------------------------------- flow
 -include flow/flow.mk
 
@@ -31,7 +34,7 @@ early: $(FLOW_STAMPS)/place.done
 	signoff run $(SIGNOFF_CONFIG) --early $(FLOW_RESULTS)/3_6_place_repair_timing.odb --out build/signoff-early
 
 # ---------------------------------------------------------------- CI
-ci: cases-check bench place early check-floorplan check-floorplan-fault
+ci: cases-check bench stall-freeze stall-freeze-fault place early check-floorplan check-floorplan-fault
 
 # ---------------------------------------------------------------- sign-off
 signoff:
