@@ -5,7 +5,7 @@
 SIGNOFF_CONFIG := signoff/berneray_mme.toml
 PYTHON         ?= python3
 
-.PHONY: all ci cases cases-check bench early signoff lock clean
+.PHONY: all ci cases cases-check bench early placed-checks own-checks signoff lock clean
 
 all: bench
 
@@ -26,6 +26,9 @@ bench:
 # stall freeze on the RTL and on netlists
 include mk/stall_freeze.mk
 
+# scan flush, four-state reset and clock tree checks on a database
+include mk/own_checks.mk
+
 # ---------------------------------------------------------------- flow
 -include flow/flow.mk
 
@@ -33,11 +36,24 @@ include mk/stall_freeze.mk
 early: $(FLOW_STAMPS)/place.done
 	signoff run $(SIGNOFF_CONFIG) --early $(FLOW_RESULTS)/3_6_place_repair_timing.odb --out build/signoff-early
 
+# scan flush and reset checks on the placed database, each with its fault
+placed-checks: $(FLOW_STAMPS)/place.done
+	$(MAKE) --no-print-directory scan-flush scan-flush-fault reset-x reset-x-fault \
+	    ODB=$(FLOW_RESULTS)/3_6_place_repair_timing.odb
+
 # ---------------------------------------------------------------- CI
-ci: cases-check bench stall-freeze stall-freeze-fault place early check-floorplan check-floorplan-fault
+ci: cases-check bench stall-freeze stall-freeze-fault place early check-floorplan check-floorplan-fault \
+    placed-checks
 
 # ---------------------------------------------------------------- sign-off
-signoff:
+# The project's own checks on the final database and netlist, then every
+# check of the sign-off command.
+own-checks: $(FLOW_STAMPS)/final.done
+	$(MAKE) --no-print-directory scan-flush scan-flush-fault reset-x reset-x-fault \
+	    clock-report clock-report-fault ODB=$(FLOW_RESULTS)/6_final.odb
+	$(MAKE) --no-print-directory stall-freeze-netlist NETLIST=$(FLOW_RESULTS)/6_final.v
+
+signoff: own-checks
 	signoff run $(SIGNOFF_CONFIG)
 
 clean:

@@ -1,0 +1,232 @@
+# ============================================================================
+# clock_report.tcl : clock tree latency, skew and fanout report
+# ============================================================================
+
+# openroad -exit scripts/clock_report.tcl, with CLOCK_ODB (database with a
+# built tree), CLOCK_LIBS (slow-corner Liberty files), CLOCK_SDC
+# (functional constraints), CLOCK_RC (layer resistance and capacitance),
+# CLOCK_REPORT (report file) and optionally CLOCK_SPEF in the environment.
+# Exits 1 on any miss.
+
+set failures 0
+set report_lines {}
+proc say {line} {
+    global report_lines
+    puts $line
+    lappend report_lines $line
+}
+proc fail {message} {
+    global failures
+    say "FAIL  $message"
+    incr failures
+}
+
+# ---------------------------------------------------------------- limits
+# The specification asks for macro clocks about 0.8 ns ahead of the
+# register leaves at the slow corner, and a clock fanout of at most 8.
+set ahead_min   0.5
+set ahead_max   1.1
+set fanout_max  8
+set clock_names {clk s_axi_aclk}
+
+# ---------------------------------------------------------------- design and timing
+foreach name {CLOCK_ODB CLOCK_SDC CLOCK_RC CLOCK_REPORT CLOCK_LIBS} {
+    if {![info exists ::env($name)] || $::env($name) eq ""} {
+        puts "FAIL  $name is not set"
+        exit 1
+    }
+}
+foreach file [list $::env(CLOCK_ODB) $::env(CLOCK_SDC) $::env(CLOCK_RC) {*}$::env(CLOCK_LIBS)] {
+    if {![file readable $file]} {
+        puts "FAIL  cannot read $file"
+        exit 1
+    }
+}
+
+foreach lib $::env(CLOCK_LIBS) {
+    read_liberty $lib
+}
+read_db $::env(CLOCK_ODB)
+read_sdc $::env(CLOCK_SDC)
+set_propagated_clock [all_clocks]
+
+source $::env(CLOCK_RC)
+if {[info exists ::env(CLOCK_SPEF)] && $::env(CLOCK_SPEF) ne ""} {
+    read_spef $::env(CLOCK_SPEF)
+    set parasitics "SPEF $::env(CLOCK_SPEF)"
+} else {
+    estimate_parasitics -placement
+    set parasitics "estimated from placement"
+}
+
+set block [ord::get_db_block]
+say "clock_report.tcl: $::env(CLOCK_ODB), slow corner, parasitics $parasitics"
+
+# ---------------------------------------------------------------- clock nets
+# Walk each clock from its port through buffers, inverters and clock gates.
+# Every other input on a clock net is a leaf.
+proc clock_output {inst} {
+    set master [[$inst getMaster] getName]
+    if {[regexp {^sg13g2_(buf_\d+|dlygate\w+)$} $master]} {
+        return X
+    }
+    if {[regexp {^sg13g2_inv_\d+$} $master]} {
+        return Y
+    }
+    if {[$inst findITerm GCLK] ne "NULL"} {
+        return GCLK
+    }
+    return ""
+}
+
+set largest_fanout 0
+set over_limit {}
+set buffer_count 0
+foreach clock $clock_names {
+    set port [$block findBTerm $clock]
+    if {$port eq "NULL" || [$port getNet] eq "NULL"} {
+        fail "no clock port $clock"
+        continue
+    }
+    set pending [list [$port getNet]]
+    set seen [dict create]
+    set fanout($clock) 0
+    set nets($clock) 0
+    while {[llength $pending]} {
+        set net [lindex $pending 0]
+        set pending [lrange $pending 1 end]
+        if {[dict exists $seen $net]} {
+            continue
+        }
+        dict set seen $net 1
+        incr nets($clock)
+        set loads 0
+        foreach iterm [$net getITerms] {
+            if {![$iterm isInputSignal]} {
+                continue
+            }
+            incr loads
+            set inst [$iterm getInst]
+            set output [clock_output $inst]
+            if {$output ne "" && [[$iterm getMTerm] getName] in {A CLK}} {
+                set next [[$inst findITerm $output] getNet]
+                if {$next ne "NULL"} {
+                    lappend pending $next
+                }
+                if {$output ne "GCLK"} {
+                    incr buffer_count
+                }
+            }
+        }
+        foreach bterm [$net getBTerms] {
+            if {[$bterm getIoType] eq "OUTPUT"} {
+                incr loads
+            }
+        }
+        set fanout($clock) [expr {max($fanout($clock), $loads)}]
+        if {$loads > $fanout_max} {
+            lappend over_limit [list $loads [string map {\\ ""} [$net getName]] $clock]
+        }
+    }
+    set largest_fanout [expr {max($largest_fanout, $fanout($clock))}]
+}
+
+# ---------------------------------------------------------------- leaves
+# Latency is the late arrival of the rising clock edge at each clock pin.
+proc mean {values} {
+    return [expr {[tcl::mathop::+ 0.0 {*}$values] / max(1, [llength $values])}]
+}
+
+set unclocked {}
+foreach pin [all_registers -clock_pins] {
+    if {[llength [get_property $pin clocks]] == 0} {
+        lappend unclocked [get_full_name $pin]
+    }
+}
+
+foreach clock $clock_names {
+    set register_latency($clock) {}
+    set macro_pins($clock) {}
+    foreach pin [all_registers -clock $clock -clock_pins] {
+        set latency [get_property $pin arrival_max_rise]
+        if {[[[sta::sta_to_db_inst [get_cells -of_objects $pin]] getMaster] isBlock]} {
+            lappend macro_pins($clock) [list [get_full_name $pin] $latency]
+        } else {
+            lappend register_latency($clock) $latency
+        }
+    }
+}
+
+# ---------------------------------------------------------------- report
+say ""
+say [format "%-12s %8s %8s %8s %8s %8s %6s %8s" clock leaves "min ns" "mean ns" "max ns" "skew ns" nets fanout]
+foreach clock $clock_names {
+    set values $register_latency($clock)
+    if {![llength $values]} {
+        fail "no register leaf on $clock"
+        continue
+    }
+    set minimum [tcl::mathfunc::min {*}$values]
+    set maximum [tcl::mathfunc::max {*}$values]
+    set average($clock) [mean $values]
+    say [format "%-12s %8d %8.3f %8.3f %8.3f %8.3f %6d %8d" $clock [llength $values] \
+        $minimum $average($clock) $maximum [expr {$maximum - $minimum}] $nets($clock) $fanout($clock)]
+}
+say "clock buffers and inverters in the trees: $buffer_count"
+if {$buffer_count == 0} {
+    fail "no buffer on any clock net, so no tree is built"
+}
+
+say ""
+say [format "%-44s %-12s %10s %10s" "macro clock pin" clock "latency ns" "ahead ns"]
+foreach clock $clock_names {
+    foreach entry [lsort -index 0 $macro_pins($clock)] {
+        lassign $entry pin latency
+        if {![info exists average($clock)]} {
+            continue
+        }
+        set ahead [expr {$average($clock) - $latency}]
+        say [format "%-44s %-12s %10.3f %10.3f" $pin $clock $latency $ahead]
+        if {$clock eq "clk" && ($ahead < $ahead_min || $ahead > $ahead_max)} {
+            fail [format "macro clock %s is %.3f ns ahead of the mean clk register leaf, outside %.1f to %.1f ns" \
+                $pin $ahead $ahead_min $ahead_max]
+        }
+    }
+}
+if {![llength $macro_pins(clk)]} {
+    fail "no macro clock pin on clk"
+}
+
+say ""
+if {[llength $over_limit]} {
+    set ranked [lsort -integer -decreasing -index 0 $over_limit]
+    foreach entry [lrange $ranked 0 9] {
+        lassign $entry loads net clock
+        fail "clock net $net ($clock) drives $loads loads, more than $fanout_max"
+    }
+    if {[llength $ranked] > 10} {
+        fail "[expr {[llength $ranked] - 10}] more clock nets drive more than $fanout_max loads"
+    }
+}
+say "largest clock net fanout: $largest_fanout"
+
+if {[llength $unclocked]} {
+    foreach pin [lrange [lsort $unclocked] 0 9] {
+        fail "register clock pin $pin is reached by no clock"
+    }
+    if {[llength $unclocked] > 10} {
+        fail "[expr {[llength $unclocked] - 10}] more register clock pins are reached by no clock"
+    }
+}
+say "register clock pins without a clock: [llength $unclocked] of [llength [all_registers -clock_pins]]"
+
+# ---------------------------------------------------------------- verdict
+if {$failures} {
+    say "clock report: FAIL, $failures misses"
+} else {
+    say "clock report: PASS"
+}
+set file [open $::env(CLOCK_REPORT) w]
+puts $file [join $report_lines "\n"]
+close $file
+exit [expr {$failures ? 1 : 0}]
