@@ -433,7 +433,8 @@ sequencer and its counters, the memory read enables, the read-data capture
 registers, correlators, tap energy, rounders, window, pair evaluators,
 minimum compare, solver and CORDIC. The freeze acts through the clock gates
 of the pipeline stages and through the memory enables, so the stall net
-reaches about 60 gate enables and the seven memories rather than every flop.
+reaches 42 gate enables and the six memories (at one lane) rather than every
+flop.
 A memory that has been read keeps its output while the stall lasts, because
 no read is issued.
 
@@ -581,10 +582,23 @@ TopMetal1 only. The static IR drop limit is 3% of the supply on each rail.
 7.4 Clock trees
 ---------------
 
-The ``clk`` tree feeds the macros from near its root, about 0.8 ns ahead of
-the register leaves at the slow corner, and the registers through the about
-60 stage clock gates. The ``s_axi_aclk`` tree feeds the register file only.
-The fanout of every clock buffer is at most 8.
+The register trees of both clocks are built by the flow's tree builder with
+at most 8 loads on any clock net. The ``clk`` tree reaches the registers
+through the 42 stage clock gates and the ungated registers. The tree builder
+moves each clock gate next to its registers, so the gate enable nets,
+including the stall, are buffered again after the tree is built.
+
+The macros are taken off the ``clk`` tree before it is built and get a
+branch of their own: a chain of buffers from the ``clk`` pin to the middle
+of the macro column, then one buffer at each macro's clock pin. The chain's
+length is sized from the measured register latency so that the macro clock
+pins lead the mean register leaf by 0.8 ns at the slow corner, within one
+stage (about 0.06 ns).
+
+The ``s_axi_aclk`` tree feeds the register file only and would reach it
+about 1.7 ns before ``clk`` reaches the core. A chain of buffers at its root
+brings its mean register latency to that of ``clk``, so the crossings
+between the two clocks need no hold buffers for skew.
 
 8 Size
 ======

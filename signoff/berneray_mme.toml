@@ -42,3 +42,28 @@ reason = "scan chains are stitched after global placement"
 what   = "latch"
 names  = ["scan_lockup_*"]
 reason = "lockup latches where a scan chain passes from clk to s_axi_aclk"
+
+[[allow]]
+what   = "constant_output"
+names  = ["s_axi_bresp[0]", "s_axi_rresp[0]"]
+reason = "responses are OKAY or SLVERR only, so bit 0 of each is always 0"
+
+[[allow]]
+what   = "unread_input"
+names  = ["s_axi_araddr[0]", "s_axi_araddr[1]", "s_axi_awaddr[0]", "s_axi_awaddr[1]"]
+reason = "registers are 32-bit words, so address bits 1:0 are ignored"
+
+# ---------------------------------------------------------------- crossings
+[[crossing]]
+scheme = "reset"
+from   = ["rst_n"]
+to     = ["u_reset_core.first_stage", "u_reset_core.second_stage"]
+modes  = ["func"]
+reason = "asynchronous assertion, release through the two-stage core reset synchronizer"
+
+[[crossing]]
+scheme = "reset"
+from   = ["s_axi_aresetn"]
+to     = ["u_reset_axi.first_stage", "u_reset_axi.second_stage"]
+modes  = ["func"]
+reason = "asynchronous assertion, release through the two-stage AXI reset synchronizer"
