@@ -29,7 +29,7 @@ FLOORPLAN_INPUTS = flow/outline.tcl flow/tracks.tcl flow/routing_layers.tcl flow
 PLACE_INPUTS     = flow/placement.tcl flow/after_global_place.tcl flow/scan_stitch.tcl \
                    flow/placed_repair.tcl flow/placed_timing.tcl flow/placed_picture.tcl flow/placed_picture.py
 CTS_INPUTS       = flow/clock_tree.tcl constraints/flow_test_ports.sdc
-GRT_INPUTS       = flow/routing_layers.tcl
+GRT_INPUTS       = flow/routing_layers.tcl flow/route_capacity.tcl
 FINAL_INPUTS     = flow/routed_picture.tcl flow/routed_picture.py
 
 # Plain fill cells only, because the kit's decap cells break rule M1.b.
@@ -100,7 +100,7 @@ $(FLOW_STAMPS)/cts.done: $(FLOW_STAMPS)/cts.hash $(FLOW_STAMPS)/place.done
 
 $(FLOW_STAMPS)/grt.done: $(FLOW_STAMPS)/grt.hash $(FLOW_STAMPS)/cts.done
 	rm -f $(FLOW_RESULTS)/5_*
-	$(FLOW_RUN) do-5_1_grt
+	$(FLOW_RUN) PRE_GLOBAL_ROUTE_TCL=$(CURDIR)/flow/route_capacity.tcl do-5_1_grt
 	touch $@
 
 $(FLOW_STAMPS)/route.done: $(FLOW_STAMPS)/route.hash $(FLOW_STAMPS)/grt.done
