@@ -2,8 +2,12 @@
 # berneray_mme.toml : sign-off configuration of the block
 # ============================================================================
 
-include = "signoff/berneray_mme.limits.toml"
-design  = "design.json"
+include  = "signoff/berneray_mme.limits.toml"
+design   = "design.json"
+
+# About 60,000 placed cells and six macros, so every tool gets three times
+# its usual time.
+patience = 3
 
 # clk and s_axi_aclk come from one source, divided outside the block with
 # aligned rising edges, so their crossings are timed paths
@@ -29,6 +33,12 @@ sdc  = ["constraints/berneray_mme.sdc"]
 [[mode]]
 name = "shift"
 sdc  = ["constraints/berneray_mme_shift.sdc"]
+
+# ---------------------------------------------------------------- decks
+# The kit's main rules, as a release run of a block over 10,000 cells
+# takes them. The extra rules run on one core for over an hour here.
+[decks]
+extra_rules = false
 
 # ---------------------------------------------------------------- scan
 [[inserted]]

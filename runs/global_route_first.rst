@@ -1,0 +1,40 @@
+.. Run record: first global route
+
+First global route
+==================
+
+The first global route of the clock tree database ran with the placement's
+capacity settings (Metal1 0.80, Metal2 0.65, Metal3 0.50, Metal4 to
+TopMetal1 0.15). After 30 iterations it still had overflow and began to
+drop the clock nets' non-default rules one net at a time, each followed by
+another 30 iterations of about 20 s. The run was stopped after three such
+rounds (about 25 minutes).
+
+A trial with the rules removed and overflow allowed showed 121 overflows in
+106 places, all small:
+
+::
+
+    Layer         Resource   Demand   Usage (%)   Max H / Max V / Total Overflow
+    Metal3          280791   134356      47.85%        1 /  0 / 15
+    Metal4          387970   103841      26.77%        1 /  5 / 14
+    Metal5          528028   110770      20.98%        2 /  0 / 84
+
+They lay along the west edge of the macro column (x 400 to 500 um, y 850 to
+1,600 um) and in the channel above the Gram memory, where it is narrower
+than the others (x 550 to 650 um, y 550 to 700 um). There, signals climb to
+Metal5 and TopMetal1, the only layers that cross the macros.
+flow/route_capacity.tcl raises the capacity of Metal3 (0.35) and of Metal4
+to TopMetal1 (0.05) at global routing only, and the same trial then ended
+with no overflow on any layer (total usage 26%, wire length 4.12 m).
+
+The first flow run with the new capacity still began with the clock nets'
+non-default rules. It dropped two of them, 30 iterations each, and then
+stopped after 21 minutes:
+
+::
+
+    [ERROR GRT-0183] Net u_engine/rounder\[0\].u_rounder/hold_clk: heap underflow during 3D maze routing.
+
+The same script now takes the rule off every clock net before global
+routing, as the trial did.
