@@ -38,3 +38,10 @@ stopped after 21 minutes:
 
 The same script now takes the rule off every clock net before global
 routing, as the trial did.
+
+Without the rule the flow's 30 iterations ended with 13 overflows of one
+track each, 11 on Metal5 and 2 on Metal3, at the west ends of the channel
+between tap banks 1 and 2 (x 439 to 490 um, y 1,368 to 1,526 um) and along
+the Gram memory's west edge (x 590 to 612 um, y 547 to 734 um), and the
+step stopped with GRT-0116. Global routing now allows that residue and
+leaves it to the detailed router, with 10 congestion iterations.
