@@ -21,7 +21,7 @@ lock:
 	signoff lock
 
 bench:
-	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants --out build/signoff-bench
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out build/signoff-bench
 
 # stall freeze on the RTL and on netlists
 include mk/stall_freeze.mk

@@ -37,7 +37,7 @@
     "data": [
       "tests/cases"
     ],
-    "seconds": 10,
+    "seconds": 16,
     "plusargs": [
       "+test=workload",
       "+test=stalls",
@@ -45,6 +45,7 @@
       "+test=resets",
       "+test=crossings",
       "+test=tables",
+      "+test=tail_resets",
       "+test=words",
       "+test=directed"
     ]

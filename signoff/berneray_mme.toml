@@ -77,3 +77,19 @@ from   = ["s_axi_aresetn"]
 to     = ["u_reset_axi.first_stage", "u_reset_axi.second_stage"]
 modes  = ["func"]
 reason = "asynchronous assertion, release through the two-stage AXI reset synchronizer"
+
+# ---------------------------------------------------------------- coverage
+[[coverage.exclude]]
+module = "mme_regfile"
+text   = ["if (write_offered) begin"]
+reason = "AXI4-Lite keeps AWVALID and WVALID high until their readies; the state is entered only with both high, so both are still high in it"
+
+[[coverage.exclude]]
+module = "mme_regfile"
+text   = ["if (s_axi_arvalid) begin"]
+reason = "AXI4-Lite keeps ARVALID high until ARREADY; the state is entered only with ARVALID high, so it is still high in it"
+
+[[coverage.exclude]]
+module = "mme_reset_sync"
+text   = ["test_mode ? reset_n : second_stage"]
+reason = "test_mode is high only in shift mode, which the scan shift simulation runs; the functional bench holds it low"

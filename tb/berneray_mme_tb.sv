@@ -29,6 +29,8 @@ module berneray_mme_tb;
     localparam int GROUP_EXPONENT_EDGES   = 8;
     localparam int GROUP_LATENCY          = 9;
     localparam int GROUP_WORDS            = 10;
+    localparam int GROUP_COMPARE          = 11;
+    localparam int GROUP_LAST             = GROUP_COMPARE;
 
     // word stream operations
     localparam int STREAM_END    = 0;
@@ -71,6 +73,13 @@ module berneray_mme_tb;
     // the receiver's ready never stays low longer than this
     localparam int READY_LOW_MAX  = 64;
 
+    // STATUS polls after a core reset, about 70 clk cycles
+    localparam int IDLE_POLLS     = 8;
+
+    // core resets land this many cycles ahead of a result
+    localparam int TAIL_LEAD_MIN  = 1;
+    localparam int TAIL_LEAD_MAX  = 40;
+
 
     // ------------------------------------------------------------------------
     // Clocks
@@ -91,8 +100,8 @@ module berneray_mme_tb;
     // Design
     // ------------------------------------------------------------------------
 
-    logic        rst_n         = 1'b0;
-    logic        s_axi_aresetn = 1'b0;
+    logic        rst_n         = 1'b1;
+    logic        s_axi_aresetn = 1'b1;
 
     logic [63:0] vec_data      = '0;
     logic [5:0]  vec_channel   = '0;
@@ -238,7 +247,7 @@ module berneray_mme_tb;
         $readmemh("tests/cases/case_controls.hex", case_controls);
         $readmemh("tests/cases/case_results.hex", case_results);
         $readmemh("tests/cases/word_stream.hex", word_stream);
-        case_count = int'(case_groups[GROUP_WORDS][31:16]) + int'(case_groups[GROUP_WORDS][15:0]);
+        case_count = int'(case_groups[GROUP_LAST][31:16]) + int'(case_groups[GROUP_LAST][15:0]);
     end
 
     function automatic int group_first(int group);
@@ -1085,13 +1094,22 @@ module berneray_mme_tb;
             s_axi_aresetn = 1'b1;
     endtask
 
+    // A core reset returns the engine to idle, so with no vector sent since,
+    // STATUS.IDLE reads 1 in every poll after the release.
+    task automatic check_idle_after_reset(string what, int polls);
+        logic [31:0] status;
+        for (int poll = 0; poll < polls; poll++) begin
+            read_status(status);
+            if (!status[STATUS_IDLE])
+                fail($sformatf("%s: STATUS.IDLE low at poll %0d after the core reset, with no vector sent", what, poll));
+        end
+    endtask
+
     // ------------------------------------------------------------------------
     // Set-up
     // ------------------------------------------------------------------------
 
     task automatic start_block();
-        rst_n = 1'b0;
-        s_axi_aresetn = 1'b0;
         run_shadow = 1'b0;
         enable_shadow = '0;
         kernel_shadow = '0;
@@ -1105,6 +1123,13 @@ module berneray_mme_tb;
         end
         order_error_expected = 1'b0;
         channel_error_expected = 1'b0;
+
+        // The resets fall two cycles after the start, so that every
+        // asynchronous reset sees an edge, also where its register's clock
+        // gate is closed from a random start state.
+        wait_cycles(2);
+        rst_n = 1'b0;
+        s_axi_aresetn = 1'b0;
         wait_cycles(2);
         checking = 1'b1;
         wait_cycles(RESET_CYCLES + 2);
@@ -1112,6 +1137,7 @@ module berneray_mme_tb;
         rst_n = 1'b1;
         s_axi_aresetn = 1'b1;
         wait_cycles(6);
+        check_idle_after_reset("start", IDLE_POLLS);
         read_lanes();
     endtask
 
@@ -1750,6 +1776,35 @@ module berneray_mme_tb;
         order_error_expected = 1'b0;
         channel_error_expected = 1'b0;
         w1c_sweep();
+        held_words_every_channel();
+    endtask
+
+    // Each channel in turn is made pending with RUN clear, and words of its
+    // next vector are offered. Only the port register and the two buffer
+    // entries may take them. Clearing the enable then drops the pending
+    // vector and releases the words.
+    task automatic held_words_every_channel();
+        int first = group_first(GROUP_WORKLOAD);
+        int next = group_first(GROUP_ALTERNATE);
+        write_run(1'b0);
+        for (int channel = 0; channel < CHANNELS; channel++) begin
+            prepare_channel(first + channel);
+            send_case(first + channel);
+            fork
+                send_case_words(next + channel, 0, 4);
+                begin
+                    wait_cycles(60);
+                    if (next_word[channel] > 3)
+                        fail($sformatf("channel %0d: %0d words taken for a pending channel, at most 3 may be",
+                                       channel, next_word[channel]));
+                    write_enables(enable_shadow & ~(48'd1 << channel));
+                    expected_count[channel] = 0;
+                end
+            join
+            write_enables({CHANNELS{1'b1}});
+        end
+        write_run(1'b1);
+        wait_idle("held words of every channel");
     endtask
 
     // The write is taken first and the read after the write's response.
@@ -1891,8 +1946,8 @@ module berneray_mme_tb;
     // ------------------------------------------------------------------------
 
     task automatic test_directed();
-        int groups [6] = '{GROUP_WINNERS, GROUP_RESIDUAL, GROUP_EXPONENT_SCALING, GROUP_TIES,
-                           GROUP_SATURATION, GROUP_EXPONENT_EDGES};
+        int groups [7] = '{GROUP_WINNERS, GROUP_RESIDUAL, GROUP_EXPONENT_SCALING, GROUP_TIES,
+                           GROUP_SATURATION, GROUP_EXPONENT_EDGES, GROUP_COMPARE};
         int scaling = group_first(GROUP_EXPONENT_SCALING);
         configure(GROUP_WORKLOAD);
         result_log.delete();
@@ -1927,6 +1982,64 @@ module berneray_mme_tb;
     endtask
 
     // ------------------------------------------------------------------------
+    // Test: core resets across the result tail
+    // ------------------------------------------------------------------------
+
+    // The latency of one case on an idle engine is measured first. A core
+    // reset then lands in each cycle of a window ahead of that case's result,
+    // across the minimum compare, the solver, both CORDIC units and the result
+    // buffer. A result that leaves before the reset is checked as usual and
+    // none may follow it. STATUS.IDLE must stay high after the reset. A core
+    // reset with every channel pending and RUN clear must leave none pending,
+    // and the next vectors give their exact results.
+    task automatic test_tail_resets();
+        int index = group_first(GROUP_LATENCY);
+        int channel = case_channel(index);
+        int latency;
+        configure(GROUP_WORKLOAD);
+        prepare_channel(index);
+        wait_cycles(8);
+        send_case(index);
+        wait_results("tail latency");
+        latency = int'(last_result_cycle[channel] - completed_cycle[channel]);
+        $display("tail latency of case %0d (channel %0d): %0d cycles", index, channel, latency);
+
+        for (int lead = TAIL_LEAD_MIN; lead <= TAIL_LEAD_MAX; lead++) begin
+            longint reset_cycle;
+            wait_idle("tail resets");
+            wait_cycles(8);
+            send_case(index);
+            reset_cycle = completed_cycle[channel] + latency - lead;
+            while (cycle < reset_cycle - 1)
+                @(posedge clk);
+            pulse_resets(1'b1, 1'b0, lead % 2 == 1, 0);
+            check_idle_after_reset($sformatf("tail reset %0d cycles ahead", lead), IDLE_POLLS);
+            wait_core_ready();
+        end
+
+        // a core reset clears every pending bit, so no channel starts
+        write_run(1'b0);
+        for (int next = group_first(GROUP_WORKLOAD); next < group_first(GROUP_WORKLOAD) + CHANNELS; next++) begin
+            prepare_channel(next);
+            send_case(next);
+        end
+        wait_cycles(20);
+        pulse_resets(1'b1, 1'b0, 1'b0, 0);
+        check_idle_after_reset("core reset with channels pending", IDLE_POLLS);
+        wait_core_ready();
+        write_run(1'b1);
+        wait_cycles(channel_cycles() + latency_bound());
+        check_idle_after_reset("RUN set after the core reset", 2);
+
+        // exact results after the last reset
+        for (int next = group_first(GROUP_LATENCY); next < group_first(GROUP_LATENCY) + group_size(GROUP_LATENCY); next++) begin
+            prepare_channel(next);
+            send_case(next);
+        end
+        wait_idle("after tail resets");
+    endtask
+
+    // ------------------------------------------------------------------------
     // Main
     // ------------------------------------------------------------------------
 
@@ -1940,15 +2053,16 @@ module berneray_mme_tb;
 
         start_block();
         case (test_name)
-            "workload":  test_workload();
-            "stalls":    test_stalls();
-            "ready":     test_ready();
-            "resets":    test_resets();
-            "crossings": test_crossings();
-            "tables":    test_tables();
-            "words":     test_words();
-            "directed":  test_directed();
-            default:     fail($sformatf("unknown test %s", test_name));
+            "workload":    test_workload();
+            "stalls":      test_stalls();
+            "ready":       test_ready();
+            "resets":      test_resets();
+            "crossings":   test_crossings();
+            "tables":      test_tables();
+            "tail_resets": test_tail_resets();
+            "words":       test_words();
+            "directed":    test_directed();
+            default:       fail($sformatf("unknown test %s", test_name));
         endcase
 
         // nothing outstanding, nothing late

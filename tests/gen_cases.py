@@ -27,7 +27,7 @@ BOC           = 1
 # group order is shared with the testbench
 GROUPS = ["workload", "alternate", "alternate_next", "winners", "residual",
           "exponent_scaling", "ties", "saturation", "exponent_edges",
-          "latency", "words"]
+          "latency", "words", "compare"]
 
 STREAM_END    = 0
 STREAM_WORD   = 1
@@ -300,6 +300,63 @@ def ties():
     return cases
 
 
+# ---------------------------------------------------------------- minimum compare
+def evaluation_order(index):
+    """Group and slot in which one lane evaluates a pair (specification, section 3.5)."""
+    direct = index // 16
+    offset = index % 16 + 1
+    reflected = direct + offset
+    return reflected // 2, 2 * (16 - offset) + reflected % 2
+
+
+def ranked_pairs(case):
+    costs = case.costs()
+    return costs, sorted(costs, key=lambda index: (costs[index], index))
+
+
+def compare_edges():
+    """Winners that the running minimum must take on its lowest key bits.
+
+    The exponents are far above the tracking exponent, so that the rounded
+    correlations are a few units and costs come close or tie. The order
+    conditions hold at one lane, the default.
+    """
+    cases = []
+
+    # the two lowest costs differ in bit 2 alone, and the winner comes later
+    near = Case("costs differ in bit 2", 24, BPSK,
+                signal(BPSK, [(10, 8000, 2 * math.pi / 3), (56, 8000, 0.0)]), 23)
+    costs, ranked = ranked_pairs(near)
+    winner, second = ranked[0], ranked[1]
+    assert costs[winner] ^ costs[second] == 4, (costs[winner], costs[second])
+    assert evaluation_order(second) < evaluation_order(winner)
+    cases.append(near)
+
+    # an exact tie whose lower pair index is evaluated later
+    later = Case("tie won by a later pair", 25, BPSK,
+                 signal(BPSK, [(11, 12000, 0.0), (37, 16000, 4 * math.pi / 3),
+                               (27, 16000, 5 * math.pi / 3)]), 26)
+    costs, ranked = ranked_pairs(later)
+    winner, second = ranked[0], ranked[1]
+    assert costs[winner] == costs[second] and winner < second
+    assert evaluation_order(second) < evaluation_order(winner)
+    cases.append(later)
+
+    # An exact tie between pair indices that agree in bits 9:8, where the
+    # later one has a 0 in bits 7:0 where the winner has a 1. The lower
+    # byte then borrows across the compare's first span.
+    borrow = Case("tie across the low index byte", 26, BPSK, signal(BPSK, [(41, 9000, 0.0)]))
+    costs, ranked = ranked_pairs(borrow)
+    winner = ranked[0]
+    assert any(costs[index] == costs[winner]
+               and evaluation_order(index) > evaluation_order(winner)
+               and index >> 8 == winner >> 8
+               and winner & ~index & 0xFF
+               for index in ranked[1:])
+    cases.append(borrow)
+    return cases
+
+
 def saturation(rng):
     cases = []
     for kernel in (BPSK, BOC):
@@ -446,6 +503,7 @@ def main():
     groups["latency"] = latency(by_name, work)
     stream_cases, stream_ops = word_streams(random.Random(8), work)
     groups["words"] = stream_cases
+    groups["compare"] = compare_edges()
 
     for first, second in zip(groups["alternate"], groups["alternate_next"]):
         assert first.kernel != second.kernel and first.exponent != second.exponent

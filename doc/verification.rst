@@ -1,0 +1,258 @@
+.. ===========================================================================
+.. verification.rst : Berneray-MME testbench, mutants and coverage
+.. ===========================================================================
+
+==========================
+Berneray-MME verification
+==========================
+
+1 Testbench
+===========
+
+Berneray-MME is verified at its ports by one self-checking SystemVerilog
+testbench, ``tb/berneray_mme_tb.sv``, written from the specification and the
+interface description. Verilator builds it once with the RTL, and each run is
+chosen by ``+test=NAME``. Every run starts from both resets, drives ``clk``
+at 7.30 ns and ``s_axi_aclk`` at 14.6 ns with aligned rising edges, loads the
+kernel and inverse Gram tables over AXI4-Lite and ends with ``BENCH PASS`` or
+``BENCH FAIL``. A watchdog ends a run after 400,000 ``clk`` cycles.
+
+The testbench never reads inside the design. Outputs are sampled 0.1 ns ahead
+of each ``clk`` edge and inputs change 0.2 ns after it. The result ready is
+drawn from a plan made before the run and never waits for ``res_valid``.
+
+2 Reference results
+===================
+
+Every expected result comes from the reference model. ``tests/gen_cases.py``
+builds the kernel and inverse Gram tables, the vectors of every case with its
+channel, exponent and kernel select, and the 80-bit result that the model
+gives for each, and writes them to ``tests/cases/``. The testbench reads
+these files and types in no result of its own.
+
+When word 15 of a vector is transferred, the testbench applies the word rules
+of the interface (section 2) to find whether the channel becomes pending, then
+looks up the case whose channel, exponent, kernel select and 16 words equal
+what was sent, and queues its result for the channel. A result at the port
+must equal the first queued result of its channel. Results of one channel
+leave in order, and a result with nothing queued is a duplicate and fails. A
+vector cut by a reset or by a cleared enable has its entry removed or marked
+as one that may be lost. ``make cases-check`` fails when the committed cases
+differ from what the generator writes.
+
+3 Runs
+======
+
+The runs are listed below with the review finding or the section of the
+specification (S) or interface (I) that each covers.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 34 34 20
+
+   * - Run
+     - Drives
+     - Checks
+     - Covers
+   * - ``workload``
+     - 48 channels of random two-path vectors, ready always high, then seven
+       single channels on an idle engine
+     - Every result bit for bit, round-robin order, epoch and latency against
+       the one-lane bounds (``FIGURE`` lines)
+     - DR-1, SR-3, SR-4
+   * - ``stalls``
+     - Back-to-back channels of alternating kernel and exponent, 40-cycle
+       stalls swept across each channel boundary, next epoch's words and
+       kernel selects written during them, then a random ready
+     - Exact results, none lost or repeated, ``res_data`` stable while held
+     - DR-2, SR-2, S 4
+   * - ``ready``
+     - Workload under a random ready, gaps between words, next epoch's words
+       waiting behind pending channels
+     - Exact results, ready never waits for ``res_valid``
+     - DR-4, SR-2
+   * - ``resets``
+     - Core, AXI, both and staggered resets of minimum length in random
+       traffic, access offered at the release
+     - Ready and valid outputs low during and after each reset, CORE_RESET
+       seen, access taken after the release, exact results afterwards
+     - DR-5, S 5.2
+   * - ``crossings``
+     - AXI reset in 16 ``clk`` phases around a channel start, core and AXI
+       reset in each cycle of a table write
+     - One result or none, never two; a write answered OKAY was done
+     - DR-5, I 4.3
+   * - ``tables``
+     - Table loads and read-back, strobes, address wrap, table 3, refused
+       accesses, RUN cleared in mid-channel, sticky bits, and a word of the
+       next vector offered to each of the 48 channels while it is pending
+     - Register and table values and responses; at most three words taken for
+       a pending channel; W1C against a new error
+     - I 2, I 4, I 5
+   * - ``tail_resets``
+     - A core reset in each of the 40 cycles ahead of a result, on an idle
+       engine, then a core reset with all 48 channels pending and RUN clear
+     - No result after the reset, STATUS.IDLE high in every poll after it,
+       no channel started once RUN is set again, exact results of seven
+       vectors afterwards
+     - S 5.2, I 4.2
+   * - ``words``
+     - Word streams: resume after a core reset, repeated word 15, word 15
+       before word 14, channels 48 and above, interleaved channels
+     - Results and sticky bits of each step
+     - DR-6, I 2
+   * - ``directed``
+     - Winners at ``d1`` = 0, 3, 20 and 47, residual, exponent scaling,
+       ties, saturation, exponent edges and the compare cases of section 4,
+       once with ready high and once with a random ready
+     - Exact results; equal residuals at ``e - 1``, ``e`` and ``e + 1``
+     - DR-1, DR-3, R2-1, SR-1, S 3.6
+
+Every run also polls STATUS right after the first reset release, and
+STATUS.IDLE must read 1 in each poll. The nine runs simulate 816,327 ``clk``
+cycles together.
+
+4 Directed compare cases
+========================
+
+The minimum compare orders pairs by cost and then by pair index (specification,
+section 3.6). Three cases exercise the lowest bits of that order. Their
+exponents are far above the tracking exponent, so that the rounded
+correlations are a few units and costs come close or tie. The generator
+asserts each property from the model's costs and the slot order of section
+3.5 at one lane.
+
+==============================  =======  ========  ============================================
+Case                            Channel  Exponent  Property
+==============================  =======  ========  ============================================
+Costs differ in bit 2           24       23        The two lowest costs differ in bit 2 alone,
+                                                   and the winner is evaluated after the other
+Tie won by a later pair         25       26        Two pairs tie, and the lower index is
+                                                   evaluated later
+Tie across the low index byte   26       14        Two pairs tie with indices equal in bits
+                                                   9:8, the later pair has a 0 in bits 7:0
+                                                   where the winner has a 1
+==============================  =======  ========  ============================================
+
+5 Mutants
+=========
+
+The mutant and bench figures below were given by
+
+::
+
+    signoff run signoff/berneray_mme.toml --only lock,design,bench,mutants -j 3
+
+The figures are listed below.
+
+=============================  ==================  ==================
+Figure                         Before these tests  With these tests
+=============================  ==================  ==================
+Bench runs passing             8 of 8              9 of 9
+Mutants caught, all modules    29 of 30            30 of 30 (100%)
+Mutants caught, control logic  17 of 20            20 of 20 (100%)
+Simulation, all runs           8.8 s               14.7 s
+=============================  ==================  ==================
+
+The simulation time is the command's ``rtl_simulation_s`` on a machine
+shared with physical design runs. The second figure includes the new run and
+was taken under a heavier load. The four mutants that had survived, and the
+run that now catches each, are listed below.
+
+==================================================  ================  ============================================
+Mutant                                              Caught by         How it shows at the ports
+==================================================  ================  ============================================
+``mme_less_than``: ``bit_generate[12]`` stuck at 1  ``directed``      Channel 24 and 25 results name the pair
+                                                                      evaluated first
+``mme_prefix``: span 1 propagate lost in the        ``directed``      Channel 25 and 26 results name the later
+compare's span prefix                                                 pair of a tie
+``mme_vector_input``: held-word select of           ``tables``        Five words of channel 21's next vector are
+channel 21                                                            taken while it is pending
+``mme_cordic``: ``turning`` not reset               ``tail_resets``,  The direct CORDIC runs 16 steps after the
+                                                    start polls       reset and STATUS.IDLE reads 0
+==================================================  ================  ============================================
+
+The reset of the CORDIC's turn flag shows only when a core reset lands in the
+one cycle in which the flag is set, which the ``tail_resets`` run reaches 20
+cycles ahead of the result. From an all-ones or random start it also shows
+after the first reset of every run.
+
+Another draw of mutants, given by the same command with ``--only mutants
+--seed 2``, catches 28 of 30 over all modules and 17 of 20 in control logic.
+It first showed that a core reset with channels pending was not tested,
+which the ``tail_resets`` run now covers. Its five survivors are listed in
+section 8.
+
+6 Coverage
+==========
+
+The coverage figures below were given by
+
+::
+
+    signoff run signoff/berneray_mme.toml --only coverage -j 3
+
+with the exclusions of section 7 in the block's configuration, and without
+them for the first column.
+
+============  ============================  ============================
+Figure        Without exclusions            With exclusions
+============  ============================  ============================
+Lines         100% (671 of 671)             100% (663 of 663)
+Branches      98.96% (284 of 287)           100% (281 of 281)
+============  ============================  ============================
+
+7 Coverage exclusions
+=====================
+
+Three branches cannot be reached in the functional mode with a master that
+keeps to AXI4-Lite. Each exclusion below also drops the covered arm of the
+same line.
+
+=========================  ====================================  ==============================================
+Module                     Line                                  Reason
+=========================  ====================================  ==============================================
+``mme_regfile``            ``if (write_offered) begin``          AXI4-Lite keeps AWVALID and WVALID high until
+                                                                 their readies. The slave enters this state
+                                                                 only with both high, so both are still high
+                                                                 in it.
+``mme_regfile``            ``if (s_axi_arvalid) begin``          AXI4-Lite keeps ARVALID high until ARREADY.
+                                                                 The slave enters this state only with ARVALID
+                                                                 high, so it is still high in it.
+``mme_reset_sync``         ``test_mode ? reset_n :               test_mode is high only in the shift mode,
+                           second_stage``                        which the scan shift simulation runs. The
+                                                                 functional mode, which the bench runs, holds
+                                                                 it low.
+=========================  ====================================  ==============================================
+
+8 Known weaknesses
+==================
+
+- The order conditions of the compare cases hold at one lane. At two or
+  three lanes the pairs are split over the lanes and the merge, so the cases
+  still check results but may not reach the same key bits.
+- The ``tail_resets`` window is placed from the latency measured on an idle
+  engine. Resets earlier in a channel are reached only at random, in the
+  ``resets`` run.
+- The held-word sweep checks holding by the count of words taken. Only
+  channel 9's held words are followed through to a result.
+- Each run uses one seed of the testbench's own random generator.
+- The stall freeze of every pipeline register is checked at the ports here.
+  The register-level check is the stall-freeze test.
+- ``scan_en`` and ``test_mode`` stay low. The scan paths are left to the scan
+  shift simulation.
+- Line and branch coverage says little about the arithmetic, which is mostly
+  continuous assignments. The mutants and the bit-exact comparison against
+  the model measure it instead.
+- Five mutants of the second draw survive. From the RTL, none of the first
+  four can be seen at the ports. The read enable of tap bank 2 stuck at 1
+  only adds reads whose data no register takes. The table read capture
+  loading in every cycle (two mutants) changes nothing that an AXI read
+  returns, because the macro output holds between accesses. The inverted
+  wait for a falling acknowledgement delays a table response by one cycle,
+  and the response time is not specified. It would also take a stale
+  acknowledgement, but the acknowledgement falls long before the next
+  request. A CORDIC pre-rotation bit
+  stuck at 1 shows only for a negative amplitude whose 25 low bits are zero,
+  which the project's Gram table cannot give, so it needs a case with a table
+  of its own.
