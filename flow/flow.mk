@@ -29,13 +29,8 @@ FLOORPLAN_INPUTS = flow/outline.tcl flow/tracks.tcl flow/routing_layers.tcl flow
 PLACE_INPUTS     = flow/placement.tcl flow/after_global_place.tcl flow/scan_stitch.tcl \
                    flow/placed_repair.tcl flow/placed_timing.tcl flow/placed_picture.tcl flow/placed_picture.py
 CTS_INPUTS       = flow/clock_tree.tcl constraints/flow_test_ports.sdc
-GRT_INPUTS       = flow/routing_layers.tcl flow/route_capacity.tcl
+GRT_INPUTS       = flow/global_route.tcl flow/route_capacity.tcl
 FINAL_INPUTS     = flow/routed_picture.tcl flow/routed_picture.py
-
-# Thirty congestion iterations left 13 single-track overflows on Metal3
-# and Metal5 at the west ends of two macro channels. The detailed router
-# takes those, and sign-off's routing check judges the result.
-GRT_ARGS = -congestion_iterations 10 -congestion_report_iter_step 5 -allow_congestion -verbose
 
 # Plain fill cells only, because the kit's decap cells break rule M1.b.
 ROUTE_FILL = FILL_CELLS='sg13g2_fill_1 sg13g2_fill_2'
@@ -52,7 +47,7 @@ SYNTH_HASH     := $(call flow_hash,$(SYNTH_INPUTS),lanes $(LANES))
 FLOORPLAN_HASH := $(call flow_hash,$(FLOORPLAN_INPUTS),$(SYNTH_HASH))
 PLACE_HASH     := $(call flow_hash,$(PLACE_INPUTS),$(FLOORPLAN_HASH))
 CTS_HASH       := $(call flow_hash,$(CTS_INPUTS),$(PLACE_HASH))
-GRT_HASH       := $(call flow_hash,$(GRT_INPUTS),$(CTS_HASH) $(GRT_ARGS))
+GRT_HASH       := $(call flow_hash,$(GRT_INPUTS),$(CTS_HASH))
 ROUTE_HASH     := $(call flow_hash,/dev/null,$(GRT_HASH) $(ROUTE_FILL))
 FINAL_HASH     := $(call flow_hash,$(FINAL_INPUTS),$(ROUTE_HASH))
 
@@ -105,7 +100,7 @@ $(FLOW_STAMPS)/cts.done: $(FLOW_STAMPS)/cts.hash $(FLOW_STAMPS)/place.done
 
 $(FLOW_STAMPS)/grt.done: $(FLOW_STAMPS)/grt.hash $(FLOW_STAMPS)/cts.done
 	rm -f $(FLOW_RESULTS)/5_*
-	$(FLOW_RUN) PRE_GLOBAL_ROUTE_TCL=$(CURDIR)/flow/route_capacity.tcl GLOBAL_ROUTE_ARGS="$(GRT_ARGS)" do-5_1_grt
+	$(FLOW_RUN) RUN_SCRIPT=$(CURDIR)/flow/global_route.tcl RUN_LOG_NAME_STEM=5_1_grt run
 	touch $@
 
 $(FLOW_STAMPS)/route.done: $(FLOW_STAMPS)/route.hash $(FLOW_STAMPS)/grt.done

@@ -45,3 +45,20 @@ between tap banks 1 and 2 (x 439 to 490 um, y 1,368 to 1,526 um) and along
 the Gram memory's west edge (x 590 to 612 um, y 547 to 734 um), and the
 step stopped with GRT-0116. Global routing now allows that residue and
 leaves it to the detailed router, with 10 congestion iterations.
+
+With the flow's own repair at global routing left out, the global route
+report read a setup WNS of -6.47 ns and a TNS of -929 ns, where the clock
+tree step had ended at 0.00 ns on placement parasitics. The worst path ran
+from the pair evaluator's Gram operand through its cost tree, with single
+drive gates on 0.14 to 0.23 pF:
+
+::
+
+    u_engine/pair[0].u_pair_evaluator/u_cross_cost_rows/_1352_/Y (sg13g2_o21ai_1)   cap 0.23  slew 3.43  2.92 ns
+    u_engine/pair[0].u_pair_evaluator/u_cost_tree/_5789_/Y (sg13g2_o21ai_1)         cap 0.14  slew 2.06  1.61 ns
+    u_engine/pair[0].u_pair_evaluator/partial_rows[100]$_DFF_P_/D                    slack -6.47 ns
+
+flow/global_route.tcl therefore routes, repairs on the routed parasitics
+(repair_design, then repair_timing at both corners), legalizes, and routes
+the whole block again, since an incremental reroute stops on the residual
+overflow.

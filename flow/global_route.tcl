@@ -1,0 +1,49 @@
+# ============================================================================
+# global_route.tcl : global routing and repair of the clock tree database
+# ============================================================================
+
+source $::env(SCRIPTS_DIR)/load.tcl
+load_design 4_cts.odb 4_cts.sdc
+source $::env(FLOW_DIR)/route_capacity.tcl
+set_dont_use $::env(DONT_USE_CELLS)
+
+# Ten congestion iterations leave a few dozen single-track overflows on
+# Metal3 and Metal5 at the west ends of the macro channels. The detailed
+# router takes those, and sign-off's routing check judges the result. An
+# incremental reroute would stop on that residue, so each reroute here is
+# a whole one.
+proc route_all {} {
+    pin_access
+    global_route -congestion_iterations 10 -allow_congestion -verbose \
+        -congestion_report_file $::env(REPORTS_DIR)/congestion.rpt
+    estimate_parasitics -global_routing
+}
+
+# ---------------------------------------------------------------- first route
+set_propagated_clock [all_clocks]
+route_all
+report_tns
+report_wns
+
+# ---------------------------------------------------------------- repair
+# The routes of the pair evaluator and the minimum compare near the Gram
+# memory are far longer than placement estimated (0.14 to 0.23 pF on single
+# drive gates, -6.47 ns), so the design is repaired on the routed
+# parasitics and routed again.
+repair_design_helper
+repair_timing_helper
+set_placement_padding -global \
+    -left  $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT) \
+    -right $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT)
+detailed_placement
+check_placement -verbose
+
+# ---------------------------------------------------------------- second route
+route_all
+report_tns
+report_wns
+report_worst_slack -min
+report_metrics 5 "global route"
+
+orfs_write_db  $::env(RESULTS_DIR)/5_1_grt.odb
+orfs_write_sdc $::env(RESULTS_DIR)/5_1_grt.sdc
