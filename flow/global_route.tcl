@@ -29,9 +29,14 @@ report_wns
 # The routes of the pair evaluator and the minimum compare near the Gram
 # memory are far longer than placement estimated (0.14 to 0.23 pF on single
 # drive gates, -6.47 ns), so the design is repaired on the routed
-# parasitics and routed again.
+# parasitics and routed again. Those nets cross the Gram memory on Metal5
+# or go round it, so setup repair may buffer them, and it stops after a
+# bounded number of iterations: what remains is a floorplan matter.
 repair_design_helper
-repair_timing_helper
+repair_timing -setup -setup_margin 0.0 -sequence unbuffer,sizeup,swap,buffer,clone \
+    -repair_tns 20 -max_iterations 400 -match_cell_footprint -verbose
+repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -allow_setup_violations \
+    -match_cell_footprint -verbose
 set_placement_padding -global \
     -left  $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT) \
     -right $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT)

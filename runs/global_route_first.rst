@@ -62,3 +62,24 @@ flow/global_route.tcl therefore routes, repairs on the routed parasitics
 (repair_design, then repair_timing at both corners), legalizes, and routes
 the whole block again, since an incremental reroute stops on the residual
 overflow.
+
+The three worst nets were read at both estimates on the unrepaired route:
+
+==============================================  ================  ==============
+Net (u_engine/pair[0].u_pair_evaluator/...)     Placement, pF     Global route, pF
+==============================================  ================  ==============
+u_cross_cost_rows/_0687_ (o21ai_1, 6 loads)     0.057             0.230
+u_cost_tree/_1758_ (o21ai_1, 2 loads)           0.039             0.138
+u_cost_tree/_3488_ (nand2_1, 2 loads)           0.050             0.208
+==============================================  ================  ==============
+
+Each joins cells near x = 1,000 um just below the Gram memory (y 422 to
+452 um) with cells just above it (y 591 to 664 um). The memory spans x 602
+to 1,198 um and y 465 to 584 um and blocks Metal1 to Metal4, so the route
+either climbs to Metal5 over it or goes round its west end, 400 um each
+way, while placement counts the straight 200 um. The placer spread the
+pair evaluator on both sides of the Gram memory. Repair after global
+routing could size gates only, and stopped at -3.008 ns after 1,200
+iterations, so it now may also buffer and is bounded to 400 iterations.
+The cure is in the floorplan: the pair evaluator must stay on one side of
+the Gram memory, or the nets that cross it must be planned on Metal5.
