@@ -106,8 +106,11 @@ The findings are listed below in the order in which they were raised.
      - low
      - Macro clocks about 0.8 ns ahead of the register leaves and hold
        buffers at the macro pins (specification, section 6).
-     - Routed hold at the fast and slow corners in both modes (not yet run:
-       the flow stops after placement)
+     - Clock report (scripts/clock_report.tcl) on the clock tree database:
+       macro clock pins 0.73 to 0.86 ns ahead of the mean register leaf at
+       the slow corner; hold repair after the tree needed 279 buffers, the
+       worst macro input at -0.19 ns before it. Routed hold is judged by
+       the sign-off run (runs/)
    * - R2-1
      - Tap energy scaled by ``2^-e`` while the cost scales by ``2^-2e``: a
        channel fitted exactly at exponent ``e`` and sent again with doubled
@@ -154,3 +157,21 @@ The findings are listed below in the order in which they were raised.
        8). The goals stay open until they are issued for one lane.
      - ``workload``: 49,204 and 1,076 cycles against the one-lane bounds of
        49,248 and 1,120
+   * - SR-5
+     - The floorplan lets the placer spread a pair evaluator on both sides of
+       the Gram memory. Its cost nets then cross the memory, which blocks
+       Metal1 to Metal4, and route at four times their placed length: the
+       first global route read -6.47 ns on one of them.
+     - high
+     - Open. The pair evaluator must be held on one side of the Gram
+       memory (a region or a placement blockage in its channel), or the
+       crossing nets planned on Metal5 with buffers at both edges.
+     - First global route (runs/, global route record)
+   * - SR-6
+     - The tree builder moves every clock gate next to its registers, so the
+       gate enables, the stall among them, grow hundreds of microns long
+       after placement had timed them short.
+     - medium
+     - The clock tree step repairs the enable nets electrically after the
+       tree and before timing repair (specification, section 7.4).
+     - First clock tree runs (runs/): -3.04 ns before, 0.00 ns after
