@@ -33,7 +33,10 @@ GRT_INPUTS       = flow/global_route.tcl flow/route_capacity.tcl
 FINAL_INPUTS     = flow/routed_picture.tcl flow/routed_picture.py
 
 # Plain fill cells only, because the kit's decap cells break rule M1.b.
-ROUTE_FILL = FILL_CELLS='sg13g2_fill_1 sg13g2_fill_2'
+# Antenna repair after detailed routing is left out: its 475 diodes in the
+# crowded macro channels left the router at about 200 violations after
+# twelve more iterations of three minutes each.
+ROUTE_FILL = FILL_CELLS='sg13g2_fill_1 sg13g2_fill_2' SKIP_ANTENNA_REPAIR_POST_DRT=1
 
 flow_hash = $(shell { echo "$(2)"; cat $(1); } | sha256sum | cut -c1-40)
 
