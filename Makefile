@@ -46,15 +46,25 @@ ci: cases-check bench stall-freeze stall-freeze-fault place early check-floorpla
     placed-checks
 
 # ---------------------------------------------------------------- sign-off
-# The project's own checks on the final database and netlist, then every
-# check of the sign-off command.
-own-checks: $(FLOW_STAMPS)/final.done
-	$(MAKE) --no-print-directory scan-flush scan-flush-fault reset-x reset-x-fault \
-	    clock-report clock-report-fault ODB=$(FLOW_RESULTS)/6_final.odb
-	$(MAKE) --no-print-directory stall-freeze-netlist NETLIST=$(FLOW_RESULTS)/6_final.v
+# The project's own checks on the final database and netlist, the clock
+# report on the flow's extracted parasitics, then every check of the
+# sign-off command. A failing own check does not stop the sign-off run, but
+# fails the target.
+FINAL_SPEF = $(FLOW_RESULTS)/6_final.spef
 
-signoff: own-checks
-	signoff run $(SIGNOFF_CONFIG)
+own-checks: $(FLOW_STAMPS)/final.done
+	status=0; \
+	$(MAKE) --no-print-directory -k scan-flush scan-flush-fault reset-x reset-x-fault clock-report-fault \
+	    ODB=$(FLOW_RESULTS)/6_final.odb || status=1; \
+	$(MAKE) --no-print-directory clock-report ODB=$(FLOW_RESULTS)/6_final.odb SPEF=$(FINAL_SPEF) || status=1; \
+	$(MAKE) --no-print-directory stall-freeze-netlist NETLIST=$(FLOW_RESULTS)/6_final.v || status=1; \
+	exit $$status
+
+signoff: $(FLOW_STAMPS)/final.done
+	status=0; \
+	$(MAKE) --no-print-directory own-checks || status=1; \
+	signoff run $(SIGNOFF_CONFIG) || status=1; \
+	exit $$status
 
 clean:
 	rm -rf build/*

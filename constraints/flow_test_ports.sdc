@@ -8,8 +8,8 @@
 # their paths get four clk cycles here instead of one. Sign-off never reads
 # this file: it holds the ports by case analysis in func and times shift at
 # 40 ns.
-set_multicycle_path -setup 4 -from [get_ports {scan_en test_mode}]
-set_multicycle_path -hold  3 -from [get_ports {scan_en test_mode}]
+set_multicycle_path -setup -end 4 -from [get_ports {scan_en test_mode}]
+set_multicycle_path -hold  -end 3 -from [get_ports {scan_en test_mode}]
 
 # The reset synchronizers' test bypass joins each reset port to the reset
 # pins of its registers. Sign-off never times that path: test_mode holds it

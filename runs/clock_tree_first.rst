@@ -75,3 +75,13 @@ Macro clock lead (9 stages)            0.754 ns   0.754 ns
 The register skew of ``clk`` is 0.50 ns (2.23 to 2.73 ns, clock report of
 scripts/clock_report.tcl on 4_1_cts.odb), most of it between the gated and
 the ungated branches. It was left as it is: setup and hold met after repair.
+
+6. After routing
+----------------
+
+On the extracted parasitics of the final database the clock report
+(``make own-checks``) read a register skew of 2.56 ns for ``clk`` (2.318 to
+4.878 ns) and the macro clock pins 0.47 ns behind to 0.04 ns ahead of the
+mean register leaf. The rounder's hold clock gate drives a 0.31 pF net with
+1.97 ns of slew, and the macro branch's long chain routes slower than
+placement estimated (first sign-off run record).

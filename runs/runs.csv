@@ -9,3 +9,8 @@ placed_lanes1_scan_buffers,1,place,0.017,0.0,not kept,not run,not run,not kept,n
 placed_lanes1_rtl_f736cff,1,place,-0.056,-0.118,-0.405,not run,not run,776035,57916,1a9cbe8 flow with f736cff and RTL working tree,placed_lanes1_hierarchical.rst
 placed_lanes1_flow_1f5eca2,1,place,-0.070,-0.073,-0.574,not run,not run,776380,57746,1f5eca2 flow with f8f46ec and RTL working tree,placed_lanes1_hierarchical.rst
 ci_a1ab234,1,place,-0.070,-0.073,-0.574,not run,not run,618357,47087,a1ab234 clean clone (.ci/run),placed_lanes1_hierarchical.rst
+cts_first,1,cts,0.003,0.0,0.050,not run,not run,not kept,not kept,638348b and later flow working tree,clock_tree_first.rst
+grt_no_repair,1,grt,-6.47,-929.05,not kept,47,not run,not kept,not kept,e15402b,global_route_first.rst
+grt_repaired,1,grt,-3.70,-461.26,-0.83,87,not run,not kept,not kept,d54317f,global_route_first.rst
+route_antenna_repair,1,route,not kept,not kept,not kept,87,195 (stopped),not kept,not kept,d54317f,route_first.rst
+signoff_first,1,final,-5.806,-1459,-1.457,87 (global),0,878376,61053,81121ae,signoff_first.rst
