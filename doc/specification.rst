@@ -547,7 +547,9 @@ cell and macro areas at a starting utilization of 52%, and it must also be at
 least as tall as the macro column with its channels plus 40 um: six macros
 of 118.78 um and six channels of at least 100 um need 1,353 um, and 1,653 um
 with 150 um channels. The outline is fixed at RTL freeze from the measured
-areas.
+areas: 618,357 um2 of cells at the first synthesis and 536,753 um2 of
+macros give a core of 1,178.40 x 1,886.22 um (51.97%) and a die of
+1,218.72 x 1,931.58 um.
 
 7.2 Placement
 -------------

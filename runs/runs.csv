@@ -13,4 +13,4 @@ cts_first,1,cts,0.003,0.0,0.050,not run,not run,not kept,not kept,638348b and la
 grt_no_repair,1,grt,-6.47,-929.05,not kept,47,not run,not kept,not kept,e15402b,global_route_first.rst
 grt_repaired,1,grt,-3.70,-461.26,-0.83,87,not run,not kept,not kept,d54317f,global_route_first.rst
 route_antenna_repair,1,route,not kept,not kept,not kept,87,195 (stopped),not kept,not kept,d54317f,route_first.rst
-signoff_first,1,final,-5.806,-1459,-1.457,87 (global),0,878376,61053,81121ae,signoff_first.rst
+signoff_first,1,final,-5.806,-1459,-1.457,87 (global),0,878376,61053,171b96e,signoff_first.rst

@@ -6,7 +6,7 @@ First whole sign-off run
 1. Run
 ------
 
-The flow of commit 81121ae took the design from the clock tree database
+The flow of commit 171b96e took the design from the clock tree database
 through the own global route step, detailed routing on 14 threads (1,020 s,
 no violation left), fill cells, the final report and the GDS. The whole
 ``signoff run signoff/berneray_mme.toml`` then ran on that database and GDS

@@ -24,7 +24,7 @@ the cause is in the floorplan and is described in `runs/`.
 
 Each figure names the run that produced it. Run `signoff_first` is the
 whole `signoff run signoff/berneray_mme.toml` on the GDS of commit
-81121ae, and `ci_e26103f` is a clean-clone `.ci/run` (records in `runs/`).
+171b96e, and `ci_e26103f` is a clean-clone `.ci/run` (records in `runs/`).
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
