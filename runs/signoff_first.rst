@@ -68,7 +68,21 @@ The electrical misses sit at the macro pins: the read data of each SRAM
 drives its capture register across the channel, and the address and data
 inputs are driven from the logic west of the column.
 
-5. Next
+5. Recorded run
+---------------
+
+With the pending list narrowed to the checks that fail, the whole run was
+repeated with ``--record``, which wrote runs/signoff.csv. Its verdict:
+
+::
+
+    SIGNOFF OPEN berneray_mme (not signed off): 24 passed; open: antenna, slack, clocks, electrical, goals;
+    not applicable: frozen, rebuilt, levels, faults, record
+
+Every figure equalled the first run's (setup -5.8059 ns, hold -1.4569 ns,
+63.622 mW, 3.5548 m of wire).
+
+6. Next
 -------
 
 Hold the pair evaluator and the capture registers to their side of each

@@ -15,8 +15,9 @@ register port on the south edge.
 The block is **not signed off**. This revision takes the design through
 every stage to GDS (scan, clock trees with an early macro branch, repair at
 both corners, global and detailed routing, fill and GDS), and the whole
-sign-off run on that GDS has finished with its verdict recorded
-(`runs/signoff_first.rst`). The RTL is frozen (see below). Timing, the
+sign-off run on that GDS has finished: SIGNOFF OPEN, 24 checks passed and
+antenna, slack, clocks, electrical and goals open, with its figures in
+`runs/signoff.csv` (`runs/signoff_first.rst`). The RTL is frozen (see below). Timing, the
 electrical limits at the SRAM pins and the antenna rules are not met yet;
 the cause is in the floorplan and is described in `runs/`.
 
