@@ -60,10 +60,13 @@ own-checks: $(FLOW_STAMPS)/final.done
 	$(MAKE) --no-print-directory stall-freeze-netlist NETLIST=$(FLOW_RESULTS)/6_final.v || status=1; \
 	exit $$status
 
+# SIGNOFF_ARGS=--record writes the run's figures to runs/signoff.csv.
+SIGNOFF_ARGS ?=
+
 signoff: $(FLOW_STAMPS)/final.done
 	status=0; \
 	$(MAKE) --no-print-directory own-checks || status=1; \
-	signoff run $(SIGNOFF_CONFIG) || status=1; \
+	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_ARGS) || status=1; \
 	exit $$status
 
 clean:

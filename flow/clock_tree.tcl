@@ -79,6 +79,47 @@ proc add_chain {prefix stages from to net_in net_out} {
     return $cells
 }
 
+# ---------------------------------------------------------------- clock gate outputs
+# Each clock gate (sg13g2_slgcp_1, the kit's only one with a test enable)
+# drives the root buffer of its gated tree, which the tree builder puts
+# amid the gated registers. Where those registers lie on both sides of a
+# macro, gate and root buffer end on opposite sides: in the first routed
+# run the rounder's hold gate drove 0.35 pF round a tap bank, and its
+# branch arrived 2.2 ns late with a clock slew of 2.2 ns. A buffer at the
+# output of every gate whose load lies further than gate_reach away now
+# drives that net.
+set gate_reach  60000
+set gate_driven 0
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ni {sg13g2_slgcp_1 sg13g2_lgcp_1}} {
+        continue
+    }
+    set out [$inst findITerm GCLK]
+    set gated [$out getNet]
+    lassign [instance_point $inst] gate_x gate_y
+    set reach 0
+    foreach load [$gated getITerms] {
+        if {[[$load getInst] getName] eq [$inst getName]} {
+            continue
+        }
+        lassign [instance_point [$load getInst]] load_x load_y
+        set reach [expr {max($reach, abs($load_x - $gate_x) + abs($load_y - $gate_y))}]
+    }
+    if {$reach <= $gate_reach} {
+        continue
+    }
+    set driver [new_cell $root_master clk_gate_drive_$gate_driven $gate_x $gate_y]
+    set short [odb::dbNet_create $block clk_gate_drive_net_$gate_driven]
+    $short setSigType CLOCK
+    $out disconnect
+    $out connect $short
+    [$driver findITerm A] connect $short
+    [$driver findITerm X] connect $gated
+    puts $report [format "%-34s %s, load %.0f um away" "clock gate driver" [$inst getName] [expr {$reach / 1000.0}]]
+    incr gate_driven
+}
+puts $report [format "%-34s %3d" "clock gate drivers" $gate_driven]
+
 # ---------------------------------------------------------------- clock arrival
 # Mean latency of the register leaves and the latency of each macro clock
 # pin, at the slow corner, in ns.

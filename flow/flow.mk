@@ -3,6 +3,7 @@
 # ============================================================================
 
 FLOW_HOME  ?= /opt/orfs/flow
+PDK_ROOT   ?= /opt/pdk
 FLOW_CORES ?= 8
 LANES      ?= 1
 FLOW_WORK  ?= build/flow
@@ -17,7 +18,7 @@ ORFS = env -u MAKEFLAGS -u MFLAGS -u MAKELEVEL TMPDIR=/tmp \
        $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
        DESIGN_CONFIG=$(CURDIR)/flow/config.mk NUM_CORES=$(FLOW_CORES)
 
-.PHONY: FORCE synth floorplan place cts grt route final cells check-floorplan check-floorplan-fault
+.PHONY: FORCE synth floorplan place cts grt route eco final cells check-floorplan check-floorplan-fault
 
 # ---------------------------------------------------------------- stage inputs
 # A stage is redone when the content of its inputs changes, not their dates.
@@ -29,14 +30,39 @@ FLOORPLAN_INPUTS = flow/outline.tcl flow/tracks.tcl flow/routing_layers.tcl flow
 PLACE_INPUTS     = flow/placement.tcl flow/after_global_place.tcl flow/scan_stitch.tcl \
                    flow/placed_repair.tcl flow/placed_timing.tcl flow/placed_picture.tcl flow/placed_picture.py
 CTS_INPUTS       = flow/clock_tree.tcl constraints/flow_test_ports.sdc
-GRT_INPUTS       = flow/global_route.tcl flow/route_capacity.tcl
+GRT_INPUTS       = flow/global_route.tcl flow/route_capacity.tcl flow/grt_antennas.tcl
+ECO_INPUTS       = flow/routed_eco.tcl
 FINAL_INPUTS     = flow/routed_picture.tcl flow/routed_picture.py
 
 # Plain fill cells only, because the kit's decap cells break rule M1.b.
-# Antenna repair after detailed routing is left out: its 475 diodes in the
-# crowded macro channels left the router at about 200 violations after
+# The antenna repair after detailed routing is left out: its 475 diodes in
+# the crowded macro channels left the router at about 200 violations after
 # twelve more iterations of three minutes each.
 ROUTE_FILL = FILL_CELLS='sg13g2_fill_1 sg13g2_fill_2' SKIP_ANTENNA_REPAIR_POST_DRT=1
+
+# GRT_ANTENNAS = 1 repairs antennas on the global routes
+# (flow/grt_antennas.tcl). Off by default: with its 299 jumpers and 211
+# diodes the detailed router kept about 480 violations, mostly Metal4
+# shorts with the supply at the memories' pin edges, after eight passes
+# (runs/antenna_trial.rst).
+GRT_ANTENNAS ?= 0
+
+# The repair on the routed database extracts with the kit's OpenRCX rules,
+# as sign-off does. Setup repair is bounded, since with extracted
+# parasitics it can only size gates.
+ECO_SETTINGS = ECO_RCX_RULES=$(PDK_ROOT)/ihp-sg13g2/libs.tech/librelane/openrcx/IHP_rcx_patterns.rules \
+               ECO_SETUP_ITERATIONS=600
+
+# ROUTED_ECO = 1 takes the final stage from the repair on the routed
+# database, 0 (the default) from the detailed route itself. The repair's
+# reroute has not yet ended without router violations
+# (runs/routed_repair_trial.rst).
+ROUTED_ECO ?= 0
+ifeq ($(ROUTED_ECO),1)
+FINAL_SOURCE = 5_4_eco
+else
+FINAL_SOURCE = 5_3_fillcell
+endif
 
 flow_hash = $(shell { echo "$(2)"; cat $(1); } | sha256sum | cut -c1-40)
 
@@ -50,9 +76,14 @@ SYNTH_HASH     := $(call flow_hash,$(SYNTH_INPUTS),lanes $(LANES))
 FLOORPLAN_HASH := $(call flow_hash,$(FLOORPLAN_INPUTS),$(SYNTH_HASH))
 PLACE_HASH     := $(call flow_hash,$(PLACE_INPUTS),$(FLOORPLAN_HASH))
 CTS_HASH       := $(call flow_hash,$(CTS_INPUTS),$(PLACE_HASH))
-GRT_HASH       := $(call flow_hash,$(GRT_INPUTS),$(CTS_HASH))
+GRT_HASH       := $(call flow_hash,$(GRT_INPUTS),$(CTS_HASH) antennas $(GRT_ANTENNAS))
 ROUTE_HASH     := $(call flow_hash,/dev/null,$(GRT_HASH) $(ROUTE_FILL))
-FINAL_HASH     := $(call flow_hash,$(FINAL_INPUTS),$(ROUTE_HASH))
+ECO_HASH       := $(call flow_hash,$(ECO_INPUTS),$(ROUTE_HASH) $(ECO_SETTINGS))
+ifeq ($(ROUTED_ECO),1)
+FINAL_HASH     := $(call flow_hash,$(FINAL_INPUTS),$(ECO_HASH))
+else
+FINAL_HASH     := $(call flow_hash,$(FINAL_INPUTS),$(ROUTE_HASH) no routed repair)
+endif
 
 $(eval $(call hash_stamp,$(FLOW_STAMPS)/synth.hash,$(SYNTH_HASH)))
 $(eval $(call hash_stamp,$(FLOW_STAMPS)/floorplan.hash,$(FLOORPLAN_HASH)))
@@ -60,6 +91,7 @@ $(eval $(call hash_stamp,$(FLOW_STAMPS)/place.hash,$(PLACE_HASH)))
 $(eval $(call hash_stamp,$(FLOW_STAMPS)/cts.hash,$(CTS_HASH)))
 $(eval $(call hash_stamp,$(FLOW_STAMPS)/grt.hash,$(GRT_HASH)))
 $(eval $(call hash_stamp,$(FLOW_STAMPS)/route.hash,$(ROUTE_HASH)))
+$(eval $(call hash_stamp,$(FLOW_STAMPS)/eco.hash,$(ECO_HASH)))
 $(eval $(call hash_stamp,$(FLOW_STAMPS)/final.hash,$(FINAL_HASH)))
 
 # ---------------------------------------------------------------- stages
@@ -92,6 +124,7 @@ $(FLOW_STAMPS)/place.done: $(FLOW_STAMPS)/place.hash $(FLOW_STAMPS)/floorplan.do
 cts: $(FLOW_STAMPS)/cts.done
 grt: $(FLOW_STAMPS)/grt.done
 route: $(FLOW_STAMPS)/route.done
+eco: $(FLOW_STAMPS)/eco.done
 final: $(FLOW_STAMPS)/final.done
 
 $(FLOW_STAMPS)/cts.done: $(FLOW_STAMPS)/cts.hash $(FLOW_STAMPS)/place.done
@@ -103,7 +136,13 @@ $(FLOW_STAMPS)/cts.done: $(FLOW_STAMPS)/cts.hash $(FLOW_STAMPS)/place.done
 
 $(FLOW_STAMPS)/grt.done: $(FLOW_STAMPS)/grt.hash $(FLOW_STAMPS)/cts.done
 	rm -f $(FLOW_RESULTS)/5_*
-	$(FLOW_RUN) RUN_SCRIPT=$(CURDIR)/flow/global_route.tcl RUN_LOG_NAME_STEM=5_1_grt run
+	$(FLOW_RUN) RUN_SCRIPT=$(CURDIR)/flow/global_route.tcl RUN_LOG_NAME_STEM=5_1_1_grt_routed run
+ifeq ($(GRT_ANTENNAS),1)
+	$(FLOW_RUN) RUN_SCRIPT=$(CURDIR)/flow/grt_antennas.tcl RUN_LOG_NAME_STEM=5_1_grt run
+else
+	cp $(FLOW_RESULTS)/5_1_1_grt_routed.odb $(FLOW_RESULTS)/5_1_grt.odb
+	cp $(FLOW_RESULTS)/5_1_1_grt_routed.sdc $(FLOW_RESULTS)/5_1_grt.sdc
+endif
 	touch $@
 
 $(FLOW_STAMPS)/route.done: $(FLOW_STAMPS)/route.hash $(FLOW_STAMPS)/grt.done
@@ -111,8 +150,19 @@ $(FLOW_STAMPS)/route.done: $(FLOW_STAMPS)/route.hash $(FLOW_STAMPS)/grt.done
 	$(FLOW_RUN) $(ROUTE_FILL) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
 	touch $@
 
-# No density fill in the block: the die's own fill covers it.
-$(FLOW_STAMPS)/final.done: $(FLOW_STAMPS)/final.hash $(FLOW_STAMPS)/route.done
+# The repair on the routed database reads 5_3_fillcell.odb and writes
+# 5_4_eco.odb.
+$(FLOW_STAMPS)/eco.done: $(FLOW_STAMPS)/eco.hash $(FLOW_STAMPS)/route.done
+	rm -f $(FLOW_RESULTS)/5_4_*
+	$(FLOW_RUN) $(ROUTE_FILL) $(ECO_SETTINGS) RUN_SCRIPT=$(CURDIR)/flow/routed_eco.tcl RUN_LOG_NAME_STEM=5_4_eco run
+	touch $@
+
+# The final stage starts from 5_route.odb, which is the repaired database
+# or the detailed route, as ROUTED_ECO says. No density fill in the block:
+# the die's own fill covers it.
+$(FLOW_STAMPS)/final.done: $(FLOW_STAMPS)/final.hash $(if $(filter 1,$(ROUTED_ECO)),$(FLOW_STAMPS)/eco.done,$(FLOW_STAMPS)/route.done)
+	cp $(FLOW_RESULTS)/$(FINAL_SOURCE).odb $(FLOW_RESULTS)/5_route.odb
+	cp $(FLOW_RESULTS)/$(if $(filter 1,$(ROUTED_ECO)),5_4_eco.sdc,5_1_grt.sdc) $(FLOW_RESULTS)/5_route.sdc
 	$(FLOW_RUN) clean_finish
 	$(FLOW_RUN) FILL_CONFIG= do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report
 	$(FLOW_RUN) do-gds
@@ -158,3 +208,40 @@ check-floorplan-fault: $(FLOW_STAMPS)/place.done
 	grep -q "west pins out of order" $(FLOW_WORK)/fault/check.log
 	grep -q "the first stage of a synchronizer" $(FLOW_WORK)/fault/check.log
 	@echo "check-floorplan-fault: the check failed on the altered database, as it must"
+
+# ---------------------------------------------------------------- hand-off views
+# GDS, netlist, abstract LEF, pin order, functional constraints, extracted
+# parasitics, and a Liberty timing model for each corner written in a
+# session of its own.
+VIEWS_DIR      = build/views
+VIEW_CELL_LIBS = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/lib
+VIEW_SRAM_LIBS = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib
+VIEW_SRAMS     = RM_IHPSG13_1P_256x64_c2_bm_bist RM_IHPSG13_1P_256x48_c2_bm_bist
+VIEW_RULES     = $(PDK_ROOT)/ihp-sg13g2/libs.tech/librelane/openrcx/IHP_rcx_patterns.rules
+
+# corner name, cell Liberty corner, SRAM Liberty corner
+VIEW_CORNERS = slow:slow_1p08V_125C:slow_1p08V_125C \
+               typ:typ_1p20V_25C:typ_1p20V_25C \
+               fast:fast_1p32V_m40C:fast_1p32V_m55C
+
+.PHONY: views
+views: $(FLOW_STAMPS)/final.done flow/views.tcl flow/extract.tcl
+	rm -rf $(VIEWS_DIR)
+	mkdir -p $(VIEWS_DIR)
+	EXTRACT_ODB=$(FLOW_RESULTS)/6_final.odb EXTRACT_RULES=$(VIEW_RULES) \
+	    EXTRACT_SPEF=$(VIEWS_DIR)/berneray_mme.spef \
+	    openroad -threads $(FLOW_CORES) -no_splash -exit flow/extract.tcl
+	set -e; lef=1; for spec in $(VIEW_CORNERS); do \
+	    corner=$${spec%%:*}; rest=$${spec#*:}; cell=$${rest%%:*}; sram=$${rest#*:}; \
+	    VIEW_CORNER=$$corner VIEW_LEF=$$lef VIEW_DIR=$(VIEWS_DIR) \
+	    VIEW_LIBS="$(VIEW_CELL_LIBS)/sg13g2_stdcell_$$cell.lib $(foreach m,$(VIEW_SRAMS),$(VIEW_SRAM_LIBS)/$(m)_$$sram.lib)" \
+	    VIEW_ODB=$(FLOW_RESULTS)/6_final.odb VIEW_SDC=constraints/berneray_mme.sdc \
+	    VIEW_SPEF=$(VIEWS_DIR)/berneray_mme.spef \
+	    openroad -no_splash -exit flow/views.tcl; lef=0; \
+	done
+	cp $(FLOW_RESULTS)/6_final.gds $(VIEWS_DIR)/berneray_mme.gds
+	cp constraints/berneray_mme.sdc $(VIEWS_DIR)/berneray_mme.sdc
+	for f in berneray_mme.gds berneray_mme.v berneray_mme.lef berneray_mme.pins berneray_mme.spef berneray_mme.sdc \
+	    berneray_mme_slow.lib berneray_mme_typ.lib berneray_mme_fast.lib; do \
+	    test -s $(VIEWS_DIR)/$$f || { echo "views: $$f missing"; exit 1; }; done
+	ls -l $(VIEWS_DIR)

@@ -45,10 +45,11 @@ check_placement -verbose
 
 # ---------------------------------------------------------------- second route
 route_all
+
 report_tns
 report_wns
 report_worst_slack -min
-report_metrics 5 "global route"
 
-orfs_write_db  $::env(RESULTS_DIR)/5_1_grt.odb
-orfs_write_sdc $::env(RESULTS_DIR)/5_1_grt.sdc
+# Antennas are repaired in a session of their own (flow/grt_antennas.tcl).
+orfs_write_db  $::env(RESULTS_DIR)/5_1_1_grt_routed.odb
+orfs_write_sdc $::env(RESULTS_DIR)/5_1_1_grt_routed.sdc

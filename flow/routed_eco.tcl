@@ -1,0 +1,118 @@
+# ============================================================================
+# routed_eco.tcl : repair on extracted parasitics and incremental route
+# ============================================================================
+
+# The routed database is extracted with the kit's OpenRCX rules, repaired
+# for slew, capacitance, setup and hold on those parasitics at the slow and
+# fast corners, and routed again where the repair changed it. Cells that the
+# repair does not touch stay where they are; new and resized cells are
+# legalized around them. Reads 5_3_fillcell.odb and writes 5_4_eco.odb,
+# which the flow copies to 5_route.odb for the final stage.
+
+source $::env(SCRIPTS_DIR)/load.tcl
+load_design 5_3_fillcell.odb 5_1_grt.sdc
+set_dont_use $::env(DONT_USE_CELLS)
+set_propagated_clock [all_clocks]
+
+set block [ord::get_db_block]
+set rules $::env(ECO_RCX_RULES)
+if {![file readable $rules]} {
+    error "routed_eco: cannot read the extraction rules $rules"
+}
+
+define_process_corner -ext_model_index 0 X
+
+# Extracts the whole block and loads the result at every corner.
+proc extract_and_load {tag} {
+    extract_parasitics -ext_model_file $::env(ECO_RCX_RULES)
+    set spef $::env(RESULTS_DIR)/5_4_eco_$tag.spef
+    write_spef $spef
+    foreach corner $::env(CORNERS) {
+        read_spef -corner $corner $spef
+    }
+}
+
+proc report_state {title} {
+    puts "routed_eco: $title"
+    report_tns
+    report_wns
+    report_worst_slack -max
+    report_worst_slack -min
+    report_check_types -max_slew -max_capacitance -max_fanout -format slack_only
+}
+
+# ---------------------------------------------------------------- before
+extract_and_load before
+report_state "extracted parasitics before the repair"
+
+# ---------------------------------------------------------------- repair
+# Fill cells come out so that new and resized cells find room. Setup
+# repair sizes gates and swaps pins only: with extracted parasitics the
+# resizer could not build a buffer tree for any net in a trial (RSZ-0075
+# on every attempt), while electrical and hold repair insert buffers.
+remove_fillers
+array set master_before {}
+foreach inst [$block getInsts] {
+    set master_before([$inst getName]) [[$inst getMaster] getName]
+}
+
+global_route -start_incremental
+repair_design -verbose
+repair_timing -setup -setup_margin 0.0 -sequence unbuffer,sizeup,swap \
+    -repair_tns 100 -max_iterations $::env(ECO_SETUP_ITERATIONS) -verbose
+repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -allow_setup_violations -verbose
+
+# Cells that the repair left as they were are locked while the new and
+# resized ones are legalized around them.
+set locked {}
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[$inst getPlacementStatus] eq "PLACED" && [info exists master_before($name)]
+        && $master_before($name) eq [[$inst getMaster] getName]} {
+        $inst setPlacementStatus LOCKED
+        lappend locked $inst
+    }
+}
+puts "routed_eco: [llength $locked] cells locked, [expr {[llength [$block getInsts]] - [llength $locked]}] free"
+set_placement_padding -global -left 0 -right 0
+detailed_placement
+foreach inst $locked {
+    $inst setPlacementStatus PLACED
+}
+check_placement -verbose
+
+# The detailed router is then run on every signal net again. On the first
+# trial it was given only the changed nets and the nets of the memory and
+# port pins, with all other wires kept: it could not read back its own
+# wires to the off-grid pins (DRT-1010) and, with those nets rerouted too,
+# its first pass reached 119,147 violations at 30%, against 3,394 for the
+# whole first route. The global routes of unchanged nets stay as guides.
+global_route -end_incremental -allow_congestion \
+    -congestion_report_file $::env(REPORTS_DIR)/eco_congestion.rpt
+
+# ---------------------------------------------------------------- route
+set rerouted 0
+foreach net [$block getNets] {
+    if {[$net isSpecial] || [$net getWire] eq "NULL"} {
+        continue
+    }
+    odb::dbWire_destroy [$net getWire]
+    incr rerouted
+}
+puts "routed_eco: wires of $rerouted nets taken out for detailed routing"
+set route_args [list -output_drc $::env(REPORTS_DIR)/5_4_eco_drc.rpt -verbose 1]
+detailed_route {*}$route_args
+if {![design_is_routed]} {
+    error "routed_eco: the design has unrouted nets after the repair"
+}
+
+filler_placement $::env(FILL_CELLS)
+global_connect
+check_placement
+
+# ---------------------------------------------------------------- after
+extract_and_load after
+report_state "extracted parasitics after the repair"
+
+orfs_write_db  $::env(RESULTS_DIR)/5_4_eco.odb
+orfs_write_sdc $::env(RESULTS_DIR)/5_4_eco.sdc
