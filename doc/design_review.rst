@@ -163,10 +163,15 @@ The findings are listed below in the order in which they were raised.
        Metal1 to Metal4, and route at four times their placed length: the
        first global route read -6.47 ns on one of them.
      - high
-     - Open. The pair evaluator must be held on one side of the Gram
-       memory (a region or a placement blockage in its channel), or the
-       crossing nets planned on Metal5 with buffers at both edges.
-     - First global route (runs/, global route record)
+     - Open. A region holding the pair evaluator south of the Gram memory
+       took the worst path from -6.47 to -4.02 ns at global route but pushed
+       the register file and minimum compare into the channel above that
+       memory, doubling the negative slack and raising overflow from 47 to
+       574, so it was not kept. Repair on the extracted parasitics after
+       routing sizes the crossing nets' drivers instead. A region that also
+       places the register file, or a wider channel under the Gram memory,
+       remains to be tried.
+     - First global route and pair region records (runs/)
    * - SR-6
      - The tree builder moves every clock gate next to its registers, so the
        gate enables, the stall among them, grow hundreds of microns long
@@ -175,3 +180,18 @@ The findings are listed below in the order in which they were raised.
      - The clock tree step repairs the enable nets electrically after the
        tree and before timing repair (specification, section 7.4).
      - First clock tree runs (runs/): -3.04 ns before, 0.00 ns after
+   * - SR-7
+     - Where a clock gate's registers lie on both sides of a macro, the tree
+       builder puts the gate at their centre, inside the macro, and the
+       legalizer moves the gate to one side and the root buffer of its gated
+       tree to the other. In the first routed run the rounder's hold gate
+       (a single-drive cell) then drove 0.35 pF round a tap bank, its
+       branch arrived 2.2 ns late and the clock slew reached 2.2 ns.
+     - high
+     - Partly closed. The clock tree step puts a ``sg13g2_buf_16`` at the
+       output of every gate whose load is more than 60 um away
+       (specification, section 7.4). It measures that distance before
+       legalization, so in the second run the buffer landed across the
+       macro from the gate that it was meant to serve (0.11 pF at the gate
+       at global route). The step must legalize before it measures.
+     - Second routed run (runs/)

@@ -588,7 +588,12 @@ The register trees of both clocks are built by the flow's tree builder with
 at most 8 loads on any clock net. The ``clk`` tree reaches the registers
 through the 42 stage clock gates and the ungated registers. The tree builder
 moves each clock gate next to its registers, so the gate enable nets,
-including the stall, are buffered again after the tree is built.
+including the stall, are buffered again after the tree is built. Where a
+gate's registers lie on both sides of a macro, the gate and the root buffer
+of its gated tree can end on opposite sides of it; a ``sg13g2_buf_16`` at the
+output of every gate whose load lies more than 60 um away then drives that
+net, since the gate itself (``sg13g2_slgcp_1``, the kit's only clock gate
+with a test enable) is a single-drive cell.
 
 The macros are taken off the ``clk`` tree before it is built and get a
 branch of their own: a chain of buffers from the ``clk`` pin to the middle
@@ -601,6 +606,22 @@ The ``s_axi_aclk`` tree feeds the register file only and would reach it
 about 1.7 ns before ``clk`` reaches the core. A chain of buffers at its root
 brings its mean register latency to that of ``clk``, so the crossings
 between the two clocks need no hold buffers for skew.
+
+7.5 Repair after routing
+------------------------
+
+The global route step repairs slew, capacitance, setup and hold on the
+global routes' parasitics and routes the block again. Two further repairs
+are built into the flow but are not yet part of the default run, because
+neither has yet led to a detailed route without violations:
+
+- antenna repair on the global routes, with layer jumpers and diodes at a
+  30% margin on the kit's ratios (``GRT_ANTENNAS = 1``);
+- repair on the extracted parasitics of the detailed route at the slow and
+  fast corners, by gate sizing and pin swaps for setup (the resizer cannot
+  buffer a net whose parasitics are extracted) and buffers for slew,
+  capacitance and hold, followed by a new detailed route on the updated
+  global routes (``ROUTED_ECO = 1``).
 
 8 Size
 ======

@@ -14,3 +14,8 @@ grt_no_repair,1,grt,-6.47,-929.05,not kept,47,not run,not kept,not kept,e15402b,
 grt_repaired,1,grt,-3.70,-461.26,-0.83,87,not run,not kept,not kept,d54317f,global_route_first.rst
 route_antenna_repair,1,route,not kept,not kept,not kept,87,195 (stopped),not kept,not kept,d54317f,route_first.rst
 signoff_first,1,final,-5.806,-1459,-1.457,87 (global),0,878376,61053,171b96e,signoff_first.rst
+replay_a426f10,1,final,-5.806,-1459,-1.457,87 (global),0,878376,61053,a426f10 clean clone (make signoff FLOW_CORES=6),signoff_first.rst
+pair_region,1,grt,-4.02,-1965.6,not kept,574,not run,not kept,not kept,working tree (region reverted),pair_region.rst
+grt_second,1,grt,-2.55,-410.9,-0.40,94,not run,not kept,not kept,working tree (flow of this commit),second_run.rst
+antenna_grt_route,1,route,not kept,not kept,not kept,94,470 (stopped),not kept,not kept,working tree (GRT_ANTENNAS=1),antenna_trial.rst
+routed_repair_trial,1,route,-3.37 (estimate),-325 (estimate),not kept,not run,137 (stopped),not kept,not kept,working tree on signoff_first database,routed_repair_trial.rst

@@ -90,3 +90,25 @@ macro (regions or placement blockages, review finding SR-5), give each clock
 gate a buffer at its output before the tree is built, size the macro branch
 on the global-route parasitics, and repair antennas after global routing
 with a margin.
+
+7. Replay from a clean checkout
+-------------------------------
+
+A clean clone of commit a426f10 (which records this run) ran
+``make signoff FLOW_CORES=6`` from synthesis to the end, with no build
+folder: about 2 h 35 min beside other runs. Its own checks passed the scan
+flush of all eight chains (633 and 634 flops), the four-state reset
+simulation and the stall freeze on the final netlist, each planted fault
+was seen, and the clock report failed as listed in signoff/pending (macros
+-0.474 to +0.042 ns ahead, ``clk`` skew 2.560 ns). The whole sign-off run
+gave the same verdict,
+
+::
+
+    SIGNOFF OPEN berneray_mme (not signed off): 24 passed; open: antenna, slack, clocks, electrical, goals;
+    not applicable: lock, frozen, rebuilt, levels, faults
+
+and every figure it printed equals this run's (setup -5.8059 ns, hold
+-1.4569 ns, 63.622 mW, 3.5548e+06 um of wire, 8.7838e+05 um2 of cells),
+although this run used 8 threads up to global routing and 14 for detailed
+routing.

@@ -1,0 +1,49 @@
+.. Run record: antenna repair on the global routes
+
+Antenna repair on the global routes (trial, not kept)
+=====================================================
+
+Aim: clear the 238 antenna nets of run signoff_first before detailed
+routing, where the repair after detailed routing had stalled
+(runs/route_first.rst). Script: flow/grt_antennas.tcl, enabled by
+``GRT_ANTENNAS = 1``.
+
+Stand-alone trial on the global route of run signoff_first (4 threads):
+263 nets over the ratios; 294 jumpers on 217 nets, then 93 and 2 diodes;
+no violation left after 51 s.
+
+The same repair inside the global route session, right after the second
+route and with its 94 overflows still in memory, reran the router's
+congestion iterations for every reroute (``rerouting 333 nets``, about a
+minute a pass) and was stopped. The repair therefore runs in a session of
+its own on the written global routes.
+
+Second routed run, with the repair (8 threads): the global route had 316
+nets and 371 pins over the ratios; the repair inserted 311 jumpers on 221
+nets, 207 diodes, then 5 jumpers and 1 diode, and left no violation. The
+global-route slack was unchanged (setup WNS -2.53 ns, TNS -358 ns, hold
+-0.40 ns, flow's view, slow and fast corners).
+
+The detailed router then did not converge:
+
+=========  =========  ==================
+Pass       This run   First routed run
+=========  =========  ==================
+0          19,878     19,926
+1          5,707      5,128
+2          5,159      4,569
+3          580        60
+4          504        2
+5          485        2
+6          479        0
+7          470        --
+=========  =========  ==================
+
+At the fifth pass 348 of the 485 violations were shorts and 112 metal
+spacing, 336 of them on Metal4 and 83 on Metal5, most against VDD or VSS
+at y 700 to 800 um and 1,500 to 1,600 um, just below the BOC kernel and
+tap bank 1 memories, whose supply pins run upright on Metal4. The jumpers
+lift the last segment of a net into Metal4 and Metal5 at the memories' pin
+edges, where the router then meets the memories' supply. The run was
+stopped, and the default flow leaves the repair out (``GRT_ANTENNAS = 0``).
+A diode-only repair (``repair_antennas -diode_only``) has not been tried.
