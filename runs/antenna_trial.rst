@@ -47,3 +47,18 @@ lift the last segment of a net into Metal4 and Metal5 at the memories' pin
 edges, where the router then meets the memories' supply. The run was
 stopped, and the default flow leaves the repair out (``GRT_ANTENNAS = 0``).
 A diode-only repair (``repair_antennas -diode_only``) has not been tried.
+
+Diode-only repair
+-----------------
+
+The same global route with ``repair_antennas -iterations 5 -ratio_margin 30
+-diode_only`` in place of the stock call (a scratch copy of the script, 8
+threads): 659, 20, 1 and 1 diodes, no violation left; flow's global-route
+slack -2.41 ns setup, -307 ns TNS, -0.58 ns hold. The detailed router
+went 19,352, 6,211, 5,611, 1,608, 1,449 over its first five passes, where
+the route without repair was at 110 and 21, and was stopped. Three
+attempts at antenna repair (after detailed routing, on the global routes
+with jumpers and diodes, on the global routes with diodes only) have each
+left the detailed route far from converging in the crowded channels, so
+the antenna item stays open: the cure is more room in the channels, not
+another repair setting.

@@ -19,3 +19,5 @@ pair_region,1,grt,-4.02,-1965.6,not kept,574,not run,not kept,not kept,working t
 grt_second,1,grt,-2.55,-410.9,-0.40,94,not run,not kept,not kept,working tree (flow of this commit),second_run.rst
 antenna_grt_route,1,route,not kept,not kept,not kept,94,470 (stopped),not kept,not kept,working tree (GRT_ANTENNAS=1),antenna_trial.rst
 routed_repair_trial,1,route,-3.37 (estimate),-325 (estimate),not kept,not run,137 (stopped),not kept,not kept,working tree on signoff_first database,routed_repair_trial.rst
+antenna_grt_diodes,1,route,-2.41 (grt),-306.8 (grt),-0.58 (grt),94,1449 (stopped),not kept,not kept,working tree (diode-only repair in a scratch copy),antenna_trial.rst
+signoff_second,1,final,-5.200,-1709.8,-0.552,94 (global),0,886447,61577,this commit (CTS to GRT by make; detailed route in a scratch folder at 6 threads),second_run.rst

@@ -62,4 +62,89 @@ corner).
 3. Detailed route
 -----------------
 
-(figures below)
+From the global route database without antenna repair, 6 threads, 45 min:
+
+::
+
+    [INFO DRT-0199]   Number of violations = 21085.   (pass 0)
+    [INFO DRT-0199]   Number of violations = 5346.
+    [INFO DRT-0199]   Number of violations = 4907.
+    [INFO DRT-0199]   Number of violations = 110.
+    [INFO DRT-0199]   Number of violations = 21.
+    [INFO DRT-0199]   Number of violations = 1.
+    [INFO DRT-0199]   Number of violations = 1.
+    [INFO DRT-0199]   Number of violations = 0.
+    Total number of vias = 382614.
+
+The flow's antenna check after routing found 284 nets (332 pins) over the
+kit's ratios; no repair follows in the default flow.
+
+4. Final stage and own checks
+-----------------------------
+
+``make signoff FLOW_CORES=8 SIGNOFF_ARGS=--record`` ran the final stage
+(fill, final report, GDS, routed picture), the own checks and the whole
+sign-off run. Placed cells 61,577 (886,447 um2) besides 212,397 fill cells
+and the six macros; 7,796 repair buffers, 1,705 clock buffers, 278 clock
+inverters, 42 clock gates.
+
+Own checks on 6_final.odb and 6_final.v: scan flush of all eight chains
+(633 and 634 flops, three lockup latches) passes; the four-state reset
+simulation passes; the stall freeze on the final netlist passes; each
+planted fault is seen. The clock report fails:
+
+::
+
+    clock          leaves   min ns  mean ns   max ns  skew ns   nets   fanout
+    clk              4863    2.290    2.609    4.768    2.478   1644        8
+    s_axi_aclk        207    2.481    2.500    2.532    0.052     75        8
+    macro clocks -0.403 (Gram, BOC kernel) to +0.131 ns (tap bank 2) ahead
+
+5. Sign-off
+-----------
+
+::
+
+    SIGNOFF OPEN berneray_mme (not signed off): 24 passed; open: antenna, slack, clocks, electrical, goals;
+    not applicable: frozen, rebuilt, levels, faults, record
+
+==============================  ===================  ===================
+Figure (sign-off)               signoff_first        signoff_second
+==============================  ===================  ===================
+Setup WNS, slow                 -5.806 ns            -5.200 ns
+Setup TNS, slow                 -1,459 ns            -1,710 ns
+Failing setup endpoints, slow   1,350                1,398
+Setup WNS, typical              -0.475 ns            -0.085 ns
+Hold WNS slow / typ / fast      -1.457 / -0.877 /    -0.552 / -0.479 /
+                                -0.523 ns            -0.380 ns
+Failing hold endpoints, fast    124                  14
+Port register skew              0.513 ns (fail)      passes
+Clock pin slew, typical         509 ps               418.5 ps
+Slew / capacitance pins, slow   464 / not kept       453 / 130
+Antenna nets                    238                  284
+Power, IR drop                  63.6 mW, 0.18%       63.6 mW, 0.18%
+Cell area, wire                 878,376 um2, 3.55 m  886,447 um2, 3.56 m
+DRC, LVS, router violations     clean, clean, 0      clean, clean, 0
+==============================  ===================  ===================
+
+The worst setup path now runs in the pair evaluator: a Gram operand flop
+(``gram[25]``, sg13g2_sdfrbpq_1) drives 0.63 pF (2.84 ns) and two
+single-drive gates of the cost tree drive 0.26 pF each, on nets that
+cross the Gram memory (review finding SR-5). The next is in the rounder,
+launched by the late hold branch (SR-7). Hold is down to 7 to 14
+endpoints, all into the rounder's hold registers behind that branch.
+Slew is worst at the memories' data inputs (``A_DIN``, 4.1 ns at the slow
+corner), driven over routes far longer than their global routes.
+
+6. Next
+-------
+
+- Legalize before measuring the clock gates' reach (SR-7), so that the
+  driver stands beside its gate.
+- Hold the pair evaluator's Gram operand registers and cost tree on one
+  side of the Gram memory without pushing the register file out of the
+  south (SR-5, runs/pair_region.rst).
+- Size the macro branch on routed parasitics: it arrives about 1.15 ns
+  later than placement estimated.
+- The repair on extracted parasitics (``ROUTED_ECO = 1``) once its reroute
+  converges; more room in the macro channels for antenna diodes.

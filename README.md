@@ -13,41 +13,50 @@ register port on the south edge.
 ![Routed layout](runs/routed.png)
 
 The block is **not signed off**. This revision takes the design through
-every stage to GDS (scan, clock trees with an early macro branch, repair at
-both corners, global and detailed routing, fill and GDS), and the whole
-sign-off run on that GDS has finished: SIGNOFF OPEN, 24 checks passed and
-antenna, slack, clocks, electrical and goals open, with its figures in
-`runs/signoff.csv` (`runs/signoff_first.rst`). The RTL is frozen (see below). Timing, the
-electrical limits at the SRAM pins and the antenna rules are not met yet;
-the cause is in the floorplan and is described in `runs/`.
+every stage to GDS (scan, clock trees with an early macro branch and clock
+gate drivers, repair at both corners, global and detailed routing, fill and
+GDS), builds the hand-off views, and the whole sign-off run on that GDS has
+finished: SIGNOFF OPEN, 24 checks passed and antenna, slack, clocks,
+electrical and goals open, with its figures in `runs/signoff.csv` (run
+`signoff_second`, `runs/second_run.rst`). A clean clone of the previous
+revision (a426f10) ran `make signoff` from nothing and repeated that
+revision's verdict and every printed figure (`runs/signoff_first.rst`,
+section 7). The RTL is frozen (see below). Setup at the slow corner,
+slew and capacitance on long routes, the clock lead of the macros and the
+antenna rules are not met; the causes lie in the floorplan and are
+described in `runs/`.
 
 ## Targets and results
 
-Each figure names the run that produced it. Run `signoff_first` is the
-whole `signoff run signoff/berneray_mme.toml` on the GDS of commit
-171b96e, and `ci_e26103f` is a clean-clone `.ci/run` (records in `runs/`).
+Each figure names the run that produced it. Run `signoff_second` is the
+whole `signoff run signoff/berneray_mme.toml` on the GDS of this revision's
+flow (`runs/second_run.rst`), `signoff_first` the one before it, and
+`ci_e26103f` a clean-clone `.ci/run` (records in `runs/`).
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock, slow corner | 7.30 ns, setup slack not negative | setup WNS -5.806 ns, 1,350 of 10,786 endpoints miss | signoff_first |
-| Setup, typical corner | not negative | -0.475 ns, 8 endpoints | signoff_first |
-| Hold, 50 ps uncertainty | not negative at every corner | -1.457 ns slow, -0.877 ns typical, -0.523 ns fast | signoff_first |
+| Core clock, slow corner | 7.30 ns, setup slack not negative | setup WNS -5.200 ns, 1,398 of 10,786 endpoints miss (was -5.806 ns) | signoff_second |
+| Setup, typical corner | not negative | -0.085 ns, 9 endpoints (was -0.475 ns) | signoff_second |
+| Hold, 50 ps uncertainty | not negative at every corner | -0.552 ns slow, -0.479 ns typical, -0.380 ns fast; 7 to 14 endpoints (was 101 to 124) | signoff_second |
 | Placed timing (trial netlist) | WNS no worse than -0.37 ns | -0.070 ns, ideal clocks | ci_e26103f |
-| Macro clocks | about 0.8 ns ahead of the register leaves | 0.73 to 0.86 ns on placement parasitics; -0.47 to +0.04 ns on the routed parasitics | clock report, signoff_first |
-| Register skew of `clk` | balanced tree | 0.50 ns placed; 2.56 ns routed (one gated branch at 4.88 ns) | clock report, signoff_first |
+| Macro clocks | about 0.8 ns ahead of the register leaves | 0.74 ns on placement parasitics; -0.40 to +0.13 ns on the routed parasitics | clock report, signoff_second |
+| Register skew of `clk` | balanced tree | 0.50 ns placed; 2.48 ns routed (the rounder's hold branch at 4.77 ns) | clock report, signoff_second |
+| Port register skew | 0.5 ns | passes (was 0.513 ns) | signoff_second |
+| Clock pin slew | 150 ps | 418.5 ps typical at 103 pins | signoff_second |
 | Starting utilization | 52% | 51.97% (core 1,178.40 x 1,886.22 um) | ci_e26103f |
-| Cells at the default LANES = 1 | about 33,000 (plan) | 37,839 at first synthesis | runs/cell_counts.rst |
-| Epoch of 48 channels | 24,700 cycles (locked, two lanes); 360 us at one lane | 49,204 cycles (359 us), not met against the lock | signoff_first (bench) |
-| Last word to result | 600 cycles (locked, two lanes); 1,120 at one lane | 1,076 cycles, not met against the lock | signoff_first (bench) |
-| Bit-exact to the model | every result of the workload | all nine bench runs pass on RTL, synthesized and final netlists | signoff_first (bench, gatesim) |
+| Cells at the default LANES = 1 | about 33,000 (plan) | 37,839 at first synthesis; 61,577 placed cells (886,447 um2) after scan, trees and repair | runs/cell_counts.rst, signoff_second |
+| Epoch of 48 channels | 24,700 cycles (locked, two lanes); 360 us at one lane | 49,204 cycles (359 us), not met against the lock | signoff_second (bench) |
+| Last word to result | 600 cycles (locked, two lanes); 1,120 at one lane | 1,076 cycles, not met against the lock | signoff_second (bench) |
+| Bit-exact to the model | every result of the workload | all nine bench runs pass on RTL, synthesized and final netlists | signoff_second (bench, gatesim) |
 | Stall freezes every pipeline register | the cycle after the registered ready falls | 189 registers and 6 memory outputs frozen in 40,818 stalled cycles, RTL and final netlist | make stall-freeze, own checks |
-| Coverage | 90% of lines and branches | 100% and 100%, three reasoned exclusions | signoff_first |
-| Mutants | 85% of 30, 70% of 20 in control | 30 of 30, 20 of 20 | signoff_first |
-| Static IR drop | 3% per rail | 0.18% (2.2 mV) at 63.6 mW on the workload | signoff_first |
-| Routing | no router violation | 0 violations after detailed routing | signoff_first (routing) |
-| Antenna | no violation | 238 nets over the ratio | signoff_first |
-| DRC, LVS | clean | clean: no DRC marker (main rules), every pin on its net | signoff_first |
-| Scan | 8 chains balanced within one flop | 633 or 634 flops, 3 lockup latches, flushed on the final netlist | own checks |
+| Coverage | 90% of lines and branches | 100% and 100%, three reasoned exclusions | signoff_second |
+| Mutants | 85% of 30, 70% of 20 in control | 30 of 30, 20 of 20 | signoff_second |
+| Static IR drop | 3% per rail | 0.16% VDD, 0.18% VSS at 63.6 mW on the workload | signoff_second |
+| Routing | no router violation | 0 violations after detailed routing | signoff_second (routing) |
+| Slew, capacitance | Liberty and SDC limits | 453 slew and 130 capacitance pins over at the slow corner | signoff_second |
+| Antenna | no violation | 284 nets over the ratio | signoff_second |
+| DRC, LVS | clean | clean: no DRC marker (main rules), every pin on its net | signoff_second |
+| Scan | 8 chains balanced within one flop | 633 or 634 flops, 3 lockup latches, flushed on the final netlist | own checks, signoff_second |
 
 ## RTL freeze
 
@@ -66,31 +75,39 @@ Closed: the specification, interface and review table; the reference model
 and its cases; the RTL; the testbench (nine runs) with 100% line and branch
 coverage and all mutants caught; the stall-freeze test; the constraints of
 both modes; the flow through placement, the clock trees, global and
-detailed routing, fill and GDS; the project's own checks (floorplan, scan
-flush, four-state reset, clock report, stall freeze), each seen to fail on
-a planted fault. Logic checks on the final netlist pass: equivalence with
+detailed routing, fill and GDS; the hand-off views (`make views`); the
+project's own checks (floorplan, scan flush, four-state reset, clock
+report, stall freeze), each seen to fail on a planted fault. Logic checks on the final netlist pass: equivalence with
 the synthesized netlist and the RTL, structure, crossings, gate-level
 simulation, size, coverage and mutants, as do the constraint checks (sdc,
-constrained, exceptions) and the macro, grid, placement and routing checks.
+constrained, exceptions), the macro, grid, placement and routing checks,
+power, static IR drop, DRC and LVS.
 
 Open, each in `signoff/pending` with its figure:
 
-- Timing. The placer spreads the pair evaluator on both sides of the Gram
-  memory, and its cost nets cross the memory at about four times their
-  placed length (review finding SR-5). The routed clock tree has one gated
-  branch whose clock gate drives a long net (4.88 ns latency against a mean
-  of 2.65 ns), and the macro branch routes about 1.4 ns slower than placement
-  estimated. The next step is a floorplan change (the pair evaluator held
-  on one side of the Gram memory) and buffers at the clock gate outputs.
-- Electrical. The SRAM read data pins drive up to 335 fF against their
-  64 fF limit, and 464 pins exceed their slew limit at the slow corner.
-  The capture registers must sit at the macro pins.
-- Antennas. Repair after detailed routing left the router at about 200
-  violations in the crowded channels, so it is left out and 238 nets
-  remain. Repair belongs after global routing once the channels have room.
+- Timing. The worst paths run in the pair evaluator, whose Gram operand
+  registers and cost tree sit on both sides of the Gram memory, so a
+  single-drive flop drives 0.63 pF across it (review finding SR-5). A
+  region that held the pair evaluator south of the memory cut the worst
+  path at global route by 2.45 ns but doubled the negative slack and raised
+  overflow twelvefold, so it is not kept (`runs/pair_region.rst`). The
+  rounder's hold clock branch is still late: its new gate driver was placed
+  before legalization and landed across a tap bank from its gate (SR-7).
+- Electrical. 453 pins over their slew limit (worst the memories' data
+  inputs, 4.1 ns) and 130 over their capacitance limit (SRAM read data up
+  to 365 fF against 64 fF) at the slow corner, on routes far longer than
+  their global routes. Repair on the extracted parasitics after routing
+  (`ROUTED_ECO = 1`) sizes them, but its new detailed route has not yet
+  ended without router violations (`runs/routed_repair_trial.rst`).
+- Antennas. 284 nets. Three repairs (after detailed routing, on the global
+  routes with jumpers and diodes, and with diodes only) each left the
+  detailed router hundreds of violations from converging in the crowded
+  macro channels (`runs/antenna_trial.rst`).
+- Clocks. Clock pin slew 418.5 ps against 150 ps at 103 register pins; the
+  macro clocks arrive -0.40 to +0.13 ns ahead of the register leaves on the
+  routed parasitics, against about 0.8 ns (own clock report).
 - The locked goals hold the two-lane figures, while the first synthesis puts
   the default at one lane (SR-4).
-- The hand-off views (LEF, Liberty, SPEF, pin order) are not built yet.
 
 The block is flat, so flat timing across levels does not apply. The kit's
 extra DRC rules are left out, as a release run of a block over 10,000 cells
@@ -124,8 +141,25 @@ faults. A clean clone took about 32 minutes.
 project's own checks on the final database and netlist (`make own-checks`:
 scan flush, four-state reset, clock report on the extracted parasitics and
 stall freeze, each with its fault) and then every check of
-`signoff run signoff/berneray_mme.toml`. Other targets: `make cells` (cell
-counts at one, two and three lanes), `make cts`, `make grt`, `make route`.
+`signoff run signoff/berneray_mme.toml` (`SIGNOFF_ARGS=--record` writes
+`runs/signoff.csv`). It fails while any own check or sign-off item fails.
+
+`make views` writes the hand-off views of the final block to `build/views`:
+GDS, netlist without fill cells, abstract LEF, pin order (a copy is in
+`runs/berneray_mme.pins`), the functional SDC, the extracted SPEF (the kit
+has one set of extraction rules, so one SPEF serves the slow and fast
+corners) and a Liberty timing model for the slow, typical and fast corners,
+each written in an OpenROAD session of its own so that no corner takes
+another's delays.
+
+Other targets: `make cells` (cell counts at one, two and three lanes),
+`make cts`, `make grt`, `make route`, `make eco`. Two repairs are built in
+but off by default, because the detailed router has not yet converged after
+either: `GRT_ANTENNAS=1` (antenna repair on the global routes) and
+`ROUTED_ECO=1` (repair on the extracted parasitics of the detailed route,
+then a new detailed route). `FLOW_CORES` sets the thread count (8 by
+default); a clean clone gave the same sign-off figures at 6 threads as the
+working checkout at 8 and 14.
 
 ## Documents
 
