@@ -89,6 +89,13 @@ foreach blockage [$block getBlockages] {
 }
 close $boxes
 
-exec $::env(PYTHON_EXE) $::env(FLOW_DIR)/placed_picture.py $::env(REPORTS_DIR)/placed_boxes.txt \
-    $::env(REPORTS_DIR)/placed.png
+# KLayout's Qt layer sometimes prints a timer warning on standard error as
+# the program ends, which Tcl's exec would take for a failure. A non-zero
+# exit still fails the step, and so does a missing picture.
+file delete -force $::env(REPORTS_DIR)/placed.png
+exec -ignorestderr $::env(PYTHON_EXE) $::env(FLOW_DIR)/placed_picture.py \
+    $::env(REPORTS_DIR)/placed_boxes.txt $::env(REPORTS_DIR)/placed.png
+if {![file exists $::env(REPORTS_DIR)/placed.png]} {
+    error "placed_picture.tcl: no picture was written"
+}
 puts "placed_picture.tcl: wrote $::env(REPORTS_DIR)/placed.png"
