@@ -193,5 +193,8 @@ The findings are listed below in the order in which they were raised.
        (specification, section 7.4). It measures that distance before
        legalization, so in the second run the buffer landed across the
        macro from the gate that it was meant to serve (0.11 pF at the gate
-       at global route). The step must legalize before it measures.
+       at global route). With a legalization ahead of the measure, the
+       driver stood beside the gate, but the repaired global route came
+       out worse (-3.33 ns against -2.55 ns), so that change waits for a
+       look at its paths.
      - Second routed run (runs/)

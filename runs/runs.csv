@@ -16,8 +16,10 @@ route_antenna_repair,1,route,not kept,not kept,not kept,87,195 (stopped),not kep
 signoff_first,1,final,-5.806,-1459,-1.457,87 (global),0,878376,61053,171b96e,signoff_first.rst
 replay_a426f10,1,final,-5.806,-1459,-1.457,87 (global),0,878376,61053,a426f10 clean clone (make signoff FLOW_CORES=6),signoff_first.rst
 pair_region,1,grt,-4.02,-1965.6,not kept,574,not run,not kept,not kept,working tree (region reverted),pair_region.rst
-grt_second,1,grt,-2.55,-410.9,-0.40,94,not run,not kept,not kept,working tree (flow of this commit),second_run.rst
+grt_second,1,grt,-2.55,-410.9,-0.40,94,not run,not kept,not kept,b159c6b flow,second_run.rst
 antenna_grt_route,1,route,not kept,not kept,not kept,94,470 (stopped),not kept,not kept,working tree (GRT_ANTENNAS=1),antenna_trial.rst
 routed_repair_trial,1,route,-3.37 (estimate),-325 (estimate),not kept,not run,137 (stopped),not kept,not kept,working tree on signoff_first database,routed_repair_trial.rst
 antenna_grt_diodes,1,route,-2.41 (grt),-306.8 (grt),-0.58 (grt),94,1449 (stopped),not kept,not kept,working tree (diode-only repair in a scratch copy),antenna_trial.rst
-signoff_second,1,final,-5.200,-1709.8,-0.552,94 (global),0,886447,61577,this commit (CTS to GRT by make; detailed route in a scratch folder at 6 threads),second_run.rst
+signoff_second,1,final,-5.200,-1709.8,-0.552,94 (global),0,886447,61577,b159c6b flow (CTS to GRT by make; detailed route in a scratch folder at 6 threads),second_run.rst
+gate_driver_legal_first,1,grt,-3.33,-545.6,-0.53,not kept,not run,not kept,not kept,working tree (scratch copy of clock_tree.tcl),second_run.rst
+routed_repair_second,1,route,-3.44 (estimate),-274 (estimate),not kept,not run,345 (stopped),not kept,not kept,c47778f flow on signoff_second route,second_run.rst

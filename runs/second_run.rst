@@ -3,7 +3,8 @@
 Second routed run
 =================
 
-Flow: this commit's flow with its defaults (``GRT_ANTENNAS = 0``,
+Flow: the flow of commit b159c6b with its defaults (commit c47778f later
+changed only how the two picture steps call KLayout) (``GRT_ANTENNAS = 0``,
 ``ROUTED_ECO = 0``), from the placement of run signoff_first (placement
 inputs unchanged, so make kept that stage). Synthesis to global routing by
 ``make route FLOW_CORES=8``. That make run had been started with the
@@ -139,8 +140,9 @@ corner), driven over routes far longer than their global routes.
 6. Next
 -------
 
-- Legalize before measuring the clock gates' reach (SR-7), so that the
-  driver stands beside its gate.
+- Make the rounder's hold branch arrive on time (SR-7): the driver placed
+  after legalization (section 7) helped the first route but not the
+  repaired one.
 - Hold the pair evaluator's Gram operand registers and cost tree on one
   side of the Gram memory without pushing the register file out of the
   south (SR-5, runs/pair_region.rst).
@@ -148,3 +150,23 @@ corner), driven over routes far longer than their global routes.
   later than placement estimated.
 - The repair on extracted parasitics (``ROUTED_ECO = 1``) once its reroute
   converges; more room in the macro channels for antenna diodes.
+
+7. Trials after this run (not kept)
+-----------------------------------
+
+Clock gate driver placed after legalization (scratch copy of
+flow/clock_tree.tcl with a ``detailed_placement`` ahead of the gate
+measure, 8 threads, from the same placement): the hold gate's load was
+then 137 um away on the legal placement and the driver stood beside the
+gate. At global route the first route improved (setup WNS -5.74 ns, TNS
+-983 ns, against -6.48 and -1,259) but after repair the result was worse
+(-3.33 ns, -546 ns, hold -0.53 ns, against -2.55, -411 and -0.40), so the
+change is not adopted without a look at the paths; SR-7 stays open.
+
+Repair on the extracted parasitics of this run's route (flow/routed_eco.tcl
+as committed, 6 threads, scratch folder): before the repair setup WNS
+-4.30 ns and TNS -1,017 ns, hold -0.45 ns (flow's view); repair_design 87
+buffers and 35 resized cells, setup sizing 564 cells and 241 pin swaps
+(estimate -3.44 ns, -274 ns), 49 hold buffers. The new detailed route went
+19,862, 5,100, 4,515, 445, 424, 370, 345 over its first seven passes and
+was stopped at the end of the session.

@@ -92,7 +92,8 @@ Open, each in `signoff/pending` with its figure:
   path at global route by 2.45 ns but doubled the negative slack and raised
   overflow twelvefold, so it is not kept (`runs/pair_region.rst`). The
   rounder's hold clock branch is still late: its new gate driver was placed
-  before legalization and landed across a tap bank from its gate (SR-7).
+  before legalization and landed across a tap bank from its gate (SR-7); a
+  trial with the driver placed after legalization was worse after repair.
 - Electrical. 453 pins over their slew limit (worst the memories' data
   inputs, 4.1 ns) and 130 over their capacitance limit (SRAM read data up
   to 365 fF against 64 fF) at the slow corner, on routes far longer than
