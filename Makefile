@@ -32,6 +32,9 @@ include mk/own_checks.mk
 # ---------------------------------------------------------------- flow
 -include flow/flow.mk
 
+# hand-off views of the final database
+include mk/views.mk
+
 # constraints and taps on the placed database
 early: $(FLOW_STAMPS)/place.done
 	signoff run $(SIGNOFF_CONFIG) --early $(FLOW_RESULTS)/3_6_place_repair_timing.odb --out build/signoff-early

@@ -515,16 +515,16 @@ register shifts.
 The memories are the kit's single-port macros, each behind a wrapper that
 ties the BIST pins inactive and ``A_DLY`` high. They are listed below.
 
-===================  ==================================  =====  ==============================  =======================
-Memory               Macro                               Count  Contents                        Access
-===================  ==================================  =====  ==============================  =======================
+===================  ===================================  =====  ==============================  =======================
+Memory               Macro                                Count  Contents                        Access
+===================  ===================================  =====  ==============================  =======================
 Tap banks 0 to 2     ``RM_IHPSG13_1P_256x64_c2_bm_bist``  3      Channel c in bank c mod 3 at    Read every second cycle,
-                                                                16 (c div 3) + word             written by vector input
+                                                                 16 (c div 3) + word             written by vector input
 Kernel BPSK, BOC     ``RM_IHPSG13_1P_256x64_c2_bm_bist``  2      188 kernel words                Read every cycle, table
-                                                                                                access while idle
+                                                                                                 access while idle
 Inverse Gram         ``RM_IHPSG13_1P_256x48_c2_bm_bist``  LANES  128 words, the same in each     Read every cycle, all
-                                                                                                copies written at once
-===================  ==================================  =====  ==============================  =======================
+                                                                                                 copies written at once
+===================  ===================================  =====  ==============================  =======================
 
 The read data of every macro arrives about 5.2 ns after its clock at the
 slow corner, which leaves about 1.4 ns of the cycle. Each macro's read data
@@ -533,6 +533,69 @@ are taken from near the root of the tree, about 0.8 ns ahead of the register
 leaves at the slow corner. The macros' input hold times reach 1.05 to 1.08 ns
 on data and 1.38 ns on address at the slow corner, so the early clock covers
 most of them and hold buffers at the macro pins mend the rest.
+
+6.1 Port registers
+------------------
+
+Every memory has its own address, enable, write, data and mask registers
+ahead of its pins and its own capture registers behind them, so that each
+of them can be placed at that memory's pins. The address, data and mask at
+a memory's pins come from that memory's registers alone, and every capture
+register loads from one memory's output alone. The enables, and with them
+the choice between the engine's address and the writer's, still depend on
+shared registers such as the stall. The registers were duplicated after RTL
+freeze, because the routed run signoff_second measured loads of 365 fF on
+``A_DOUT`` nets against the macro's limit of 64 fF and slews of up to
+4.1 ns on ``A_DIN``, where one register had driven several memories from
+afar.
+
+Every access takes place in the same cycle as before. The sequencer's copies
+load with their memory's read enable, and the vector input's copies load
+only a word for their own bank. The table port's copies load in every cycle
+from the AXI request, which is held until it is acknowledged. A table read
+is captured behind its memory and selected into the AXI read data one cycle
+later, which delays its acknowledgement by one cycle. The vector input's
+copies and the table port's capture registers have six clock gates of their
+own, which are not stage gates and do not take the stall. The ``keep``
+attribute on the processes of the copies stops synthesis from merging
+registers that load the same value. Every mask bit has a register of its
+own, because Yosys shortens a register whose top bits repeat the bit below
+even when it is kept.
+
+The registers of each memory are listed below, with ``N`` the tap bank,
+``K`` the kernel (0 for BPSK, 1 for BOC), ``L`` the lane and ``B`` the bit.
+A row with ``B`` stands for one register a bit. The names are instance paths
+below ``berneray_mme``, and the widths are those at one lane.
+
+==============  ====================================================  =====  ======================================
+Memory          Register                                              Width  Source
+==============  ====================================================  =====  ======================================
+Tap bank N      ``u_engine.u_sequencer.tap_enable[N]``                1      Sequencer step, read enable
+Tap bank N      ``u_engine.u_sequencer.tap_port[N].address``          8      Sequencer step, with the read enable
+Tap bank N      ``u_vector_input.tap_port[N].address``                8      Head word of the input buffer, for
+                                                                             bank N only
+Tap bank N      ``u_vector_input.tap_port[N].write_data``             64     Head word of the input buffer, for
+                                                                             bank N only
+Tap bank N      ``u_engine.tap_capture[N].word``                      64     ``A_DOUT``, engine reads
+Kernel K        ``u_engine.u_sequencer.kernel_enable[K]``             1      Sequencer step, read enable
+Kernel K        ``u_engine.u_sequencer.kernel_port[K].address``       8      Sequencer step, with the read enable
+Kernel K        ``u_table_port.kernel_port[K].enable``                1      Table request for kernel K
+Kernel K        ``u_table_port.kernel_port[K].write``                 1      AXI request
+Kernel K        ``u_table_port.kernel_port[K].address``               8      AXI request
+Kernel K        ``u_table_port.kernel_port[K].write_data``            64     AXI write data in both halves
+Kernel K        ``u_table_port.kernel_port[K].write_mask[B].value``   64     AXI byte strobes in the half written
+Kernel K        ``u_engine.kernel_capture[K].word``                   20     ``A_DOUT``, the entries of one group
+Kernel K        ``u_table_port.kernel_port[K].capture``               64     ``A_DOUT``, table reads
+Inverse Gram L  ``u_engine.pair[L].u_pair_evaluator.address``         8      Pair slot
+Inverse Gram L  ``u_table_port.gram_port[L].enable``                  1      Table request for the Gram table
+Inverse Gram L  ``u_table_port.gram_port[L].write``                   1      AXI request
+Inverse Gram L  ``u_table_port.gram_port[L].address``                 8      AXI request
+Inverse Gram L  ``u_table_port.gram_port[L].write_data``              48     AXI write data, bits 15 to 0 also
+                                                                             in bits 47 to 32
+Inverse Gram L  ``u_table_port.gram_port[L].write_mask[B].value``     48     AXI byte strobes in the half written
+Inverse Gram L  ``u_engine.pair[L].u_pair_evaluator.gram``            48     ``A_DOUT``, engine reads
+Inverse Gram L  ``u_table_port.gram_capture``                         48     ``A_DOUT`` of lane 0, table reads
+==============  ====================================================  =====  ======================================
 
 7 Floorplan and clocking
 ========================
@@ -586,7 +649,8 @@ TopMetal1 only. The static IR drop limit is 3% of the supply on each rail.
 
 The register trees of both clocks are built by the flow's tree builder with
 at most 8 loads on any clock net. The ``clk`` tree reaches the registers
-through the 42 stage clock gates and the ungated registers. The tree builder
+through the 42 stage clock gates, the six clock gates of the memory port
+registers (section 6.1) and the ungated registers. The tree builder
 moves each clock gate next to its registers, so the gate enable nets,
 including the stall, are buffered again after the tree is built. Where a
 gate's registers lie on both sides of a macro, the gate and the root buffer

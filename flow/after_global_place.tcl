@@ -1,13 +1,17 @@
 # ============================================================================
-# after_global_place.tcl : density limit off, scan chains in
+# after_global_place.tcl : interface registers freed, scan chains in
 # ============================================================================
 
-# The detailed placer takes any blockage as a hard one and would empty the
-# zone, so the density limit ends with global placement.
-foreach blockage [[ord::get_db_block] getBlockages] {
-    if {[$blockage getMaxDensity] > 0.0 && [$blockage getMaxDensity] < 100.0} {
-        odb::dbBlockage_destroy $blockage
+# The memory interface registers were fixed at the pins for global
+# placement. Freed now, they move only as far as legalization and repair
+# need.
+set freed 0
+foreach inst [[ord::get_db_block] getInsts] {
+    if {![[$inst getMaster] isBlock] && [$inst getPlacementStatus] eq "FIRM"} {
+        $inst setPlacementStatus PLACED
+        incr freed
     }
 }
+puts "after_global_place.tcl: $freed memory interface registers freed"
 
 source $::env(FLOW_DIR)/scan_stitch.tcl

@@ -28,6 +28,39 @@ foreach inst [$block getInsts] {
     }
 }
 
+# ---------------------------------------------------------------- clock gates
+# Each clock gate goes to the centre of the registers that it gates, so
+# that the tree builder's root buffer of its branch, which lands there
+# too, stands beside it after legalization (specification, section 7.4).
+# The enable net grows instead, and timing repair buffers it.
+set gates_moved 0
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ni {sg13g2_slgcp_1 sg13g2_lgcp_1}} {
+        continue
+    }
+    set sum_x 0.0
+    set sum_y 0.0
+    set sinks 0
+    foreach load [[[$inst findITerm GCLK] getNet] getITerms] {
+        if {[$load getInst] eq $inst} {
+            continue
+        }
+        set box [[$load getInst] getBBox]
+        set sum_x [expr {$sum_x + ([$box xMin] + [$box xMax]) / 2}]
+        set sum_y [expr {$sum_y + ([$box yMin] + [$box yMax]) / 2}]
+        incr sinks
+    }
+    if {$sinks} {
+        $inst setLocation [expr {int($sum_x / $sinks)}] [expr {int($sum_y / $sinks)}]
+        incr gates_moved
+    }
+}
+set_placement_padding -global \
+    -left  $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT) \
+    -right $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT)
+detailed_placement
+puts $report [format "%-34s %3d" "clock gates at their registers" $gates_moved]
+
 # ---------------------------------------------------------------- register trees
 # Liberty's fanout limit of 8 binds clock nets too.
 log_cmd clock_tree_synthesis \
@@ -35,6 +68,7 @@ log_cmd clock_tree_synthesis \
     -sink_clustering_size     $::env(CTS_CLUSTER_SIZE) \
     -distance_between_buffers $::env(CTS_BUF_DISTANCE) \
     -repair_clock_nets
+detailed_placement
 
 # ---------------------------------------------------------------- geometry
 proc port_point {name} {
@@ -81,13 +115,10 @@ proc add_chain {prefix stages from to net_in net_out} {
 
 # ---------------------------------------------------------------- clock gate outputs
 # Each clock gate (sg13g2_slgcp_1, the kit's only one with a test enable)
-# drives the root buffer of its gated tree, which the tree builder puts
-# amid the gated registers. Where those registers lie on both sides of a
-# macro, gate and root buffer end on opposite sides: in the first routed
-# run the rounder's hold gate drove 0.35 pF round a tap bank, and its
-# branch arrived 2.2 ns late with a clock slew of 2.2 ns. A buffer at the
-# output of every gate whose load lies further than gate_reach away now
-# drives that net.
+# drives the root buffers of its gated tree. Where legalization still left
+# them further than gate_reach from the gate, a strong buffer at the gate's
+# output drives that net. In the first routed run the rounder's hold gate
+# drove 0.35 pF round a tap bank, and its branch arrived 2.2 ns late.
 set gate_reach  60000
 set gate_driven 0
 foreach inst [$block getInsts] {

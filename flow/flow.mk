@@ -27,7 +27,7 @@ ORFS = env -u MAKEFLAGS -u MFLAGS -u MAKELEVEL TMPDIR=/tmp \
 SYNTH_INPUTS     = $(sort $(wildcard rtl/*.v)) constraints/berneray_mme.sdc flow/config.mk
 FLOORPLAN_INPUTS = flow/outline.tcl flow/tracks.tcl flow/routing_layers.tcl flow/pins.tcl \
                    flow/scan_replace.tcl flow/macros.tcl flow/rows.tcl flow/pdn.tcl
-PLACE_INPUTS     = flow/placement.tcl flow/after_global_place.tcl flow/scan_stitch.tcl \
+PLACE_INPUTS     = flow/placement.tcl flow/memory_ports.tcl flow/after_global_place.tcl flow/scan_stitch.tcl \
                    flow/placed_repair.tcl flow/placed_timing.tcl flow/placed_picture.tcl flow/placed_picture.py
 CTS_INPUTS       = flow/clock_tree.tcl constraints/flow_test_ports.sdc
 GRT_INPUTS       = flow/global_route.tcl flow/route_capacity.tcl flow/grt_antennas.tcl
@@ -189,15 +189,15 @@ runs/cell_counts.rst: $(foreach lanes,$(CELL_LANES),build/flow-lanes-$(lanes)/st
 	    build/flow-lanes-$(lanes)/reports/ihp-sg13g2/berneray_mme/base/synth_stat.txt)
 
 # ---------------------------------------------------------------- floorplan check
-CHECK_ENV = CHECK_CONFIG=flow/config.mk CHECK_OUTLINE=$(FLOW_REPORTS)/outline.rpt
+CHECK_ENV = CHECK_CONFIG=flow/config.mk
 
 check-floorplan: $(FLOW_STAMPS)/place.done
 	$(CHECK_ENV) CHECK_ODB=$(FLOW_RESULTS)/3_6_place_repair_timing.odb \
 	    openroad -no_splash -exit scripts/check_floorplan.tcl
 
 # The check must fail on a placed database with a macro moved into the
-# channel above it, two west pins swapped and a chain that ends on a
-# synchronizer's first stage.
+# channel above it, two west pins swapped, a memory register moved away
+# from its pins and a chain that ends on a synchronizer's first stage.
 check-floorplan-fault: $(FLOW_STAMPS)/place.done
 	mkdir -p $(FLOW_WORK)/fault
 	FAULT_IN=$(FLOW_RESULTS)/3_6_place_repair_timing.odb FAULT_OUT=$(FLOW_WORK)/fault/placed.odb \
@@ -206,42 +206,6 @@ check-floorplan-fault: $(FLOW_STAMPS)/place.done
 	    openroad -no_splash -exit scripts/check_floorplan.tcl > $(FLOW_WORK)/fault/check.log 2>&1
 	grep -q "channel below u_tap_bank_0" $(FLOW_WORK)/fault/check.log
 	grep -q "west pins out of order" $(FLOW_WORK)/fault/check.log
+	grep -q "u_tap_bank_2.*from its pins" $(FLOW_WORK)/fault/check.log
 	grep -q "the first stage of a synchronizer" $(FLOW_WORK)/fault/check.log
 	@echo "check-floorplan-fault: the check failed on the altered database, as it must"
-
-# ---------------------------------------------------------------- hand-off views
-# GDS, netlist, abstract LEF, pin order, functional constraints, extracted
-# parasitics, and a Liberty timing model for each corner written in a
-# session of its own.
-VIEWS_DIR      = build/views
-VIEW_CELL_LIBS = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/lib
-VIEW_SRAM_LIBS = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib
-VIEW_SRAMS     = RM_IHPSG13_1P_256x64_c2_bm_bist RM_IHPSG13_1P_256x48_c2_bm_bist
-VIEW_RULES     = $(PDK_ROOT)/ihp-sg13g2/libs.tech/librelane/openrcx/IHP_rcx_patterns.rules
-
-# corner name, cell Liberty corner, SRAM Liberty corner
-VIEW_CORNERS = slow:slow_1p08V_125C:slow_1p08V_125C \
-               typ:typ_1p20V_25C:typ_1p20V_25C \
-               fast:fast_1p32V_m40C:fast_1p32V_m55C
-
-.PHONY: views
-views: $(FLOW_STAMPS)/final.done flow/views.tcl flow/extract.tcl
-	rm -rf $(VIEWS_DIR)
-	mkdir -p $(VIEWS_DIR)
-	EXTRACT_ODB=$(FLOW_RESULTS)/6_final.odb EXTRACT_RULES=$(VIEW_RULES) \
-	    EXTRACT_SPEF=$(VIEWS_DIR)/berneray_mme.spef \
-	    openroad -threads $(FLOW_CORES) -no_splash -exit flow/extract.tcl
-	set -e; lef=1; for spec in $(VIEW_CORNERS); do \
-	    corner=$${spec%%:*}; rest=$${spec#*:}; cell=$${rest%%:*}; sram=$${rest#*:}; \
-	    VIEW_CORNER=$$corner VIEW_LEF=$$lef VIEW_DIR=$(VIEWS_DIR) \
-	    VIEW_LIBS="$(VIEW_CELL_LIBS)/sg13g2_stdcell_$$cell.lib $(foreach m,$(VIEW_SRAMS),$(VIEW_SRAM_LIBS)/$(m)_$$sram.lib)" \
-	    VIEW_ODB=$(FLOW_RESULTS)/6_final.odb VIEW_SDC=constraints/berneray_mme.sdc \
-	    VIEW_SPEF=$(VIEWS_DIR)/berneray_mme.spef \
-	    openroad -no_splash -exit flow/views.tcl; lef=0; \
-	done
-	cp $(FLOW_RESULTS)/6_final.gds $(VIEWS_DIR)/berneray_mme.gds
-	cp constraints/berneray_mme.sdc $(VIEWS_DIR)/berneray_mme.sdc
-	for f in berneray_mme.gds berneray_mme.v berneray_mme.lef berneray_mme.pins berneray_mme.spef berneray_mme.sdc \
-	    berneray_mme_slow.lib berneray_mme_typ.lib berneray_mme_fast.lib; do \
-	    test -s $(VIEWS_DIR)/$$f || { echo "views: $$f missing"; exit 1; }; done
-	ls -l $(VIEWS_DIR)

@@ -1,5 +1,5 @@
 # ============================================================================
-# macros.tcl : SRAM column on the east edge
+# macros.tcl : SRAM pairs packed in the north-east corner
 # ============================================================================
 
 set block [ord::get_db_block]
@@ -11,18 +11,24 @@ set core_south [expr {[$core yMin] / double($dbu)}]
 set core_north [expr {[$core yMax] / double($dbu)}]
 set row_height [expr {[[[lindex [$block getRows] 0] getSite] getHeight] / double($dbu)}]
 
-# ---------------------------------------------------------------- column order
-# North to south in the order of the data flow, each entry a master and an
-# instance pattern (the separator is a dot or a slash, as synthesis left
-# it). The Gram memories follow in lane order.
-set column_order {
-    RM_IHPSG13_1P_256x64_c2_bm_bist u_tap_bank_0[./]*
-    RM_IHPSG13_1P_256x64_c2_bm_bist u_tap_bank_1[./]*
-    RM_IHPSG13_1P_256x64_c2_bm_bist u_tap_bank_2[./]*
-    RM_IHPSG13_1P_256x64_c2_bm_bist u_kernel_bpsk[./]*
-    RM_IHPSG13_1P_256x64_c2_bm_bist u_kernel_boc[./]*
-    RM_IHPSG13_1P_256x48_c2_bm_bist gram_lane*
+# ---------------------------------------------------------------- pairs
+# North to south in the order of the data flow. The first memory of a pair
+# stands R0 with its pins on its south edge, the second MX with its pins on
+# its north edge, so both face one shared channel. Each entry is a master
+# and an instance pattern (the separator is a dot or a slash, as synthesis
+# left it).
+set pairs {
+    {RM_IHPSG13_1P_256x64_c2_bm_bist u_tap_bank_0[./]*  RM_IHPSG13_1P_256x64_c2_bm_bist u_tap_bank_1[./]*}
+    {RM_IHPSG13_1P_256x64_c2_bm_bist u_tap_bank_2[./]*  RM_IHPSG13_1P_256x64_c2_bm_bist u_kernel_bpsk[./]*}
+    {RM_IHPSG13_1P_256x64_c2_bm_bist u_kernel_boc[./]*  RM_IHPSG13_1P_256x48_c2_bm_bist gram_lane*}
 }
+
+# The channel holds the interface registers of both memories, about 350
+# scan flops of 16.8 um, which fill 7.5 of its rows, with their clock
+# gates, the address and enable logic and any hold buffers at the pins.
+# 22 rows leave it a little over half full (specification, section 7.1).
+set channel_rows 22
+set channel      [expr {$channel_rows * $row_height}]
 
 set macros {}
 foreach inst [$block getInsts] {
@@ -31,60 +37,60 @@ foreach inst [$block getInsts] {
     }
 }
 
-set column {}
-foreach {master_name pattern} $column_order {
+proc find_macro {master_name pattern} {
+    global macros
     set found {}
     foreach inst $macros {
         if {[[$inst getMaster] getName] eq $master_name && [string match $pattern [$inst getName]]} {
-            regexp {\\?\[(\d+)\\?\]} [$inst getName] -> lane
-            lappend found [list [expr {[info exists lane] ? $lane : 0}] $inst]
-            unset -nocomplain lane
+            lappend found $inst
         }
     }
-    if {![llength $found]} {
-        utl::error FLW 901 "macros.tcl: no $master_name matches $pattern"
+    if {[llength $found] != 1} {
+        utl::error FLW 901 "macros.tcl: [llength $found] instances of $master_name match $pattern"
     }
-    foreach entry [lsort -integer -index 0 $found] {
-        lappend column [lindex $entry 1]
-    }
+    return [lindex $found 0]
 }
 
-foreach inst $macros {
-    if {$inst ni $column} {
-        utl::error FLW 902 "macros.tcl: [$inst getName] has no place in the column"
-    }
+# Bottom edges stand on rows, and the macro height is no whole number of
+# rows, so a pair's back edge leaves a sliver of less than a row above the
+# next pair, which gets no row.
+proc on_row {y} {
+    global core_south row_height
+    return [expr {$core_south + floor(($y - $core_south) / $row_height + 1e-6) * $row_height}]
 }
 
-# ---------------------------------------------------------------- channels
-# The height that the core leaves over the column is shared out as one
-# channel below each macro, 100 to 150 um, where its capture flops and
-# address drivers sit. Macro bottoms stand on rows and the macro height is
-# no whole number of rows, so a channel is up to one row over its whole
-# rows. What is left over stays at the south.
-set macro_height 0.0
-foreach inst $column {
-    set macro_height [expr {$macro_height + [[$inst getMaster] getHeight] / double($dbu)}]
-}
-set spare        [expr {$core_north - $core_south - $macro_height - 40.0}]
-set channel_rows [expr {min(int(150.0 / $row_height) - 1, int($spare / [llength $column] / $row_height))}]
-set channel      [expr {$channel_rows * $row_height}]
-if {$channel < 100.0} {
-    utl::error FLW 903 [format "macros.tcl: channels of %.1f um, under 100 um" $channel]
+proc place {inst y orientation} {
+    global core_east dbu
+    set width [expr {[[$inst getMaster] getWidth] / double($dbu)}]
+    set x [expr {$core_east - $width}]
+    place_macro -macro_name [$inst getName] -location [list $x $y] -orientation $orientation -exact
+    $inst setPlacementStatus FIRM
+    puts [format "macros.tcl: %-40s %s at %8.2f %8.2f" [$inst getName] $orientation $x $y]
 }
 
 # ---------------------------------------------------------------- placement
-# R0 keeps the pins on the south edge, facing the channel. Each macro is
-# flush with the east edge of the core, with its south edge on a row.
-set top $core_north
-foreach inst $column {
-    set master [$inst getMaster]
-    set width  [expr {[$master getWidth] / double($dbu)}]
-    set height [expr {[$master getHeight] / double($dbu)}]
-    set x [expr {$core_east - $width}]
-    set y [expr {$core_south + floor(($top - $height - $core_south) / $row_height + 1e-6) * $row_height}]
-    place_macro -macro_name [$inst getName] -location [list $x $y] -orientation R0 -exact
-    $inst setPlacementStatus FIRM
-    puts [format "macros.tcl: %-40s at %8.2f %8.2f" [$inst getName] $x $y]
-    set top [expr {$y - $channel}]
+set top    $core_north
+set placed {}
+foreach pair $pairs {
+    lassign $pair upper_master upper_pattern lower_master lower_pattern
+    set upper [find_macro $upper_master $upper_pattern]
+    set lower [find_macro $lower_master $lower_pattern]
+
+    set upper_height [expr {[[$upper getMaster] getHeight] / double($dbu)}]
+    set lower_height [expr {[[$lower getMaster] getHeight] / double($dbu)}]
+    set upper_y [on_row [expr {$top - $upper_height}]]
+    set lower_y [expr {$upper_y - $channel - $lower_height}]
+
+    place $upper $upper_y R0
+    place $lower $lower_y MX
+    lappend placed $upper $lower
+    set top $lower_y
 }
-puts [format "macros.tcl: %d macros, channels of %.1f um" [llength $column] $channel]
+
+foreach inst $macros {
+    if {$inst ni $placed} {
+        utl::error FLW 902 "macros.tcl: [$inst getName] belongs to no pair"
+    }
+}
+puts [format "macros.tcl: %d macros in %d pairs, channels of %.2f um, block south edge at %.2f um" \
+    [llength $placed] [llength $pairs] $channel $top]

@@ -24,35 +24,16 @@ foreach inst [$block getInsts] {
 }
 
 # ---------------------------------------------------------------- core size
-# The west edge is the long one. The core must also hold the macro column
-# with a channel of at least 100 um below each macro, plus 40 um at the
-# south for the register file and the AXI pins.
-set utilization [expr {$::env(CORE_UTILIZATION_TARGET) / 100.0}]
-set aspect      $::env(CORE_ASPECT_TARGET)
-set core_area   [expr {($cell_area + $macro_area) / $utilization}]
-
-set column_height 0.0
-set column_width  0.0
-foreach master $macros {
-    set column_height [expr {$column_height + [$master getHeight] / double($dbu) + 100.0}]
-    set column_width  [expr {max($column_width, [$master getWidth] / double($dbu))}]
-}
-set min_height [expr {$column_height + 40.0}]
-
-set width  [expr {sqrt($core_area / $aspect)}]
-set height [expr {max($aspect * $width, $min_height)}]
-set width  [expr {$core_area / $height}]
-
-# ---------------------------------------------------------------- snap to the grid
-# Core edges sit on the site grid across (0.48 um) and on whole rows up
-# (3.78 um), counted from the die's origin, about 20 um inside the die.
+# The outline was fixed at RTL freeze, from 52% starting utilization at an
+# aspect of about 1.6, and is a sign-off goal since (die 1,218.72 by
+# 1,931.58 um). Core edges sit on the site grid across (0.48 um) and on
+# whole rows up (3.78 um), about 20 um inside the die.
 set site_width 0.48
 set row_height 3.78
 set margin_x   [expr {42 * $site_width}]
 set margin_y   [expr {6 * $row_height}]
-
-set width  [expr {round($width / $site_width) * $site_width}]
-set height [expr {round($height / $row_height) * $row_height}]
+set width      [expr {2455 * $site_width}]
+set height     [expr {499 * $row_height}]
 
 set core_x2 [expr {$margin_x + $width}]
 set core_y2 [expr {$margin_y + $height}]
@@ -70,7 +51,6 @@ puts $report [format "%-22s %12d" cells [expr {[llength [$block getInsts]] - [ll
 puts $report [format "%-22s %12d" macros [llength $macros]]
 puts $report [format "%-22s %12.2f um" core_width $width]
 puts $report [format "%-22s %12.2f um" core_height $height]
-puts $report [format "%-22s %12.2f um" min_core_height $min_height]
 puts $report [format "%-22s %12.2f %%" utilization \
     [expr {100.0 * ($cell_area + $macro_area) / ($width * $height)}]]
 close $report

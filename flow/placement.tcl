@@ -1,31 +1,111 @@
 # ============================================================================
-# placement.tcl : density limit where the wide nets meet
+# placement.tcl : memory interface registers at the macro pins
 # ============================================================================
+
+source $::env(FLOW_DIR)/memory_ports.tcl
 
 set block [ord::get_db_block]
 set dbu   [$block getDbUnitsPerMicron]
-set core  [$block getCoreArea]
 
-set core_west  [expr {[$core xMin] / double($dbu)}]
-set core_south [expr {[$core yMin] / double($dbu)}]
-set core_north [expr {[$core yMax] / double($dbu)}]
-
-set strip_east [expr {[$core xMax] / double($dbu)}]
-foreach inst [$block getInsts] {
-    if {[[$inst getMaster] isBlock]} {
-        set strip_east [expr {min($strip_east, [lindex [$inst getLocation] 0] / double($dbu))}]
+# ---------------------------------------------------------------- channel rows
+# The rows of a memory's half of the shared channel, nearest the pins first.
+proc channel_rows {macro} {
+    set box [$macro getBBox]
+    set rows {}
+    foreach row [[ord::get_db_block] getRows] {
+        set row_box [$row getBBox]
+        if {[$row_box xMax] <= [$box xMin] || [$row_box xMin] >= [$box xMax]} {
+            continue
+        }
+        if {[$macro getOrient] eq "R0"} {
+            set gap [expr {[$box yMin] - [$row_box yMax]}]
+        } else {
+            set gap [expr {[$row_box yMin] - [$box yMax]}]
+        }
+        if {$gap >= 0 && $gap < 40000} {
+            lappend rows [list $gap $row]
+        }
     }
+    return [lmap entry [lsort -integer -index 0 $rows] {lindex $entry 1}]
 }
 
-# The tap word broadcast to the correlators, the window's feed to the pair
-# evaluators and the stall from res_ready all cross the middle of the
-# western strip. A density limit over its middle fifth keeps routing
-# tracks free there for them. The strip's first 40 um by the west pins is
-# left alone for the port registers.
-set zone_south [expr {$core_south + 0.40 * ($core_north - $core_south)}]
-set zone_north [expr {$core_south + 0.60 * ($core_north - $core_south)}]
-set zone_west  [expr {$core_west + 40.0}]
+# ---------------------------------------------------------------- packing
+# Each register goes to the free site nearest the mean x of its pins, in the
+# nearest row that has one within reach. They are fixed through global
+# placement, so that the logic between them and their units gathers along
+# the channel, and freed again after it.
+array set ::taken {}
+proc free_x {row target width} {
+    upvar #0 taken taken
+    set box   [$row getBBox]
+    set site  [[$row getSite] getWidth]
+    set x0    [$box xMin]
+    set x1    [expr {[$box xMax] - $width}]
+    set start [expr {$x0 + round(double($target - $x0) / $site) * $site}]
+    set key   [$row getName]
+    if {![info exists taken($key)]} {
+        set taken($key) {}
+    }
+    for {set step 0} {$step < 200} {incr step} {
+        foreach x [list [expr {$start + $step * $site}] [expr {$start - $step * $site}]] {
+            if {$x < $x0 || $x > $x1} {
+                continue
+            }
+            set clear 1
+            foreach span $taken($key) {
+                if {$x < [lindex $span 1] && $x + $width > [lindex $span 0]} {
+                    set clear 0
+                    break
+                }
+            }
+            if {$clear} {
+                return $x
+            }
+        }
+    }
+    return ""
+}
 
-create_blockage -region [list $zone_west $zone_south $strip_east $zone_north] -max_density 50
-puts [format "placement.tcl: density at most 50%% over %.0f..%.0f x %.0f..%.0f um" \
-    $zone_west $strip_east $zone_south $zone_north]
+set registers [memory_registers]
+set macros    [lsort -unique [lmap entry $registers {lindex $entry 0}]]
+
+set report [open $::env(REPORTS_DIR)/memory_registers.rpt w]
+set fixed 0
+foreach macro $macros {
+    set members {}
+    foreach entry $registers {
+        lassign $entry owner inst mean
+        if {$owner eq $macro} {
+            lappend members [list $mean $inst]
+        }
+    }
+    set rows [channel_rows $macro]
+    set worst 0
+    foreach entry [lsort -real -index 0 $members] {
+        lassign $entry target inst
+        set width [[$inst getMaster] getWidth]
+        set target [expr {int($target - $width / 2)}]
+        set spot ""
+        foreach row $rows {
+            set x [free_x $row $target $width]
+            if {$x ne "" && abs($x - $target) <= 30 * $dbu} {
+                set spot [list $row $x]
+                break
+            }
+        }
+        if {$spot eq ""} {
+            utl::error FLW 921 "placement.tcl: no site near [$inst getName] in the channel of [$macro getName]"
+        }
+        lassign $spot row x
+        $inst setOrient [$row getOrient]
+        $inst setLocation $x [[$row getBBox] yMin]
+        $inst setPlacementStatus FIRM
+        lappend ::taken([$row getName]) [list $x [expr {$x + $width}]]
+        set worst [expr {max($worst, abs($x - $target))}]
+        incr fixed
+    }
+    puts $report [format "%-40s %4d registers, %6.1f um furthest across from their pins" \
+        [$macro getName] [llength $members] [expr {$worst / double($dbu)}]]
+}
+close $report
+puts "placement.tcl: $fixed memory interface registers fixed at the macro pins"

@@ -136,22 +136,25 @@ module berneray_mme #(
         .channel_error_clear (channel_error_clear)
     );
 
-    wire [1:0]   table_kernel_enable;
-    wire         table_kernel_write;
-    wire [7:0]   table_kernel_address;
-    wire [63:0]  table_kernel_data;
-    wire [63:0]  table_kernel_mask;
-    wire         table_gram_enable;
-    wire         table_gram_write;
-    wire [7:0]   table_gram_address;
-    wire [47:0]  table_gram_data;
-    wire [47:0]  table_gram_mask;
-    wire [127:0] kernel_read_data;
+    wire [1:0]          table_kernel_enable;
+    wire [1:0]          table_kernel_write;
+    wire [15:0]         table_kernel_address;
+    wire [127:0]        table_kernel_data;
+    wire [127:0]        table_kernel_mask;
+    wire [LANES-1:0]    table_gram_enable;
+    wire [LANES-1:0]    table_gram_write;
+    wire [8*LANES-1:0]  table_gram_address;
+    wire [48*LANES-1:0] table_gram_data;
+    wire [48*LANES-1:0] table_gram_mask;
+    wire [127:0]        kernel_read_data;
     wire [48*LANES-1:0] gram_read_data;
 
-    mme_table_port u_table_port (
+    mme_table_port #(
+        .LANES (LANES)
+    ) u_table_port (
         .clk                (clk),
         .rst_n              (core_rst_n),
+        .scan_enable        (scan_en),
         .table_request      (table_request),
         .table_write        (table_write),
         .table_select       (table_select),
@@ -186,11 +189,11 @@ module berneray_mme #(
     wire         reading;
     wire [5:0]   reading_channel;
     wire [2:0]   tap_read_enable;
-    wire [7:0]   tap_read_address;
+    wire [23:0]  tap_read_address;
     wire [191:0] tap_read_data;
     wire [2:0]   tap_write_enable;
-    wire [7:0]   tap_write_address;
-    wire [63:0]  tap_write_data;
+    wire [23:0]  tap_write_address;
+    wire [191:0] tap_write_data;
     wire [47:0]  pending;
     wire [239:0] exponents;
     wire         vector_busy;
@@ -198,6 +201,7 @@ module berneray_mme #(
     mme_vector_input u_vector_input (
         .clk                 (clk),
         .rst_n               (core_rst_n),
+        .scan_enable         (scan_en),
         .vec_data            (vec_data),
         .vec_channel         (vec_channel),
         .vec_word            (vec_word),
@@ -228,7 +232,7 @@ module berneray_mme #(
     wire                stall;
     wire                engine_idle;
     wire [1:0]          kernel_read_enable;
-    wire [7:0]          kernel_read_address;
+    wire [15:0]         kernel_read_address;
     wire [LANES-1:0]    gram_read_enable;
     wire [8*LANES-1:0]  gram_read_address;
 
@@ -290,8 +294,8 @@ module berneray_mme #(
         .clk        (clk),
         .enable     (tap_read_enable[0] | tap_write_enable[0]),
         .write      (tap_write_enable[0]),
-        .address    (tap_write_enable[0] ? tap_write_address : tap_read_address),
-        .write_data (tap_write_data),
+        .address    (tap_write_enable[0] ? tap_write_address[7:0] : tap_read_address[7:0]),
+        .write_data (tap_write_data[63:0]),
         .write_mask (all_ones),
         .read_data  (tap_read_data[63:0])
     );
@@ -300,8 +304,8 @@ module berneray_mme #(
         .clk        (clk),
         .enable     (tap_read_enable[1] | tap_write_enable[1]),
         .write      (tap_write_enable[1]),
-        .address    (tap_write_enable[1] ? tap_write_address : tap_read_address),
-        .write_data (tap_write_data),
+        .address    (tap_write_enable[1] ? tap_write_address[15:8] : tap_read_address[15:8]),
+        .write_data (tap_write_data[127:64]),
         .write_mask (all_ones),
         .read_data  (tap_read_data[127:64])
     );
@@ -310,8 +314,8 @@ module berneray_mme #(
         .clk        (clk),
         .enable     (tap_read_enable[2] | tap_write_enable[2]),
         .write      (tap_write_enable[2]),
-        .address    (tap_write_enable[2] ? tap_write_address : tap_read_address),
-        .write_data (tap_write_data),
+        .address    (tap_write_enable[2] ? tap_write_address[23:16] : tap_read_address[23:16]),
+        .write_data (tap_write_data[191:128]),
         .write_mask (all_ones),
         .read_data  (tap_read_data[191:128])
     );
@@ -321,20 +325,20 @@ module berneray_mme #(
     mme_sram_256x64 u_kernel_bpsk (
         .clk        (clk),
         .enable     (kernel_read_enable[0] | table_kernel_enable[0]),
-        .write      (table_kernel_enable[0] & table_kernel_write),
-        .address    (table_kernel_enable[0] ? table_kernel_address : kernel_read_address),
-        .write_data (table_kernel_data),
-        .write_mask (table_kernel_mask),
+        .write      (table_kernel_enable[0] & table_kernel_write[0]),
+        .address    (table_kernel_enable[0] ? table_kernel_address[7:0] : kernel_read_address[7:0]),
+        .write_data (table_kernel_data[63:0]),
+        .write_mask (table_kernel_mask[63:0]),
         .read_data  (kernel_read_data[63:0])
     );
 
     mme_sram_256x64 u_kernel_boc (
         .clk        (clk),
         .enable     (kernel_read_enable[1] | table_kernel_enable[1]),
-        .write      (table_kernel_enable[1] & table_kernel_write),
-        .address    (table_kernel_enable[1] ? table_kernel_address : kernel_read_address),
-        .write_data (table_kernel_data),
-        .write_mask (table_kernel_mask),
+        .write      (table_kernel_enable[1] & table_kernel_write[1]),
+        .address    (table_kernel_enable[1] ? table_kernel_address[15:8] : kernel_read_address[15:8]),
+        .write_data (table_kernel_data[127:64]),
+        .write_mask (table_kernel_mask[127:64]),
         .read_data  (kernel_read_data[127:64])
     );
 
@@ -343,11 +347,11 @@ module berneray_mme #(
         for (lane = 0; lane < LANES; lane = lane + 1) begin : gram_lane
             mme_sram_256x48 u_gram (
                 .clk        (clk),
-                .enable     (gram_read_enable[lane] | table_gram_enable),
-                .write      (table_gram_enable & table_gram_write),
-                .address    (table_gram_enable ? table_gram_address : gram_read_address[8*lane +: 8]),
-                .write_data (table_gram_data),
-                .write_mask (table_gram_mask),
+                .enable     (gram_read_enable[lane] | table_gram_enable[lane]),
+                .write      (table_gram_enable[lane] & table_gram_write[lane]),
+                .address    (table_gram_enable[lane] ? table_gram_address[8*lane +: 8] : gram_read_address[8*lane +: 8]),
+                .write_data (table_gram_data[48*lane +: 48]),
+                .write_mask (table_gram_mask[48*lane +: 48]),
                 .read_data  (gram_read_data[48*lane +: 48])
             );
         end

@@ -19,9 +19,9 @@ module mme_sequencer #(
     output wire         reading,
     output wire [5:0]   reading_channel,
     output wire [2:0]   tap_read_enable,
-    output wire [7:0]   tap_read_address,
+    output wire [23:0]  tap_read_address,
     output wire [1:0]   kernel_read_enable,
-    output wire [7:0]   kernel_read_address,
+    output wire [15:0]  kernel_read_address,
     output reg          step_valid,
     output reg  [4:0]   step_tap,
     output reg  [4:0]   step_group,
@@ -136,9 +136,7 @@ module mme_sequencer #(
     reg       start_pulse;
     reg [3:0] step_row;
     reg [2:0] tap_enable;
-    reg [7:0] tap_address;
     reg [1:0] kernel_enable;
-    reg [7:0] kernel_address;
 
     // The candidate is one cycle old, so its pending and enable bits are
     // checked again at launch.
@@ -150,14 +148,14 @@ module mme_sequencer #(
     wire [4:0] next_tap   = launch ? 5'd0 : step_tap + 5'd1;
     wire [4:0] next_group = launch ? 5'd0 : step_group + {4'd0, (step_tap == 5'd31)};
 
-    // kernel word 4k - 2 LANES g + 63
-    wire [7:0] group_base = 8'd63 - DELAYS * (step_group + 5'd1);
-    wire [7:0] next_word  = (step_tap == 5'd31) ? group_base : kernel_address + 8'd4;
-
     wire [1:0] next_bank   = launch ? candidate_bank : step_bank;
     wire       next_kernel = launch ? kernel_select[candidate] : step_kernel;
     wire [3:0] next_row    = launch ? candidate_row : step_row;
     wire       next_valid  = launch | advance;
+
+    wire [2:0] tap_enable_next    = {3{next_valid & ~next_tap[0]}} &
+                                    {next_bank == 2'd2, next_bank == 2'd1, next_bank == 2'd0};
+    wire [1:0] kernel_enable_next = {2{next_valid}} & {next_kernel, ~next_kernel};
 
     wire step_clk;
 
@@ -181,20 +179,15 @@ module mme_sequencer #(
             step_bank      <= 2'd0;
             step_row       <= 4'd0;
             tap_enable     <= 3'd0;
-            tap_address    <= 8'd0;
             kernel_enable  <= 2'd0;
-            kernel_address <= 8'd0;
         end else begin
             start_pulse <= launch;
             step_valid  <= next_valid;
 
             if (launch) begin
-                last_started   <= candidate;
-                step_channel   <= candidate;
-                step_exponent  <= exponents[5*candidate +: 5];
-                kernel_address <= 8'd63;
-            end else if (advance) begin
-                kernel_address <= next_word;
+                last_started  <= candidate;
+                step_channel  <= candidate;
+                step_exponent <= exponents[5*candidate +: 5];
             end
 
             if (next_valid) begin
@@ -203,26 +196,68 @@ module mme_sequencer #(
                 step_kernel <= next_kernel;
                 step_bank   <= next_bank;
                 step_row    <= next_row;
-                tap_address <= {next_row, next_tap[4:1]};
             end
 
-            tap_enable    <= {3{next_valid & ~next_tap[0]}} &
-                             {next_bank == 2'd2, next_bank == 2'd1, next_bank == 2'd0};
-            kernel_enable <= {2{next_valid}} & {next_kernel, ~next_kernel};
+            tap_enable    <= tap_enable_next;
+            kernel_enable <= kernel_enable_next;
         end
     end
+
+    // ------------------------------------------------------------------------
+    // Memory addresses
+    // ------------------------------------------------------------------------
+
+    // kernel word 4k - 2 LANES g + 63
+    wire [7:0] group_base = 8'd63 - DELAYS * (step_group + 5'd1);
+
+    genvar bank;
+    genvar kernel;
+
+    // Every memory has its own address register, placed at its pins. Each
+    // loads only with its memory's read enable, since synthesis would
+    // otherwise merge the step registers into it, and the keep attribute
+    // holds the copies apart.
+    generate
+        for (bank = 0; bank < 3; bank = bank + 1) begin : tap_port
+            reg [7:0] address;
+
+            (* keep *)
+            always @(posedge step_clk or negedge rst_n) begin
+                if (!rst_n)
+                    address <= 8'd0;
+                else if (tap_enable_next[bank])
+                    address <= {next_row, next_tap[4:1]};
+            end
+
+            assign tap_read_address[8*bank +: 8] = address;
+        end
+
+        for (kernel = 0; kernel < 2; kernel = kernel + 1) begin : kernel_port
+            reg [7:0] address;
+
+            wire [7:0] next_word = (step_tap == 5'd31) ? group_base : address + 8'd4;
+
+            (* keep *)
+            always @(posedge step_clk or negedge rst_n) begin
+                if (!rst_n)
+                    address <= 8'd0;
+                else if (kernel_enable_next[kernel])
+                    address <= launch ? 8'd63 : next_word;
+            end
+
+            assign kernel_read_address[8*kernel +: 8] = address;
+        end
+    endgenerate
 
     // ------------------------------------------------------------------------
     // Outputs
     // ------------------------------------------------------------------------
 
-    assign start               = start_pulse & ~stall;
-    assign start_channel       = step_channel;
-    assign reading             = step_valid;
-    assign reading_channel     = step_channel;
-    assign tap_read_enable     = tap_enable & {3{~stall}};
-    assign tap_read_address    = tap_address;
-    assign kernel_read_enable  = kernel_enable & {2{~stall}};
-    assign kernel_read_address = kernel_address;
+    assign start              = start_pulse & ~stall;
+    assign start_channel      = step_channel;
+    assign reading            = step_valid;
+    assign reading_channel    = step_channel;
+    assign tap_read_enable    = tap_enable & {3{~stall}};
+    assign kernel_read_enable = kernel_enable & {2{~stall}};
 
 endmodule

@@ -5,6 +5,7 @@
 module mme_vector_input (
     input  wire         clk,
     input  wire         rst_n,
+    input  wire         scan_enable,
 
     input  wire [63:0]  vec_data,
     input  wire [5:0]   vec_channel,
@@ -21,8 +22,8 @@ module mme_vector_input (
 
     input  wire [2:0]   tap_read_enable,
     output wire [2:0]   tap_write_enable,
-    output wire [7:0]   tap_write_address,
-    output wire [63:0]  tap_write_data,
+    output wire [23:0]  tap_write_address,
+    output wire [191:0] tap_write_data,
 
     output reg  [47:0]  pending,
     output reg  [239:0] exponents,
@@ -67,12 +68,10 @@ module mme_vector_input (
 
     // ---------------------------------------------------------------- two-entry buffer
     reg         head_valid;
-    reg [63:0]  head_data;
     reg [5:0]   head_channel;
     reg [3:0]   head_word;
     reg [4:0]   head_exponent;
     reg [2:0]   head_bank;
-    reg [3:0]   head_row;
     reg         head_bad;
 
     reg         tail_valid;
@@ -109,14 +108,17 @@ module mme_vector_input (
         end
     end
 
+    wire [63:0] head_data_next = tail_valid ? tail_data : port_data;
+    wire [2:0]  head_bank_next = tail_valid ? tail_bank : port_bank;
+    wire [3:0]  head_row_next  = tail_valid ? tail_row  : port_row;
+    wire [3:0]  head_word_next = tail_valid ? tail_word : port_word;
+
     always @(posedge clk) begin
         if (head_load) begin
-            head_data     <= tail_valid ? tail_data     : port_data;
             head_channel  <= tail_valid ? tail_channel  : port_channel;
-            head_word     <= tail_valid ? tail_word     : port_word;
+            head_word     <= head_word_next;
             head_exponent <= tail_valid ? tail_exponent : port_exponent;
-            head_bank     <= tail_valid ? tail_bank     : port_bank;
-            head_row      <= tail_valid ? tail_row      : port_row;
+            head_bank     <= head_bank_next;
             head_bad      <= tail_valid ? tail_bad      : port_bad;
         end
         if (tail_load) begin
@@ -131,6 +133,37 @@ module mme_vector_input (
     end
 
     assign busy = port_valid | head_valid;
+
+    // ---------------------------------------------------------------- tap-bank write registers
+    // Every tap bank has its own copy of the head word's address and data,
+    // placed at its pins, and loads only words for its own bank. The keep
+    // attribute holds the copies apart in synthesis.
+    genvar bank;
+
+    generate
+        for (bank = 0; bank < 3; bank = bank + 1) begin : tap_port
+            wire bank_clk;
+
+            mme_clock_gate u_gate (
+                .clk         (clk),
+                .enable      (head_load & head_bank_next[bank]),
+                .scan_enable (scan_enable),
+                .gated_clk   (bank_clk)
+            );
+
+            reg [7:0]  address;
+            reg [63:0] write_data;
+
+            (* keep *)
+            always @(posedge bank_clk) begin
+                address    <= {head_row_next, head_word_next};
+                write_data <= head_data_next;
+            end
+
+            assign tap_write_address[8*bank +: 8] = address;
+            assign tap_write_data[64*bank +: 64]  = write_data;
+        end
+    endgenerate
 
     // ---------------------------------------------------------------- head word outcome
     reg  [191:0] next_word;
@@ -163,8 +196,6 @@ module mme_vector_input (
 
     // the engine's read of a bank goes first
     assign tap_write_enable = {3{head_wanted}} & head_bank & ~tap_read_enable;
-    assign tap_write_address = {head_row, head_word};
-    assign tap_write_data = head_data;
 
     wire head_write = |tap_write_enable;
     wire head_complete = head_write & (head_word == 4'd15);

@@ -3,8 +3,8 @@
 # ============================================================================
 
 # openroad -exit scripts/check_floorplan.tcl, with CHECK_ODB (placed
-# database), CHECK_OUTLINE (the floorplan's outline.rpt) and CHECK_CONFIG
-# (flow/config.mk) in the environment. Exits 1 on any miss.
+# database) and CHECK_CONFIG (flow/config.mk) in the environment. Exits 1
+# on any miss.
 
 set failures 0
 proc fail {message} {
@@ -16,7 +16,7 @@ proc pass {message} {
     puts "ok    $message"
 }
 
-foreach name {CHECK_ODB CHECK_OUTLINE CHECK_CONFIG} {
+foreach name {CHECK_ODB CHECK_CONFIG} {
     if {![info exists ::env($name)] || ![file readable $::env($name)]} {
         puts "FAIL  $name does not name a readable file"
         exit 1
@@ -42,9 +42,7 @@ proc setting {name} {
     return [dict get $settings $name]
 }
 
-set utilization_target [setting CORE_UTILIZATION_TARGET]
-set aspect_target      [setting CORE_ASPECT_TARGET]
-set chain_target       [setting SCAN_CHAINS]
+set chain_target [setting SCAN_CHAINS]
 
 foreach {name expected} {MIN_ROUTING_LAYER Metal1 MAX_ROUTING_LAYER TopMetal1} {
     if {[setting $name] eq $expected} {
@@ -52,11 +50,6 @@ foreach {name expected} {MIN_ROUTING_LAYER Metal1 MAX_ROUTING_LAYER TopMetal1} {
     } else {
         fail "$name is '[setting $name]', not $expected"
     }
-}
-if {$utilization_target == 52} {
-    pass "starting utilization target is 52%"
-} else {
-    fail "starting utilization target is $utilization_target%, not 52%"
 }
 if {$chain_target == 8} {
     pass "eight scan chains asked for"
@@ -93,26 +86,14 @@ foreach inst [$block getInsts] {
     }
 }
 
-# ---------------------------------------------------------------- starting utilization
-# The outline is derived from the synthesized area and rounded to whole
-# sites and rows, which moves utilization by under 0.1 point. A tolerance
-# of 0.5 point allows that and still catches an outline that missed a 1%
-# change of the netlist.
-set outline [open $::env(CHECK_OUTLINE)]
-set cell_area ""
-foreach line [split [read $outline] "\n"] {
-    regexp {^cell_area\s+([\d.]+)} $line -> cell_area
-}
-close $outline
-if {$cell_area eq ""} {
-    fail "outline report holds no cell_area"
+# ---------------------------------------------------------------- outline
+# The outline was fixed at RTL freeze and is a sign-off goal since.
+set die_width  [um [$die dx]]
+set die_height [um [$die dy]]
+if {abs($die_width - 1218.72) < 0.005 && abs($die_height - 1931.58) < 0.005} {
+    pass [format "die %.2f x %.2f um, the outline of the RTL freeze" $die_width $die_height]
 } else {
-    set start [expr {100.0 * ($cell_area + $macro_area) / ($core_width * $core_height)}]
-    if {abs($start - $utilization_target) <= 0.5} {
-        pass [format "starting utilization %.2f%% (target %s%%, tolerance 0.5 point)" $start $utilization_target]
-    } else {
-        fail [format "starting utilization %.2f%%, target %s%% within 0.5 point" $start $utilization_target]
-    }
+    fail [format "die %.2f x %.2f um, not the 1218.72 x 1931.58 um of the RTL freeze" $die_width $die_height]
 }
 
 set placed_area 0.0
@@ -124,70 +105,80 @@ foreach inst [$block getInsts] {
 }
 puts [format "info  placed utilization %.2f%%" [expr {100.0 * ($placed_area + $macro_area) / ($core_width * $core_height)}]]
 
-# ---------------------------------------------------------------- outline
-set aspect [expr {$core_height / $core_width}]
-set column_height 0.0
-foreach inst $macros {
-    set column_height [expr {$column_height + [um [[$inst getBBox] getDY]] + 100.0}]
+# ---------------------------------------------------------------- macro pairs
+# Three pairs from the north edge of the core down, flush east. The first
+# memory of a pair is R0 and the second MX, so that their pins face one
+# channel of 22 rows. Pairs stand back to back, less than a row apart.
+set row_height 3.78
+set channel_expected [expr {22 * $row_height}]
+set pair_order {
+    {u_tap_bank_0[./]* u_tap_bank_1[./]*}
+    {u_tap_bank_2[./]* u_kernel_bpsk[./]*}
+    {u_kernel_boc[./]* gram_lane*}
 }
-if {$core_height < $column_height + 40.0} {
-    fail [format "core %.1f um high, the column with channels needs %.1f" $core_height [expr {$column_height + 40.0}]]
-} elseif {abs($aspect - $aspect_target) <= 0.05 || $core_height > $aspect_target * $core_width} {
-    pass [format "core %.1f x %.1f um, west edge %.2f times the south edge" $core_width $core_height $aspect]
-} else {
-    fail [format "core aspect %.2f, target %s" $aspect $aspect_target]
+if {[llength $macros] != 6} {
+    fail "[llength $macros] macros, the pairs name 6"
 }
 
-# ---------------------------------------------------------------- macro column
-set expected_order {u_tap_bank_0[./]* u_tap_bank_1[./]* u_tap_bank_2[./]* u_kernel_bpsk[./]* u_kernel_boc[./]*}
-set grams {}
-foreach inst $macros {
-    if {[regexp {^gram_lane\\?\[(\d+)\\?\]} [$inst getName] -> lane]} {
-        lappend grams [list $lane [$inst getName]]
+proc find_macro {pattern} {
+    global macros
+    foreach inst $macros {
+        if {[string match $pattern [$inst getName]]} {
+            return $inst
+        }
     }
-}
-foreach entry [lsort -integer -index 0 $grams] {
-    lappend expected_order [string map {\\ \\\\ [ \\[ ] \\] * \\* ? \\?} [lindex $entry 1]]
-}
-if {[llength $macros] != [llength $expected_order]} {
-    fail "[llength $macros] macros, the column names [llength $expected_order]"
+    return ""
 }
 
-set column [lsort -real -decreasing -index 0 [lmap inst $macros {list [um [[$inst getBBox] yMax]] $inst}]]
+set above [um [$core yMax]]
 set index 0
-foreach entry $column pattern $expected_order {
-    if {$entry eq "" || $pattern eq ""} {
+foreach pair $pair_order {
+    incr index
+    lassign $pair upper_pattern lower_pattern
+    set upper [find_macro $upper_pattern]
+    set lower [find_macro $lower_pattern]
+    if {$upper eq "" || $lower eq ""} {
+        fail "pair $index: no macro matches $upper_pattern or $lower_pattern"
         continue
     }
-    set inst [lindex $entry 1]
-    set name [$inst getName]
-    set box [$inst getBBox]
-    if {![string match $pattern $name]} {
-        fail "macro $index from the north is $name, expected $pattern"
+    set misses 0
+    foreach inst [list $upper $lower] orientation {R0 MX} {
+        set name [$inst getName]
+        set box [$inst getBBox]
+        if {[$inst getOrient] ne $orientation} {
+            fail "$name is [$inst getOrient], not $orientation"
+            incr misses
+        }
+        if {[$inst getPlacementStatus] ni {FIRM LOCKED COVER}} {
+            fail "$name is [$inst getPlacementStatus], not fixed"
+            incr misses
+        }
+        if {abs([um [$box xMax]] - $core_east) > 0.01} {
+            fail [format "%s ends at x %.2f, the core at %.2f" $name [um [$box xMax]] $core_east]
+            incr misses
+        }
+        if {[um [$box yMax]] > $core_north + 0.01 || [um [$box yMin]] < $core_south - 0.01} {
+            fail "$name lies outside the core"
+            incr misses
+        }
     }
-    if {[$inst getOrient] ne "R0"} {
-        fail "$name is [$inst getOrient], not R0"
+    set upper_box [$upper getBBox]
+    set lower_box [$lower getBBox]
+    set back_gap [expr {$above - [um [$upper_box yMax]]}]
+    if {$back_gap < -0.01 || $back_gap >= $row_height} {
+        fail [format "%s stands %.2f um below the pair or edge above it, not under a row" [$upper getName] $back_gap]
+        incr misses
     }
-    if {[$inst getPlacementStatus] ni {FIRM LOCKED COVER}} {
-        fail "$name is [$inst getPlacementStatus], not fixed"
+    set channel [expr {[um [$upper_box yMin]] - [um [$lower_box yMax]]}]
+    if {abs($channel - $channel_expected) > 0.01} {
+        fail [format "channel below %s is %.2f um, not %.2f" [$upper getName] $channel $channel_expected]
+        incr misses
     }
-    if {abs([um [$box xMax]] - $core_east) > 0.01} {
-        fail [format "%s ends at x %.2f, the core at %.2f" $name [um [$box xMax]] $core_east]
+    if {!$misses} {
+        pass [format "pair %d: %s R0 over %s MX, flush east, channel %.2f um" $index \
+            [$upper getName] [$lower getName] $channel]
     }
-    if {[um [$box yMax]] > $core_north + 0.01 || [um [$box yMin]] < $core_south - 0.01} {
-        fail "$name lies outside the core"
-    }
-
-    # channel to the next macro, or to the core's south edge
-    set next [lindex $column [expr {$index + 1}] 1]
-    set floor [expr {$next eq "" ? $core_south : [um [[$next getBBox] yMax]]}]
-    set channel [expr {[um [$box yMin]] - $floor}]
-    if {$channel < 100.0 - 0.01 || ($next ne "" && $channel > 150.0 + 0.01)} {
-        fail [format "channel below %s is %.1f um, not 100 to 150" $name $channel]
-    } else {
-        pass [format "%-32s R0, flush east, channel %.1f um" $name $channel]
-    }
-    incr index
+    set above [um [$lower_box yMin]]
 }
 
 # keep-out: no standard cell within 5 um of a macro
@@ -213,6 +204,41 @@ if {$intrusions} {
     fail "$intrusions standard cells inside the 5 um macro keep-out"
 } else {
     pass "no standard cell inside the 5 um macro keep-out"
+}
+
+# ---------------------------------------------------------------- memory registers
+# Each memory's own address, control, write-data and read-capture registers
+# stand at its pins, in its half of the shared channel.
+source [file join [file dirname [info script]] .. flow memory_ports.tcl]
+set reach_limit 60.0
+foreach inst $macros {
+    set count($inst) 0
+    set worst($inst) 0.0
+    set total($inst) 0.0
+}
+foreach entry [memory_registers] {
+    lassign $entry macro register pin_x
+    set box  [$macro getBBox]
+    set edge [expr {[$macro getOrient] eq "MX" ? [$box yMax] : [$box yMin]}]
+    set cell [$register getBBox]
+    set distance [um [expr {abs(([$cell xMin] + [$cell xMax]) / 2 - $pin_x) + abs(([$cell yMin] + [$cell yMax]) / 2 - $edge)}]]
+    incr count($macro)
+    set total($macro) [expr {$total($macro) + $distance}]
+    if {$distance > $worst($macro)} {
+        set worst($macro) $distance
+        set furthest($macro) [$register getName]
+    }
+}
+foreach inst $macros {
+    set name [$inst getName]
+    if {$count($inst) == 0} {
+        fail "$name has no register of its own"
+    } elseif {$worst($inst) > $reach_limit} {
+        fail [format "%s: register %s stands %.1f um from its pins, over %.0f um" $name $furthest($inst) $worst($inst) $reach_limit]
+    } else {
+        pass [format "%-36s %4d registers at its pins, mean %5.1f um, furthest %5.1f um" $name $count($inst) \
+            [expr {$total($inst) / $count($inst)}] $worst($inst)]
+    }
 }
 
 # ---------------------------------------------------------------- pins

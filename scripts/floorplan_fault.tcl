@@ -4,7 +4,8 @@
 
 # Reads FAULT_IN and writes FAULT_OUT with tap bank 1 moved 60 um north,
 # into the channel below tap bank 0, vec_data[3] and vec_data[4] swapped
-# on the west edge, and a scan chain cut short to end on the first stage of
+# on the west edge, a read-capture register of tap bank 2 moved 200 um
+# west of its pins, and a scan chain cut short to end on the first stage of
 # the core reset synchronizer. check_floorplan.tcl must fail on it.
 
 read_db $::env(FAULT_IN)
@@ -94,5 +95,16 @@ foreach iterm [[$port getNet] getITerms] {
 $cut disconnect
 [$output_buffer findITerm A] disconnect
 [$output_buffer findITerm A] connect $net
+
+# one register of tap bank 2 away from its pins
+source [file join [file dirname [info script]] .. flow memory_ports.tcl]
+foreach entry [memory_registers] {
+    lassign $entry macro register
+    if {[string match {u_tap_bank_2[./]*} [$macro getName]]} {
+        lassign [$register getLocation] x y
+        $register setLocation [expr {$x - 200 * $dbu}] $y
+        break
+    }
+}
 
 write_db $::env(FAULT_OUT)

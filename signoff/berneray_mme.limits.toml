@@ -65,10 +65,17 @@ driver  = "sg13g2_buf_4"
 load_ff = 10
 
 # ---------------------------------------------------------------- goals
+# LANES = 1 from the first synthesis: 1,024 cycles a channel
 [[goal]]
-figure = "bench_epoch_cycles"     # 48 channels, about 180 us at 137 MHz
-max    = 24700
+figure = "bench_epoch_cycles"     # 48 channels, within 360 us at 137 MHz
+max    = 49320
 
 [[goal]]
-figure = "bench_latency_cycles"   # a channel's last word to its result, unstalled
-max    = 600
+figure = "bench_latency_cycles"   # a channel's first read to its result, unstalled
+max    = 1120
+
+# ---------------------------------------------------------------- outline
+# Set at RTL freeze from 52% starting utilization, aspect about 1.6:1
+[[goal]]
+figure = "die_area_um2"           # 1,218.72 x 1,931.58 um
+max    = 2354100
