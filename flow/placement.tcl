@@ -8,7 +8,8 @@ set block [ord::get_db_block]
 set dbu   [$block getDbUnitsPerMicron]
 
 # ---------------------------------------------------------------- channel rows
-# The rows of a memory's half of the shared channel, nearest the pins first.
+# The rows of a memory's half of the shared channel, nearest the pins first,
+# each with its distance from the pins.
 proc channel_rows {macro} {
     set box [$macro getBBox]
     set rows {}
@@ -26,12 +27,12 @@ proc channel_rows {macro} {
             lappend rows [list $gap $row]
         }
     }
-    return [lmap entry [lsort -integer -index 0 $rows] {lindex $entry 1}]
+    return [lsort -integer -index 0 $rows]
 }
 
 # ---------------------------------------------------------------- packing
-# Each register goes to the free site nearest the mean x of its pins, in the
-# nearest row that has one within reach. They are fixed through global
+# Each register goes to the free site nearest the mean x of its pins, counted
+# across and up, in its memory's half of the channel. They are fixed through global
 # placement, so that the logic between them and their units gathers along
 # the channel, and freed again after it.
 array set ::taken {}
@@ -46,7 +47,7 @@ proc free_x {row target width} {
     if {![info exists taken($key)]} {
         set taken($key) {}
     }
-    for {set step 0} {$step < 200} {incr step} {
+    for {set step 0} {$step < 400} {incr step} {
         foreach x [list [expr {$start + $step * $site}] [expr {$start - $step * $site}]] {
             if {$x < $x0 || $x > $x1} {
                 continue
@@ -86,11 +87,16 @@ foreach macro $macros {
         set width [[$inst getMaster] getWidth]
         set target [expr {int($target - $width / 2)}]
         set spot ""
-        foreach row $rows {
-            set x [free_x $row $target $width]
-            if {$x ne "" && abs($x - $target) <= 30 * $dbu} {
-                set spot [list $row $x]
+        set best ""
+        foreach candidate $rows {
+            lassign $candidate gap row
+            if {$best ne "" && $gap >= $best} {
                 break
+            }
+            set x [free_x $row $target $width]
+            if {$x ne "" && ($best eq "" || abs($x - $target) + $gap < $best)} {
+                set best [expr {abs($x - $target) + $gap}]
+                set spot [list $row $x]
             }
         }
         if {$spot eq ""} {
@@ -101,10 +107,10 @@ foreach macro $macros {
         $inst setLocation $x [[$row getBBox] yMin]
         $inst setPlacementStatus FIRM
         lappend ::taken([$row getName]) [list $x [expr {$x + $width}]]
-        set worst [expr {max($worst, abs($x - $target))}]
+        set worst [expr {max($worst, $best)}]
         incr fixed
     }
-    puts $report [format "%-40s %4d registers, %6.1f um furthest across from their pins" \
+    puts $report [format "%-40s %4d registers, %6.1f um furthest from their pins" \
         [$macro getName] [llength $members] [expr {$worst / double($dbu)}]]
 }
 close $report

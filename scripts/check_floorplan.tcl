@@ -208,9 +208,10 @@ if {$intrusions} {
 
 # ---------------------------------------------------------------- memory registers
 # Each memory's own address, control, write-data and read-capture registers
-# stand at its pins, in its half of the shared channel.
+# stand at its pins, in its half of the shared channel: within half the
+# channel's height and two register widths across.
 source [file join [file dirname [info script]] .. flow memory_ports.tcl]
-set reach_limit 60.0
+set reach_limit 80.0
 foreach inst $macros {
     set count($inst) 0
     set worst($inst) 0.0

@@ -22,10 +22,12 @@ proc fail {message} {
 }
 
 # ---------------------------------------------------------------- limits
-# The specification asks for macro clocks about 0.8 ns ahead of the
-# register leaves at the slow corner, and a clock fanout of at most 8.
+# The specification asks for macro clocks 0.5 to 1.1 ns ahead of the
+# register leaves at the slow corner, a register skew of at most 0.40 ns on
+# each clock, and a clock fanout of at most 8.
 set ahead_min   0.5
 set ahead_max   1.1
+set skew_max    0.40
 set fanout_max  8
 set clock_names {clk s_axi_aclk}
 
@@ -146,6 +148,7 @@ foreach pin [all_registers -clock_pins] {
 
 foreach clock $clock_names {
     set register_latency($clock) {}
+    set register_pins($clock) {}
     set macro_pins($clock) {}
     foreach pin [all_registers -clock $clock -clock_pins] {
         set latency [get_property $pin arrival_max_rise]
@@ -153,6 +156,7 @@ foreach clock $clock_names {
             lappend macro_pins($clock) [list [get_full_name $pin] $latency]
         } else {
             lappend register_latency($clock) $latency
+            lappend register_pins($clock) [list [get_full_name $pin] $latency]
         }
     }
 }
@@ -171,6 +175,19 @@ foreach clock $clock_names {
     set average($clock) [mean $values]
     say [format "%-12s %8d %8.3f %8.3f %8.3f %8.3f %6d %8d" $clock [llength $values] \
         $minimum $average($clock) $maximum [expr {$maximum - $minimum}] $nets($clock) $fanout($clock)]
+    set skew($clock) [expr {$maximum - $minimum}]
+}
+foreach clock $clock_names {
+    if {![info exists skew($clock)]} {
+        continue
+    }
+    set ranked [lsort -real -index 1 $register_pins($clock)]
+    foreach entry [concat [lrange $ranked 0 2] [lrange $ranked end-2 end]] {
+        say [format "  %-10s %-60s %8.3f ns" $clock [lindex $entry 0] [lindex $entry 1]]
+    }
+    if {$skew($clock) > $skew_max} {
+        fail [format "%s register skew %.3f ns, over %.2f ns" $clock $skew($clock) $skew_max]
+    }
 }
 say "clock buffers and inverters in the trees: $buffer_count"
 if {$buffer_count == 0} {
