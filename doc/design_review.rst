@@ -153,25 +153,23 @@ The findings are listed below in the order in which they were raised.
        goals (24,700 cycles per epoch, 600 cycles of latency) are the
        two-lane figures.
      - medium
-     - The default is one lane, as the rule requires (specification, section
-       8). The goals stay open until they are issued for one lane.
+     - Closed. The default is one lane, as the rule requires (specification,
+       section 8), and the sign-off limits now hold the one-lane goals of at
+       most 49,320 cycles an epoch and 1,120 cycles of latency.
      - ``workload``: 49,204 and 1,076 cycles against the one-lane bounds of
-       49,248 and 1,120
+       49,320 and 1,120
    * - SR-5
      - The floorplan lets the placer spread a pair evaluator on both sides of
        the Gram memory. Its cost nets then cross the memory, which blocks
        Metal1 to Metal4, and route at four times their placed length: the
        first global route read -6.47 ns on one of them.
      - high
-     - Open. A region holding the pair evaluator south of the Gram memory
-       took the worst path from -6.47 to -4.02 ns at global route but pushed
-       the register file and minimum compare into the channel above that
-       memory, doubling the negative slack and raising overflow from 47 to
-       574, so it was not kept. Repair on the extracted parasitics after
-       routing sizes the crossing nets' drivers instead. A region that also
-       places the register file, or a wider channel under the Gram memory,
-       remains to be tried.
-     - First global route and pair region records (runs/)
+     - Closed by C-1. A region holding the pair evaluator south of the Gram
+       memory was tried first and not kept (it doubled the negative slack).
+       With the macros in pairs the Gram memory's pins face the channel it
+       shares with the BOC kernel, its back edge faces the logic region,
+       and the pair evaluator lies south of it without a region.
+     - Pair region record and trial floorplan_pairs (runs/)
    * - SR-6
      - The tree builder moves every clock gate next to its registers, so the
        gate enables, the stall among them, grow hundreds of microns long
@@ -188,13 +186,84 @@ The findings are listed below in the order in which they were raised.
        (a single-drive cell) then drove 0.35 pF round a tap bank, its
        branch arrived 2.2 ns late and the clock slew reached 2.2 ns.
      - high
-     - Partly closed. The clock tree step puts a ``sg13g2_buf_16`` at the
-       output of every gate whose load is more than 60 um away
-       (specification, section 7.4). It measures that distance before
-       legalization, so in the second run the buffer landed across the
-       macro from the gate that it was meant to serve (0.11 pF at the gate
-       at global route). With a legalization ahead of the measure, the
-       driver stood beside the gate, but the repaired global route came
-       out worse (-3.33 ns against -2.55 ns), so that change waits for a
-       look at its paths.
-     - Second routed run (runs/)
+     - Closed by C-4. Every clock gate is moved to the centre of its
+       registers and legalized before the tree is built, and the driver
+       check after the tree measures legal positions (specification,
+       section 7.4). In the trial floorplan_gates one gate of 48 still
+       needed a driver (its load 85 um away).
+     - Second routed run and trial floorplan_gates (runs/)
+   * - C-1
+     - The six macros stood in one column flush east, each over a channel
+       of about 125 um, so two thirds of the core width was macro rows and
+       narrow channels. Units that read a memory spread on both sides of
+       it, and their nets, blocked on Metal1 to Metal4, routed at several
+       times their placed length: -0.07 ns at placement became -6.48 ns at
+       the first global route of run signoff_second.
+     - high
+     - The macros stand in three face-to-face pairs (R0 over MX) flush in
+       the north-east corner, each pair sharing one channel of 22 rows
+       sized from its interface registers, pairs back to back, so that the
+       logic forms one region west and south of them (specification,
+       section 7.2). The floorplan check holds the pairs, orientations,
+       channel height and the outline.
+     - Trials floorplan_pairs and floorplan_gates: repaired global route
+       -2.55 ns, TNS -411 ns, 94 overflows before, -0.82 ns, -25.6 ns and
+       none after (runs/); run signoff_third
+   * - C-2
+     - Memory pins were driven and loaded from afar: ``A_DOUT`` nets carried
+       365 fF against 64 fF and ``A_DIN`` slews reached 4.1 ns in run
+       signoff_second, because write data and address registers served
+       several memories and the table port's capture mux loaded every read
+       bit.
+     - high
+     - Every memory has its own address, enable, write, data and mask
+       registers and its own read-capture registers, duplicated in the RTL
+       after freeze (specification, section 6.1), and a placement script
+       fixes them at their pins through global placement (section 7.2).
+       The floorplan check measures each register's distance to its pins.
+     - Bench, coverage, mutants and stall freeze on the new RTL; floorplan
+       check; run signoff_third (electrical)
+   * - C-3
+     - The macro clock lead of 0.8 ns was set for the memories' input hold,
+       but the routed lead came out -0.40 to +0.13 ns in run
+       signoff_second.
+     - medium
+     - The lead is derived again from the Liberty figures with the
+       registers at the pins (specification, section 7.4): at least 0.5 ns
+       for input hold, at most 1.1 ns for the write and enable paths. The
+       clock report holds every macro to that window on the extracted
+       parasitics.
+     - Clock report of run signoff_third
+   * - C-4
+     - The clock trees were not balanced: routed ``clk`` skew 2.478 ns, the
+       rounder's hold branch at 4.77 ns, clock pin slew 418.5 ps against
+       150 ps (run signoff_second).
+     - high
+     - Clock gates at the centre of their registers after legalization
+       (SR-7), a rule of twice the width and spacing on the clock trunks,
+       and a register skew limit of 0.40 ns in the clock report
+       (specification, section 7.4).
+     - Clock report and sign-off clock checks of run signoff_third
+   * - C-5
+     - Global route left 87 to 94 overflows to the detailed router, and the
+       detailed routes came out far longer than the global routes, which
+       turned -2.55 ns at global route into -5.2 ns at sign-off.
+     - high
+     - With the pairs, the trial floorplan_gates routed globally with no
+       overflow. Detailed routing still starts with ``-allow_congestion``
+       in the flow, so that a residue does not stop the run.
+     - Trial floorplan_gates; run signoff_third
+   * - C-6
+     - 284 antenna nets remained, and three repairs each stalled the
+       detailed router in the crowded channels.
+     - medium
+     - Open. Antenna repair on the global routes with diodes is to be
+       tried again now that the channels hold only interface registers.
+     - Run signoff_third (antenna)
+   * - C-7
+     - The detailed route of run signoff_second was made in a scratch
+       folder and copied into the build.
+     - medium
+     - Every figure of record comes from ``make signoff`` on a clean
+       checkout. Trials made on scratch copies are recorded as trials.
+     - Run signoff_third

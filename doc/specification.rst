@@ -286,6 +286,19 @@ channel's kernel select names. The next group starts in the following cycle
 and the next channel in the cycle after the last group's tap 31, so the
 engine runs without bubbles while channels are pending.
 
+After the sequencer's read, each tap step takes one cycle in each of four
+stages: capture, select, multiply and accumulate. The capture registers
+stand at the memory pins. The select stage takes the step's tap from the
+word of its bank and the entries from the word of its kernel, and registers
+both beside the correlators and the tap energy unit. Its tags (valid, tap
+parity, first and last tap, bank, kernel, group, channel and exponent) move
+with the data, and it is frozen by the stall like the other stages. The
+select stage was added after RTL freeze, because the global route of the
+trial floorplan_gates showed the path from the bank select through the tap
+select to the tap energy's carry-save register as the block's worst path
+(-0.79 ns at the slow corner). In that floorplan the five capture registers
+are spread over three channels of about 800 um each.
+
 The correlator of delay ``2 LANES g + j`` takes entry ``j`` of the kernel
 word. Its accumulator loads the first product of a group and adds the rest,
 and its sum is handed to the rounder in the cycle after the last product.
@@ -375,21 +388,22 @@ requirement's bound is 600 cycles from the last word of the vector, of which
 the vector input and the sequencer's start take at most 6. Extra pipeline
 stages must not spend the remaining margin.
 
-===================================================  ======
-Step                                                 Cycles
-===================================================  ======
-16 groups of correlation                             512
-Memory, multiply, accumulate, rounding, window       8
-Last group's valid slots (slots 0 to 6)              7
-Pair evaluator pipeline and minimum compare          8
-Lane merge and solver                                8
-CORDIC (16 iterations)                               18
-Result buffer                                        2
-Total, at most                                       563
-===================================================  ======
+=======================================================  ======
+Step                                                     Cycles
+=======================================================  ======
+16 groups of correlation                                 512
+Memory, select, multiply, accumulate, rounding, window   9
+Last group's valid slots (slots 0 to 6)                  7
+Pair evaluator pipeline and minimum compare              8
+Lane merge and solver                                    8
+CORDIC (16 iterations)                                   18
+Result buffer                                            2
+Total, at most                                           564
+=======================================================  ======
 
-At one lane the same steps give at most 1,079 cycles, and at three lanes at
-most 403.
+At one lane the same steps give at most 1,080 cycles, and at three lanes at
+most 404. The select stage of section 3.2 adds one cycle to each of these
+figures.
 
 3.10 Vector input and pending table
 -----------------------------------
@@ -526,13 +540,11 @@ Inverse Gram         ``RM_IHPSG13_1P_256x48_c2_bm_bist``  LANES  128 words, the 
                                                                                                  copies written at once
 ===================  ===================================  =====  ==============================  =======================
 
-The read data of every macro arrives about 5.2 ns after its clock at the
-slow corner, which leaves about 1.4 ns of the cycle. Each macro's read data
-is therefore captured in registers placed at its pins, and the macro clocks
-are taken from near the root of the tree, about 0.8 ns ahead of the register
-leaves at the slow corner. The macros' input hold times reach 1.05 to 1.08 ns
-on data and 1.38 ns on address at the slow corner, so the early clock covers
-most of them and hold buffers at the macro pins mend the rest.
+The read data of every macro arrives about 5.45 ns after its clock at the
+slow corner, even into a single register, which leaves under 2 ns of the
+cycle. Each macro's read data is therefore captured in registers placed at
+its pins, and the macro clocks lead the register leaves by about 1.0 ns,
+which also covers the macros' input hold times (section 7.4).
 
 6.1 Port registers
 ------------------
@@ -547,7 +559,8 @@ shared registers such as the stall. The registers were duplicated after RTL
 freeze, because the routed run signoff_second measured loads of 365 fF on
 ``A_DOUT`` nets against the macro's limit of 64 fF and slews of up to
 4.1 ns on ``A_DIN``, where one register had driven several memories from
-afar.
+afar. The engine's tap and kernel capture registers feed only the select
+stage of section 3.2, whose registers stand beside the correlators.
 
 Every access takes place in the same cycle as before. The sequencer's copies
 load with their memory's read enable, and the vector input's copies load
@@ -603,31 +616,86 @@ Inverse Gram L  ``u_table_port.gram_capture``                         48     ``A
 7.1 Outline
 -----------
 
-The outline is a rectangle of about 1.6:1 with its long side on the west.
-At the default of one lane the macros take 536,753 um2 (five 784.48 x
-118.78 um and one 596.48 x 118.78 um). The core is sized from the measured
-cell and macro areas at a starting utilization of 52%, and it must also be at
-least as tall as the macro column with its channels plus 40 um: six macros
-of 118.78 um and six channels of at least 100 um need 1,353 um, and 1,653 um
-with 150 um channels. The outline is fixed at RTL freeze from the measured
-areas: 618,357 um2 of cells at the first synthesis and 536,753 um2 of
-macros give a core of 1,178.40 x 1,886.22 um (51.97%) and a die of
-1,218.72 x 1,931.58 um.
+The outline was fixed at RTL freeze from the measured areas of the first
+synthesis: 618,357 um2 of cells and 536,753 um2 of macros (five 784.48 x
+118.78 um and one 596.48 x 118.78 um) at a starting utilization of 52% and
+an aspect of about 1.6:1 give a core of 1,178.40 x 1,886.22 um and a die of
+1,218.72 x 1,931.58 um. The die area of 2,354,100 um2 is a sign-off goal
+since then, so later changes of the netlist leave the outline as it is.
 
-7.2 Placement
--------------
+7.2 Macro pairs and channels
+----------------------------
 
-The macros stand in one column flush with the east edge of the core, in the
-order of the data flow from north to south: tap banks 0, 1 and 2, kernel
-BPSK, kernel BOC, then the inverse Gram memory of each lane. They are placed R0 with
-their pins along their south edges, and each has a channel of 100 to 150 um
-below it. The capture registers and address drivers of each macro sit in its
-channel. The logic fills the western strip of about 440 um and the channels,
-in the same north-to-south order. The vector input lies at the north-west by
-its pins, the correlators and rounders west of the tap and kernel memories,
-the window and pair evaluators beside the Gram memories, and the solver,
-CORDIC and result buffer at the south-west by the result pins. The register
-file lies at the south by the AXI pins.
+Every macro has all its pins on one long edge, and the data pins are spread
+over the whole 784 um (596 um for the Gram memory) at a pitch of about
+12 um. A column of single macros, each over a channel of its own, cut the
+logic into narrow strips round them, and units that read a memory then
+spread on both sides of it with their nets blocked by the macros on Metal1
+to Metal4. The macros therefore stand in three face-to-face pairs in the
+north-east corner, flush with the east edge of the core. The first macro of
+a pair is placed R0 with its pins on its south edge, the second MX with its
+pins on its north edge, and the two share one channel. Pairs stand back to
+back with no row between them, so the macro block is one solid rectangle
+with three channels, and the standard cells form one region west and south
+of it. The pairs follow the data flow from north to south, as listed below
+with their positions from the floorplan stage.
+
+==========  =======================  ===========  ==================
+Pair        Macro                    Orientation  Origin (um)
+==========  =======================  ===========  ==================
+1           Tap bank 0               R0           414.08, 1,787.94
+1           Tap bank 1               MX           414.08, 1,586.00
+2           Tap bank 2               R0           414.08, 1,466.64
+2           Kernel BPSK              MX           414.08, 1,264.70
+3           Kernel BOC               R0           414.08, 1,145.34
+3           Inverse Gram, lane 0     MX           602.08, 943.40
+==========  =======================  ===========  ==================
+
+A channel holds the interface registers of its two memories (section 6.1)
+and the logic between them and the pins, and nothing else. At one lane the
+pairs have 292, 377 and 441 such registers of 16.8 um (scan flops), 1,110 in
+all, which fill 6.3 to 9.5 rows of the channel's 784 um, with their clock
+gates and the address, enable and mask logic on top. The 5 um keep-out round each macro
+takes two rows at each side, so a channel of 22 rows (83.16 um) leaves 18
+rows, a little over half of them taken. At the channel's west end the
+signals between the registers and their units leave on Metal3 and Metal5:
+at most about 180 nets a channel were counted there in the trial
+floorplan_pairs, against about 300 horizontal tracks.
+
+The interface registers are found from the macro pins by the netlist, as
+the registers that reach one memory's pins, and no other memory's, through
+logic alone. Each is fixed, before global placement, at the free site
+nearest the mean position of its pins in its own memory's half of the
+channel, so that the logic between the registers and their units gathers
+at the channel. The registers are freed after global placement and then
+move only as far as legalization and repair take them. The floorplan check
+requires every interface register to lie within 80 um of its pins, counted
+across and up, which is half the channel's height and two register widths.
+
+The units then fall in the regions listed below, from the placement of
+the trial floorplan_pairs (the 10th to 90th percentile of their cells).
+
+====================  ==================  ===================  =================================
+Unit                  x (um)              y (um)               Neighbour in the data flow
+====================  ==================  ===================  =================================
+Vector input          284 to 873          123 to 1,767         West pins, tap bank channels
+Correlators           88 to 276           943 to 1,654         Tap and kernel channels
+Tap energy            298 to 482          1,011 to 1,571       Tap bank channels
+Rounders              137 to 348          191 to 1,204         Correlators, window
+Window                416 to 629          108 to 501           Rounders, pair evaluator
+Pair evaluator        480 to 1,108        399 to 841           South of the Gram memory
+Minimum compare       381 to 963          728 to 939           Pair evaluator
+Solver                240 to 682          501 to 886           Minimum compare, CORDIC
+CORDIC                52 to 180           304 to 845           Solver, result buffer
+Result buffer         32 to 115           981 to 1,276         Result pins on the west edge
+Register file, table  635 to 899          51 to 1,121          AXI pins on the south edge
+====================  ==================  ===================  =================================
+
+The vector input spreads over the whole height, because its pending table
+and exponents feed the sequencer in the south while its write data reach
+the tap banks in the north. No region holds the units, since a region for
+the pair evaluator alone doubled the negative slack in an earlier floorplan
+(review finding SR-5).
 
 The west edge carries, from the north end, ``vec_data[0]`` to
 ``vec_data[63]``, ``vec_channel``, ``vec_word``, ``vec_exponent``,
@@ -650,21 +718,69 @@ TopMetal1 only. The static IR drop limit is 3% of the supply on each rail.
 The register trees of both clocks are built by the flow's tree builder with
 at most 8 loads on any clock net. The ``clk`` tree reaches the registers
 through the 42 stage clock gates, the six clock gates of the memory port
-registers (section 6.1) and the ungated registers. The tree builder
-moves each clock gate next to its registers, so the gate enable nets,
-including the stall, are buffered again after the tree is built. Where a
-gate's registers lie on both sides of a macro, the gate and the root buffer
-of its gated tree can end on opposite sides of it; a ``sg13g2_buf_16`` at the
-output of every gate whose load lies more than 60 um away then drives that
-net, since the gate itself (``sg13g2_slgcp_1``, the kit's only clock gate
-with a test enable) is a single-drive cell.
+registers (section 6.1) and the ungated registers. Before the tree is
+built, every clock gate is moved to the centre of the registers that it
+gates and legalized there, so that the root buffer of its gated branch,
+which the tree builder puts at the same centre, stands beside it. The gate
+enable nets, the stall among them, grow instead, and are buffered after
+the tree is built. Where a gate's load still lies more than 60 um away
+after legalization, a ``sg13g2_buf_16`` at its output drives it, since the
+gate itself (``sg13g2_slgcp_1``, the kit's only clock gate with a test
+enable) is a single-drive cell.
+
+The clock trunks, the clock nets whose loads are all clock buffers or
+clock gates, route with a rule of twice the width on Metal3 to Metal5
+(0.40 um) and twice the spacing on Metal2 to Metal5 (0.42 um). That halves
+their resistance and most of their coupling. The leaf nets keep the
+default rule, because with the rule on every clock net the global router
+gave it up on congested nets one at a time and then stopped (GRT-0183).
+
+The register skew of each clock, the spread of the latest arrival of the
+rising edge over its register clock pins at the slow corner, must stay
+within 0.40 ns on the extracted parasitics. That is 5.5% of the ``clk``
+period, and about what the tree builder reaches when it balances gated
+branches against free ones at this size. The clock pin slew must stay
+within the 150 ps of the sign-off limits at the typical corner.
 
 The macros are taken off the ``clk`` tree before it is built and get a
 branch of their own: a chain of buffers from the ``clk`` pin to the middle
-of the macro column, then one buffer at each macro's clock pin. The chain's
-length is sized from the measured register latency so that the macro clock
-pins lead the mean register leaf by 0.8 ns at the slow corner, within one
-stage (about 0.06 ns).
+of the macro block, then one buffer at each macro's clock pin. The chain's
+length is sized from the measured register latency, and corrected until the
+macro clock pins lead the mean register leaf by 1.0 ns at the slow corner
+within one stage (about 0.05 ns). The lead ``L`` follows from the macros'
+Liberty figures with every interface register at its pins (section 7.2),
+the uncertainty of the sign-off limits (0.22 ns for setup, 0.05 ns for
+hold) and 5% on-chip variation. The figures below were read at the slow
+corner on the tree of run signoff_third, where a register at its pin drives
+the pin with a slew of about 0.07 ns.
+
+==============================  ===========================  ==========  =========================
+Path                            Liberty figure (slow)        Bound on L  Reason
+==============================  ===========================  ==========  =========================
+Register to data or mask,       hold 0.91 to 1.02 ns,        L >= 0.78   The data must outlast the
+hold                            clock to Q 0.29 ns                       macro's hold after its
+                                                                         early edge
+Register to ``A_ADDR``, hold    hold 0.64 to 0.87 ns,        L >= 0.63   As above, through the
+                                clock to Q 0.29 ns                       address mux
+``A_DOUT`` to capture, setup    access 5.45 ns at 8 fF,      L >= -0.9   The early edge gives the
+                                setup 0.33 ns                            read path time
+Register to ``A_MEN``, setup    setup 0.97 ns                L <= 5.6    The early edge takes time
+                                                                         from the write side
+``A_DOUT`` to capture, hold     access 1.77 ns at the fast   L <= 1.6    The early edge must not
+                                corner, where L is about                 overtake the capture
+                                half its slow value
+==============================  ===========================  ==========  =========================
+
+The hold bounds hold at each register's own leaf, and the register leaves
+spread by up to 0.2 ns about their mean, so a lead of 1.0 ns on the mean
+covers the data pins. The enables and address selects still come from
+shared registers up to 1.5 mm away, and the stall among them, so the upper
+limit is set at 1.3 ns to keep the early edge from taking more than a
+sixth of their cycle. The clock report holds the lead of every macro
+within 0.8 to 1.3 ns on the extracted parasitics of the final route. A
+lead below 0.8 ns leaves hold buffers at the pins to mend: the first
+placement of the port registers, with a lead of 0.65 ns, took a
+``sg13g2_dlygate4sd3_1`` of 0.62 ns on data pins.
 
 The ``s_axi_aclk`` tree feeds the register file only and would reach it
 about 1.7 ns before ``clk`` reaches the core. A chain of buffers at its root

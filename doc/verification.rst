@@ -198,8 +198,8 @@ them for the first column.
 ============  ============================  ============================
 Figure        Without exclusions            With exclusions
 ============  ============================  ============================
-Lines         100% (671 of 671)             100% (663 of 663)
-Branches      98.96% (284 of 287)           100% (281 of 281)
+Lines         100% (710 of 710)             100% (702 of 702)
+Branches      98.98% (292 of 295)           100% (289 of 289)
 ============  ============================  ============================
 
 7 Coverage exclusions

@@ -12,7 +12,7 @@ set report [open $::env(REPORTS_DIR)/clock_tree.rpt w]
 
 set stage_master  [[ord::get_db] findMaster sg13g2_buf_8]
 set root_master   [[ord::get_db] findMaster sg13g2_buf_16]
-set macro_ahead   0.80
+set macro_ahead   1.00
 set ahead_window  0.10
 
 # ---------------------------------------------------------------- macro clock pins
@@ -251,11 +251,20 @@ set short_ahead [macro_ahead_of [leaf_latencies]]
 set stage_delay [expr {($short_ahead - $trial_ahead) / ($stages - 2)}]
 set stages [expr {max(1, 2 + int(round(($short_ahead - $macro_ahead) / $stage_delay)))}]
 
-remove_macro_branch
-set branch [build_macro_branch $stages]
-set latencies [leaf_latencies]
-set ahead [macro_ahead_of $latencies]
-puts $report [format "%-34s %3d stages %8.3f ns ahead (%.3f ns a stage)" "macro branch" $stages $ahead $stage_delay]
+# The chain's ends load it unevenly, so the length is corrected until the
+# lead is within one stage of its target.
+for {set round 0} {$round < 4} {incr round} {
+    remove_macro_branch
+    set branch [build_macro_branch $stages]
+    set latencies [leaf_latencies]
+    set ahead [macro_ahead_of $latencies]
+    puts $report [format "%-34s %3d stages %8.3f ns ahead (%.3f ns a stage)" "macro branch" $stages $ahead $stage_delay]
+    set correction [expr {int(round(($ahead - $macro_ahead) / $stage_delay))}]
+    if {$correction == 0} {
+        break
+    }
+    set stages [expr {max(1, $stages + $correction)}]
+}
 
 # ---------------------------------------------------------------- AXI clock root
 # The s_axi_aclk tree is small and would reach the register file about 2 ns

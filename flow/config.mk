@@ -92,3 +92,10 @@ export TNS_END_PERCENT     = 100
 # The kit's fanout limit of 8 binds the tree too.
 export CTS_CLUSTER_SIZE = 8
 export CTS_BUF_DISTANCE = 100
+
+# ---------------------------------------------------------------- detailed route
+# A route that has not converged after 20 passes stops there and goes on to
+# sign-off with its violations listed. In the trial floorplan_gates the
+# count stood at 300 from the eighth pass on, each pass taking 1 to 6
+# minutes.
+export DETAILED_ROUTE_END_ITERATION = 20

@@ -14,20 +14,23 @@ set row_height [expr {[[[lindex [$block getRows] 0] getSite] getHeight] / double
 # ---------------------------------------------------------------- pairs
 # North to south in the order of the data flow. The first memory of a pair
 # stands R0 with its pins on its south edge, the second MX with its pins on
-# its north edge, so both face one shared channel. Each entry is a master
-# and an instance pattern (the separator is a dot or a slash, as synthesis
-# left it).
+# its north edge, so both face one shared channel. The Gram memory at the
+# bottom stands R0 instead, with its pins facing the pair evaluator south
+# of it, and its registers in the rows below it. Each entry is a master, an
+# instance pattern (the separator is a dot or a slash, as synthesis left
+# it) and an orientation.
 set pairs {
-    {RM_IHPSG13_1P_256x64_c2_bm_bist u_tap_bank_0[./]*  RM_IHPSG13_1P_256x64_c2_bm_bist u_tap_bank_1[./]*}
-    {RM_IHPSG13_1P_256x64_c2_bm_bist u_tap_bank_2[./]*  RM_IHPSG13_1P_256x64_c2_bm_bist u_kernel_bpsk[./]*}
-    {RM_IHPSG13_1P_256x64_c2_bm_bist u_kernel_boc[./]*  RM_IHPSG13_1P_256x48_c2_bm_bist gram_lane*}
+    {RM_IHPSG13_1P_256x64_c2_bm_bist u_tap_bank_0[./]*  R0 RM_IHPSG13_1P_256x64_c2_bm_bist u_tap_bank_1[./]*  MX}
+    {RM_IHPSG13_1P_256x64_c2_bm_bist u_tap_bank_2[./]*  R0 RM_IHPSG13_1P_256x64_c2_bm_bist u_kernel_bpsk[./]* MX}
+    {RM_IHPSG13_1P_256x64_c2_bm_bist u_kernel_boc[./]*  R0 RM_IHPSG13_1P_256x48_c2_bm_bist gram_lane*         R0}
 }
 
-# The channel holds the interface registers of both memories, about 350
-# scan flops of 16.8 um, which fill 7.5 of its rows, with their clock
-# gates, the address and enable logic and any hold buffers at the pins.
-# 22 rows leave it a little over half full (specification, section 7.1).
-set channel_rows 22
+# A channel holds the interface registers of its memories, up to 441 scan
+# flops of 16.8 um with their clock gates and the address, enable and mask
+# logic, which at 22 rows left the global router overflowing at the
+# channels. 30 rows leave half of the rows free of registers
+# (specification, section 7.2).
+set channel_rows 30
 set channel      [expr {$channel_rows * $row_height}]
 
 set macros {}
@@ -72,7 +75,7 @@ proc place {inst y orientation} {
 set top    $core_north
 set placed {}
 foreach pair $pairs {
-    lassign $pair upper_master upper_pattern lower_master lower_pattern
+    lassign $pair upper_master upper_pattern upper_orientation lower_master lower_pattern lower_orientation
     set upper [find_macro $upper_master $upper_pattern]
     set lower [find_macro $lower_master $lower_pattern]
 
@@ -81,8 +84,8 @@ foreach pair $pairs {
     set upper_y [on_row [expr {$top - $upper_height}]]
     set lower_y [expr {$upper_y - $channel - $lower_height}]
 
-    place $upper $upper_y R0
-    place $lower $lower_y MX
+    place $upper $upper_y $upper_orientation
+    place $lower $lower_y $lower_orientation
     lappend placed $upper $lower
     set top $lower_y
 }

@@ -115,3 +115,23 @@ foreach macro $macros {
 }
 close $report
 puts "placement.tcl: $fixed memory interface registers fixed at the macro pins"
+
+# ---------------------------------------------------------------- channel density
+# Other logic may use the channels, but at most half of their area, so that
+# the rows by the pins and the tracks out of the channel stay free for the
+# interface registers' nets. The limit ends with global placement.
+set stack [lsort -integer -decreasing -index 0 [lmap macro $macros {list [[$macro getBBox] yMax] $macro}]]
+set core_east [[$block getCoreArea] xMax]
+set channels 0
+foreach upper_entry [lrange $stack 0 end-1] lower_entry [lrange $stack 1 end] {
+    set upper [[lindex $upper_entry 1] getBBox]
+    set lower [[lindex $lower_entry 1] getBBox]
+    if {[$upper yMin] - [$lower yMax] < 10 * $dbu} {
+        continue
+    }
+    set west [expr {max([$upper xMin], [$lower xMin]) / double($dbu)}]
+    create_blockage -region [list $west [expr {[$lower yMax] / double($dbu)}] \
+        [expr {$core_east / double($dbu)}] [expr {[$upper yMin] / double($dbu)}]] -max_density 50
+    incr channels
+}
+puts "placement.tcl: density at most 50% in $channels channels"

@@ -85,7 +85,7 @@ module mme_engine #(
     );
 
     // ------------------------------------------------------------------------
-    // Tap steps: capture, multiply, accumulate
+    // Tap steps: capture, select, multiply, accumulate
     // ------------------------------------------------------------------------
 
     wire control_clk;
@@ -107,11 +107,19 @@ module mme_engine #(
     reg [5:0] capture_channel;
     reg [4:0] capture_exponent;
 
+    reg       select_valid;
+    reg       select_odd;
+    reg       select_first;
+    reg       select_last;
+    reg [1:0] select_bank;
+    reg       select_kernel;
+    reg [4:0] select_group;
+    reg [5:0] select_channel;
+    reg [4:0] select_exponent;
+
     reg       multiply_valid;
-    reg       multiply_odd;
     reg       multiply_first;
     reg       multiply_last;
-    reg [1:0] multiply_bank;
     reg       multiply_kernel;
     reg [4:0] multiply_group;
     reg [5:0] multiply_channel;
@@ -128,11 +136,13 @@ module mme_engine #(
     always @(posedge control_clk or negedge rst_n) begin
         if (!rst_n) begin
             capture_valid    <= 1'b0;
+            select_valid     <= 1'b0;
             multiply_valid   <= 1'b0;
             accumulate_valid <= 1'b0;
         end else begin
             capture_valid    <= step_valid;
-            multiply_valid   <= capture_valid;
+            select_valid     <= capture_valid;
+            multiply_valid   <= select_valid;
             accumulate_valid <= multiply_valid;
         end
     end
@@ -147,14 +157,21 @@ module mme_engine #(
         capture_channel     <= step_channel;
         capture_exponent    <= step_exponent;
 
-        multiply_odd        <= capture_odd;
-        multiply_first      <= capture_first;
-        multiply_last       <= capture_last;
-        multiply_bank       <= capture_bank;
-        multiply_kernel     <= capture_kernel;
-        multiply_group      <= capture_group;
-        multiply_channel    <= capture_channel;
-        multiply_exponent   <= capture_exponent;
+        select_odd          <= capture_odd;
+        select_first        <= capture_first;
+        select_last         <= capture_last;
+        select_bank         <= capture_bank;
+        select_kernel       <= capture_kernel;
+        select_group        <= capture_group;
+        select_channel      <= capture_channel;
+        select_exponent     <= capture_exponent;
+
+        multiply_first      <= select_first;
+        multiply_last       <= select_last;
+        multiply_kernel     <= select_kernel;
+        multiply_group      <= select_group;
+        multiply_channel    <= select_channel;
+        multiply_exponent   <= select_exponent;
 
         accumulate_first    <= multiply_first;
         accumulate_last     <= multiply_last;
@@ -210,10 +227,20 @@ module mme_engine #(
     endgenerate
 
     // tap and kernel entries of the step
-    wire [63:0]      bank_word = (multiply_bank == 2'd2) ? tap_words[191:128] :
-                                 (multiply_bank == 2'd1) ? tap_words[127:64] : tap_words[63:0];
-    wire [31:0]      tap       = multiply_odd ? bank_word[63:32] : bank_word[31:0];
-    wire [ENTRY-1:0] entries   = multiply_kernel ? kernel_words[2*ENTRY-1:ENTRY] : kernel_words[ENTRY-1:0];
+    wire [63:0]      bank_word = (select_bank == 2'd2) ? tap_words[191:128] :
+                                 (select_bank == 2'd1) ? tap_words[127:64] : tap_words[63:0];
+    wire [31:0]      tap       = select_odd ? bank_word[63:32] : bank_word[31:0];
+    wire [ENTRY-1:0] entries   = select_kernel ? kernel_words[2*ENTRY-1:ENTRY] : kernel_words[ENTRY-1:0];
+
+    // The capture registers sit at their macros in three channels far apart,
+    // so the selected tap and entries are registered again by the multipliers.
+    reg [31:0]      select_tap;
+    reg [ENTRY-1:0] select_entries;
+
+    always @(posedge control_clk) begin
+        select_tap     <= tap;
+        select_entries <= entries;
+    end
 
     wire multiply_load   = ~stall & multiply_valid;
     wire accumulate_load = ~stall & accumulate_valid;
@@ -230,9 +257,9 @@ module mme_engine #(
                 .multiply_load    (multiply_load),
                 .accumulate_load  (accumulate_load),
                 .accumulate_first (accumulate_first),
-                .tap_i            (tap[15:0]),
-                .tap_q            (tap[31:16]),
-                .entry            (entries[10*delay +: 10]),
+                .tap_i            (select_tap[15:0]),
+                .tap_q            (select_tap[31:16]),
+                .entry            (select_entries[10*delay +: 10]),
                 .sum_i            (sums_i[31*delay +: 31]),
                 .sum_q            (sums_q[31*delay +: 31])
             );
@@ -243,9 +270,9 @@ module mme_engine #(
     // Group tag through the rounders
     // ------------------------------------------------------------------------
 
-    // Stage 4 rounds the first delay of each lane, stage 5 the second, and
-    // the window loads the group in stage 7.
-    reg [7:4] group_valid;
+    // Stage 5 rounds the first delay of each lane, stage 6 the second, and
+    // the window loads the group in stage 8.
+    reg [8:5] group_valid;
     reg [4:0] shift_group;
     reg [5:0] shift_channel;
     reg       shift_kernel;
@@ -263,7 +290,7 @@ module mme_engine #(
         if (!rst_n)
             group_valid <= 4'd0;
         else
-            group_valid <= {group_valid[6:4], accumulate_valid & accumulate_last};
+            group_valid <= {group_valid[7:5], accumulate_valid & accumulate_last};
     end
 
     // exponent of the group being rounded, steady for both rounding steps
@@ -301,9 +328,9 @@ module mme_engine #(
         .multiply_load    (multiply_load & (multiply_group == 5'd0)),
         .accumulate_load  (accumulate_load & (accumulate_group == 5'd0)),
         .accumulate_first (accumulate_first),
-        .scale_load       (~stall & group_valid[4] & (shift_group == 5'd0)),
-        .tap_i            (tap[15:0]),
-        .tap_q            (tap[31:16]),
+        .scale_load       (~stall & group_valid[5] & (shift_group == 5'd0)),
+        .tap_i            (select_tap[15:0]),
+        .tap_q            (select_tap[31:16]),
         .exponent         (group_exponent),
         .energy           (energy)
     );
@@ -321,11 +348,11 @@ module mme_engine #(
             mme_rounder u_rounder (
                 .clk           (clk),
                 .scan_enable   (scan_enable),
-                .hold_load     (~stall & group_valid[4]),
-                .round_load    (~stall & (group_valid[4] | group_valid[5])),
-                .square_load   (~stall & (group_valid[5] | group_valid[6])),
-                .first_load    (~stall & group_valid[6]),
-                .select_second (group_valid[5]),
+                .hold_load     (~stall & group_valid[5]),
+                .round_load    (~stall & (group_valid[5] | group_valid[6])),
+                .square_load   (~stall & (group_valid[6] | group_valid[7])),
+                .first_load    (~stall & group_valid[7]),
+                .select_second (group_valid[6]),
                 .exponent      (group_exponent),
                 .first_i       (sums_i[31*(2*lane) +: 31]),
                 .first_q       (sums_q[31*(2*lane) +: 31]),
@@ -359,7 +386,7 @@ module mme_engine #(
         .rst_n               (rst_n),
         .scan_enable         (scan_enable),
         .stall               (stall),
-        .arrival_valid       (group_valid[7]),
+        .arrival_valid       (group_valid[8]),
         .arrival_group       (power_group),
         .arrival_first_group (power_group == 5'd0),
         .arrival_last_group  (power_group == GROUPS - 1),
@@ -463,7 +490,7 @@ module mme_engine #(
         .busy               (minimum_busy)
     );
 
-    assign idle = ~(step_valid | capture_valid | multiply_valid | accumulate_valid |
+    assign idle = ~(step_valid | capture_valid | select_valid | multiply_valid | accumulate_valid |
                     (|group_valid) | slot_valid | (|lane_busy) | minimum_busy);
 
 endmodule

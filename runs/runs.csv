@@ -23,3 +23,6 @@ antenna_grt_diodes,1,route,-2.41 (grt),-306.8 (grt),-0.58 (grt),94,1449 (stopped
 signoff_second,1,final,-5.200,-1709.8,-0.552,94 (global),0,886447,61577,b159c6b flow (CTS to GRT by make; detailed route in a scratch folder at 6 threads),second_run.rst
 gate_driver_legal_first,1,grt,-3.33,-545.6,-0.53,not kept,not run,not kept,not kept,working tree (scratch copy of clock_tree.tcl),second_run.rst
 routed_repair_second,1,route,-3.44 (estimate),-274 (estimate),not kept,not run,345 (stopped),not kept,not kept,c47778f flow on signoff_second route,second_run.rst
+floorplan_pairs,1,place,-0.095,-0.363,-0.436,not run,not run,769563,57079,"a9df718 floorplan and placement with the RTL, clock tree and routing of 77d1b51 (scratch copy)",floorplan_trials.rst
+floorplan_pairs,1,grt,-1.64,-319.5,-0.24,130,not run,not kept,not kept,"a9df718 floorplan and placement with the RTL, clock tree and routing of 77d1b51 (scratch copy)",floorplan_trials.rst
+floorplan_gates,1,grt,-0.82,-25.6,-0.03,0,not run,not kept,not kept,a9df718 flow with 77d1b51 RTL (scratch copy),floorplan_trials.rst

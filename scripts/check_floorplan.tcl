@@ -108,13 +108,15 @@ puts [format "info  placed utilization %.2f%%" [expr {100.0 * ($placed_area + $m
 # ---------------------------------------------------------------- macro pairs
 # Three pairs from the north edge of the core down, flush east. The first
 # memory of a pair is R0 and the second MX, so that their pins face one
-# channel of 22 rows. Pairs stand back to back, less than a row apart.
+# channel of 30 rows, except the Gram memory at the bottom, which is R0
+# with its pins to the south. Pairs stand back to back, less than a row
+# apart.
 set row_height 3.78
-set channel_expected [expr {22 * $row_height}]
+set channel_expected [expr {30 * $row_height}]
 set pair_order {
-    {u_tap_bank_0[./]* u_tap_bank_1[./]*}
-    {u_tap_bank_2[./]* u_kernel_bpsk[./]*}
-    {u_kernel_boc[./]* gram_lane*}
+    {u_tap_bank_0[./]* R0 u_tap_bank_1[./]*  MX}
+    {u_tap_bank_2[./]* R0 u_kernel_bpsk[./]* MX}
+    {u_kernel_boc[./]* R0 gram_lane*         R0}
 }
 if {[llength $macros] != 6} {
     fail "[llength $macros] macros, the pairs name 6"
@@ -134,7 +136,7 @@ set above [um [$core yMax]]
 set index 0
 foreach pair $pair_order {
     incr index
-    lassign $pair upper_pattern lower_pattern
+    lassign $pair upper_pattern upper_orientation lower_pattern lower_orientation
     set upper [find_macro $upper_pattern]
     set lower [find_macro $lower_pattern]
     if {$upper eq "" || $lower eq ""} {
@@ -142,7 +144,7 @@ foreach pair $pair_order {
         continue
     }
     set misses 0
-    foreach inst [list $upper $lower] orientation {R0 MX} {
+    foreach inst [list $upper $lower] orientation [list $upper_orientation $lower_orientation] {
         set name [$inst getName]
         set box [$inst getBBox]
         if {[$inst getOrient] ne $orientation} {
@@ -175,8 +177,8 @@ foreach pair $pair_order {
         incr misses
     }
     if {!$misses} {
-        pass [format "pair %d: %s R0 over %s MX, flush east, channel %.2f um" $index \
-            [$upper getName] [$lower getName] $channel]
+        pass [format "pair %d: %s %s over %s %s, flush east, channel %.2f um" $index \
+            [$upper getName] $upper_orientation [$lower getName] $lower_orientation $channel]
     }
     set above [um [$lower_box yMin]]
 }

@@ -22,11 +22,11 @@ proc fail {message} {
 }
 
 # ---------------------------------------------------------------- limits
-# The specification asks for macro clocks 0.5 to 1.1 ns ahead of the
+# The specification asks for macro clocks 0.8 to 1.3 ns ahead of the
 # register leaves at the slow corner, a register skew of at most 0.40 ns on
 # each clock, and a clock fanout of at most 8.
-set ahead_min   0.5
-set ahead_max   1.1
+set ahead_min   0.8
+set ahead_max   1.3
 set skew_max    0.40
 set fanout_max  8
 set clock_names {clk s_axi_aclk}

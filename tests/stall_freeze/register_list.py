@@ -38,6 +38,8 @@ UNITS = [
     ("sequencer",            "mme_sequencer",      "*",                 FROZEN),
     ("read-data capture",    "mme_engine",         "tap_capture[*",     FROZEN),
     ("read-data capture",    "mme_engine",         "kernel_capture[*",  FROZEN),
+    ("tap and entry select", "mme_engine",         "select_tap*",       FROZEN),
+    ("tap and entry select", "mme_engine",         "select_entries*",   FROZEN),
     ("step and group tags",  "mme_engine",         "*",                 FROZEN),
     ("correlator",           "mme_correlator",     "*",                 FROZEN),
     ("tap energy",           "mme_tap_energy",     "*",                 FROZEN),
