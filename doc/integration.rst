@@ -1,0 +1,439 @@
+.. ===========================================================================
+.. integration.rst : Berneray-MME hand-off views and integration notes
+.. ===========================================================================
+
+============================
+Berneray-MME integration
+============================
+
+1 Block
+=======
+
+``berneray_mme`` is one flat hard macro on IHP SG13G2 with an outline of
+1,218.72 x 1,931.58 um, its long side on the west. It routes on Metal1 to
+TopMetal1 and leaves TopMetal2 to the die grid. The core clock ``clk`` runs
+at 7.30 ns and the AXI4-Lite clock ``s_axi_aclk`` at 14.60 ns from the same
+source. The block is not signed off. Its open items and their figures are
+listed in section 12.
+
+Every figure names the run that gave it. Run signoff_second is the recorded
+sign-off run of the routed block. Run views_pairs made the views and their
+checks from the databases of the trial floorplan_pairs after its clock tree
+and after its global route, with placement parasitics. That trial has the
+current floorplan and the RTL from before the memory port registers, so
+figures of run views_pairs are estimates until the views are made from the
+final database.
+
+``make views`` writes the hand-off views of the final database to
+``build/views``, and ``make views-check`` checks them (section 11). The views
+are listed below.
+
+==================================  ===========================================================
+File                                Content
+==================================  ===========================================================
+``berneray_mme.gds``                Layout with filler cells, top cell ``berneray_mme``
+``berneray_mme.v``                  Netlist for timing, without filler, decap and diode cells
+``berneray_mme_physical.v``         Netlist for LVS, every cell with its supply pins
+``berneray_mme.lef``                Abstract with pins, obstructions, supply pins and antenna areas
+``berneray_mme.pins``               Pin order with side, layer and centre of every pin
+``berneray_mme_typical_rc.spef``    Parasitics extracted with the kit's typical rules
+``berneray_mme_func.sdc``           Constraints of the functional mode, as signed off
+``berneray_mme_shift.sdc``          Constraints of the scan shift mode, as signed off
+``berneray_mme_MODE_CORNER.lib``    Timing model for each mode (``func``, ``shift``) and corner
+                                    (``slow`` 1.08 V 125 C, ``typ`` 1.20 V 25 C, ``fast`` 1.32 V
+                                    -40 C)
+==================================  ===========================================================
+
+Tie cells stay in both netlists, because they hold logic levels. The netlists
+and the parasitics carry the flattened hierarchy in their names, so a name
+such as ``u_engine/u_window/...`` is one instance name with slashes in it.
+
+2 Pins
+======
+
+Every signal pin is a 0.30 x 1.00 um rectangle that touches the outline. The
+west edge carries the tracking block's interface in its order from the north
+end, and the south edge carries AXI4-Lite, the clocks, the resets and the
+scan ports. The pin groups are listed below, with positions from the pin
+order of run signoff_second, which the trial floorplan_pairs repeats
+exactly.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 8 9 24 11
+
+   * - Pins, in order
+     - Edge
+     - Layer
+     - Centres (um)
+     - Pitch (um)
+   * - ``vec_data[0]`` to ``vec_data[63]``
+     - West
+     - Metal3
+     - y 1,901.76 to 1,537.62
+     - 5.46, 5.88
+   * - ``vec_channel``, ``vec_word``, ``vec_exponent``, ``vec_valid``,
+       ``vec_ready``
+     - West
+     - Metal3
+     - y 1,531.74 to 1,439.34
+     - 5.46, 5.88
+   * - ``res_data[0]`` to ``res_data[79]``, ``res_valid``, ``res_ready``
+     - West
+     - Metal3
+     - y 1,433.88 to 966.00
+     - 5.46, 5.88
+   * - ``scan_en``, ``test_mode``, ``scan_in``, ``scan_out``
+     - South
+     - Metal2
+     - x 39.84 to 203.04
+     - 9.60
+   * - ``rst_n``, ``clk``, ``s_axi_aclk``, ``s_axi_aresetn``
+     - South
+     - Metal2
+     - x 384.00 to 444.48
+     - 20.16
+   * - AXI4-Lite, ``s_axi_awaddr[0]`` to ``s_axi_rready``
+     - South
+     - Metal2
+     - x 474.24 to 978.24
+     - 4.80
+
+Every bus runs from bit 0. The west pitch follows the 0.42 um Metal3 grid,
+so it alternates between 5.46 and 5.88 um. The pin order file gives the
+exact centre of each pin, so that the tracking block can place its own pins
+opposite them and join each pair by one straight Metal3 route. The north and
+east edges have no pins.
+
+3 Clocks
+========
+
+``clk`` and ``s_axi_aclk`` must come from one source, with ``s_axi_aclk``
+divided by two outside the block and its rising edges on every second rising
+edge of ``clk``. The block times the crossings between the two as
+synchronous paths, with no synchronizer (Berneray-MME specification, section
+5.1). The top level must therefore deliver both clocks with their rising
+edges aligned at the block's pins, because any skew between the two pins
+counts fully against those paths. In shift mode the tester drives both pins
+at 40 ns in phase.
+
+Inside the block the ``s_axi_aclk`` tree is brought to the mean latency of
+the ``clk`` tree, so both clocks reach their registers at about the same time
+after their pins. The insertion delays at the slow corner are listed below,
+from the clock report of run signoff_second on extracted parasitics, with
+the constraints' ``sg13g2_buf_8`` driving each clock pin.
+
+==============  ===============  ========  =========  ========
+Clock           Register leaves  Min (ns)  Mean (ns)  Max (ns)
+==============  ===============  ========  =========  ========
+``clk``         4,863            2.290     2.609      4.768
+``s_axi_aclk``  207              2.481     2.500      2.532
+==============  ===============  ========  =========  ========
+
+The six memory clock pins of ``clk`` lie at 2.478 to 3.012 ns in the same
+report. Each timing model gives the least and greatest insertion delay of
+each clock from its pin at its own corner (``min_clock_tree_path`` and
+``max_clock_tree_path``). The top level should balance the registers that
+exchange data with the block against the mean register latency, because
+every port budget of section 4 counts from it.
+
+4 Port budgets
+==============
+
+Each port delay counts from the mean arrival of its clock at the block's
+registers, not from the clock pin. An input budget of 2.9 ns therefore means
+that the neighbour's launch, its wire and the block's pin together take at
+most 2.9 ns after the clock edge reaches the block's registers, and a minimum
+of 0.0 ns means that the input must not change before that edge. The budgets
+of the functional mode are listed below, from the sign-off limits and the
+functional constraints.
+
+==================================================  ============  ========  ========  =============  ======
+Ports                                               Clock         Max (ns)  Min (ns)  Driver         Load
+==================================================  ============  ========  ========  =============  ======
+``vec_*`` inputs and ``res_ready``                  ``clk``       2.9       0.0       sg13g2_buf_4   ..
+``vec_ready``, ``res_data``, ``res_valid``          ``clk``       2.9       0.0       ..             10 fF
+``s_axi_*`` inputs                                  s_axi_aclk    8.0       0.0       sg13g2_buf_4   ..
+``s_axi_*`` outputs                                 s_axi_aclk    8.0       0.0       ..             20 fF
+``scan_in``                                         ``clk``       2.9       0.0       sg13g2_buf_4   ..
+``scan_out``                                        ``clk``       2.9       0.0       ..             10 fF
+``rst_n``                                           ``clk``       2.9       ..        sg13g2_buf_4   ..
+``s_axi_aresetn``                                   s_axi_aclk    8.0       ..        sg13g2_buf_4   ..
+``clk``, ``s_axi_aclk``                             ..            ..        ..        sg13g2_buf_8   ..
+==================================================  ============  ========  ========  =============  ======
+
+The 2.9 ns budgets assume that the tracking block abuts the west edge, and
+the 8.0 ns budgets that the AXI4-Lite fabric is far. In the functional mode
+``scan_en`` and ``test_mode`` must be held low. In the shift mode every input
+has 10.0 ns and every output 10.0 ns outside the block at 40 ns, with
+``scan_en``, ``test_mode`` and both resets held high.
+
+5 Resets
+========
+
+Each clock domain has its own active-low reset, ``rst_n`` for ``clk`` and
+``s_axi_aresetn`` for ``s_axi_aclk``. Each is asserted asynchronously and
+released through a two-stage synchronizer in its own domain, so the top
+level need not align either release to a clock edge. Either reset may be
+asserted alone, and the release order of the two is free. What each reset
+alone does is specified in the Berneray-MME specification, section 5.2.
+
+A reset must last at least 8 ``clk`` cycles (58.4 ns), which is four
+``s_axi_aclk`` cycles. ``vec_ready`` stays low over at least the first four
+rising edges of ``clk`` after ``rst_n`` rises and is high by the sixth unless
+the input buffer is full. The AXI4-Lite readies and valids behave in the same
+way after ``s_axi_aresetn`` (Berneray-MME interface, sections 2 and 4.1).
+
+The block bounds the path from each reset pin to its synchronizer to one
+period of its clock, with the input delay of section 4 included. In test mode
+the synchronizers are bypassed, so both resets act straight from their pins,
+and the tester holds both high while it shifts.
+
+6 Result handshake and stall
+============================
+
+A result is transferred at a rising edge of ``clk`` at which ``res_valid``
+and ``res_ready`` are both high, and ``res_data`` holds while ``res_valid``
+is high and ``res_ready`` low. Results leave in the order in which their
+channels started (Berneray-MME interface, section 3).
+
+``res_ready`` is registered at the west edge and is also the run enable of
+the whole pipeline. In the cycle after the registered ready falls, every
+pipeline register holds its value, and a two-entry result buffer keeps the
+result that was in flight, so no result is lost or sent twice (Berneray-MME
+specification, section 4). The receiver must drive ``res_ready`` without
+waiting for ``res_valid``. The registered ready is low after reset, so a
+receiver that waits for ``res_valid`` stops the block for good.
+
+7 Scan and memory test
+======================
+
+Every register is a scan flop on one of eight chains from ``scan_in[i]`` to
+``scan_out[i]``. The chains hold 633 or 634 flops each and three lockup
+latches where a chain passes from ``clk`` to ``s_axi_aclk`` (run
+signoff_second, scan flush on the final netlist). ``scan_en`` shifts the
+chains and also drives the test enable of every clock gate, and
+``test_mode`` bypasses the reset synchronizers. The chains shift at 25 MHz
+with both clocks in phase.
+
+The memories are not on the chains and have no test access at the block's
+pins. Each memory wrapper ties the macro's BIST port inactive, as listed
+below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 60 8 32
+
+   * - Macro pins
+     - Tie
+     - Reason
+   * - ``A_BIST_EN``, ``A_BIST_CLK``, ``A_BIST_MEN``, ``A_BIST_WEN``,
+       ``A_BIST_REN``, ``A_BIST_ADDR``, ``A_BIST_DIN``, ``A_BIST_BM``
+     - 0
+     - BIST port unused
+   * - ``A_DLY``
+     - 1
+     - As the macro's datasheet asks
+
+The six macros are ``u_tap_bank_0`` to ``u_tap_bank_2``, ``u_kernel_bpsk``,
+``u_kernel_boc`` and ``gram_lane[0].u_gram``, each with its macro at
+``u_macro``. The kernel and inverse Gram tables can be written and read back
+over AXI4-Lite while the engine is idle. The tap banks are written by the
+vector input only and cannot be read back (Berneray-MME interface, section
+4.3).
+
+8 Power
+=======
+
+The grid runs from Metal1 rails through Metal5 straps over the memories to
+TopMetal1 straps, which are the block's only supply pins (Berneray-MME
+specification, section 7.3). The die grid must cross them with its TopMetal2
+straps and join them with TopVia2 at the crossings. The straps are listed
+below, from the abstract of run views_pairs. The grid script places them
+the same way in every run with this outline.
+
+=====  =========  ==========  ==========================  ==========  =====  ======================
+Net    Layer      Width (um)  First centre x (um)         Pitch (um)  Count  y (um)
+=====  =========  ==========  ==========================  ==========  =====  ======================
+VSS    TopMetal1  3.00        33.16                       75.24       16     22.05 to 1,909.12
+VDD    TopMetal1  3.00        70.78                       75.24       15     22.46 to 1,909.12
+=====  =========  ==========  ==========================  ==========  =====  ======================
+
+Static IR drop adds across the levels, so the block and the die grid share
+the limit of 3% on each rail. The block's own drop at 63.6 mW on the workload
+was 0.16% on VDD and 0.18% on VSS (run signoff_second, typical corner), with
+each strap fed along its whole length. That leaves the die grid 2.82% of the
+supply down to the TopMetal1 straps. With feed points only at the TopMetal2
+crossings the block's own share grows with the distance between them, which
+has not been measured.
+
+9 Outline, obstructions and keep-outs
+=====================================
+
+The abstract obstructs Metal1 to TopMetal1 over the whole core and up to the
+west and south edges, so no top-level route may cross the block below
+TopMetal2. TopMetal2 is free over the whole block for the die grid. The
+block's cells, macros and straps lie inside its core, 20.16 um inside the
+outline on the west and east and 22.68 um on the south and north. The block
+needs no halo of its own, but the strips along the west and south edges must
+leave room for the routes to its pins (163 on the west, 128 on the south).
+
+The GDS holds filler cells and no density fill. The die's fill covers the
+block's area.
+
+10 Timing models, parasitics and constraints
+============================================
+
+Each timing model is written by OpenSTA's ``write_timing_model`` in an
+OpenROAD session of its own, from the final database, its parasitics and
+one mode's constraints, with the libraries that sign-off times with. The
+clocks are propagated from the pins with no source latency. The model holds
+setup and hold arcs at every input with a timing path, a clock-to-output
+table at every output, the insertion delays of both clocks, and the
+capacitance of every pin. The model writer lists the supplies as signal
+pins, so ``VDD`` and ``VSS`` are rewritten as ``pg_pin`` groups with the
+corner's voltage, and the cell area is the outline's.
+
+A few ports have no timed path and so no arcs. They are the unread address
+bits ``s_axi_araddr[1:0]`` and ``s_axi_awaddr[1:0]``, the constant response
+bits ``s_axi_bresp[0]`` and ``s_axi_rresp[0]``, and ``scan_en`` and
+``test_mode``, which both modes hold by case analysis. In the shift models
+the two resets, which the tester holds high, have none either.
+
+The models are written from the constraints without their driving cells and
+loads, because the model writer would count a driving cell into every arc
+and a port's load into its table a second time. The arcs therefore start at
+the pins with an ideal transition. An output's table runs over the whole
+load at its driver, and the model gives the block's own wire on that port
+as the pin's capacitance, which the top level's timer adds to its own load.
+The model writer leaves out the derates and the clock uncertainty, so the
+top level applies its own. Its 5% cell derates on the block's instance give
+the block's derated clock-to-output delays within 1 ps (run views_pairs),
+while the setup and hold arcs carry no derate (section 12).
+
+The kit ships one set of extraction rules, the typical one, so the block is
+extracted once and that SPEF is delivered under a name that says so. The
+slow and fast timing, in sign-off and in the slow and fast models alike,
+uses the same typical extraction with every capacitance scaled by 1.12 and
+0.88, the spread of the kit's other rule sets. Those sets, written for
+Magic, are not used for extraction, because sign-off extracts with the
+reference rules and takes only their spread. To time the block flat at the
+slow or fast corner, the ``*C_UNIT 1 PF`` line of the SPEF is changed to
+``*C_UNIT 1.12 PF`` or ``*C_UNIT 0.88 PF``. The via resistances are the
+technology LEF's, as in sign-off.
+
+The two SDC files are the ones that sign-off reads for its modes. Both
+source the sign-off command's SDC helper (``/opt/signoff/sdc.tcl``) for
+``at_mean_arrival``, which refers each port delay to the register nearest
+the mean clock arrival.
+
+11 Checks of the views
+======================
+
+Three checks of the project's own cover the views, and each is shown to fail
+on a copy of its view with planted faults (``make views-check-fault``). They
+are listed below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 50 30
+
+   * - Check
+     - What it compares
+     - Planted faults, each reported
+   * - ``views-check-lef``
+     - Outline, and every pin's direction, layer and rectangle against the
+       database. Supply pins on TopMetal1 alone, obstructions on Metal1 to
+       TopMetal1 over the core and none on TopMetal2, antenna areas on every
+       pin that reaches a gate or has a driver.
+     - An input without antenna areas, an obstruction on TopMetal2, no VDD
+       pin, an output 2 um from its placed pin
+   * - ``views-check-pins``
+     - Pin order file against the abstract and the placed pins (side,
+       layer, centre), the west order from the north end, and every other
+       pin on the south edge.
+     - ``vec_data[5]`` and ``vec_data[6]`` swapped
+   * - ``views-check-liberty``
+     - Setup and hold arcs of ``vec_data[0]``, ``res_ready`` and
+       ``s_axi_wdata[0]``, clock-to-output tables of ``res_valid`` and
+       ``s_axi_rvalid``, insertion delays and pin capacitances, against
+       ``report_checks`` in a session with the same database, parasitics
+       and corner, each within 2 ps. In shift mode the arcs are those of
+       ``scan_in[0]`` and ``scan_out[0]``. Every port with a timed path in
+       the block has arcs in the model, and no other port has any.
+     - A setup arc of ``vec_data[0]`` 50 ps larger in the slow functional
+       model
+
+In run views_pairs the checks and their faults ran on the databases of the
+trial floorplan_pairs after its clock tree and after its global route, with
+the placement estimate in place of extracted parasitics. The Liberty check
+ran once more with that estimate written out and read back as a SPEF and
+scaled for the slow and fast corners. Every check passed and failed on each
+of its planted faults. The extraction, the GDS and the views of a routed
+database of this block have not yet been made.
+
+12 Known limitations
+====================
+
+The known limitations of the views and of the block are listed below with
+their figures and the run that gave each.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 34 16
+
+   * - Limitation
+     - Figure
+     - Run
+   * - There is no slow or fast extraction. The slow and fast timing uses
+       the typical extraction with scaled capacitance.
+     - Capacitance x 1.12 and x 0.88, resistance unscaled
+     - ..
+   * - The setup and hold arcs carry no derate.
+     - 0.11 to 0.18 ns short of the derated block at the slow corner
+     - views_pairs
+   * - The model has one clock-to-output table, the late one. Early delays
+       need the top level's 0.95 cell derate.
+     - Early derated delay 0.13 to 0.14 ns below the table at slow, 0.06 ns
+       at fast
+     - views_pairs
+   * - The arcs start at the pins with an ideal transition.
+     - 42 ps less setup margin at ``vec_data[0]`` with 0.1 ns there and at
+       ``clk`` (slow)
+     - views_pairs
+   * - ``scan_en`` and ``test_mode`` have no arcs in either mode, so the
+       top level times the change of ``scan_en`` between shift and capture
+       on its own.
+     - ..
+     - ..
+   * - The models hold no transition or capacitance limits and no power.
+     - Output tables reach 0.30 pF
+     - views_pairs
+   * - The obstructions cover whole layers. The wire areas of the pins
+       leave out the router's patches and the cuts.
+     - ..
+     - ..
+   * - The timing netlist has no antenna diodes, so their SPEF entries find
+       no instance and their pin load is lost.
+     - No diodes in the default flow
+     - ..
+   * - Setup at the slow corner is not met inside the block.
+     - -5.200 ns, 1,398 endpoints
+     - signoff_second
+   * - Hold is not met inside the block.
+     - -0.552 ns slow, -0.380 ns fast
+     - signoff_second
+   * - Antenna ratios are exceeded inside the block.
+     - 284 nets
+     - signoff_second
+   * - Slew and capacitance limits are exceeded on long routes inside the
+       block.
+     - 453 and 130 pins at the slow corner
+     - signoff_second
+   * - Clock pin slew is over its limit.
+     - 418.5 ps at 103 pins, typical corner
+     - signoff_second
+
+The models describe the block at its ports and do not show its internal
+misses. Until the block is signed off, the top level should time it flat
+with the netlist and the SPEF for its own sign-off.
