@@ -20,7 +20,11 @@ project's own checks.
 2 Findings
 ==========
 
-The findings are listed below in the order in which they were raised.
+The findings are listed below in the order in which they were raised. The
+rows C-1 to C-7 come from the records of run signoff_second. The rows FR-1
+to FR-9 come from a review of the floorplan of section 7.2 by a reading
+that had no part in it and was given the requirements, the specification
+and the placed picture of the clean run of 75698cd.
 
 .. list-table::
    :header-rows: 1
@@ -267,3 +271,88 @@ The findings are listed below in the order in which they were raised.
      - Every figure of record comes from ``make signoff`` on a clean
        checkout. Trials made on scratch copies are recorded as trials.
      - Run signoff_third
+   * - FR-1
+     - At the slews of a register at its pin the macros' data and mask
+       inputs need 1.01 to 1.02 ns of hold at the slow corner, and the
+       address about 0.87 ns, not the 0.60 and 0.74 ns first used. The
+       lead of 0.650 ns of the clean run of 75698cd misses by about
+       0.1 ns, and by 0.3 ns with on-chip variation on the two branches,
+       on about 780 pins.
+     - high
+     - The lead target is 1.0 ns and the clock report's window 0.8 to
+       1.3 ns (specification, section 7.4).
+     - Clock report and hold of run signoff_third
+   * - FR-2
+     - The macro branch is sized on placement parasitics from two trial
+       lengths, and its stages lie on a straight line from the ``clk`` pin,
+       some over the kernel memories. The lead came out at 0.650 ns
+       against 0.80 ns, and the routed chain may arrive later still.
+     - high
+     - Partly closed. The length is now corrected until the lead is within
+       one stage of its target (1.020 ns, then 0.994 ns after repair, in
+       run signoff_third). Measuring each macro against its own registers
+       and routing the chain up the west strip are not done.
+     - Clock report of run signoff_third
+   * - FR-3
+     - One stall register near the result buffer drives 48 clock-gate
+       enables and the memory enables up to 1.4 mm away, and a gate's
+       clock arrives about 0.5 ns before its leaves. In the trial
+       floorplan_gates the stall to a pair evaluator gate read -0.298 ns
+       at global route.
+     - high
+     - Open. Copies of the ready register fed from ``res_ready``, one by
+       each cluster of gates, are the proposed fix; they add port
+       registers, whose clock arrival sign-off holds within 300 ps of the
+       mean.
+     - Setup of run signoff_third
+   * - FR-4
+     - The Gram memory stood MX with its pins facing north into the third
+       channel, while its only engine reader, the pair evaluator, lies
+       south of it, so its read nets ran about 1,230 um where 520 um would
+       do.
+     - medium
+     - Closed. The Gram memory stands R0 with its pins and registers facing
+       south (specification, section 7.2).
+     - Floorplan check; run signoff_third
+   * - FR-5
+     - The bank select from three capture registers in two channels ran
+       into the tap energy's carry-save tree in one cycle: -0.123 ns at
+       placement with ideal clocks, -0.79 ns at global route in the trial.
+     - medium
+     - Closed. A select stage registers the tap word and the kernel
+       entries (specification, section 3.2). Placement of run
+       signoff_third reads +0.213 ns with no endpoint under zero.
+     - Bench; placement of run signoff_third
+   * - FR-6
+     - The count of about 180 nets a channel came from the RTL with 299
+       port registers. With 1,110 registers the second channel has about
+       295 nets through its mouth against about 300 tracks, and the third
+       channel was 72% full, most of it with register file and table port
+       cells.
+     - medium
+     - Closed in part. The channels are 30 rows high and other logic may
+       fill at most half of them during global placement. A scripted
+       count of the nets at each channel mouth is not done.
+     - Global route of run signoff_third (no overflow)
+   * - FR-7
+     - About 190 tap capture nets of about 1.4 mm, 176 table read nets and
+       AXI write nets of 1.6 to 2.3 mm are long enough to break the kit's
+       antenna ratio, and antenna repair is off by default.
+     - medium
+     - Open (C-6).
+     - Antenna check of run signoff_third
+   * - FR-8
+     - A channel enable of the register file reaches the far tap address
+       register with a slew of 1.30 ns at an ``a21oi_1`` (+0.432 ns at
+       placement, -0.268 ns at global route in the trial).
+     - low
+     - Open. Registering the next address in the sequencer and buffering
+       the enable's fanout are proposed.
+     - Slew and setup of run signoff_third
+   * - FR-9
+     - 2,400 of the vector input's 4,267 cells lie south of y = 600 um, far
+       from its head word in the north-west.
+     - low
+     - Open. No region holds the unit; its paths met timing at
+       placement (+0.213 ns) in run signoff_third.
+     - Setup of run signoff_third

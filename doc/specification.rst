@@ -634,33 +634,38 @@ spread on both sides of it with their nets blocked by the macros on Metal1
 to Metal4. The macros therefore stand in three face-to-face pairs in the
 north-east corner, flush with the east edge of the core. The first macro of
 a pair is placed R0 with its pins on its south edge, the second MX with its
-pins on its north edge, and the two share one channel. Pairs stand back to
-back with no row between them, so the macro block is one solid rectangle
-with three channels, and the standard cells form one region west and south
-of it. The pairs follow the data flow from north to south, as listed below
-with their positions from the floorplan stage.
+pins on its north edge, and the two share one channel. The Gram memory, the
+second of the last pair, stands R0 instead, so that its pins and registers
+face the pair evaluator south of it, and the BOC kernel has the channel
+above it to itself. Pairs stand back to back with no row between them, so
+the macro block is one solid rectangle with three channels, and the
+standard cells form one region west and south of it. The pairs follow the
+data flow from north to south, as listed below with their positions from
+the floorplan stage of run signoff_third.
 
 ==========  =======================  ===========  ==================
 Pair        Macro                    Orientation  Origin (um)
 ==========  =======================  ===========  ==================
 1           Tap bank 0               R0           414.08, 1,787.94
-1           Tap bank 1               MX           414.08, 1,586.00
-2           Tap bank 2               R0           414.08, 1,466.64
-2           Kernel BPSK              MX           414.08, 1,264.70
-3           Kernel BOC               R0           414.08, 1,145.34
-3           Inverse Gram, lane 0     MX           602.08, 943.40
+1           Tap bank 1               MX           414.08, 1,555.76
+2           Tap bank 2               R0           414.08, 1,436.40
+2           Kernel BPSK              MX           414.08, 1,204.22
+3           Kernel BOC               R0           414.08, 1,084.86
+3           Inverse Gram, lane 0     R0           602.08, 852.68
 ==========  =======================  ===========  ==================
 
-A channel holds the interface registers of its two memories (section 6.1)
-and the logic between them and the pins, and nothing else. At one lane the
-pairs have 292, 377 and 441 such registers of 16.8 um (scan flops), 1,110 in
-all, which fill 6.3 to 9.5 rows of the channel's 784 um, with their clock
-gates and the address, enable and mask logic on top. The 5 um keep-out round each macro
-takes two rows at each side, so a channel of 22 rows (83.16 um) leaves 18
-rows, a little over half of them taken. At the channel's west end the
-signals between the registers and their units leave on Metal3 and Metal5:
-at most about 180 nets a channel were counted there in the trial
-floorplan_pairs, against about 300 horizontal tracks.
+A channel holds the interface registers of its memories (section 6.1) and
+the logic between them and the pins. At one lane the channels hold 292,
+377 and 231 such registers of 16.8 um (scan flops), and the Gram memory's
+210 stand in the rows below it. The 5 um keep-out round each macro takes
+two rows at each side. With 22 rows a channel held up to 441 registers in
+its 18 free rows, and the first global route of the clean run on that
+floorplan did not converge. A channel of 30 rows (113.40 um) leaves 26
+rows, of which the registers take at most about 8, with their clock gates,
+the address, enable and mask logic and the hold buffers at the pins on
+top. Other logic may use the channels during global placement up to half
+of their area. At the channel's west end the signals between the
+registers and their units leave on Metal3 and Metal5.
 
 The interface registers are found from the macro pins by the netlist, as
 the registers that reach one memory's pins, and no other memory's, through
@@ -746,8 +751,11 @@ The macros are taken off the ``clk`` tree before it is built and get a
 branch of their own: a chain of buffers from the ``clk`` pin to the middle
 of the macro block, then one buffer at each macro's clock pin. The chain's
 length is sized from the measured register latency, and corrected until the
-macro clock pins lead the mean register leaf by 1.0 ns at the slow corner
-within one stage (about 0.05 ns). The lead ``L`` follows from the macros'
+macro clock pins lead the mean register leaf by 1.15 ns at the slow corner
+on placement parasitics, within one stage (about 0.05 ns). The extracted
+parasitics of the route read about 0.15 ns less (0.79 to 0.87 ns from
+0.99 ns in run signoff_third), which leaves the 1.0 ns that the derivation
+below asks for. The lead ``L`` follows from the macros'
 Liberty figures with every interface register at its pins (section 7.2),
 the uncertainty of the sign-off limits (0.22 ns for setup, 0.05 ns for
 hold) and 5% on-chip variation. The figures below were read at the slow

@@ -12,13 +12,16 @@ set report [open $::env(REPORTS_DIR)/clock_tree.rpt w]
 
 set stage_master  [[ord::get_db] findMaster sg13g2_buf_8]
 set root_master   [[ord::get_db] findMaster sg13g2_buf_16]
-set macro_ahead   1.00
+set macro_ahead   1.15
 set ahead_window  0.10
 
 # ---------------------------------------------------------------- macro clock pins
 # The SRAMs leave the register tree before it is built. They get a branch of
-# their own from the clk pin afterwards, timed to reach them about 0.8 ns
-# ahead of the register leaves (specification, section 6).
+# their own from the clk pin afterwards, timed to reach them 1.15 ns ahead
+# of the register leaves on placement parasitics, so that about 1.0 ns is
+# left on the extracted parasitics of the route: in run signoff_third the
+# lead fell from 0.99 ns after the tree to 0.79 to 0.87 ns extracted
+# (specification, section 7.4).
 set macro_pins {}
 foreach inst [$block getInsts] {
     if {[[$inst getMaster] isBlock]} {

@@ -94,8 +94,7 @@ export CTS_CLUSTER_SIZE = 8
 export CTS_BUF_DISTANCE = 100
 
 # ---------------------------------------------------------------- detailed route
-# A route that has not converged after 20 passes stops there and goes on to
-# sign-off with its violations listed. In the trial floorplan_gates the
-# count stood at 300 from the eighth pass on, each pass taking 1 to 6
-# minutes.
-export DETAILED_ROUTE_END_ITERATION = 20
+# A route that has not converged after 40 passes stops there and goes on to
+# sign-off with its violations listed. In run signoff_third 21 violations
+# were left after 20 passes, falling by about one a pass.
+export DETAILED_ROUTE_END_ITERATION = 40

@@ -55,8 +55,10 @@ proc find_macro {master_name pattern} {
 }
 
 # Bottom edges stand on rows, and the macro height is no whole number of
-# rows, so a pair's back edge leaves a sliver of less than a row above the
-# next pair, which gets no row.
+# rows. Back to back, two macros must stand at least 1.8 um apart, because
+# the kit's rule NW.b1 wants that much between their N-wells, so the sliver
+# between pairs is 1.8 um to one row and a half, and gets no row.
+set well_gap 1.8
 proc on_row {y} {
     global core_south row_height
     return [expr {$core_south + floor(($y - $core_south) / $row_height + 1e-6) * $row_height}]
@@ -73,6 +75,7 @@ proc place {inst y orientation} {
 
 # ---------------------------------------------------------------- placement
 set top    $core_north
+set gap    0.0
 set placed {}
 foreach pair $pairs {
     lassign $pair upper_master upper_pattern upper_orientation lower_master lower_pattern lower_orientation
@@ -81,13 +84,14 @@ foreach pair $pairs {
 
     set upper_height [expr {[[$upper getMaster] getHeight] / double($dbu)}]
     set lower_height [expr {[[$lower getMaster] getHeight] / double($dbu)}]
-    set upper_y [on_row [expr {$top - $upper_height}]]
+    set upper_y [on_row [expr {$top - $gap - $upper_height}]]
     set lower_y [expr {$upper_y - $channel - $lower_height}]
 
     place $upper $upper_y $upper_orientation
     place $lower $lower_y $lower_orientation
     lappend placed $upper $lower
     set top $lower_y
+    set gap $well_gap
 }
 
 foreach inst $macros {

@@ -81,3 +81,28 @@ then runs the tap energy's carry-save tree in the same cycle. That made
 the case for a pipeline stage after the capture.
 
 Decision: both changes are kept (commits a9df718 and 75698cd).
+
+Clean run of 75698cd (stopped)
+------------------------------
+
+A clean clone of 75698cd, with the memory port registers of section 6.1
+(1,110 interface registers), ran ``make signoff`` at 6 threads. Placement
+read -0.123 ns (TNS -1.3 ns, 58,276 cells), the worst path again the bank
+select into the tap energy. After the tree the macro branch came out at
+0.650 ns ahead: the chain length taken from two trial lengths overshot,
+and hold buffers (``sg13g2_dlygate4sd3_1``, 0.62 ns) went onto memory data
+pins. The first global route was still removing overflow after 25 minutes
+of extra iterations, with 441 registers in the 18 free rows of the third
+channel, and the run was stopped there.
+
+The detailed route of trial floorplan_gates was stopped at the same time,
+at 300 violations after ten passes: 204 Metal4 shorts and 18 Metal4
+spacing violations, nearly all at x 700 to 900 um over the two kernel
+memories, where the table port's and the sequencer's nets crossing from
+one kernel's channel to the other's on TopMetal1 dropped to Metal4 at the
+macro edges, among the macros' Metal4 supply pins.
+
+Changes for the next run (562f033): a select stage after the capture,
+channels of 30 rows with a density limit of 50% during global placement,
+the Gram memory R0 with its registers below it, a macro lead of 1.0 ns
+with a corrected branch length, and a bound of 20 detailed-route passes.

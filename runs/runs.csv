@@ -26,3 +26,5 @@ routed_repair_second,1,route,-3.44 (estimate),-274 (estimate),not kept,not run,3
 floorplan_pairs,1,place,-0.095,-0.363,-0.436,not run,not run,769563,57079,"a9df718 floorplan and placement with the RTL, clock tree and routing of 77d1b51 (scratch copy)",floorplan_trials.rst
 floorplan_pairs,1,grt,-1.64,-319.5,-0.24,130,not run,not kept,not kept,"a9df718 floorplan and placement with the RTL, clock tree and routing of 77d1b51 (scratch copy)",floorplan_trials.rst
 floorplan_gates,1,grt,-0.82,-25.6,-0.03,0,not run,not kept,not kept,a9df718 flow with 77d1b51 RTL (scratch copy),floorplan_trials.rst
+clean_75698cd,1,place,-0.123,-1.309,-0.743,not run,not run,822096,58276,75698cd clean clone (stopped in global route),floorplan_trials.rst
+floorplan_gates,1,route,not run,not run,not run,0,300 (stopped after 10 passes),not kept,not kept,a9df718 flow with 77d1b51 RTL (scratch copy),floorplan_trials.rst

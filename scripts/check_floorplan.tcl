@@ -109,8 +109,8 @@ puts [format "info  placed utilization %.2f%%" [expr {100.0 * ($placed_area + $m
 # Three pairs from the north edge of the core down, flush east. The first
 # memory of a pair is R0 and the second MX, so that their pins face one
 # channel of 30 rows, except the Gram memory at the bottom, which is R0
-# with its pins to the south. Pairs stand back to back, less than a row
-# apart.
+# with its pins to the south. Pairs stand back to back, 1.8 um apart for
+# the N-well spacing rule and less than two rows.
 set row_height 3.78
 set channel_expected [expr {30 * $row_height}]
 set pair_order {
@@ -167,8 +167,9 @@ foreach pair $pair_order {
     set upper_box [$upper getBBox]
     set lower_box [$lower getBBox]
     set back_gap [expr {$above - [um [$upper_box yMax]]}]
-    if {$back_gap < -0.01 || $back_gap >= $row_height} {
-        fail [format "%s stands %.2f um below the pair or edge above it, not under a row" [$upper getName] $back_gap]
+    set gap_min  [expr {$index == 1 ? -0.01 : 1.8 - 0.005}]
+    if {$back_gap < $gap_min || $back_gap >= 1.5 * $row_height + 1.8} {
+        fail [format "%s stands %.2f um below the pair or edge above it, not 1.8 um to under two rows" [$upper getName] $back_gap]
         incr misses
     }
     set channel [expr {[um [$upper_box yMin]] - [um [$lower_box yMax]]}]

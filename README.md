@@ -146,20 +146,29 @@ stall freeze, each with its fault) and then every check of
 `runs/signoff.csv`). It fails while any own check or sign-off item fails.
 
 `make views` writes the hand-off views of the final block to `build/views`:
-GDS, netlist without fill cells, abstract LEF, pin order (a copy is in
-`runs/berneray_mme.pins`), the functional SDC, the extracted SPEF (the kit
-has one set of extraction rules, so one SPEF serves the slow and fast
-corners) and a Liberty timing model for the slow, typical and fast corners,
-each written in an OpenROAD session of its own so that no corner takes
-another's delays.
+GDS with fill, the netlist with and without physical cells, an abstract LEF
+with the pins' antenna data, the pin order (a copy is in
+`runs/berneray_mme.pins`), the SDC of each mode, one SPEF extracted with
+the kit's typical rules, and a Liberty timing model of each mode at the
+slow, typical and fast corners, each written in an OpenROAD session of its
+own so that no corner takes another's delays. The kit ships one set of
+extraction rules, so the slow and fast models scale that one extraction
+as sign-off does, and no slow or fast SPEF is delivered
+(`doc/integration.rst`). `make views-check` compares the LEF, the pin
+order and a few Liberty arcs of each corner with the database and the
+block's own timing report, and `make views-check-fault` shows each of those
+checks failing on a planted fault. `doc/integration.rst` holds the notes
+for the top level.
 
 Other targets: `make cells` (cell counts at one, two and three lanes),
 `make cts`, `make grt`, `make route`, `make eco`. Two repairs are built in
-but off by default, because the detailed router has not yet converged after
-either: `GRT_ANTENNAS=1` (antenna repair on the global routes) and
-`ROUTED_ECO=1` (repair on the extracted parasitics of the detailed route,
-then a new detailed route). `FLOW_CORES` sets the thread count (8 by
-default); a clean clone gave the same sign-off figures at 6 threads as the
+but off by default, because the detailed router did not converge after
+either on the earlier floorplan: `GRT_ANTENNAS=1` (antenna repair on the
+global routes) and `ROUTED_ECO=1` (repair on the extracted parasitics of
+the detailed route, then a new detailed route). Detailed routing stops
+after 20 passes and the run goes on to sign-off with any violations
+listed. `FLOW_CORES` sets the thread count (8 by default); on the earlier
+floorplan a clean clone gave the same sign-off figures at 6 threads as the
 working checkout at 8 and 14.
 
 ## Documents
@@ -170,4 +179,5 @@ working checkout at 8 and 14.
   requests.
 - `doc/design_review.rst`: review findings and their cover.
 - `doc/verification.rst`: testbench runs, mutants, coverage and exclusions.
+- `doc/integration.rst`: notes for the top-level owner.
 - `runs/`: run table and records.
