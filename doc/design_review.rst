@@ -212,7 +212,8 @@ and the placed picture of the clean run of 75698cd.
        channel height and the outline.
      - Trials floorplan_pairs and floorplan_gates: repaired global route
        -2.55 ns, TNS -411 ns, 94 overflows before, -0.82 ns, -25.6 ns and
-       none after (runs/); run signoff_third
+       none after (runs/). Run signoff_third: setup -1.715 ns at sign-off,
+       was -5.200 ns
    * - C-2
      - Memory pins were driven and loaded from afar: ``A_DOUT`` nets carried
        365 fF against 64 fF and ``A_DIN`` slews reached 4.1 ns in run
@@ -226,7 +227,9 @@ and the placed picture of the clean run of 75698cd.
        fixes them at their pins through global placement (section 7.2).
        The floorplan check measures each register's distance to its pins.
      - Bench, coverage, mutants and stall freeze on the new RTL; floorplan
-       check; run signoff_third (electrical)
+       check (every register within 70 um of its pins). Run signoff_third:
+       11 slew and 14 capacitance pins over, was 453 and 130, none of them
+       at a memory pin
    * - C-3
      - The macro clock lead of 0.8 ns was set for the memories' input hold,
        but the routed lead came out -0.40 to +0.13 ns in run
@@ -237,7 +240,9 @@ and the placed picture of the clean run of 75698cd.
        for input hold, at most 1.1 ns for the write and enable paths. The
        clock report holds every macro to that window on the extracted
        parasitics.
-     - Clock report of run signoff_third
+     - Open. The clock report of run signoff_third read 0.79 to 0.87 ns
+       against 0.8 to 1.3 ns, 0.13 to 0.20 ns under the tree's estimate;
+       the next run aims at 1.15 ns on placement parasitics
    * - C-4
      - The clock trees were not balanced: routed ``clk`` skew 2.478 ns, the
        rounder's hold branch at 4.77 ns, clock pin slew 418.5 ps against
@@ -247,30 +252,37 @@ and the placed picture of the clean run of 75698cd.
        (SR-7), a rule of twice the width and spacing on the clock trunks,
        and a register skew limit of 0.40 ns in the clock report
        (specification, section 7.4).
-     - Clock report and sign-off clock checks of run signoff_third
+     - Run signoff_third: clock pin slew 140.0 ps and port register skew
+       0.173 ns, both pass; register skew 0.871 ns on the clock report,
+       open
    * - C-5
      - Global route left 87 to 94 overflows to the detailed router, and the
        detailed routes came out far longer than the global routes, which
        turned -2.55 ns at global route into -5.2 ns at sign-off.
      - high
-     - With the pairs, the trial floorplan_gates routed globally with no
-       overflow. Detailed routing still starts with ``-allow_congestion``
-       in the flow, so that a residue does not stop the run.
-     - Trial floorplan_gates; run signoff_third
+     - With the pairs, the trial floorplan_gates and run signoff_third
+       routed globally with no overflow. The detailed routes of
+       floorplan_gates stalled at 300 violations, and those of
+       signoff_third at 21, all where nets cross from one kernel's channel
+       to the other's over both kernel memories and drop to Metal4 among
+       their supply pins. Open: the routes still come out longer than the
+       global routes there.
+     - Trial floorplan_gates; run signoff_third (21 violations after 20
+       passes)
    * - C-6
      - 284 antenna nets remained, and three repairs each stalled the
        detailed router in the crowded channels.
      - medium
      - Open. Antenna repair on the global routes with diodes is to be
        tried again now that the channels hold only interface registers.
-     - Run signoff_third (antenna)
+     - Run signoff_third: 168 nets, was 284
    * - C-7
      - The detailed route of run signoff_second was made in a scratch
        folder and copied into the build.
      - medium
-     - Every figure of record comes from ``make signoff`` on a clean
+     - Closed. Every figure of record comes from ``make signoff`` on a clean
        checkout. Trials made on scratch copies are recorded as trials.
-     - Run signoff_third
+     - Run signoff_third, a clean clone of 562f033
    * - FR-1
      - At the slews of a register at its pin the macros' data and mask
        inputs need 1.01 to 1.02 ns of hold at the slow corner, and the

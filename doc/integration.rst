@@ -16,13 +16,16 @@ at 7.30 ns and the AXI4-Lite clock ``s_axi_aclk`` at 14.60 ns from the same
 source. The block is not signed off. Its open items and their figures are
 listed in section 12.
 
-Every figure names the run that gave it. Run signoff_second is the recorded
-sign-off run of the routed block. Run views_pairs made the views and their
+Every figure names the run that gave it. Run signoff_third is the recorded
+sign-off run of the routed block, ``make signoff`` on a clean clone of
+562f033. Run views_pairs made the views and their
 checks from the databases of the trial floorplan_pairs after its clock tree
 and after its global route, with placement parasitics. That trial has the
 current floorplan and the RTL from before the memory port registers, so
-figures of run views_pairs are estimates until the views are made from the
-final database.
+figures of run views_pairs are estimates. Run views_third then made every
+view from the final database of run signoff_third, with its extraction,
+and every view check and its planted fault passed (section 11); the
+figures named views_pairs were not read again from it.
 
 ``make views`` writes the hand-off views of the final database to
 ``build/views``, and ``make views-check`` checks them (section 11). The views
@@ -55,8 +58,7 @@ Every signal pin is a 0.30 x 1.00 um rectangle that touches the outline. The
 west edge carries the tracking block's interface in its order from the north
 end, and the south edge carries AXI4-Lite, the clocks, the resets and the
 scan ports. The pin groups are listed below, with positions from the pin
-order of run signoff_second, which the trial floorplan_pairs repeats
-exactly.
+order of run signoff_second, which run signoff_third repeats exactly.
 
 .. list-table::
    :header-rows: 1
@@ -120,17 +122,17 @@ at 40 ns in phase.
 Inside the block the ``s_axi_aclk`` tree is brought to the mean latency of
 the ``clk`` tree, so both clocks reach their registers at about the same time
 after their pins. The insertion delays at the slow corner are listed below,
-from the clock report of run signoff_second on extracted parasitics, with
+from the clock report of run signoff_third on extracted parasitics, with
 the constraints' ``sg13g2_buf_8`` driving each clock pin.
 
 ==============  ===============  ========  =========  ========
 Clock           Register leaves  Min (ns)  Mean (ns)  Max (ns)
 ==============  ===============  ========  =========  ========
-``clk``         4,863            2.290     2.609      4.768
-``s_axi_aclk``  207              2.481     2.500      2.532
+``clk``         5,703            2.088     2.419      2.959
+``s_axi_aclk``  207              2.506     2.651      2.673
 ==============  ===============  ========  =========  ========
 
-The six memory clock pins of ``clk`` lie at 2.478 to 3.012 ns in the same
+The six memory clock pins of ``clk`` lie at 1.546 to 1.624 ns in the same
 report. Each timing model gives the least and greatest insertion delay of
 each clock from its pin at its own corner (``min_clock_tree_path`` and
 ``max_clock_tree_path``). The top level should balance the registers that
@@ -209,9 +211,9 @@ receiver that waits for ``res_valid`` stops the block for good.
 ======================
 
 Every register is a scan flop on one of eight chains from ``scan_in[i]`` to
-``scan_out[i]``. The chains hold 633 or 634 flops each and three lockup
+``scan_out[i]``. The chains hold 737 to 739 flops each and five lockup
 latches where a chain passes from ``clk`` to ``s_axi_aclk`` (run
-signoff_second, scan flush on the final netlist). ``scan_en`` shifts the
+signoff_third, scan flush on the final netlist). ``scan_en`` shifts the
 chains and also drives the test enable of every clock gate, and
 ``test_mode`` bypasses the reset synchronizers. The chains shift at 25 MHz
 with both clocks in phase.
@@ -260,9 +262,9 @@ VDD    TopMetal1  3.00        70.78                       75.24       15     22.
 =====  =========  ==========  ==========================  ==========  =====  ======================
 
 Static IR drop adds across the levels, so the block and the die grid share
-the limit of 3% on each rail. The block's own drop at 63.6 mW on the workload
-was 0.16% on VDD and 0.18% on VSS (run signoff_second, typical corner), with
-each strap fed along its whole length. That leaves the die grid 2.82% of the
+the limit of 3% on each rail. The block's own drop at 67.5 mW on the workload
+was 0.25% on VDD and 0.13% on VSS (run signoff_third, typical corner), with
+each strap fed along its whole length. That leaves the die grid 2.75% of the
 supply down to the TopMetal1 straps. With feed points only at the TopMetal2
 crossings the block's own share grows with the distance between them, which
 has not been measured.
@@ -418,21 +420,21 @@ their figures and the run that gave each.
      - No diodes in the default flow
      - ..
    * - Setup at the slow corner is not met inside the block.
-     - -5.200 ns, 1,398 endpoints
-     - signoff_second
+     - -1.715 ns, 417 endpoints
+     - signoff_third
    * - Hold is not met inside the block.
-     - -0.552 ns slow, -0.380 ns fast
-     - signoff_second
+     - -0.105 ns slow, -0.034 ns typical, met fast
+     - signoff_third
    * - Antenna ratios are exceeded inside the block.
-     - 284 nets
-     - signoff_second
-   * - Slew and capacitance limits are exceeded on long routes inside the
-       block.
-     - 453 and 130 pins at the slow corner
-     - signoff_second
-   * - Clock pin slew is over its limit.
-     - 418.5 ps at 103 pins, typical corner
-     - signoff_second
+     - 168 nets
+     - signoff_third
+   * - Slew and capacitance limits are exceeded inside the block.
+     - 11 and 14 pins at the slow corner
+     - signoff_third
+   * - The detailed route, DRC and LVS are not clean.
+     - 23 router violations, 2,732 DRC markers (2,726 of NW.b1 between
+       back-to-back macros), one short
+     - signoff_third
 
 The models describe the block at its ports and do not show its internal
 misses. Until the block is signed off, the top level should time it flat

@@ -10,105 +10,93 @@ delays, magnitudes, phases and residual of the winning pair. It has a
 valid/ready vector input and result output on the west edge and an AXI4-Lite
 register port on the south edge.
 
-![Routed layout](runs/routed.png)
+<img src="runs/routed.png" alt="Routed layout" width="300">
 
-The block is **not signed off**. This revision takes the design through
-every stage to GDS (scan, clock trees with an early macro branch and clock
-gate drivers, repair at both corners, global and detailed routing, fill and
-GDS), builds the hand-off views, and the whole sign-off run on that GDS has
-finished: SIGNOFF OPEN, 24 checks passed and antenna, slack, clocks,
-electrical and goals open, with its figures in `runs/signoff.csv` (run
-`signoff_second`, `runs/second_run.rst`). A clean clone of the previous
-revision (a426f10) ran `make signoff` from nothing and repeated that
-revision's verdict and every printed figure (`runs/signoff_first.rst`,
-section 7). The RTL is frozen (see below). Setup at the slow corner,
-slew and capacitance on long routes, the clock lead of the macros and the
-antenna rules are not met; the causes lie in the floorplan and are
-described in `runs/`.
+The block is **not signed off**. The six memories now stand in three
+face-to-face pairs in the north-east corner, each memory with its own
+interface registers at its pins (specification, sections 6.1 and 7.2).
+Run `signoff_third`, a clean clone of 562f033 taken through `make signoff`
+in 72 minutes, ended SIGNOFF FAIL with 20 checks passed: setup at the slow
+corner is -1.715 ns (was -5.200 ns), the clock checks pass, and DRC, LVS
+and routing fail on 2,726 N-well markers between back-to-back macros and
+21 router violations left by a bounded detailed route
+(`runs/third_run.rst`). The next commit, cd35054, spaces the macros for the
+N-well rule and lets the router run longer.
 
 ## Targets and results
 
-Each figure names the run that produced it. Run `signoff_second` is the
-whole `signoff run signoff/berneray_mme.toml` on the GDS of this revision's
-flow (`runs/second_run.rst`), `signoff_first` the one before it, and
-`ci_e26103f` a clean-clone `.ci/run` (records in `runs/`).
+Each figure names the run and commit that produced it. Run `signoff_third`
+is `make signoff` on a clean clone of 562f033 (`runs/third_run.rst`);
+`signoff_second` is the last run of the earlier floorplan
+(`runs/second_run.rst`).
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock, slow corner | 7.30 ns, setup slack not negative | setup WNS -5.200 ns, 1,398 of 10,786 endpoints miss (was -5.806 ns) | signoff_second |
-| Setup, typical corner | not negative | -0.085 ns, 9 endpoints (was -0.475 ns) | signoff_second |
-| Hold, 50 ps uncertainty | not negative at every corner | -0.552 ns slow, -0.479 ns typical, -0.380 ns fast; 7 to 14 endpoints (was 101 to 124) | signoff_second |
-| Placed timing (trial netlist) | WNS no worse than -0.37 ns | -0.070 ns, ideal clocks | ci_e26103f |
-| Macro clocks | about 0.8 ns ahead of the register leaves | 0.74 ns on placement parasitics; -0.40 to +0.13 ns on the routed parasitics | clock report, signoff_second |
-| Register skew of `clk` | balanced tree | 0.50 ns placed; 2.48 ns routed (the rounder's hold branch at 4.77 ns) | clock report, signoff_second |
-| Port register skew | 0.5 ns | passes (was 0.513 ns) | signoff_second |
-| Clock pin slew | 150 ps | 418.5 ps typical at 103 pins | signoff_second |
-| Starting utilization | 52% | 51.97% (core 1,178.40 x 1,886.22 um) | ci_e26103f |
-| Cells at the default LANES = 1 | about 33,000 (plan) | 37,839 at first synthesis; 61,577 placed cells (886,447 um2) after scan, trees and repair | runs/cell_counts.rst, signoff_second |
-| Epoch of 48 channels | 24,700 cycles (locked, two lanes); 360 us at one lane | 49,204 cycles (359 us), not met against the lock | signoff_second (bench) |
-| Last word to result | 600 cycles (locked, two lanes); 1,120 at one lane | 1,076 cycles, not met against the lock | signoff_second (bench) |
-| Bit-exact to the model | every result of the workload | all nine bench runs pass on RTL, synthesized and final netlists | signoff_second (bench, gatesim) |
-| Stall freezes every pipeline register | the cycle after the registered ready falls | 189 registers and 6 memory outputs frozen in 40,818 stalled cycles, RTL and final netlist | make stall-freeze, own checks |
-| Coverage | 90% of lines and branches | 100% and 100%, three reasoned exclusions | signoff_second |
-| Mutants | 85% of 30, 70% of 20 in control | 30 of 30, 20 of 20 | signoff_second |
-| Static IR drop | 3% per rail | 0.16% VDD, 0.18% VSS at 63.6 mW on the workload | signoff_second |
-| Routing | no router violation | 0 violations after detailed routing | signoff_second (routing) |
-| Slew, capacitance | Liberty and SDC limits | 453 slew and 130 capacitance pins over at the slow corner | signoff_second |
-| Antenna | no violation | 284 nets over the ratio | signoff_second |
-| DRC, LVS | clean | clean: no DRC marker (main rules), every pin on its net | signoff_second |
-| Scan | 8 chains balanced within one flop | 633 or 634 flops, 3 lockup latches, flushed on the final netlist | own checks, signoff_second |
+| Setup, slow corner | 7.30 ns, slack not negative | -1.715 ns, 417 of 12,395 endpoints, TNS -323 ns (was -5.200 ns) | signoff_third, 562f033 |
+| Setup, typical corner | not negative | +1.865 ns | signoff_third, 562f033 |
+| Hold, 50 ps uncertainty | not negative at every corner | -0.105 ns slow (53 endpoints), -0.034 ns typical (5), +0.001 ns fast | signoff_third, 562f033 |
+| Placed timing | no worse than -0.37 ns | +0.213 ns, ideal clocks | signoff_third, 562f033 |
+| Clock pin slew | 150 ps at typical | 140.0 ps | signoff_third, 562f033 |
+| Port register skew | 300 ps of the mean | 0.173 ns | signoff_third, 562f033 |
+| Register skew of `clk` | 0.40 ns (specification, section 7.4) | 0.871 ns on the extracted parasitics | clock report, signoff_third |
+| Macro clock lead | 0.8 to 1.3 ns | 0.794 to 0.872 ns | clock report, signoff_third |
+| Die area | at most 2,354,100 um2 | 2,354,055 um2 (1,218.72 x 1,931.58 um) | signoff_third, 562f033 |
+| Cells | 66,000 at most | 61,473 placed (55,378 at synthesis) | signoff_third, 562f033 |
+| Epoch of 48 channels | at most 49,320 cycles (360 us) | 49,205 cycles | signoff_third (bench) |
+| First read to result | at most 1,120 cycles | 1,077 cycles | signoff_third (bench) |
+| Bit-exact to the model | every result of the workload | all nine bench runs pass on RTL and final netlist | signoff_third (bench, gatesim) |
+| Stall freezes every pipeline register | the cycle after the registered ready falls | 201 registers and 6 memory outputs, 40,819 stalled cycles, no violation | own checks, signoff_third |
+| Coverage | 90% of lines and branches | 100% and 100% | signoff_third |
+| Mutants | 85% of 30, 70% of 20 in control | 30 of 30, 20 of 20 | signoff_third |
+| Static IR drop | 3% per rail | 0.25% at 67.5 mW on the workload | signoff_third, 562f033 |
+| Routing | no router violation | 23 | signoff_third, 562f033 |
+| DRC, LVS | clean | 2,732 DRC markers (2,726 NW.b1); one short | signoff_third, 562f033 |
+| Slew, capacitance | Liberty and SDC limits | 11 slew and 14 capacitance pins over at slow | signoff_third, 562f033 |
+| Antenna | no violation | 168 nets (was 284) | signoff_third, 562f033 |
+| RTL against the final netlist | every register | 13 pair evaluator registers differ from matching start states | signoff_third, 562f033 |
+| Scan | 8 chains balanced within one flop | 737 to 739 flops, flushed on the final netlist | own checks, signoff_third |
 
 ## RTL freeze
 
-The RTL is frozen at commit de8813d (the last change to `rtl/`). After
-freeze an RTL change needs a reason from a report, a review or a failing
-test. At the first synthesis of that RTL the cells take 618,357 um2 (47,087
-cells without the synthesis buffers) and the six macros 536,753 um2. At the
-starting utilization of 52% and an aspect near 1.6 this gives a core of
-1,178.40 x 1,886.22 um and a die of 1,218.72 x 1,931.58 um, which is the
-outline to add to the limits. The core is taller than the 1,353 um that the
-macro column with its channels needs.
+The RTL was frozen at commit de8813d, and the outline with it. Two changes
+followed, each from a report: every memory got its own interface
+registers (run signoff_second measured 365 fF on the memories' read data
+and 4.1 ns slews on their write data), and a select stage after the tap
+capture (the bank select was the worst path at global route of the new
+floorplan). Both are bit-exact to the model; the second adds one cycle of
+latency (specification, sections 3.2, 3.9 and 6.1).
 
 ## What is closed and what is open
 
 Closed: the specification, interface and review table; the reference model
 and its cases; the RTL; the testbench (nine runs) with 100% line and branch
 coverage and all mutants caught; the stall-freeze test; the constraints of
-both modes; the flow through placement, the clock trees, global and
-detailed routing, fill and GDS; the hand-off views (`make views`); the
-project's own checks (floorplan, scan flush, four-state reset, clock
-report, stall freeze), each seen to fail on a planted fault. Logic checks on the final netlist pass: equivalence with
-the synthesized netlist and the RTL, structure, crossings, gate-level
-simulation, size, coverage and mutants, as do the constraint checks (sdc,
-constrained, exceptions), the macro, grid, placement and routing checks,
-power, static IR drop, DRC and LVS.
+both modes; the flow from synthesis to GDS made by `make` alone; the clock
+pin slew and port register skew; the project's own floorplan, scan flush,
+four-state reset and stall-freeze checks, each seen to fail on a planted
+fault; the hand-off views and their checks (`make views`).
 
 Open, each in `signoff/pending` with its figure:
 
-- Timing. The worst paths run in the pair evaluator, whose Gram operand
-  registers and cost tree sit on both sides of the Gram memory, so a
-  single-drive flop drives 0.63 pF across it (review finding SR-5). A
-  region that held the pair evaluator south of the memory cut the worst
-  path at global route by 2.45 ns but doubled the negative slack and raised
-  overflow twelvefold, so it is not kept (`runs/pair_region.rst`). The
-  rounder's hold clock branch is still late: its new gate driver was placed
-  before legalization and landed across a tap bank from its gate (SR-7); a
-  trial with the driver placed after legalization was worse after repair.
-- Electrical. 453 pins over their slew limit (worst the memories' data
-  inputs, 4.1 ns) and 130 over their capacitance limit (SRAM read data up
-  to 365 fF against 64 fF) at the slow corner, on routes far longer than
-  their global routes. Repair on the extracted parasitics after routing
-  (`ROUTED_ECO = 1`) sizes them, but its new detailed route has not yet
-  ended without router violations (`runs/routed_repair_trial.rst`).
-- Antennas. 284 nets. Three repairs (after detailed routing, on the global
-  routes with jumpers and diodes, and with diodes only) each left the
-  detailed router hundreds of violations from converging in the crowded
-  macro channels (`runs/antenna_trial.rst`).
-- Clocks. Clock pin slew 418.5 ps against 150 ps at 103 register pins; the
-  macro clocks arrive -0.40 to +0.13 ns ahead of the register leaves on the
-  routed parasitics, against about 0.8 ns (own clock report).
-- The locked goals hold the two-lane figures, while the first synthesis puts
-  the default at one lane (SR-4).
+- Slack. The worst setup paths run from the stall register to the clock
+  gates of the vector input's port registers, through single-drive gates on
+  long nets, and a gate's clock arrives about 1 ns before its leaves
+  (review finding FR-3). Hold misses lie on the BOC kernel's mask pins,
+  whose clock lead came out 0.80 ns against 1.0 ns.
+- Electrical. 11 slew and 14 capacitance pins, and four scan inputs
+  without a port buffer. The repair on the routed database (`ROUTED_ECO=1`)
+  is built but not yet part of the run.
+- Antenna. 168 nets; repair on the global routes (`GRT_ANTENNAS=1`) is
+  built but not yet part of the run.
+- RTL. The rtl check finds 13 registers of the pair evaluator that differ
+  from the RTL from matching start states, most likely only before their
+  first load, since synthesis dropped registers whose next state is
+  constant; that is not proved.
+- Clock report. Register skew 0.871 ns against 0.40 ns, and one macro
+  clock 0.794 ns ahead against 0.8 ns.
+- Routing, DRC and LVS failed in signoff_third (see above). They have no
+  pending row: commit cd35054 addresses both causes, and a failing check
+  stays a failure until a run shows otherwise.
 
 The block is flat, so flat timing across levels does not apply. The kit's
 extra DRC rules are left out, as a release run of a block over 10,000 cells
