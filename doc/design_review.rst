@@ -241,8 +241,10 @@ and the placed picture of the clean run of 75698cd.
        clock report holds every macro to that window on the extracted
        parasitics.
      - Open. The clock report of run signoff_third read 0.79 to 0.87 ns
-       against 0.8 to 1.3 ns, 0.13 to 0.20 ns under the tree's estimate;
-       the next run aims at 1.15 ns on placement parasitics
+       against 0.8 to 1.3 ns, 0.13 to 0.20 ns under the tree's estimate.
+       Run signoff_fourth, aimed at 1.15 ns, read 1.01 to 1.03 ns at four
+       macros and 0.73 and 0.76 ns at the two at the far end of the
+       branch's spine (FR-2)
    * - C-4
      - The clock trees were not balanced: routed ``clk`` skew 2.478 ns, the
        rounder's hold branch at 4.77 ns, clock pin slew 418.5 ps against
@@ -254,7 +256,7 @@ and the placed picture of the clean run of 75698cd.
        (specification, section 7.4).
      - Run signoff_third: clock pin slew 140.0 ps and port register skew
        0.173 ns, both pass; register skew 0.871 ns on the clock report,
-       open
+       open. Run signoff_fourth: 123.5 ps, 0.244 ns and 0.553 ns
    * - C-5
      - Global route left 87 to 94 overflows to the detailed router, and the
        detailed routes came out far longer than the global routes, which
@@ -268,7 +270,9 @@ and the placed picture of the clean run of 75698cd.
        their supply pins. Open: the routes still come out longer than the
        global routes there.
      - Trial floorplan_gates; run signoff_third (21 violations after 20
-       passes)
+       passes). Run signoff_fourth, with the macros 1.8 um apart and 40
+       passes allowed: no violation after the sixth pass, DRC and LVS
+       clean
    * - C-6
      - 284 antenna nets remained, and three repairs each stalled the
        detailed router in the crowded channels.

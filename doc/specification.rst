@@ -637,21 +637,23 @@ a pair is placed R0 with its pins on its south edge, the second MX with its
 pins on its north edge, and the two share one channel. The Gram memory, the
 second of the last pair, stands R0 instead, so that its pins and registers
 face the pair evaluator south of it, and the BOC kernel has the channel
-above it to itself. Pairs stand back to back with no row between them, so
-the macro block is one solid rectangle with three channels, and the
+above it to itself. Pairs stand back to back 1.8 um to 4.4 um apart, the least that the
+kit's N-well spacing rule (NW.b1) allows on the row grid, with no row
+between them, so the macro block is one solid rectangle with three
+channels, and the
 standard cells form one region west and south of it. The pairs follow the
 data flow from north to south, as listed below with their positions from
-the floorplan stage of run signoff_third.
+the floorplan stage of run signoff_fourth.
 
 ==========  =======================  ===========  ==================
 Pair        Macro                    Orientation  Origin (um)
 ==========  =======================  ===========  ==================
 1           Tap bank 0               R0           414.08, 1,787.94
 1           Tap bank 1               MX           414.08, 1,555.76
-2           Tap bank 2               R0           414.08, 1,436.40
-2           Kernel BPSK              MX           414.08, 1,204.22
-3           Kernel BOC               R0           414.08, 1,084.86
-3           Inverse Gram, lane 0     R0           602.08, 852.68
+2           Tap bank 2               R0           414.08, 1,432.62
+2           Kernel BPSK              MX           414.08, 1,200.44
+3           Kernel BOC               R0           414.08, 1,077.30
+3           Inverse Gram, lane 0     R0           602.08, 845.12
 ==========  =======================  ===========  ==================
 
 A channel holds the interface registers of its memories (section 6.1) and

@@ -12,49 +12,48 @@ register port on the south edge.
 
 <img src="runs/routed.png" alt="Routed layout" width="300">
 
-The block is **not signed off**. The six memories now stand in three
+The block is **not signed off**. The six memories stand in three
 face-to-face pairs in the north-east corner, each memory with its own
 interface registers at its pins (specification, sections 6.1 and 7.2).
-Run `signoff_third`, a clean clone of 562f033 taken through `make signoff`
-in 72 minutes, ended SIGNOFF FAIL with 20 checks passed: setup at the slow
-corner is -1.715 ns (was -5.200 ns), the clock checks pass, and DRC, LVS
-and routing fail on 2,726 N-well markers between back-to-back macros and
-21 router violations left by a bounded detailed route
-(`runs/third_run.rst`). The next commit, cd35054, spaces the macros for the
-N-well rule and lets the router run longer.
+Run `signoff_fourth`, a clean clone of cd35054 taken through
+`make signoff` in 56 minutes, ended SIGNOFF OPEN with 24 checks passed:
+routing, DRC, LVS and the clock checks are clean, setup at the slow corner
+is -0.762 ns (was -5.200 ns on the earlier floorplan), and slack,
+electrical, antenna and rtl remain open (`runs/fourth_run.rst`).
 
 ## Targets and results
 
-Each figure names the run and commit that produced it. Run `signoff_third`
-is `make signoff` on a clean clone of 562f033 (`runs/third_run.rst`);
-`signoff_second` is the last run of the earlier floorplan
-(`runs/second_run.rst`).
+Each figure names the run and commit that produced it. Run `signoff_fourth`
+is `make signoff` on a clean clone of cd35054 (`runs/fourth_run.rst`),
+`signoff_third` the one before it (562f033, `runs/third_run.rst`), and
+`signoff_second` the last run of the earlier floorplan.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Setup, slow corner | 7.30 ns, slack not negative | -1.715 ns, 417 of 12,395 endpoints, TNS -323 ns (was -5.200 ns) | signoff_third, 562f033 |
-| Setup, typical corner | not negative | +1.865 ns | signoff_third, 562f033 |
-| Hold, 50 ps uncertainty | not negative at every corner | -0.105 ns slow (53 endpoints), -0.034 ns typical (5), +0.001 ns fast | signoff_third, 562f033 |
-| Placed timing | no worse than -0.37 ns | +0.213 ns, ideal clocks | signoff_third, 562f033 |
-| Clock pin slew | 150 ps at typical | 140.0 ps | signoff_third, 562f033 |
-| Port register skew | 300 ps of the mean | 0.173 ns | signoff_third, 562f033 |
-| Register skew of `clk` | 0.40 ns (specification, section 7.4) | 0.871 ns on the extracted parasitics | clock report, signoff_third |
-| Macro clock lead | 0.8 to 1.3 ns | 0.794 to 0.872 ns | clock report, signoff_third |
-| Die area | at most 2,354,100 um2 | 2,354,055 um2 (1,218.72 x 1,931.58 um) | signoff_third, 562f033 |
-| Cells | 66,000 at most | 61,473 placed (55,378 at synthesis) | signoff_third, 562f033 |
-| Epoch of 48 channels | at most 49,320 cycles (360 us) | 49,205 cycles | signoff_third (bench) |
-| First read to result | at most 1,120 cycles | 1,077 cycles | signoff_third (bench) |
-| Bit-exact to the model | every result of the workload | all nine bench runs pass on RTL and final netlist | signoff_third (bench, gatesim) |
-| Stall freezes every pipeline register | the cycle after the registered ready falls | 201 registers and 6 memory outputs, 40,819 stalled cycles, no violation | own checks, signoff_third |
-| Coverage | 90% of lines and branches | 100% and 100% | signoff_third |
-| Mutants | 85% of 30, 70% of 20 in control | 30 of 30, 20 of 20 | signoff_third |
-| Static IR drop | 3% per rail | 0.25% at 67.5 mW on the workload | signoff_third, 562f033 |
-| Routing | no router violation | 23 | signoff_third, 562f033 |
-| DRC, LVS | clean | 2,732 DRC markers (2,726 NW.b1); one short | signoff_third, 562f033 |
-| Slew, capacitance | Liberty and SDC limits | 11 slew and 14 capacitance pins over at slow | signoff_third, 562f033 |
-| Antenna | no violation | 168 nets (was 284) | signoff_third, 562f033 |
-| RTL against the final netlist | every register | 13 pair evaluator registers differ from matching start states | signoff_third, 562f033 |
-| Scan | 8 chains balanced within one flop | 737 to 739 flops, flushed on the final netlist | own checks, signoff_third |
+| Setup, slow corner | 7.30 ns, slack not negative | -0.762 ns, 207 of 12,395 endpoints, TNS -15.4 ns (was -5.200 ns in signoff_second) | signoff_fourth, cd35054 |
+| Setup, typical corner | not negative | +2.336 ns | signoff_fourth, cd35054 |
+| Hold, 50 ps uncertainty | not negative at every corner | -0.274 ns slow, -0.177 ns typical, -0.106 ns fast, about 130 memory pins | signoff_fourth, cd35054 |
+| Placed timing | no worse than -0.37 ns | +0.286 ns, ideal clocks | signoff_fourth, cd35054 |
+| Clock pin slew | 150 ps at typical | 123.5 ps | signoff_fourth, cd35054 |
+| Port register skew | 300 ps of the mean | 0.244 ns | signoff_fourth, cd35054 |
+| Register skew of `clk` | 0.40 ns (specification, section 7.4) | 0.553 ns on the extracted parasitics | clock report, signoff_fourth |
+| Macro clock lead | 0.8 to 1.3 ns | 0.734 to 1.030 ns | clock report, signoff_fourth |
+| Die area | at most 2,354,100 um2 | 2,354,055 um2 (1,218.72 x 1,931.58 um) | signoff_fourth, cd35054 |
+| Cells | 66,000 at most | 61,089 placed (55,378 at synthesis) | signoff_fourth, cd35054 |
+| Epoch of 48 channels | at most 49,320 cycles (360 us) | 49,205 cycles | signoff_fourth (bench) |
+| First read to result | at most 1,120 cycles | 1,077 cycles | signoff_fourth (bench) |
+| Bit-exact to the model | every result of the workload | all nine bench runs pass on RTL and final netlist | signoff_fourth (bench, gatesim) |
+| Stall freezes every pipeline register | the cycle after the registered ready falls | 201 registers and 6 memory outputs, no violation | own checks, signoff_third and signoff_fourth |
+| Coverage | 90% of lines and branches | 100% and 100% | signoff_fourth |
+| Mutants | 85% of 30, 70% of 20 in control | 30 of 30, 20 of 20 | signoff_fourth |
+| Static IR drop | 3% per rail | 0.17% VDD, 0.14% VSS at 65.2 mW on the workload | signoff_fourth, cd35054 |
+| Routing | no router violation | 0 | signoff_fourth, cd35054 |
+| DRC, LVS | clean | clean | signoff_fourth, cd35054 |
+| Slew, capacitance | Liberty and SDC limits | 47 slew and 14 capacitance pins over at slow | signoff_fourth, cd35054 |
+| Antenna | no violation | 178 nets (284 in signoff_second) | signoff_fourth, cd35054 |
+| RTL against the final netlist | every register | 13 pair evaluator registers differ from matching start states | signoff_fourth, cd35054 |
+| Scan | 8 chains balanced within one flop | 737 to 739 flops, flushed on the final netlist | own checks, signoff_fourth |
+| Hand-off views | every view, each check passing | all views made, LEF, pin order and Liberty checks pass, each fails on its fault | views_third, on the database of signoff_third |
 
 ## RTL freeze
 
@@ -71,32 +70,35 @@ latency (specification, sections 3.2, 3.9 and 6.1).
 Closed: the specification, interface and review table; the reference model
 and its cases; the RTL; the testbench (nine runs) with 100% line and branch
 coverage and all mutants caught; the stall-freeze test; the constraints of
-both modes; the flow from synthesis to GDS made by `make` alone; the clock
-pin slew and port register skew; the project's own floorplan, scan flush,
+both modes; the flow from synthesis to GDS made by `make` alone, with a
+clean detailed route, DRC and LVS; the clock pin slew and port register
+skew; the project's own floorplan, scan flush,
 four-state reset and stall-freeze checks, each seen to fail on a planted
 fault; the hand-off views and their checks (`make views`).
 
 Open, each in `signoff/pending` with its figure:
 
-- Slack. The worst setup paths run from the stall register to the clock
-  gates of the vector input's port registers, through single-drive gates on
-  long nets, and a gate's clock arrives about 1 ns before its leaves
-  (review finding FR-3). Hold misses lie on the BOC kernel's mask pins,
-  whose clock lead came out 0.80 ns against 1.0 ns.
-- Electrical. 11 slew and 14 capacitance pins, and four scan inputs
-  without a port buffer. The repair on the routed database (`ROUTED_ECO=1`)
-  is built but not yet part of the run.
-- Antenna. 168 nets; repair on the global routes (`GRT_ANTENNAS=1`) is
-  built but not yet part of the run.
+- Slack. Setup -0.762 ns inside the vector input, on the enable of the
+  clock gate of tap bank 2's port registers, whose clock arrives about
+  1 ns before its leaves (review finding FR-3). Hold misses on the BOC
+  kernel's and the Gram memory's mask and data pins, whose clocks came out
+  0.73 to 0.76 ns ahead against 1.0 ns, because their leaf buffers hang on
+  the far end of the macro branch's spine (FR-2).
+- Electrical. 47 slew and 14 capacitance pins, and four scan inputs without
+  a port buffer. The repair on the routed database (`ROUTED_ECO=1`) is built
+  but not yet part of the run.
+- Antenna. 178 nets; repair on the global routes (`GRT_ANTENNAS=1`) is built
+  but not yet part of the run.
 - RTL. The rtl check finds 13 registers of the pair evaluator that differ
   from the RTL from matching start states, most likely only before their
   first load, since synthesis dropped registers whose next state is
   constant; that is not proved.
-- Clock report. Register skew 0.871 ns against 0.40 ns, and one macro
-  clock 0.794 ns ahead against 0.8 ns.
-- Routing, DRC and LVS failed in signoff_third (see above). They have no
-  pending row: commit cd35054 addresses both causes, and a failing check
-  stays a failure until a run shows otherwise.
+- Clock report. Register skew 0.553 ns against 0.40 ns, and two macro
+  clocks 0.73 and 0.76 ns ahead against 0.8 ns.
+
+The hand-off views of record were made from the database of
+`signoff_third` (run `views_third`) and not yet from that of
+`signoff_fourth`.
 
 The block is flat, so flat timing across levels does not apply. The kit's
 extra DRC rules are left out, as a release run of a block over 10,000 cells
@@ -124,7 +126,7 @@ placed database, holds the placed design to the floorplan and scan targets
 (`make check-floorplan`, and `make check-floorplan-fault`, which must see
 that check fail on an altered database), and runs the scan flush and the
 four-state reset simulation on the placed database with their planted
-faults. A clean clone took about 32 minutes.
+faults. A clean clone of cd35054 took about 16 minutes at 3 threads.
 
 `make signoff` rebuilds from a clean checkout to GDS (`make final`), runs the
 project's own checks on the final database and netlist (`make own-checks`:
