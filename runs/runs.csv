@@ -29,5 +29,6 @@ floorplan_gates,1,grt,-0.82,-25.6,-0.03,0,not run,not kept,not kept,a9df718 flow
 clean_75698cd,1,place,-0.123,-1.309,-0.743,not run,not run,822096,58276,75698cd clean clone (stopped in global route),floorplan_trials.rst
 floorplan_gates,1,route,not run,not run,not run,0,300 (stopped after 10 passes),not kept,not kept,a9df718 flow with 77d1b51 RTL (scratch copy),floorplan_trials.rst
 signoff_third,1,final,-1.715,-323,-0.105,0 (global),2732 DRC markers; 23 router violations,934320,61473,562f033 clean clone (make signoff),third_run.rst
+views_pairs,1,views,not run,not run,not run,not run,not run,not run,not run,15d0b5f views on the floorplan_pairs databases (placement parasitics),third_run.rst
 views_third,1,views,not run,not run,not run,not run,not run,not run,not run,15d0b5f views on the signoff_third database (make views-files views-check views-check-fault),third_run.rst
 signoff_fourth,1,final,-0.762,-15.4,-0.274,0 (global),0,925845,61089,cd35054 clean clone (make signoff),fourth_run.rst
