@@ -428,6 +428,15 @@ full, until the channel's last group has been read. A disabled channel never
 becomes pending, and clearing a channel's enable also clears its pending bit,
 so a held word cannot wait forever.
 
+The head of the buffer holds its channel twice: as a 6-bit number and as 48
+decoded select bits, both loaded when the head loads. The state lookups (next-word
+count, pending bit) that decide whether the head is written, held or dropped
+start from the select register. This change was made after the RTL freeze:
+in run signoff_fourth 200 of the 207 setup misses at the slow corner
+started at ``head_channel``, the worst of them -0.762 ns into tap bank 2's
+port clock gate, and about 1.0 ns of each such path lay in the 6-to-48 decoder and
+its fanout buffers. Function and latency are unchanged.
+
 3.11 Sequencer
 --------------
 
@@ -750,14 +759,23 @@ branches against free ones at this size. The clock pin slew must stay
 within the 150 ps of the sign-off limits at the typical corner.
 
 The macros are taken off the ``clk`` tree before it is built and get a
-branch of their own: a chain of buffers from the ``clk`` pin to the middle
-of the macro block, then one buffer at each macro's clock pin. The chain's
-length is sized from the measured register latency, and corrected until the
-macro clock pins lead the mean register leaf by 1.15 ns at the slow corner
-on placement parasitics, within one stage (about 0.05 ns). The extracted
-parasitics of the route read about 0.15 ns less (0.79 to 0.87 ns from
-0.99 ns in run signoff_third), which leaves the 1.0 ns that the derivation
-below asks for. The lead ``L`` follows from the macros'
+branch of their own. A chain of buffers runs from the ``clk`` pin north
+along the west edge of the macro block, 20 um off it, to a hub level with
+the middle of the macros' pin channels. From the hub each macro has a leg
+of its own, along the same edge and then east along its pin channel to its
+clock pin. Every leg has the same number of buffers, and no net of the
+branch is longer than about 300 um. The chain's length is sized from the
+measured register latency, and corrected until the macro clock pins lead
+the mean register leaf by 1.10 ns at the slow corner on placement
+parasitics, within one stage, but never below one buffer for each 300 um.
+
+The earlier branch, a chain to the middle of the macro block and one spine
+net from there to a buffer at each macro, lost its balance once routed: in
+run signoff_fourth the spine reached the two southern macros 0.27 ns later
+than the northern ones (leaf buffer delays of 0.526 ns against 0.257 ns),
+and their leads fell to 0.73 and 0.76 ns against 1.01 to 1.03 ns at the
+other four. Short nets keep the routed delays near the placement
+estimate. The lead ``L`` follows from the macros'
 Liberty figures with every interface register at its pins (section 7.2),
 the uncertainty of the sign-off limits (0.22 ns for setup, 0.05 ns for
 hold) and 5% on-chip variation. The figures below were read at the slow
@@ -799,6 +817,17 @@ between the two clocks need no hold buffers for skew.
 
 7.5 Repair after routing
 ------------------------
+
+Every stage's estimates read the wire and via parasitics of
+``flow/parasitics.tcl``: the platform's wire figures, with 12% more
+capacitance at the slow corner and 12% less at the fast corner, as the
+sign-off limits' corners read the kit's extraction, and the via resistances
+of the kit's technology LEF (20 ohm a cut on Via1 to Via4). The platform's
+own file sets a tenth of those via resistances and writes them into the
+database, so that the flow's extraction of run signoff_fourth read the
+worst setup path at -0.41 ns where sign-off read -0.76 ns. The repair on
+the routed database extracts with the same via resistances and scales the
+capacitance of each corner in the same way.
 
 The global route step repairs slew, capacitance, setup and hold on the
 global routes' parasitics and routes the block again. Two further repairs

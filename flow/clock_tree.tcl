@@ -12,16 +12,15 @@ set report [open $::env(REPORTS_DIR)/clock_tree.rpt w]
 
 set stage_master  [[ord::get_db] findMaster sg13g2_buf_8]
 set root_master   [[ord::get_db] findMaster sg13g2_buf_16]
-set macro_ahead   1.15
+set macro_ahead   1.10
 set ahead_window  0.10
 
 # ---------------------------------------------------------------- macro clock pins
 # The SRAMs leave the register tree before it is built. They get a branch of
-# their own from the clk pin afterwards, timed to reach them 1.15 ns ahead
-# of the register leaves on placement parasitics, so that about 1.0 ns is
-# left on the extracted parasitics of the route: in run signoff_third the
-# lead fell from 0.99 ns after the tree to 0.79 to 0.87 ns extracted
-# (specification, section 7.4).
+# their own from the clk pin afterwards, timed to reach them 1.10 ns ahead
+# of the register leaves on placement parasitics. With no net of the branch
+# over about 300 um, the lead on the extracted parasitics of the route is
+# expected within about 0.1 ns of that (specification, section 7.4).
 set macro_pins {}
 foreach inst [$block getInsts] {
     if {[[$inst getMaster] isBlock]} {
@@ -179,35 +178,114 @@ proc leaf_latencies {} {
 }
 
 # ---------------------------------------------------------------- macro branch
-# A chain from the clk pin to a point in the middle of the macro column
-# sets the delay. Its last buffer drives one buffer at each macro's clock
-# pin.
+# A chain from the clk pin runs north along the west edge of the macro
+# block to a hub level with the middle of the macros' pin channels. From the
+# hub each macro gets a leg of its own: north or south along the same edge,
+# then east along its pin channel to its clock pin, with the same number of
+# buffers on every leg and no net longer than about a fifth of the longest
+# leg. In run signoff_fourth one spine net drove a buffer at each macro
+# clock pin across the macro block; routed, it reached the two southern
+# macros 0.27 ns later than the northern ones (0.526 ns against 0.257 ns in
+# their leaf buffers' delay), and their leads fell to 0.73 and 0.76 ns.
 set clock_net [[$block findBTerm clk] getNet]
-set column_x 0
-set column_y 0
+
+# The point in each macro's pin channel below or above its clock pin, 8 um
+# off the macro edge.
+set macro_points {}
+set macro_west 1e12
 foreach pin $macro_pins {
-    set box [$pin getBBox]
-    set column_x [expr {$column_x + (([$box xMin] + [$box xMax]) / 2) / double([llength $macro_pins])}]
-    set column_y [expr {$column_y + (([$box yMin] + [$box yMax]) / 2) / double([llength $macro_pins])}]
+    set box  [$pin getBBox]
+    set mbox [[$pin getInst] getBBox]
+    set x [expr {([$box xMin] + [$box xMax]) / 2}]
+    if {[$box yMax] >= [$mbox yMax] - 1000} {
+        set y [expr {[$box yMax] + 8000}]
+    } else {
+        set y [expr {[$box yMin] - 8000}]
+    }
+    lappend macro_points [list $x $y]
+    set macro_west [expr {min($macro_west, [$mbox xMin])}]
+}
+set hub_x [expr {$macro_west - 20000}]
+set hub_y 0.0
+foreach point $macro_points {
+    set hub_y [expr {$hub_y + [lindex $point 1] / double([llength $macro_points])}]
 }
 
-proc build_macro_branch {stages} {
-    global macro_pins clock_net root_master stage_master column_x column_y
-    set block [ord::get_db_block]
-    set spine [odb::dbNet_create $block clk_macro_spine]
-    $spine setSigType CLOCK
-    set cells [add_chain clk_macro_delay $stages [port_point clk] [list $column_x $column_y] $clock_net $spine]
+# The legs' paths: along the west edge to the channel, then east.
+set leg_paths {}
+set longest 0
+foreach point $macro_points {
+    lassign $point x y
+    set path [list [list $hub_x $hub_y] [list $hub_x $y] [list $x $y]]
+    lappend leg_paths $path
+    set longest [expr {max($longest, abs($y - $hub_y) + abs($x - $hub_x))}]
+}
+set leg_stages [expr {max(1, int(ceil($longest / 300000.0)))}]
 
+# The chain from the clk pin has a buffer at least every 300 um too, so that
+# no net of the branch is long enough for its routed delay to stray far
+# from the placement estimate.
+lassign [port_point clk] port_x port_y
+set chain_least [expr {max(1, int(ceil((abs($hub_x - $port_x) + abs($hub_y - $port_y)) / 300000.0)))}]
+
+# Buffers along a path of straight pieces, the first at its start and the
+# rest evenly spaced, between the net in and a new net out.
+proc add_path_chain {prefix stages path net_in net_out} {
+    global stage_master
+    set pieces {}
+    set total 0.0
+    for {set i 1} {$i < [llength $path]} {incr i} {
+        lassign [lindex $path [expr {$i - 1}]] x0 y0
+        lassign [lindex $path $i] x1 y1
+        set length [expr {abs($x1 - $x0) + abs($y1 - $y0)}]
+        lappend pieces [list $x0 $y0 $x1 $y1 $length]
+        set total [expr {$total + $length}]
+    }
+    set cells {}
+    set net $net_in
+    for {set stage 0} {$stage < $stages} {incr stage} {
+        set along [expr {$total * $stage / double($stages)}]
+        foreach piece $pieces {
+            lassign $piece x0 y0 x1 y1 length
+            if {$along <= $length || $piece eq [lindex $pieces end]} {
+                set fraction [expr {$length > 0 ? min(1.0, $along / $length) : 0.0}]
+                set x [expr {$x0 + ($x1 - $x0) * $fraction}]
+                set y [expr {$y0 + ($y1 - $y0) * $fraction}]
+                break
+            }
+            set along [expr {$along - $length}]
+        }
+        set inst [new_cell $stage_master ${prefix}_$stage $x $y]
+        [$inst findITerm A] connect $net
+        if {$stage == $stages - 1} {
+            set net $net_out
+        } else {
+            set net [odb::dbNet_create [ord::get_db_block] ${prefix}_net_$stage]
+            $net setSigType CLOCK
+        }
+        [$inst findITerm X] connect $net
+        lappend cells $inst
+    }
+    return $cells
+}
+
+puts $report [format "%-34s %3d stages, hub at %.0f %.0f um" "macro legs" $leg_stages [expr {$hub_x / 1000.0}] [expr {$hub_y / 1000.0}]]
+puts $report [format "%-34s %3d stages" "macro chain, least" $chain_least]
+
+proc build_macro_branch {stages} {
+    global macro_pins clock_net leg_paths leg_stages hub_x hub_y
+    set block [ord::get_db_block]
+    set hub [odb::dbNet_create $block clk_macro_hub]
+    $hub setSigType CLOCK
+    lassign [port_point clk] port_x port_y
+    set cells [add_path_chain clk_macro_delay $stages \
+        [list [list $port_x $port_y] [list $hub_x $port_y] [list $hub_x $hub_y]] $clock_net $hub]
     set index 0
-    foreach pin $macro_pins {
-        set box [$pin getBBox]
-        set leaf [new_cell $stage_master clk_macro_leaf_$index [expr {([$box xMin] + [$box xMax]) / 2}] [expr {[$box yMin] - 8000}]]
+    foreach pin $macro_pins path $leg_paths {
         set net [odb::dbNet_create $block clk_macro_$index]
         $net setSigType CLOCK
-        [$leaf findITerm A] connect $spine
-        [$leaf findITerm X] connect $net
+        lappend cells {*}[add_path_chain clk_macro_leg_${index} $leg_stages $path $hub $net]
         $pin connect $net
-        lappend cells $leaf
         incr index
     }
     return $cells
@@ -252,7 +330,7 @@ remove_macro_branch
 set branch [build_macro_branch 2]
 set short_ahead [macro_ahead_of [leaf_latencies]]
 set stage_delay [expr {($short_ahead - $trial_ahead) / ($stages - 2)}]
-set stages [expr {max(1, 2 + int(round(($short_ahead - $macro_ahead) / $stage_delay)))}]
+set stages [expr {max($chain_least, 2 + int(round(($short_ahead - $macro_ahead) / $stage_delay)))}]
 
 # The chain's ends load it unevenly, so the length is corrected until the
 # lead is within one stage of its target.
@@ -266,7 +344,11 @@ for {set round 0} {$round < 4} {incr round} {
     if {$correction == 0} {
         break
     }
-    set stages [expr {max(1, $stages + $correction)}]
+    set next [expr {max($chain_least, $stages + $correction)}]
+    if {$next == $stages} {
+        break
+    }
+    set stages $next
 }
 
 # ---------------------------------------------------------------- AXI clock root

@@ -71,6 +71,10 @@ export MACRO_PLACEMENT_TCL     = $(FLOW_DIR)/macros.tcl
 export TAPCELL_TCL             = $(FLOW_DIR)/rows.tcl
 export PDN_TCL                 = $(FLOW_DIR)/pdn.tcl
 
+# Wire and via parasitics of every stage's estimates, by corner
+# (flow/parasitics.tcl).
+export LAYER_PARASITICS_FILE = $(FLOW_DIR)/parasitics.tcl
+
 export MIN_ROUTING_LAYER = Metal1
 export MAX_ROUTING_LAYER = TopMetal1
 

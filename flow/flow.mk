@@ -25,7 +25,7 @@ ORFS = env -u MAKEFLAGS -u MFLAGS -u MAKELEVEL TMPDIR=/tmp \
 # Each stamp holds a hash of the stage's inputs and of the stage before it,
 # and is rewritten only when that hash changes.
 SYNTH_INPUTS     = $(sort $(wildcard rtl/*.v)) constraints/berneray_mme.sdc flow/config.mk
-FLOORPLAN_INPUTS = flow/outline.tcl flow/tracks.tcl flow/routing_layers.tcl flow/pins.tcl \
+FLOORPLAN_INPUTS = flow/parasitics.tcl flow/outline.tcl flow/tracks.tcl flow/routing_layers.tcl flow/pins.tcl \
                    flow/scan_replace.tcl flow/macros.tcl flow/rows.tcl flow/pdn.tcl
 PLACE_INPUTS     = flow/placement.tcl flow/memory_ports.tcl flow/after_global_place.tcl flow/scan_stitch.tcl \
                    flow/placed_repair.tcl flow/placed_timing.tcl flow/placed_picture.tcl flow/placed_picture.py

@@ -11,7 +11,8 @@ foreach lib $::env(SLOW_LIB_FILES) {
 }
 read_db $::env(RESULTS_DIR)/3_6_place_repair_timing.odb
 read_sdc $::env(MODE_SDC_FILE)
-source $::env(PLATFORM_DIR)/setRC.tcl
+set ::parasitics_corner slow
+source $::env(FLOW_DIR)/parasitics.tcl
 estimate_parasitics -placement
 
 set report [open $::env(REPORTS_DIR)/placed_timing.rpt w]

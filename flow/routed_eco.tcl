@@ -22,13 +22,29 @@ if {![file readable $rules]} {
 
 define_process_corner -ext_model_index 0 X
 
-# Extracts the whole block and loads the result at every corner.
+# Extracts the whole block and loads the result at every corner, with the
+# slow corner's capacitance 12% over the extraction and the fast corner's
+# 12% under it, as flow/parasitics.tcl sets for the estimates. The via
+# resistances are the kit's, which flow/parasitics.tcl has written into the
+# database.
 proc extract_and_load {tag} {
     extract_parasitics -ext_model_file $::env(ECO_RCX_RULES)
     set spef $::env(RESULTS_DIR)/5_4_eco_$tag.spef
     write_spef $spef
+    set in [open $spef r]
+    set text [read $in]
+    close $in
     foreach corner $::env(CORNERS) {
-        read_spef -corner $corner $spef
+        set scale [dict get $::capacitance_scale $corner]
+        set corner_spef $::env(RESULTS_DIR)/5_4_eco_${tag}_$corner.spef
+        set count [regsub -line {^\*C_UNIT 1 PF$} $text "*C_UNIT $scale PF" scaled]
+        if {$count != 1} {
+            error "routed_eco: no '*C_UNIT 1 PF' line in $spef"
+        }
+        set out [open $corner_spef w]
+        puts -nonewline $out $scaled
+        close $out
+        read_spef -corner $corner $corner_spef
     }
 }
 
@@ -49,7 +65,9 @@ report_state "extracted parasitics before the repair"
 # Fill cells come out so that new and resized cells find room. Setup
 # repair sizes gates and swaps pins only: with extracted parasitics the
 # resizer could not build a buffer tree for any net in a trial (RSZ-0075
-# on every attempt), while electrical and hold repair insert buffers.
+# on every attempt), and its removal of a buffer stopped run eco_first on
+# a net whose global route it could not read back (RSZ-0074). Electrical
+# and hold repair insert buffers.
 remove_fillers
 array set master_before {}
 foreach inst [$block getInsts] {
@@ -58,7 +76,7 @@ foreach inst [$block getInsts] {
 
 global_route -start_incremental
 repair_design -verbose
-repair_timing -setup -setup_margin 0.0 -sequence unbuffer,sizeup,swap \
+repair_timing -setup -setup_margin 0.0 -sequence sizeup,swap \
     -repair_tns 100 -max_iterations $::env(ECO_SETUP_ITERATIONS) -verbose
 repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -allow_setup_violations -verbose
 

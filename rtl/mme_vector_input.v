@@ -69,6 +69,7 @@ module mme_vector_input (
     // ---------------------------------------------------------------- two-entry buffer
     reg         head_valid;
     reg [5:0]   head_channel;
+    reg [47:0]  head_select;
     reg [3:0]   head_word;
     reg [4:0]   head_exponent;
     reg [2:0]   head_bank;
@@ -112,10 +113,24 @@ module mme_vector_input (
     wire [2:0]  head_bank_next = tail_valid ? tail_bank : port_bank;
     wire [3:0]  head_row_next  = tail_valid ? tail_row  : port_row;
     wire [3:0]  head_word_next = tail_valid ? tail_word : port_word;
+    wire [5:0]  head_channel_next = tail_valid ? tail_channel : port_channel;
+
+    // The head's channel is also held decoded, one bit for each channel,
+    // so that the state lookups below start from a register rather than
+    // from a 6-to-48 decoder and its fanout (specification, section 3.10).
+    wire [47:0] head_select_next;
+    genvar decode_index;
+
+    generate
+        for (decode_index = 0; decode_index < CHANNELS; decode_index = decode_index + 1) begin : head_decode
+            assign head_select_next[decode_index] = (head_channel_next == decode_index);
+        end
+    endgenerate
 
     always @(posedge clk) begin
         if (head_load) begin
-            head_channel  <= tail_valid ? tail_channel  : port_channel;
+            head_channel  <= head_channel_next;
+            head_select   <= head_select_next;
             head_word     <= head_word_next;
             head_exponent <= tail_valid ? tail_exponent : port_exponent;
             head_bank     <= head_bank_next;
@@ -167,7 +182,6 @@ module mme_vector_input (
 
     // ---------------------------------------------------------------- head word outcome
     reg  [191:0] next_word;
-    reg  [47:0]  head_select;
     reg  [47:0]  start_select;
     reg  [3:0]   head_count;
     reg          head_pending;
@@ -177,7 +191,6 @@ module mme_vector_input (
         head_count   = 4'd0;
         head_pending = 1'b0;
         for (channel = 0; channel < CHANNELS; channel = channel + 1) begin
-            head_select[channel]  = (head_channel == channel[5:0]);
             start_select[channel] = start & (start_channel == channel[5:0]);
             head_count   = head_count | ({4{head_select[channel]}} & next_word[4*channel +: 4]);
             head_pending = head_pending | (head_select[channel] & pending[channel]);
