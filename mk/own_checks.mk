@@ -30,7 +30,7 @@ OWN_LEFS      = $(CELL_DIR)/lef/sg13g2_tech.lef $(CELL_DIR)/lef/sg13g2_stdcell.l
                 $(foreach m,$(SRAM_MASTERS),$(SRAM_DIR)/lef/$(m).lef)
 OWN_SLOW_LIBS = $(CELL_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
                 $(foreach m,$(SRAM_MASTERS),$(SRAM_DIR)/lib/$(m)_slow_1p08V_125C.lib)
-OWN_RC        = $(FLOW_HOME)/platforms/ihp-sg13g2/setRC.tcl
+OWN_RC        = flow/parasitics.tcl
 
 # ---------------------------------------------------------------- simulation models
 # The kit's flops and latches switch Q in the same time step as their clock.
@@ -144,8 +144,8 @@ clock-report:
 	@test -n "$(ODB)" || { echo "$@: give ODB=..."; exit 1; }
 	mkdir -p $(CLOCK_REPORT_WORK)
 	$(call logged,$(CLOCK_REPORT_WORK)/clock_report.log,env -u FLOW_SCAN_FREE \
-	    CLOCK_ODB=$(ODB) CLOCK_SPEF=$(SPEF) CLOCK_LIBS="$(OWN_SLOW_LIBS)" CLOCK_SDC=constraints/berneray_mme.sdc \
-	    CLOCK_RC=$(OWN_RC) CLOCK_REPORT=$(CLOCK_REPORT_WORK)/clock_report.rpt \
+	    CLOCK_ODB=$(ODB) CLOCK_SPEF=$(SPEF) CLOCK_CAP_SCALE=1.12 CLOCK_LIBS="$(OWN_SLOW_LIBS)" CLOCK_SDC=constraints/berneray_mme.sdc \
+	    PLATFORM_DIR=$(FLOW_HOME)/platforms/ihp-sg13g2 CLOCK_RC=$(OWN_RC) CLOCK_REPORT=$(CLOCK_REPORT_WORK)/clock_report.rpt \
 	    openroad -threads $(OWN_THREADS) -no_splash -exit scripts/clock_report.tcl)
 
 # A macro clock pin moved onto the fullest register leaf net must fail the

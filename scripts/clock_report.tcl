@@ -52,10 +52,30 @@ read_db $::env(CLOCK_ODB)
 read_sdc $::env(CLOCK_SDC)
 set_propagated_clock [all_clocks]
 
+# The slow corner's wires: flow/parasitics.tcl scales the estimates, and a
+# SPEF, which the flow extracts at the typical corner, is read with its
+# capacitance scaled by CLOCK_CAP_SCALE (1.12 for slow, as sign-off's slow
+# corner reads the same extraction).
+set ::parasitics_corner slow
 source $::env(CLOCK_RC)
 if {[info exists ::env(CLOCK_SPEF)] && $::env(CLOCK_SPEF) ne ""} {
-    read_spef $::env(CLOCK_SPEF)
-    set parasitics "SPEF $::env(CLOCK_SPEF)"
+    if {![info exists ::env(CLOCK_CAP_SCALE)] || ![string is double -strict $::env(CLOCK_CAP_SCALE)]} {
+        puts "FAIL  CLOCK_CAP_SCALE is not set to a number"
+        exit 1
+    }
+    set in [open $::env(CLOCK_SPEF) r]
+    set text [read $in]
+    close $in
+    if {[regsub -line {^\*C_UNIT 1 PF$} $text "*C_UNIT $::env(CLOCK_CAP_SCALE) PF" text] != 1} {
+        puts "FAIL  no '*C_UNIT 1 PF' line in $::env(CLOCK_SPEF)"
+        exit 1
+    }
+    set scaled [file join [file dirname $::env(CLOCK_REPORT)] slow_scaled.spef]
+    set out [open $scaled w]
+    puts -nonewline $out $text
+    close $out
+    read_spef $scaled
+    set parasitics "SPEF $::env(CLOCK_SPEF), capacitance x $::env(CLOCK_CAP_SCALE)"
 } else {
     estimate_parasitics -placement
     set parasitics "estimated from placement"
