@@ -830,17 +830,15 @@ the routed database extracts with the same via resistances and scales the
 capacitance of each corner in the same way.
 
 The global route step repairs slew, capacitance, setup and hold on the
-global routes' parasitics and routes the block again. Two further repairs
-are built into the flow but are not yet part of the default run, because
-neither has yet led to a detailed route without violations:
-
-- antenna repair on the global routes, with layer jumpers and diodes at a
-  30% margin on the kit's ratios (``GRT_ANTENNAS = 1``);
-- repair on the extracted parasitics of the detailed route at the slow and
-  fast corners, by gate sizing and pin swaps for setup (the resizer cannot
-  buffer a net whose parasitics are extracted) and buffers for slew,
-  capacitance and hold, followed by a new detailed route on the updated
-  global routes (``ROUTED_ECO = 1``).
+global routes' parasitics and routes the block again. After the detailed
+route, the default run repairs on the extracted parasitics at the slow and
+fast corners, by gate sizing and pin swaps for setup (the resizer cannot
+buffer a net whose parasitics are extracted) and buffers for slew,
+capacitance and hold, and routes the block again on the updated global
+routes (``ROUTED_ECO = 1``). Antenna repair on the global routes, with
+layer jumpers and diodes at a 30% margin on the kit's ratios, is built in
+but not part of the default run (``GRT_ANTENNAS = 1``), because it has not
+yet led to a detailed route without violations.
 
 8 Size
 ======

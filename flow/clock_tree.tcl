@@ -177,6 +177,11 @@ proc leaf_latencies {} {
     return $result
 }
 
+# ---------------------------------------------------------------- register skew
+# The earliest register leaves get delay (flow/clock_skew.tcl), before the
+# macro branch and the AXI root chain are sized from the mean latency.
+source $::env(FLOW_DIR)/clock_skew.tcl
+
 # ---------------------------------------------------------------- macro branch
 # A chain from the clk pin runs north along the west edge of the macro
 # block to a hub level with the middle of the macros' pin channels. From the

@@ -29,7 +29,7 @@ FLOORPLAN_INPUTS = flow/parasitics.tcl flow/outline.tcl flow/tracks.tcl flow/rou
                    flow/scan_replace.tcl flow/macros.tcl flow/rows.tcl flow/pdn.tcl
 PLACE_INPUTS     = flow/placement.tcl flow/memory_ports.tcl flow/after_global_place.tcl flow/scan_stitch.tcl \
                    flow/placed_repair.tcl flow/placed_timing.tcl flow/placed_picture.tcl flow/placed_picture.py
-CTS_INPUTS       = flow/clock_tree.tcl constraints/flow_test_ports.sdc
+CTS_INPUTS       = flow/clock_tree.tcl flow/clock_skew.tcl constraints/flow_test_ports.sdc
 GRT_INPUTS       = flow/global_route.tcl flow/route_capacity.tcl flow/grt_antennas.tcl
 ECO_INPUTS       = flow/routed_eco.tcl
 FINAL_INPUTS     = flow/routed_picture.tcl flow/routed_picture.py
@@ -53,11 +53,12 @@ GRT_ANTENNAS ?= 0
 ECO_SETTINGS = ECO_RCX_RULES=$(PDK_ROOT)/ihp-sg13g2/libs.tech/librelane/openrcx/IHP_rcx_patterns.rules \
                ECO_SETUP_ITERATIONS=600
 
-# ROUTED_ECO = 1 takes the final stage from the repair on the routed
-# database, 0 (the default) from the detailed route itself. The repair's
-# reroute has not yet ended without router violations
-# (runs/routed_repair_trial.rst).
-ROUTED_ECO ?= 0
+# ROUTED_ECO = 1 (the default) takes the final stage from the repair on the
+# routed database, 0 from the detailed route itself. On the floorplan of
+# run signoff_fourth the repair's reroute ended with no router violation
+# after eight passes in 30 minutes at 8 threads (trial eco_second,
+# runs/routed_repair_trial.rst).
+ROUTED_ECO ?= 1
 ifeq ($(ROUTED_ECO),1)
 FINAL_SOURCE = 5_4_eco
 else

@@ -53,8 +53,35 @@ Trial         What happened                                           Change for
 
 The first route reached no violation at its sixth pass; the repaired one
 kept 137 after ten, in the places where the 398 new buffers went into
-the crowded channels. The repair on the routed database is kept in the
-flow as a stage of its own (``make eco``, ROUTED_ECO = 1 by default), but
-it has not yet produced a routed database without violations, so the
-recorded run takes its final stage from the detailed route
-(ROUTED_ECO = 0).
+the crowded channels. The repair on the routed database was kept in the
+flow as a stage of its own (``make eco``), but it had not produced a
+routed database without violations, so the runs up to signoff_fourth took
+their final stage from the detailed route (ROUTED_ECO = 0).
+
+On the floorplan of run signoff_fourth
+--------------------------------------
+
+Two trials read the routed and filled database of run signoff_fourth
+(flow of cd35054) in a scratch folder, 8 threads.
+
+- eco_first: the setup repair's buffer removal stopped the stage on a net
+  whose global route it could not read back (RSZ-0074, net14030 in the
+  vector input). Setup repair now sizes and swaps pins only.
+- eco_second: before the repair the stage's own extraction read setup WNS
+  -0.41 ns, TNS -0.75 ns and hold -0.23 ns, with 6 slew and 6 capacitance
+  pins over. Repair resized 11 cells for slew and setup, swapped pins on
+  4 and inserted 152 hold buffers; 168 cells were free in legalization.
+  All 61,041 signal nets were routed again: 19,992, 5,450, 4,889, 204,
+  23, 16, 4, 4 and 0 violations over nine passes, 30 minutes in all.
+  After the repair the stage read setup +0.07 ns and hold +0.05 ns, with
+  one capacitance pin over (``u_regfile/table_address[7]``, 0.39 pF
+  against 0.30).
+
+The stage's extraction read the worst path 0.35 ns better than sign-off
+did on the same database (-0.41 against -0.76 ns): the platform's
+parasitics file sets the via resistances to a tenth of the kit's and
+writes them into the database, and sign-off's slow corner reads 12% more
+capacitance. flow/parasitics.tcl now sets both for every stage, and the
+stage scales each corner's SPEF. With the reroute converging on this
+floorplan, ROUTED_ECO = 1 is the default from commit 296dcfd's successor
+on.
