@@ -349,6 +349,21 @@ come first. At ``LANES = 2`` and 3 the last group's last valid slot is slot
 that slot has passed the minimum compare, and the remaining slots of the last
 group are not waited for.
 
+The pair evaluator's cross product is a Booth multiplier whose compressor
+tree ends in four rows of 25 bits, held in a register before the final sum.
+30 of those 100 bits are the same for every operand pair (the Booth rows'
+sign-extension constants and the zeros beside them); they are wired as
+constants and not stored. This change was made after the RTL freeze: in
+runs signoff_third and signoff_fourth synthesis removed 21 of those
+registers, which have no reset and a constant next state, and the
+comparison of the final netlist with the RTL then found 13 cross-product
+registers whose next state differed from matching start states. The
+constant bits (mask ``fffd55400007e000007800000``, value
+``d558000000000000001800000``, bit 99 first) were read from Yosys's
+constant propagation of the Booth rows and compressor alone, and 200,000
+operand pairs in simulation gave the same. Function and latency are
+unchanged.
+
 3.6 Minimum compare
 -------------------
 
@@ -754,9 +769,17 @@ gave it up on congested nets one at a time and then stopped (GRT-0183).
 The register skew of each clock, the spread of the latest arrival of the
 rising edge over its register clock pins at the slow corner, must stay
 within 0.40 ns on the extracted parasitics. That is 5.5% of the ``clk``
-period, and about what the tree builder reaches when it balances gated
-branches against free ones at this size. The clock pin slew must stay
-within the 150 ps of the sign-off limits at the typical corner.
+period. The clock pin slew must stay within the 150 ps of the sign-off
+limits at the typical corner.
+
+The tree builder balances gated branches against free ones only coarsely:
+in run signoff_fourth the ``clk`` register leaves spread over 0.553 ns once
+routed, the pair evaluator's earliest 0.28 ns under the mean. After the tree
+is built, the registers of each leaf net whose mean latency lies more than
+0.30 ns under the latest register leaf move to a chain of buffers hung on
+that net, so that nothing else on the net is delayed
+(``flow/clock_skew.tcl``). This comes before the macro branch and the AXI
+root chain are sized, since both follow the mean register latency.
 
 The macros are taken off the ``clk`` tree before it is built and get a
 branch of their own. A chain of buffers runs from the ``clk`` pin north

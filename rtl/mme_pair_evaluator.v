@@ -189,13 +189,39 @@ module mme_pair_evaluator #(
         .gated_clk   (cross_clk)
     );
 
-    reg [99:0] cross_rows;
-    reg [47:0] cross_direct;
-    reg [47:0] cross_reflected;
-    reg [9:0]  cross_index;
+    // 30 bits of the compressor's four rows are the same for every operand
+    // pair: the Booth rows' sign-extension constants and the zeros beside
+    // them. They are not stored, so that no register holds a constant with
+    // no reset (specification, section 3.5). The mask and value were read
+    // from Yosys's constant propagation of the Booth rows and compressor
+    // alone, and equal what 200,000 operand pairs in simulation give.
+    localparam [99:0] CROSS_FIXED_MASK  = 100'hfffd55400007e000007800000;
+    localparam [99:0] CROSS_FIXED_VALUE = 100'hd558000000000000001800000;
+
+    wire [99:0] cross_rows;
+    reg  [47:0] cross_direct;
+    reg  [47:0] cross_reflected;
+    reg  [9:0]  cross_index;
+
+    genvar cross_bit;
+
+    generate
+        for (cross_bit = 0; cross_bit < 100; cross_bit = cross_bit + 1) begin : cross_row_bit
+            if (CROSS_FIXED_MASK[cross_bit]) begin : fixed
+                assign cross_rows[cross_bit] = CROSS_FIXED_VALUE[cross_bit];
+            end else begin : stored
+                reg value;
+
+                always @(posedge cross_clk) begin
+                    value <= cross_partial[cross_bit];
+                end
+
+                assign cross_rows[cross_bit] = value;
+            end
+        end
+    endgenerate
 
     always @(posedge cross_clk) begin
-        cross_rows      <= cross_partial;
         cross_direct    <= operand_direct;
         cross_reflected <= operand_reflected;
         cross_index     <= operand_index;

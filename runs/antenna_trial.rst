@@ -62,3 +62,20 @@ with jumpers and diodes, on the global routes with diodes only) have each
 left the detailed route far from converging in the crowded channels, so
 the antenna item stays open: the cure is more room in the channels, not
 another repair setting.
+
+Diode-only repair on the paired floorplan (trial antenna_pairs)
+---------------------------------------------------------------
+
+The global route of run signoff_fourth (paired floorplan, flow of
+cd35054) in a scratch folder, 4 threads, with ``repair_antennas
+-iterations 5 -ratio_margin 10 -diode_only`` in place of the stock call:
+182 nets and 214 pins over the ratios, then 366, 62, 8 and 3 diodes and
+no violation left. The detailed router went 21,857, 7,289, 6,160, 856,
+731, 687, 675 and 653 over its first eight passes (the same route without
+the repair: 19,436, then 110 at the third pass and none at the sixth), and
+was stopped. Of the 687 violations written after the fifth pass, 540 were
+shorts and 131 metal spacing, nearly all on Metal4 against VDD or VSS over
+the kernel and tap memories (x 600 to 1,000 um, y 1,000 to 1,300 um and
+1,500 to 1,650 um), where the memories' supply pins run upright on Metal4:
+the rerouted long nets of the vector input cross the memories there. This
+is the fourth attempt, and the antenna item stays open.
