@@ -42,10 +42,17 @@ proc scan_clock_root {iterm} {
     utl::error FLW 921 "scan_stitch.tcl: no clock port reaches [[$iterm getInst] getName]"
 }
 
-# Net on the inner side of a port's buffer, if buffer_ports put one there
+# Net on the inner side of a port's buffer. Where buffer_ports put none
+# (an input that the RTL leaves unread, as scan_in is before stitching), a
+# buffer is placed 10 um inside the pin: in run signoff_fourth four scan
+# inputs had none and failed sign-off's port-buffer rule.
 proc scan_port_net {name} {
     set bterm [$::scan_block findBTerm $name]
     set net [$bterm getNet]
+    if {$net eq "NULL"} {
+        set net [odb::dbNet_create $::scan_block $name]
+        $bterm connect $net
+    }
     foreach iterm [$net getITerms] {
         if {[$iterm isInputSignal] && [[$iterm getInst] findITerm X] ne "NULL"} {
             set output [[$iterm getInst] findITerm X]
@@ -55,7 +62,13 @@ proc scan_port_net {name} {
             return [$output getNet]
         }
     }
-    return $net
+    set pin [$bterm getFirstPinLocation]
+    set buffer [scan_new_cell sg13g2_buf_2 "[string map {[ _ ] {}} $name]_port_buffer" \
+        [expr {[lindex $pin 1] / double($::scan_dbu)}] [expr {[lindex $pin 2] / double($::scan_dbu) + 10.0}]]
+    [$buffer findITerm A] connect $net
+    set inner [odb::dbNet_create $::scan_block "${name}_internal"]
+    [$buffer findITerm X] connect $inner
+    return $inner
 }
 
 # Net on the output pin, made if the pin is open
