@@ -741,7 +741,13 @@ The grid uses Metal1 rails, Metal5 straps across the macros' Metal4 supply
 pins, and TopMetal1 straps that are also the block's supply pins. TopMetal2
 is not used, because it belongs to the die grid. Signal and clock routing
 uses Metal1 to TopMetal1, and signals cross the macros on Metal5 and
-TopMetal1 only. The static IR drop limit is 3% of the supply on each rail.
+TopMetal1 only. A routing obstruction on Metal4 over each memory holds them
+to that: the memories' supply pins and obstructions run upright on Metal4
+about 3 um apart, the global router counts the gaps as room, and in trial
+fifth_a the detailed router kept about 170 Metal4 shorts and spacing
+violations with VDD and VSS there, next to the kernel memories' pin edges,
+from its eighth pass on. The memories' signal pins are on Metal2. The
+static IR drop limit is 3% of the supply on each rail.
 
 7.4 Clock trees
 ---------------

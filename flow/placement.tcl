@@ -7,6 +7,27 @@ source $::env(FLOW_DIR)/memory_ports.tcl
 set block [ord::get_db_block]
 set dbu   [$block getDbUnitsPerMicron]
 
+# ---------------------------------------------------------------- Metal4 over the memories
+# The memories' supply pins and obstructions run upright on Metal4 over
+# their whole height, about 3 um apart. The global router counts those gaps
+# as room, and the detailed router of trial fifth_a (runs/fifth_run.rst) then
+# squeezed signal wires through them, next to the kernel memories' pin
+# edges, and kept about 170 Metal4 shorts and spacing violations with VDD
+# and VSS there from its eighth pass on. A routing obstruction on Metal4
+# over each memory keeps signals crossing the memories on Metal5 and
+# above; the memories' signal pins are on Metal2 at their edges, and the
+# supply grid is already built. (Specification, section 7.3.)
+set metal4 [[ord::get_db_tech] findLayer Metal4]
+set memory_obstructions 0
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+        set box [$inst getBBox]
+        odb::dbObstruction_create $block $metal4 [$box xMin] [$box yMin] [$box xMax] [$box yMax]
+        incr memory_obstructions
+    }
+}
+puts "placement.tcl: Metal4 obstructions over $memory_obstructions memories"
+
 # ---------------------------------------------------------------- channel rows
 # The rows of a memory's half of the shared channel, nearest the pins first,
 # each with its distance from the pins.
