@@ -57,13 +57,22 @@ is `make signoff` on a clean clone of cd35054 (`runs/fourth_run.rst`),
 
 ## RTL freeze
 
-The RTL was frozen at commit de8813d, and the outline with it. Two changes
-followed, each from a report: every memory got its own interface
-registers (run signoff_second measured 365 fF on the memories' read data
-and 4.1 ns slews on their write data), and a select stage after the tap
-capture (the bank select was the worst path at global route of the new
-floorplan). Both are bit-exact to the model; the second adds one cycle of
-latency (specification, sections 3.2, 3.9 and 6.1).
+The RTL was frozen at commit de8813d, and the outline with it. Four changes
+followed, each from a report:
+
+- every memory got its own interface registers (run signoff_second measured
+  365 fF on the memories' read data and 4.1 ns slews on their write data);
+- a select stage after the tap capture (the bank select was the worst path
+  at global route of the paired floorplan), one cycle of latency;
+- the input buffer's head holds its channel also as 48 decoded select bits
+  (200 of the 207 setup misses of run signoff_fourth started at its channel
+  register, about 1.0 ns of each in the decoder and its fanout);
+- the pair evaluator stores no constant bits of its compressor rows
+  (synthesis had removed 21 such registers, and the rtl check then found 13
+  registers differing from the RTL).
+
+All are bit-exact to the model (specification, sections 3.2, 3.5, 3.9,
+3.10 and 6.1).
 
 ## What is closed and what is open
 
