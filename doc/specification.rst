@@ -782,10 +782,12 @@ The tree builder balances gated branches against free ones only coarsely:
 in run signoff_fourth the ``clk`` register leaves spread over 0.553 ns once
 routed, the pair evaluator's earliest 0.28 ns under the mean. After the tree
 is built, the registers of each leaf net whose mean latency lies more than
-0.30 ns under the 99th percentile of the register latencies move to a
-chain of buffers hung on that net, so that nothing else on the net is
-delayed. Taken from the latest leaf instead, the floor fell near the mean
-in trial fifth_c, and 662 leaf nets took 1,471 buffers
+0.30 ns under the latest register leaf move to a chain of buffers hung on
+that net, so that nothing else on the net is delayed. The number of
+chains follows the spread that the tree builder leaves: 184 leaf nets took
+196 buffers in trial fifth_a and 662 took 1,471 in run fifth_c. The repair
+on the routed database sizes the last buffer of each chain up to
+``sg13g2_buf_8`` (section 7.5)
 (``flow/clock_skew.tcl``). This comes before the macro branch and the AXI
 root chain are sized, since both follow the mean register latency.
 

@@ -8,9 +8,9 @@
 # leaves spread over 0.553 ns on the extracted parasitics, the pair
 # evaluator's earliest by 0.28 ns under the mean (specification, section
 # 7.4). The registers of each leaf net whose registers' mean latency lies
-# more than skew_goal under the 99th percentile of the register latencies
-# move to a chain of buffers hung on that net, sized from an assumed delay
-# of a stage, and the measure is taken again after each round.
+# more than skew_goal under the latest register leaf move to a chain of
+# buffers hung on that net, sized from an assumed delay of a stage, and the
+# measure is taken again after each round.
 
 set skew_goal     0.30
 set skew_master   [[ord::get_db] findMaster sg13g2_buf_4]
@@ -18,21 +18,21 @@ set skew_rounds   3
 set skew_added    0
 
 # Mean slow-corner latency of the registers on each clk leaf net, in ns,
-# and the 99th percentile of the register latencies. The register clock
-# pins of each leaf net are left in ::leaf_pins.
+# and the latest register latency. The register clock pins of each leaf
+# net are left in ::leaf_pins.
 proc clk_leaf_nets {} {
     set_propagated_clock [all_clocks]
     estimate_parasitics -placement
     set sums [dict create]
     set ::leaf_pins [dict create]
-    set all_latencies {}
+    set latest 0.0
     dict for {pin corners} [dict get [::clock_arrival::latencies] clk] {
         set inst [sta::sta_to_db_inst [$pin instance]]
         if {[[$inst getMaster] isBlock]} {
             continue
         }
         set latency [expr {[dict get $corners slow] * 1e9}]
-        lappend all_latencies $latency
+        set latest [expr {max($latest, $latency)}]
         set iterm [$inst findITerm [get_property $pin lib_pin_name]]
         set net [$iterm getNet]
         dict lappend ::leaf_pins [$net getName] $iterm
@@ -49,11 +49,6 @@ proc clk_leaf_nets {} {
         lassign $entry sum count
         dict set means $name [expr {$sum / $count}]
     }
-    # The reference is the 99th percentile of the register latencies, not
-    # the latest: in trial fifth_c the latest leaf (2.924 ns) set the floor
-    # at 2.624 ns, and 662 leaf nets took 1,471 buffers.
-    set sorted [lsort -real $all_latencies]
-    set latest [lindex $sorted [expr {int(0.99 * ([llength $sorted] - 1))}]]
     return [list $means $latest]
 }
 
@@ -98,7 +93,7 @@ for {set round 0} {$round < $skew_rounds} {incr round} {
             $pin connect $net
         }
     }
-    puts $report [format "%-34s %3d leaf nets under %.3f ns (99th percentile %.3f ns), %d buffers in all" \
+    puts $report [format "%-34s %3d leaf nets under %.3f ns (latest %.3f ns), %d buffers in all" \
         "skew round $round" $early $floor $latest $skew_added]
     if {$early == 0} {
         break
@@ -113,5 +108,5 @@ set earliest $latest
 dict for {name mean} $means {
     set earliest [expr {min($earliest, $mean)}]
 }
-puts $report [format "%-34s %8.3f ns (earliest leaf net %.3f ns to 99th percentile %.3f ns)" \
-    "clk leaf means after trim" [expr {$latest - $earliest}] $earliest $latest]
+puts $report [format "%-34s %8.3f ns (leaf net means %.3f to %.3f ns)" \
+    "clk leaf spread after trim" [expr {$latest - $earliest}] $earliest $latest]

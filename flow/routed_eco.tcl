@@ -74,8 +74,36 @@ foreach inst [$block getInsts] {
     set master_before([$inst getName]) [[$inst getMaster] getName]
 }
 
+# The last buffer of each register skew chain (flow/clock_skew.tcl) is a
+# sg13g2_buf_4 at the centre of up to 8 registers; in run fifth_c one of
+# them drove its six registers with a clock pin slew of 164.7 ps at the
+# typical corner, against the 150 ps limit. Each such buffer becomes a
+# sg13g2_buf_8 here, and is legalized with the other changed cells.
+set skew_master [[ord::get_db] findMaster sg13g2_buf_8]
+set skew_sized 0
+foreach inst [$block getInsts] {
+    if {![string match clk_skew_* [$inst getName]] || [[$inst getMaster] getName] ne "sg13g2_buf_4"} {
+        continue
+    }
+    set drives_registers 0
+    foreach load [[[$inst findITerm X] getNet] getITerms] {
+        if {[$load isInputSignal] && ![regexp {^sg13g2_buf_} [[[$load getInst] getMaster] getName]]} {
+            set drives_registers 1
+        }
+    }
+    if {$drives_registers} {
+        $inst swapMaster $skew_master
+        incr skew_sized
+    }
+}
+puts "routed_eco: $skew_sized last buffers of skew chains sized to sg13g2_buf_8"
+
+# Electrical repair aims 15% inside the slew and capacitance limits: on the
+# extracted parasitics of run fifth_c it left 10 slew and 4 capacitance
+# pins over at sign-off, all within 13% of their limits, where its own
+# view had found only 4 and 3.
 global_route -start_incremental
-repair_design -verbose
+repair_design -slew_margin 15 -cap_margin 15 -verbose
 repair_timing -setup -setup_margin 0.0 -sequence sizeup,swap \
     -repair_tns 100 -max_iterations $::env(ECO_SETUP_ITERATIONS) -verbose
 repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -allow_setup_violations -verbose
@@ -128,9 +156,13 @@ filler_placement $::env(FILL_CELLS)
 global_connect
 check_placement
 
+# The database is written before the extraction, which drops the router's
+# patches: in run fifth_c, written after it, sign-off found 9,476 Metal2
+# to Metal4 minimum-area violations, 9 Metal2 spacing violations and 4
+# M2.b markers where the router had reported none.
+orfs_write_db  $::env(RESULTS_DIR)/5_4_eco.odb
+orfs_write_sdc $::env(RESULTS_DIR)/5_4_eco.sdc
+
 # ---------------------------------------------------------------- after
 extract_and_load after
 report_state "extracted parasitics after the repair"
-
-orfs_write_db  $::env(RESULTS_DIR)/5_4_eco.odb
-orfs_write_sdc $::env(RESULTS_DIR)/5_4_eco.sdc

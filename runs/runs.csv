@@ -32,3 +32,8 @@ signoff_third,1,final,-1.715,-323,-0.105,0 (global),2732 DRC markers; 23 router 
 views_pairs,1,views,not run,not run,not run,not run,not run,not run,not run,15d0b5f views on the floorplan_pairs databases (placement parasitics),third_run.rst
 views_third,1,views,not run,not run,not run,not run,not run,not run,not run,15d0b5f views on the signoff_third database (make views-files views-check views-check-fault),third_run.rst
 signoff_fourth,1,final,-0.762,-15.4,-0.274,0 (global),0,925845,61089,cd35054 clean clone (make signoff),fourth_run.rst
+eco_first,1,eco,-0.41 (flow's extraction),-0.75,-0.23,not run,stopped (RSZ-0074),not kept,not kept,signoff_fourth database with cd35054 flow (scratch copy),routed_repair_trial.rst
+eco_second,1,eco,+0.07 (flow's extraction; -0.41 before),0.00,+0.05,not run,0 after 9 passes,not kept,not kept,signoff_fourth database with cd35054 flow and sizing-only setup repair (scratch copy),routed_repair_trial.rst
+antenna_pairs,1,route,not run,not run,not run,0 (global),653 after 8 passes (stopped),not kept,not kept,signoff_fourth global route with diode-only antenna repair (scratch copy),antenna_trial.rst
+fifth_a,1,route,-0.27,-1.37,-0.16,0 (global),167 after 11 passes (stopped),not kept,not kept,7d17e2e clean clone (make signoff; stopped in detailed route),fifth_run.rst
+fifth_b,1,route,-0.50,-2.88,-0.06,0 (global),6497 after 2 passes (stopped),not kept,not kept,9a5c2fe clean clone (make signoff; stopped in detailed route),fifth_run.rst
