@@ -37,3 +37,5 @@ eco_second,1,eco,+0.07 (flow's extraction; -0.41 before),0.00,+0.05,not run,0 af
 antenna_pairs,1,route,not run,not run,not run,0 (global),653 after 8 passes (stopped),not kept,not kept,signoff_fourth global route with diode-only antenna repair (scratch copy),antenna_trial.rst
 fifth_a,1,route,-0.27,-1.37,-0.16,0 (global),167 after 11 passes (stopped),not kept,not kept,7d17e2e clean clone (make signoff; stopped in detailed route),fifth_run.rst
 fifth_b,1,route,-0.50,-2.88,-0.06,0 (global),6497 after 2 passes (stopped),not kept,not kept,9a5c2fe clean clone (make signoff; stopped in detailed route),fifth_run.rst
+fifth_c,1,final,+0.099,0,+0.050,0 (global),9476 min-area and 9 spacing (patches dropped by the repair's extraction); 4 DRC markers,959792,63460,c2b3605 clean clone (make signoff),fifth_run.rst
+fifth_d,1,route,-0.19,-0.63,-0.03,0 (global),0 after 34 passes; stopped in the routed repair,not kept,not kept,eef8d90 clean clone (make signoff; stopped),fifth_run.rst

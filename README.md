@@ -160,15 +160,15 @@ checks failing on a planted fault. `doc/integration.rst` holds the notes
 for the top level.
 
 Other targets: `make cells` (cell counts at one, two and three lanes),
-`make cts`, `make grt`, `make route`, `make eco`. Two repairs are built in
-but off by default, because the detailed router did not converge after
-either on the earlier floorplan: `GRT_ANTENNAS=1` (antenna repair on the
-global routes) and `ROUTED_ECO=1` (repair on the extracted parasitics of
-the detailed route, then a new detailed route). Detailed routing stops
-after 20 passes and the run goes on to sign-off with any violations
-listed. `FLOW_CORES` sets the thread count (8 by default); on the earlier
-floorplan a clean clone gave the same sign-off figures at 6 threads as the
-working checkout at 8 and 14.
+`make cts`, `make grt`, `make route`, `make eco`. The repair on the
+extracted parasitics of the detailed route, followed by a new detailed
+route, is part of the default run (`ROUTED_ECO=1`); `ROUTED_ECO=0` takes
+the final stage from the first detailed route. Antenna repair on the
+global routes is built in but off (`GRT_ANTENNAS=1`), because the detailed
+router did not converge after it in four attempts
+(`runs/antenna_trial.rst`). Detailed routing stops after 40 passes and the
+run goes on to sign-off with any violations listed. `FLOW_CORES` sets the
+thread count (8 by default); runs repeat exactly only at a fixed count.
 
 ## Documents
 
