@@ -244,7 +244,8 @@ and the placed picture of the clean run of 75698cd.
        against 0.8 to 1.3 ns, 0.13 to 0.20 ns under the tree's estimate.
        Run signoff_fourth, aimed at 1.15 ns, read 1.01 to 1.03 ns at four
        macros and 0.73 and 0.76 ns at the two at the far end of the
-       branch's spine (FR-2)
+       branch's spine (FR-2). Closed in run signoff_fifth: with the branch
+       in one leg a macro, all six 0.842 to 0.967 ns ahead, hold met
    * - C-4
      - The clock trees were not balanced: routed ``clk`` skew 2.478 ns, the
        rounder's hold branch at 4.77 ns, clock pin slew 418.5 ps against
@@ -256,7 +257,9 @@ and the placed picture of the clean run of 75698cd.
        (specification, section 7.4).
      - Run signoff_third: clock pin slew 140.0 ps and port register skew
        0.173 ns, both pass; register skew 0.871 ns on the clock report,
-       open. Run signoff_fourth: 123.5 ps, 0.244 ns and 0.553 ns
+       open. Run signoff_fourth: 123.5 ps, 0.244 ns and 0.553 ns. Run
+       signoff_fifth, with the skew trim: 92.2 ps, 0.167 ns and 0.509 ns;
+       the register skew stays open
    * - C-5
      - Global route left 87 to 94 overflows to the detailed router, and the
        detailed routes came out far longer than the global routes, which
@@ -279,7 +282,9 @@ and the placed picture of the clean run of 75698cd.
      - medium
      - Open. Antenna repair on the global routes with diodes is to be
        tried again now that the channels hold only interface registers.
-     - Run signoff_third: 168 nets, was 284
+     - Run signoff_third: 168 nets, was 284. Diodes on the global routes
+       of the paired floorplan (trial antenna_pairs) stalled the router at
+       about 650 Metal4 shorts; open, 157 nets in run signoff_fifth
    * - C-7
      - The detailed route of run signoff_second was made in a scratch
        folder and copied into the build.
@@ -304,11 +309,10 @@ and the placed picture of the clean run of 75698cd.
        some over the kernel memories. The lead came out at 0.650 ns
        against 0.80 ns, and the routed chain may arrive later still.
      - high
-     - Partly closed. The length is now corrected until the lead is within
-       one stage of its target (1.020 ns, then 0.994 ns after repair, in
-       run signoff_third). Measuring each macro against its own registers
-       and routing the chain up the west strip are not done.
-     - Clock report of run signoff_third
+     - Closed. The chain runs up the west edge of the macro block to a
+       hub, and each macro has its own leg with the same number of buffers
+       and no net over about 300 um (specification, section 7.4).
+     - Clock report of run signoff_fifth: 0.842 to 0.967 ns
    * - FR-3
      - One stall register near the result buffer drives 48 clock-gate
        enables and the memory enables up to 1.4 mm away, and a gate's
@@ -316,11 +320,11 @@ and the placed picture of the clean run of 75698cd.
        floorplan_gates the stall to a pair evaluator gate read -0.298 ns
        at global route.
      - high
-     - Open. Copies of the ready register fed from ``res_ready``, one by
-       each cluster of gates, are the proposed fix; they add port
-       registers, whose clock arrival sign-off holds within 300 ps of the
-       mean.
-     - Setup of run signoff_third
+     - Closed without copies of the ready register: with the parasitics
+       of sign-off in every stage and the repair on the routed database,
+       the stall paths meet setup (-0.130 ns in run signoff_fourth, met in
+       run signoff_fifth).
+     - Setup of run signoff_fifth (+0.111 ns)
    * - FR-4
      - The Gram memory stood MX with its pins facing north into the third
        channel, while its only engine reader, the pair evaluator, lies

@@ -120,3 +120,64 @@ the detailed router reached no violation at its 34th pass. It was stopped
 in the repair's reroute to free its threads, and the trim's reference went
 back to the latest leaf, so that run fifth_c's clone could redo only the
 routed repair (4581a62).
+
+4 Run of record: signoff_fifth
+------------------------------
+
+Run fifth_c's clone took commit 4581a62, which changed only the repair on
+the routed database (database written before its extraction, the skew
+chains' last buffers sized to ``sg13g2_buf_8``, electrical repair 15%
+inside the limits) and put the skew trim's reference back to the latest
+leaf as in c2b3605. ``make signoff FLOW_CORES=8 SIGNOFF_ARGS=--record`` in
+that clone found every earlier stage's inputs unchanged by content and
+redid the repair, the final stage, the own checks and sign-off, in 60
+minutes. Its pending rows were those of commit 71b508b.
+
+The repair read setup -0.24 ns and hold -0.02 ns on its extraction, sized
+662 chain buffers, repaired 34 nets for slew and capacitance, sized 2
+gates for setup and inserted 105 hold buffers; 784 cells were free in
+legalization. The reroute of all signal nets reached no violation at its
+fourteenth pass.
+
+Verdict: SIGNOFF OPEN, 26 passed; open antenna and electrical, each on its
+pending row. Routing, DRC, LVS, rtl, slack and clocks pass.
+
+============================  ==============  ==============  ==============
+Figure (sign-off)             signoff_fourth  fifth_c         signoff_fifth
+============================  ==============  ==============  ==============
+Setup WNS, slow               -0.762 ns       +0.099 ns       +0.111 ns
+Setup WNS, typical            +2.336 ns       +2.348 ns       +2.325 ns
+Hold WNS, slow                -0.274 ns       +0.050 ns       +0.049 ns
+Hold WNS, typical             -0.177 ns       +0.075 ns       +0.078 ns
+Hold WNS, fast                -0.106 ns       +0.048 ns       +0.047 ns
+Clock pin slew, typical       123.5 ps        164.7 ps        92.2 ps
+Port register skew            0.244 ns        0.185 ns        0.167 ns
+Slew pins over, slow          47              10              10
+Capacitance pins over, slow   14              4               2
+Antenna nets                  178             155             157
+Router violations             0               9,485           0
+DRC markers                   0               4               0
+Placed cells                  61,089          63,460          63,506
+Power on the workload         65.2 mW         73.2 mW         75.7 mW
+Clock power                   28.9 mW         36.5 mW         39.0 mW
+Static IR drop, VDD           0.17%           0.19%           0.17%
+============================  ==============  ==============  ==============
+
+Own checks: scan flush of the 8 chains (743 flops each), four-state reset
+and stall freeze on the final netlist pass, each with its fault seen. The
+clock report fails on register skew alone: 0.509 ns against 0.40 ns (min
+2.318, mean 2.542, max 2.827 ns), with the six macro clocks 0.842 to
+0.967 ns ahead. The clock power rose by about 10 mW with the 1,471 skew
+buffers and the buffers at the chains' ends.
+
+Run views_fifth then ran ``make views``, ``make views-check`` and ``make
+views-check-fault`` on this database in the same clone (71b508b, 8
+minutes at 4 threads): every view written, the LEF, pin order and all six
+Liberty checks pass, and each fails on its planted fault. The pin order
+equals runs/berneray_mme.pins.
+
+5 Not run
+---------
+
+A release run (``signoff run --release``) and ``make signoff`` on a fresh
+clone of the final commit were not made in this round.

@@ -39,3 +39,5 @@ fifth_a,1,route,-0.27,-1.37,-0.16,0 (global),167 after 11 passes (stopped),not k
 fifth_b,1,route,-0.50,-2.88,-0.06,0 (global),6497 after 2 passes (stopped),not kept,not kept,9a5c2fe clean clone (make signoff; stopped in detailed route),fifth_run.rst
 fifth_c,1,final,+0.099,0,+0.050,0 (global),9476 min-area and 9 spacing (patches dropped by the repair's extraction); 4 DRC markers,959792,63460,c2b3605 clean clone (make signoff),fifth_run.rst
 fifth_d,1,route,-0.19,-0.63,-0.03,0 (global),0 after 34 passes; stopped in the routed repair,not kept,not kept,eef8d90 clean clone (make signoff; stopped),fifth_run.rst
+signoff_fifth,1,final,+0.111,0,+0.049,0 (global),0,966549,63506,c2b3605 clean clone (make signoff) then 4581a62 in the same clone (make signoff redid the routed repair onward),fifth_run.rst
+views_fifth,1,views,not run,not run,not run,not run,not run,not run,not run,71b508b make views views-check views-check-fault on the signoff_fifth database,fifth_run.rst

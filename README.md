@@ -12,48 +12,56 @@ register port on the south edge.
 
 <img src="runs/routed.png" alt="Routed layout" width="300">
 
-The block is **not signed off**. The six memories stand in three
+The block is **not signed off**. Run `signoff_fifth` ended SIGNOFF OPEN
+with 26 checks passed: routing, DRC, LVS, rtl, slack (setup +0.111 ns and
+hold +0.049 ns at the slow corner) and the clock checks pass, and two items
+stay open on their pending rows, antenna (157 nets) and electrical (10
+slew and 2 capacitance pins). The project's clock report also fails on
+register skew, 0.509 ns against 0.40 ns. The six memories stand in three
 face-to-face pairs in the north-east corner, each memory with its own
 interface registers at its pins (specification, sections 6.1 and 7.2).
-Run `signoff_fourth`, a clean clone of cd35054 taken through
-`make signoff` in 56 minutes, ended SIGNOFF OPEN with 24 checks passed:
-routing, DRC, LVS and the clock checks are clean, setup at the slow corner
-is -0.762 ns (was -5.200 ns on the earlier floorplan), and slack,
-electrical, antenna and rtl remain open (`runs/fourth_run.rst`).
+
+Run `signoff_fifth` is a clean clone of c2b3605 taken through
+`make signoff`, then, after commit 4581a62 changed the repair on the routed
+database, `make signoff` again in the same clone, which redid that repair,
+the final stage, the own checks and sign-off with every earlier stage's
+inputs unchanged (`runs/fifth_run.rst`). Its flow equals that of the
+current commit; no fresh clone of the current commit has been taken
+through `make signoff`, and release 1.0 has not been made.
 
 ## Targets and results
 
-Each figure names the run and commit that produced it. Run `signoff_fourth`
-is `make signoff` on a clean clone of cd35054 (`runs/fourth_run.rst`),
-`signoff_third` the one before it (562f033, `runs/third_run.rst`), and
+Each figure names its run. Run `signoff_fifth` is described above
+(commits c2b3605 and 4581a62, `runs/fifth_run.rst`); `signoff_fourth` is
+`make signoff` on a clean clone of cd35054 (`runs/fourth_run.rst`), and
 `signoff_second` the last run of the earlier floorplan.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Setup, slow corner | 7.30 ns, slack not negative | -0.762 ns, 207 of 12,395 endpoints, TNS -15.4 ns (was -5.200 ns in signoff_second) | signoff_fourth, cd35054 |
-| Setup, typical corner | not negative | +2.336 ns | signoff_fourth, cd35054 |
-| Hold, 50 ps uncertainty | not negative at every corner | -0.274 ns slow, -0.177 ns typical, -0.106 ns fast, about 130 memory pins | signoff_fourth, cd35054 |
-| Placed timing | no worse than -0.37 ns | +0.286 ns, ideal clocks | signoff_fourth, cd35054 |
-| Clock pin slew | 150 ps at typical | 123.5 ps | signoff_fourth, cd35054 |
-| Port register skew | 300 ps of the mean | 0.244 ns | signoff_fourth, cd35054 |
-| Register skew of `clk` | 0.40 ns (specification, section 7.4) | 0.553 ns on the extracted parasitics | clock report, signoff_fourth |
-| Macro clock lead | 0.8 to 1.3 ns | 0.734 to 1.030 ns | clock report, signoff_fourth |
-| Die area | at most 2,354,100 um2 | 2,354,055 um2 (1,218.72 x 1,931.58 um) | signoff_fourth, cd35054 |
-| Cells | 66,000 at most | 61,089 placed (55,378 at synthesis) | signoff_fourth, cd35054 |
-| Epoch of 48 channels | at most 49,320 cycles (360 us) | 49,205 cycles | signoff_fourth (bench) |
-| First read to result | at most 1,120 cycles | 1,077 cycles | signoff_fourth (bench) |
-| Bit-exact to the model | every result of the workload | all nine bench runs pass on RTL and final netlist | signoff_fourth (bench, gatesim) |
-| Stall freezes every pipeline register | the cycle after the registered ready falls | 201 registers and 6 memory outputs, no violation | own checks, signoff_third and signoff_fourth |
-| Coverage | 90% of lines and branches | 100% and 100% | signoff_fourth |
-| Mutants | 85% of 30, 70% of 20 in control | 30 of 30, 20 of 20 | signoff_fourth |
-| Static IR drop | 3% per rail | 0.17% VDD, 0.14% VSS at 65.2 mW on the workload | signoff_fourth, cd35054 |
-| Routing | no router violation | 0 | signoff_fourth, cd35054 |
-| DRC, LVS | clean | clean | signoff_fourth, cd35054 |
-| Slew, capacitance | Liberty and SDC limits | 47 slew and 14 capacitance pins over at slow | signoff_fourth, cd35054 |
-| Antenna | no violation | 178 nets (284 in signoff_second) | signoff_fourth, cd35054 |
-| RTL against the final netlist | every register | 13 pair evaluator registers differ from matching start states | signoff_fourth, cd35054 |
-| Scan | 8 chains balanced within one flop | 737 to 739 flops, flushed on the final netlist | own checks, signoff_fourth |
-| Hand-off views | every view, each check passing | all views made, LEF, pin order and Liberty checks pass, each fails on its fault | views_third, on the database of signoff_third |
+| Setup, slow corner | 7.30 ns, slack not negative | +0.111 ns (was -0.762 ns in signoff_fourth, -5.200 ns in signoff_second) | signoff_fifth |
+| Setup, typical corner | not negative | +2.325 ns | signoff_fifth |
+| Hold, 50 ps uncertainty | not negative at every corner | +0.049 ns slow, +0.078 ns typical, +0.047 ns fast | signoff_fifth |
+| Placed timing | no worse than -0.37 ns | +0.373 ns, ideal clocks | signoff_fifth |
+| Clock pin slew | 150 ps at typical | 92.2 ps | signoff_fifth |
+| Port register skew | 300 ps of the mean | 0.167 ns | signoff_fifth |
+| Register skew of `clk` | 0.40 ns (specification, section 7.4) | 0.509 ns on the extracted parasitics (not met) | clock report, signoff_fifth |
+| Macro clock lead | 0.8 to 1.3 ns | 0.842 to 0.967 ns | clock report, signoff_fifth |
+| Die area | at most 2,354,100 um2 | 2,354,055 um2 (1,218.72 x 1,931.58 um) | signoff_fifth |
+| Cells | 66,000 at most | 63,506 placed (55,513 at synthesis) | signoff_fifth |
+| Epoch of 48 channels | at most 49,320 cycles (360 us) | 49,205 cycles | signoff_fifth (bench) |
+| First read to result | at most 1,120 cycles | 1,077 cycles | signoff_fifth (bench) |
+| Bit-exact to the model | every result of the workload | all nine bench runs pass on RTL and final netlist | signoff_fifth (bench, gatesim) |
+| Stall freezes every pipeline register | the cycle after the registered ready falls | passes on the RTL and the final netlist | own checks, signoff_fifth |
+| Coverage | 90% of lines and branches | 100% and 100% | signoff_fifth |
+| Mutants | 85% of 30, 70% of 20 in control | all caught | signoff_fifth |
+| Static IR drop | 3% per rail | 0.17% at 75.7 mW on the workload | signoff_fifth |
+| Routing | no router violation | 0 | signoff_fifth |
+| DRC, LVS | clean | clean | signoff_fifth |
+| RTL against the final netlist | every register | every register proved equal | signoff_fifth |
+| Slew, capacitance | Liberty and SDC limits | 10 slew and 2 capacitance pins over at slow (not met) | signoff_fifth |
+| Antenna | no violation | 157 nets (not met) | signoff_fifth |
+| Scan | 8 chains balanced within one flop | 743 flops each, flushed on the final netlist | own checks, signoff_fifth |
+| Hand-off views | every view, each check passing | all views made, LEF, pin order and six Liberty checks pass, each fails on its fault | views_fifth, on the database of signoff_fifth |
 
 ## RTL freeze
 
@@ -80,34 +88,29 @@ Closed: the specification, interface and review table; the reference model
 and its cases; the RTL; the testbench (nine runs) with 100% line and branch
 coverage and all mutants caught; the stall-freeze test; the constraints of
 both modes; the flow from synthesis to GDS made by `make` alone, with a
-clean detailed route, DRC and LVS; the clock pin slew and port register
-skew; the project's own floorplan, scan flush,
-four-state reset and stall-freeze checks, each seen to fail on a planted
-fault; the hand-off views and their checks (`make views`).
+clean detailed route, DRC and LVS; setup and hold at every corner in both
+modes; the rtl comparison; the clock pin slew, port register skew and the
+macro clock lead; the project's own floorplan, scan flush, four-state reset
+and stall-freeze checks, each seen to fail on a planted fault; the hand-off
+views and their checks (`make views`).
 
 Open, each in `signoff/pending` with its figure:
 
-- Slack. Setup -0.762 ns inside the vector input, on the enable of the
-  clock gate of tap bank 2's port registers, whose clock arrives about
-  1 ns before its leaves (review finding FR-3). Hold misses on the BOC
-  kernel's and the Gram memory's mask and data pins, whose clocks came out
-  0.73 to 0.76 ns ahead against 1.0 ns, because their leaf buffers hang on
-  the far end of the macro branch's spine (FR-2).
-- Electrical. 47 slew and 14 capacitance pins, and four scan inputs without
-  a port buffer. The repair on the routed database (`ROUTED_ECO=1`) is built
-  but not yet part of the run.
-- Antenna. 178 nets; repair on the global routes (`GRT_ANTENNAS=1`) is built
-  but not yet part of the run.
-- RTL. The rtl check finds 13 registers of the pair evaluator that differ
-  from the RTL from matching start states, most likely only before their
-  first load, since synthesis dropped registers whose next state is
-  constant; that is not proved.
-- Clock report. Register skew 0.553 ns against 0.40 ns, and two macro
-  clocks 0.73 and 0.76 ns ahead against 0.8 ns.
+- Antenna. 157 nets over the kit's ratios. Four antenna repairs (after the
+  detailed route; on the global routes with jumpers; with diodes on the
+  earlier floorplan; with diodes on this one) each left the detailed router
+  far from converging, the last with Metal4 shorts against the memories'
+  supply pins (`runs/antenna_trial.rst`).
+- Electrical. 10 slew pins on one engine net (2.867 ns against 2.507 ns)
+  and 2 capacitance pins (329.8 fF against 300 fF, 612.1 fF against
+  600 fF). The repair on the routed database cannot buffer a net on
+  extracted parasitics, and its sizing did not reach these.
+- Clock report (own check). Register skew 0.509 ns against 0.40 ns. Clock
+  gates at their registers and a skew trim of 1,471 buffers each missed
+  it; the trim also raised the clock power by about 10 mW.
 
-The hand-off views of record were made from the database of
-`signoff_third` (run `views_third`) and not yet from that of
-`signoff_fourth`.
+Release 1.0 has not been made: a release run and a fresh clone of the
+final commit through `make signoff` did not fit this session.
 
 The block is flat, so flat timing across levels does not apply. The kit's
 extra DRC rules are left out, as a release run of a block over 10,000 cells
@@ -135,7 +138,8 @@ placed database, holds the placed design to the floorplan and scan targets
 (`make check-floorplan`, and `make check-floorplan-fault`, which must see
 that check fail on an altered database), and runs the scan flush and the
 four-state reset simulation on the placed database with their planted
-faults. A clean clone of cd35054 took about 16 minutes at 3 threads.
+faults. A clean clone of 4581a62 with an empty HOME took 16 minutes at the
+default 8 threads.
 
 `make signoff` rebuilds from a clean checkout to GDS (`make final`), runs the
 project's own checks on the final database and netlist (`make own-checks`:
