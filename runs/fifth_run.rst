@@ -176,8 +176,22 @@ minutes at 4 threads): every view written, the LEF, pin order and all six
 Liberty checks pass, and each fails on its planted fault. The pin order
 equals runs/berneray_mme.pins.
 
-5 Not run
+5 Release bars, as a check (release_check)
+-------------------------------------------
+
+``signoff run signoff/berneray_mme.toml --release --out
+build/signoff-release`` on the database of run signoff_fifth, in its clone
+at 71b508b, 12 minutes. It printed: SIGNOFF FAIL berneray_mme (not signed
+off): 26 passed; failed: antenna, electrical, record; not applicable:
+lock, frozen, rebuilt, levels, faults. Under the release bars the pending
+rows do not hold antenna and electrical open, and the check record failed
+because that clone's runs/signoff.csv still held run signoff_fourth's
+figures (cell area, hold slack and power differ); runs/signoff.csv now
+holds signoff_fifth's. This is not release 1.0: it was not made from a
+fresh clone of a release commit.
+
+6 Not run
 ---------
 
-A release run (``signoff run --release``) and ``make signoff`` on a fresh
-clone of the final commit were not made in this round.
+``make signoff`` on a fresh clone of the final commit, and release 1.0,
+were not made in this round.

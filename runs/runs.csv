@@ -41,3 +41,4 @@ fifth_c,1,final,+0.099,0,+0.050,0 (global),9476 min-area and 9 spacing (patches 
 fifth_d,1,route,-0.19,-0.63,-0.03,0 (global),0 after 34 passes; stopped in the routed repair,not kept,not kept,eef8d90 clean clone (make signoff; stopped),fifth_run.rst
 signoff_fifth,1,final,+0.111,0,+0.049,0 (global),0,966549,63506,c2b3605 clean clone (make signoff) then 4581a62 in the same clone (make signoff redid the routed repair onward),fifth_run.rst
 views_fifth,1,views,not run,not run,not run,not run,not run,not run,not run,71b508b make views views-check views-check-fault on the signoff_fifth database,fifth_run.rst
+release_check,1,signoff,+0.111,0,+0.047,not run,0,966549,63506,signoff --release on the signoff_fifth database in its clone at 71b508b (SIGNOFF FAIL: antenna electrical record),fifth_run.rst
