@@ -863,15 +863,32 @@ the routed database extracts with the same via resistances and scales the
 capacitance of each corner in the same way.
 
 The global route step repairs slew, capacitance, setup and hold on the
-global routes' parasitics and routes the block again. After the detailed
-route, the default run repairs on the extracted parasitics at the slow and
-fast corners, by gate sizing and pin swaps for setup (the resizer cannot
-buffer a net whose parasitics are extracted) and buffers for slew,
-capacitance and hold, and routes the block again on the updated global
-routes (``ROUTED_ECO = 1``). Antenna repair on the global routes, with
-layer jumpers and diodes at a 30% margin on the kit's ratios, is built in
-but not part of the default run (``GRT_ANTENNAS = 1``), because it has not
-yet led to a detailed route without violations.
+global routes' parasitics and routes the block again. Slew and capacitance
+are repaired there 25% inside their limits, because the step after the
+detailed route cannot buffer: in run signoff_fifth a sg13g2_nand3_1 with a
+300 um net that had passed at global route reached 2.867 ns of slew on the
+extracted parasitics (limit 2.507 ns, 14% over), and two nets ended 10% and
+2% over their capacitance limits. After the detailed route, the default run
+repairs on the extracted parasitics at the slow and fast corners, by gate
+sizing and pin swaps for setup (the resizer cannot buffer a net whose
+parasitics are extracted) and buffers for slew, capacitance and hold, and
+routes the block again on the updated global routes (``ROUTED_ECO = 1``).
+
+Antennas are repaired in the same step, with diodes. The kit allows a
+cumulative metal-to-gate area ratio of 200, and 3,200 and more once a
+diffusion of 0.16 um2 or more is on the net, so one sg13g2_antennanp
+(2.02 um2) beside a gate clears that gate on every layer. The repair puts
+one beside each gate that the detailed route left over the ratio, ahead of
+the whole reroute, and then, for at most two rounds, beside each gate that
+the reroute left over, with only the nets that gained a diode routed again
+(``flow/eco_antennas.tcl``). Diodes go in by script because the stock
+repair's own legalization failed on all 328 of its diodes on run
+signoff_fifth's database, and after the detailed route because the
+repairs on the global routes (jumpers and diodes, then diodes alone) each
+left the detailed router far from converging, at Metal4 shorts with the
+memories' supply pins before those were obstructed (section 7.3). The
+repair on the global routes is still built in (``GRT_ANTENNAS = 1``) but
+is not part of the default run.
 
 8 Size
 ======

@@ -31,7 +31,7 @@ PLACE_INPUTS     = flow/placement.tcl flow/memory_ports.tcl flow/after_global_pl
                    flow/placed_repair.tcl flow/placed_timing.tcl flow/placed_picture.tcl flow/placed_picture.py
 CTS_INPUTS       = flow/clock_tree.tcl flow/clock_skew.tcl constraints/flow_test_ports.sdc
 GRT_INPUTS       = flow/global_route.tcl flow/route_capacity.tcl flow/grt_antennas.tcl
-ECO_INPUTS       = flow/routed_eco.tcl
+ECO_INPUTS       = flow/routed_eco.tcl flow/eco_antennas.tcl
 FINAL_INPUTS     = flow/routed_picture.tcl flow/routed_picture.py
 
 # Plain fill cells only, because the kit's decap cells break rule M1.b.
@@ -50,8 +50,16 @@ GRT_ANTENNAS ?= 0
 # The repair on the routed database extracts with the kit's OpenRCX rules,
 # as sign-off does. Setup repair is bounded, since with extracted
 # parasitics it can only size gates.
+#
+# Antenna diodes go beside each gate over ECO_ANTENNA_MARGIN times the
+# kit's ratio on the detailed route, ahead of the whole reroute, and then,
+# for at most ECO_ANTENNA_ROUNDS rounds, beside each gate that the reroute
+# left over the ratio (flow/eco_antennas.tcl).
+ECO_ANTENNA_MARGIN ?= 0.5
+ECO_ANTENNA_ROUNDS ?= 2
 ECO_SETTINGS = ECO_RCX_RULES=$(PDK_ROOT)/ihp-sg13g2/libs.tech/librelane/openrcx/IHP_rcx_patterns.rules \
-               ECO_SETUP_ITERATIONS=600
+               ECO_SETUP_ITERATIONS=600 ECO_ANTENNA_MARGIN=$(ECO_ANTENNA_MARGIN) \
+               ECO_ANTENNA_ROUNDS=$(ECO_ANTENNA_ROUNDS)
 
 # ROUTED_ECO = 1 (the default) takes the final stage from the repair on the
 # routed database, 0 from the detailed route itself. On the floorplan of

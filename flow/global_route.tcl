@@ -32,7 +32,12 @@ report_wns
 # parasitics and routed again. Those nets cross the Gram memory on Metal5
 # or go round it, so setup repair may buffer them, and it stops after a
 # bounded number of iterations: what remains is a floorplan matter.
-repair_design_helper
+# Slew and capacitance are repaired 25% inside their limits: in run
+# signoff_fifth a nand3_1 whose 300 um net had passed here reached 2.867 ns
+# of slew against 2.507 on the extracted parasitics, and two nets 10% and
+# 2% over their capacitance limits, which the routed repair could only
+# size, not buffer (specification, section 7.5).
+repair_design -slew_margin 25 -cap_margin 25 -verbose
 repair_timing -setup -setup_margin 0.0 -sequence unbuffer,sizeup,swap,buffer,clone \
     -repair_tns 20 -max_iterations 400 -match_cell_footprint -verbose
 repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -allow_setup_violations \

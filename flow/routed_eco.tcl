@@ -21,6 +21,7 @@ if {![file readable $rules]} {
 }
 
 define_process_corner -ext_model_index 0 X
+source $::env(FLOW_DIR)/eco_antennas.tcl
 
 # Extracts the whole block and loads the result at every corner, with the
 # slow corner's capacitance 12% over the extraction and the fast corner's
@@ -108,6 +109,18 @@ repair_timing -setup -setup_margin 0.0 -sequence sizeup,swap \
     -repair_tns 100 -max_iterations $::env(ECO_SETUP_ITERATIONS) -verbose
 repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -allow_setup_violations -verbose
 
+# ---------------------------------------------------------------- antennas
+# A diode beside each gate whose cumulative antenna ratio on the detailed
+# route exceeds ECO_ANTENNA_MARGIN times the kit's limit
+# (flow/eco_antennas.tcl). The whole reroute below follows the same global
+# routes but not the same tracks: the margin covers gates that the new
+# detailed routes take over the limit. On run signoff_fifth's route, 188
+# gates on 157 nets were over the limit and 513 gates on 394 nets over half
+# of it.
+check_antennas -verbose -report_file $::env(REPORTS_DIR)/5_4_eco_antennas_0.rpt
+eco_antenna_diodes $::env(REPORTS_DIR)/5_4_eco_antennas_0.rpt $::env(ECO_ANTENNA_MARGIN) eco_antenna_0
+file delete $::env(REPORTS_DIR)/5_4_eco_antennas_0.rpt
+
 # Cells that the repair left as they were are locked while the new and
 # resized ones are legalized around them.
 set locked {}
@@ -151,6 +164,44 @@ detailed_route {*}$route_args
 if {![design_is_routed]} {
     error "routed_eco: the design has unrouted nets after the repair"
 }
+
+# ---------------------------------------------------------------- antennas again
+# Gates still over the antenna ratios after the reroute get a diode each,
+# legalized with every other cell locked, and only the nets that gained a
+# diode are routed again, for at most ECO_ANTENNA_ROUNDS rounds.
+for {set round 1} {$round <= $::env(ECO_ANTENNA_ROUNDS)} {incr round} {
+    set report $::env(REPORTS_DIR)/5_4_eco_antennas_$round.rpt
+    if {[check_antennas -report_file $report] == 0} {
+        break
+    }
+    global_route -start_incremental
+    set touched [eco_antenna_diodes $report 1.0 eco_antenna_$round]
+    set locked {}
+    foreach inst [$block getInsts] {
+        if {[$inst getPlacementStatus] eq "PLACED" && ![string match eco_antenna_${round}_* [$inst getName]]} {
+            $inst setPlacementStatus LOCKED
+            lappend locked $inst
+        }
+    }
+    detailed_placement
+    foreach inst $locked {
+        $inst setPlacementStatus PLACED
+    }
+    global_connect
+    check_placement -verbose
+    global_route -end_incremental -allow_congestion
+    foreach net $touched {
+        if {[$net getWire] ne "NULL"} {
+            odb::dbWire_destroy [$net getWire]
+        }
+    }
+    detailed_route {*}$route_args
+    if {![design_is_routed]} {
+        error "routed_eco: the design has unrouted nets after antenna round $round"
+    }
+}
+set antenna_nets [check_antennas -report_file $::env(REPORTS_DIR)/5_4_eco_antennas.rpt]
+puts "routed_eco: $antenna_nets nets over the antenna ratios after the repair"
 
 filler_placement $::env(FILL_CELLS)
 global_connect
