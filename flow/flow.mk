@@ -31,7 +31,7 @@ PLACE_INPUTS     = flow/placement.tcl flow/memory_ports.tcl flow/after_global_pl
                    flow/placed_repair.tcl flow/placed_timing.tcl flow/placed_picture.tcl flow/placed_picture.py
 CTS_INPUTS       = flow/clock_tree.tcl flow/clock_skew.tcl constraints/flow_test_ports.sdc
 GRT_INPUTS       = flow/global_route.tcl flow/route_capacity.tcl flow/grt_antennas.tcl
-ECO_INPUTS       = flow/routed_eco.tcl flow/eco_antennas.tcl
+ECO_INPUTS       = flow/routed_eco.tcl flow/eco_antennas.tcl flow/eco_skew.tcl
 FINAL_INPUTS     = flow/routed_picture.tcl flow/routed_picture.py
 
 # Plain fill cells only, because the kit's decap cells break rule M1.b.
@@ -53,13 +53,24 @@ GRT_ANTENNAS ?= 0
 #
 # Antenna diodes go beside each gate over ECO_ANTENNA_MARGIN times the
 # kit's ratio on the detailed route, ahead of the whole reroute, and then,
-# for at most ECO_ANTENNA_ROUNDS rounds, beside each gate that the reroute
+# for at most ECO_ANTENNA_ROUNDS rounds while at most
+# ECO_ANTENNA_ROUND_NETS nets are left, beside each gate that the reroute
 # left over the ratio (flow/eco_antennas.tcl).
+#
+# ECO_SKEW_GOAL above 0 delays early clk branches on the extracted
+# parasitics until every register lies within the goal of the latest, where
+# the paths that they launch keep ECO_SKEW_SLACK of setup slack
+# (flow/eco_skew.tcl).
 ECO_ANTENNA_MARGIN ?= 0.5
 ECO_ANTENNA_ROUNDS ?= 2
+ECO_ANTENNA_ROUND_NETS ?= 40
+ECO_SKEW_GOAL      ?= 0
+ECO_SKEW_SLACK     ?= 0.05
 ECO_SETTINGS = ECO_RCX_RULES=$(PDK_ROOT)/ihp-sg13g2/libs.tech/librelane/openrcx/IHP_rcx_patterns.rules \
                ECO_SETUP_ITERATIONS=600 ECO_ANTENNA_MARGIN=$(ECO_ANTENNA_MARGIN) \
-               ECO_ANTENNA_ROUNDS=$(ECO_ANTENNA_ROUNDS)
+               ECO_ANTENNA_ROUNDS=$(ECO_ANTENNA_ROUNDS) ECO_ANTENNA_ROUND_NETS=$(ECO_ANTENNA_ROUND_NETS) \
+               ECO_SKEW_GOAL=$(ECO_SKEW_GOAL) \
+               ECO_SKEW_SLACK=$(ECO_SKEW_SLACK) ECO_SKEW_VERBOSE=1
 
 # ROUTED_ECO = 1 (the default) takes the final stage from the repair on the
 # routed database, 0 from the detailed route itself. On the floorplan of

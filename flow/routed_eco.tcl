@@ -62,6 +62,14 @@ proc report_state {title} {
 extract_and_load before
 report_state "extracted parasitics before the repair"
 
+# ---------------------------------------------------------------- register skew
+# Delay for early clk branches on the extracted parasitics, ahead of the
+# repair so that hold repair sees the new clock arrivals
+# (flow/eco_skew.tcl; off when ECO_SKEW_GOAL is 0).
+if {$::env(ECO_SKEW_GOAL) > 0} {
+    source $::env(FLOW_DIR)/eco_skew.tcl
+}
+
 # ---------------------------------------------------------------- repair
 # Fill cells come out so that new and resized cells find room. Setup
 # repair sizes gates and swaps pins only: with extracted parasitics the
@@ -168,10 +176,19 @@ if {![design_is_routed]} {
 # ---------------------------------------------------------------- antennas again
 # Gates still over the antenna ratios after the reroute get a diode each,
 # legalized with every other cell locked, and only the nets that gained a
-# diode are routed again, for at most ECO_ANTENNA_ROUNDS rounds.
+# diode are routed again, for at most ECO_ANTENNA_ROUNDS rounds and only
+# while at most ECO_ANTENNA_ROUND_NETS nets are left: on run
+# signoff_fifth's routed database, such a round for all 157 nets (188
+# diodes) went from 5,311 router violations to 172 over 12 passes and had
+# not converged when it was stopped (runs/antenna_trial.rst).
 for {set round 1} {$round <= $::env(ECO_ANTENNA_ROUNDS)} {incr round} {
     set report $::env(REPORTS_DIR)/5_4_eco_antennas_$round.rpt
-    if {[check_antennas -report_file $report] == 0} {
+    set left [check_antennas -report_file $report]
+    if {$left == 0} {
+        break
+    }
+    if {$left > $::env(ECO_ANTENNA_ROUND_NETS)} {
+        puts "routed_eco: $left nets over the antenna ratios, more than ECO_ANTENNA_ROUND_NETS; no further round"
         break
     }
     global_route -start_incremental
