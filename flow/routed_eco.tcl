@@ -62,14 +62,6 @@ proc report_state {title} {
 extract_and_load before
 report_state "extracted parasitics before the repair"
 
-# ---------------------------------------------------------------- register skew
-# Delay for early clk branches on the extracted parasitics, ahead of the
-# repair so that hold repair sees the new clock arrivals
-# (flow/eco_skew.tcl; off when ECO_SKEW_GOAL is 0).
-if {$::env(ECO_SKEW_GOAL) > 0} {
-    source $::env(FLOW_DIR)/eco_skew.tcl
-}
-
 # ---------------------------------------------------------------- repair
 # Fill cells come out so that new and resized cells find room. Setup
 # repair sizes gates and swaps pins only: with extracted parasitics the
@@ -81,6 +73,17 @@ remove_fillers
 array set master_before {}
 foreach inst [$block getInsts] {
     set master_before([$inst getName]) [[$inst getMaster] getName]
+}
+
+# ---------------------------------------------------------------- register skew
+# Delay for early clk branches on the extracted parasitics, ahead of the
+# repair so that hold repair sees the new clock arrivals
+# (flow/eco_skew.tcl; off when ECO_SKEW_GOAL is 0). Its buffers are new
+# cells, so they are legalized with the repair's: taken in before the list
+# of cells above, they were locked where they were put, on top of the
+# clock buffers, and legalization failed (DPL-0033) in run sixth_b.
+if {$::env(ECO_SKEW_GOAL) > 0} {
+    source $::env(FLOW_DIR)/eco_skew.tcl
 }
 
 # The last buffer of each register skew chain (flow/clock_skew.tcl) is a

@@ -79,3 +79,32 @@ the kernel and tap memories (x 600 to 1,000 um, y 1,000 to 1,300 um and
 1,500 to 1,650 um), where the memories' supply pins run upright on Metal4:
 the rerouted long nets of the vector input cross the memories there. This
 is the fourth attempt, and the antenna item stays open.
+
+Repair on the routed database (trials antenna_routed_stock and antenna_routed_round)
+------------------------------------------------------------------------------------
+
+Both start from the routed repair's database of run signoff_fifth
+(``5_4_eco.odb``, fill cells taken out), in stand-alone OpenROAD sessions
+at 8 threads. ``check_antennas`` found the 157 nets and 188 gate pins of
+sign-off's report.
+
+- antenna_routed_stock: ``repair_antennas -iterations 5 -ratio_margin 10``
+  (the stock repair, in its detailed-route mode) inserted 328 diodes and
+  then failed to legalize every one of them (DPL-0034 on 328 instances,
+  DPL-0036). In the same database a diode created by script at a gate's
+  location was legalized 2.4 um away, so the diodes of the default flow are
+  put by script (``flow/eco_antennas.tcl``).
+- antenna_routed_round: one diode by script at each of the 188 gates,
+  legalized with every other cell locked (9 s with the incremental global
+  route), the wires of the 157 nets destroyed and ``detailed_route`` run on
+  the routed database. The router went 5,311, 1,864, 1,863, 345, 289, 281,
+  279, 257, 248, 203, 182 and 172 over its first twelve passes (45 min, on
+  a machine also running two other jobs) and was stopped. Rerouting that
+  many long nets inside a finished route converges slowly, so the default
+  flow puts the diodes in ahead of the routed repair's whole reroute (which
+  converged in 14 passes in run signoff_fifth), with a margin: every gate
+  over half the kit's ratio (513 gates on 394 nets of that route), and runs
+  such a round after the reroute only while at most 40 nets are left.
+
+This is the fifth antenna repair. Its outcome in a full run is recorded in
+``runs/sixth_run.rst``.
