@@ -61,10 +61,10 @@ GRT_ANTENNAS ?= 0
 # parasitics until every register lies within the goal of the latest, where
 # the paths that they launch keep ECO_SKEW_SLACK of setup slack
 # (flow/eco_skew.tcl).
-ECO_ANTENNA_MARGIN ?= 0.5
-ECO_ANTENNA_ROUNDS ?= 2
+ECO_ANTENNA_MARGIN ?= 0.3
+ECO_ANTENNA_ROUNDS ?= 0
 ECO_ANTENNA_ROUND_NETS ?= 40
-ECO_SKEW_GOAL      ?= 0
+ECO_SKEW_GOAL      ?= 0.33
 ECO_SKEW_SLACK     ?= 0.05
 ECO_SETTINGS = ECO_RCX_RULES=$(PDK_ROOT)/ihp-sg13g2/libs.tech/librelane/openrcx/IHP_rcx_patterns.rules \
                ECO_SETUP_ITERATIONS=600 ECO_ANTENNA_MARGIN=$(ECO_ANTENNA_MARGIN) \

@@ -75,6 +75,11 @@ foreach inst [$block getInsts] {
     set master_before([$inst getName]) [[$inst getMaster] getName]
 }
 
+# Every edit from here on is taken into the incremental global route, so
+# that new and changed nets get guides: with the skew trim ahead of this
+# line, run sixth_b's detailed route left the trim's nets unrouted.
+global_route -start_incremental
+
 # ---------------------------------------------------------------- register skew
 # Delay for early clk branches on the extracted parasitics, ahead of the
 # repair so that hold repair sees the new clock arrivals
@@ -114,7 +119,6 @@ puts "routed_eco: $skew_sized last buffers of skew chains sized to sg13g2_buf_8"
 # extracted parasitics of run fifth_c it left 10 slew and 4 capacitance
 # pins over at sign-off, all within 13% of their limits, where its own
 # view had found only 4 and 3.
-global_route -start_incremental
 repair_design -slew_margin 15 -cap_margin 15 -verbose
 repair_timing -setup -setup_margin 0.0 -sequence sizeup,swap \
     -repair_tns 100 -max_iterations $::env(ECO_SETUP_ITERATIONS) -verbose
@@ -126,8 +130,11 @@ repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -allow_setup_violatio
 # (flow/eco_antennas.tcl). The whole reroute below follows the same global
 # routes but not the same tracks: the margin covers gates that the new
 # detailed routes take over the limit. On run signoff_fifth's route, 188
-# gates on 157 nets were over the limit and 513 gates on 394 nets over half
-# of it.
+# gates on 157 nets were over the limit, 513 gates on 394 nets over half
+# of it and 939 on 680 nets over 0.3 of it. In run sixth_a, with a margin
+# of 0.5, the reroute left 39 nets over the limit, and a round after it
+# for those nets stalled the router at about 120 violations, so the
+# default margin is 0.3 and no round follows (ECO_ANTENNA_ROUNDS = 0).
 check_antennas -verbose -report_file $::env(REPORTS_DIR)/5_4_eco_antennas_0.rpt
 eco_antenna_diodes $::env(REPORTS_DIR)/5_4_eco_antennas_0.rpt $::env(ECO_ANTENNA_MARGIN) eco_antenna_0
 file delete $::env(REPORTS_DIR)/5_4_eco_antennas_0.rpt
