@@ -791,6 +791,23 @@ on the routed database sizes the last buffer of each chain up to
 (``flow/clock_skew.tcl``). This comes before the macro branch and the AXI
 root chain are sized, since both follow the mean register latency.
 
+The trim works on placement estimates, and the branches move apart in
+routing: in run signoff_fifth the routed registers spread over 0.509 ns,
+with each gated branch within about 0.02 ns and the branches themselves
+between 2.32 ns (solver, CORDIC, Gram capture) and 2.83 ns (the vector
+input's tap ports). The repair on the routed database therefore trims
+again on the extracted parasitics (``flow/eco_skew.tcl``,
+``ECO_SKEW_GOAL`` of 0.33 ns). From the root down, each clock buffer or
+gate of ``clk`` is judged by the registers under it: where the earliest
+lies more than 0.33 ns under the latest register of ``clk``, a chain of
+``sg13g2_buf_4`` goes in ahead of the element's clock input, at 0.11 ns a
+stage, if at 0.13 ns a stage its latest register stays under the latest
+of ``clk``, no memory lies under it and the paths that its registers
+launch keep 0.05 ns of setup slack; otherwise its clock loads are judged
+in turn. Two rounds are made, because a chain's small input lightens its
+parent net and so moves the element's siblings earlier. The trim comes
+ahead of the hold repair, which then sees the new arrivals.
+
 The macros are taken off the ``clk`` tree before it is built and get a
 branch of their own. A chain of buffers runs from the ``clk`` pin north
 along the west edge of the macro block, 20 um off it, to a hub level with
@@ -877,11 +894,15 @@ routes the block again on the updated global routes (``ROUTED_ECO = 1``).
 Antennas are repaired in the same step, with diodes. The kit allows a
 cumulative metal-to-gate area ratio of 200, and 3,200 and more once a
 diffusion of 0.16 um2 or more is on the net, so one sg13g2_antennanp
-(2.02 um2) beside a gate clears that gate on every layer. The repair puts
-one beside each gate that the detailed route left over the ratio, ahead of
-the whole reroute, and then, for at most two rounds, beside each gate that
-the reroute left over, with only the nets that gained a diode routed again
-(``flow/eco_antennas.tcl``). Diodes go in by script because the stock
+(2.02 um2) beside a gate clears that gate on every layer, if the router
+joins the diode to the net below the layer that breaks the ratio. The
+repair puts one beside each gate whose ratio on the detailed route is over
+0.3 of the limit, ahead of the whole reroute (``flow/eco_antennas.tcl``,
+``ECO_ANTENNA_MARGIN``). With a margin of 0.5, run sixth_a's reroute left
+39 nets over the ratio, and a further round for those nets alone, with
+every other wire kept, stalled the router at about 120 violations; such
+rounds are built in (``ECO_ANTENNA_ROUNDS``) but not part of the default
+run. Diodes go in by script because the stock
 repair's own legalization failed on all 328 of its diodes on run
 signoff_fifth's database, and after the detailed route because the
 repairs on the global routes (jumpers and diodes, then diodes alone) each

@@ -60,11 +60,14 @@ GRT_ANTENNAS ?= 0
 # ECO_SKEW_GOAL above 0 delays early clk branches on the extracted
 # parasitics until every register lies within the goal of the latest, where
 # the paths that they launch keep ECO_SKEW_SLACK of setup slack
-# (flow/eco_skew.tcl).
+# (flow/eco_skew.tcl). Off by default: in run sixth_b a goal of 0.33 ns
+# (18 buffers) raised the hold repair from 113 endpoints and 7 buffers to
+# 181 and 144, and its delay cells on shared launch nets left setup at
+# -1.12 ns after the repair (runs/sixth_run.rst).
 ECO_ANTENNA_MARGIN ?= 0.3
 ECO_ANTENNA_ROUNDS ?= 0
 ECO_ANTENNA_ROUND_NETS ?= 40
-ECO_SKEW_GOAL      ?= 0.33
+ECO_SKEW_GOAL      ?= 0
 ECO_SKEW_SLACK     ?= 0.05
 ECO_SETTINGS = ECO_RCX_RULES=$(PDK_ROOT)/ihp-sg13g2/libs.tech/librelane/openrcx/IHP_rcx_patterns.rules \
                ECO_SETUP_ITERATIONS=600 ECO_ANTENNA_MARGIN=$(ECO_ANTENNA_MARGIN) \

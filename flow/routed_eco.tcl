@@ -133,8 +133,10 @@ repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -allow_setup_violatio
 # gates on 157 nets were over the limit, 513 gates on 394 nets over half
 # of it and 939 on 680 nets over 0.3 of it. In run sixth_a, with a margin
 # of 0.5, the reroute left 39 nets over the limit, and a round after it
-# for those nets stalled the router at about 120 violations, so the
-# default margin is 0.3 and no round follows (ECO_ANTENNA_ROUNDS = 0).
+# for those nets stalled the router at about 120 violations, so no round
+# follows by default (ECO_ANTENNA_ROUNDS = 0). With 0.3 (957 diodes) the
+# reroute of run sixth_b converged in 8 passes against 26 and left 45
+# nets.
 check_antennas -verbose -report_file $::env(REPORTS_DIR)/5_4_eco_antennas_0.rpt
 eco_antenna_diodes $::env(REPORTS_DIR)/5_4_eco_antennas_0.rpt $::env(ECO_ANTENNA_MARGIN) eco_antenna_0
 file delete $::env(REPORTS_DIR)/5_4_eco_antennas_0.rpt

@@ -1,0 +1,82 @@
+.. Run record: the sixth round of closure, trials and runs
+
+Sixth round of closure
+======================
+
+This round worked from the records of run signoff_fifth
+(runs/fifth_run.rst), which left antenna (157 nets), electrical (10 slew
+pins on one engine net, 2 capacitance pins) and the clock report's register
+skew (0.509 ns against 0.40 ns) open. The full runs are ``make signoff``
+on clean clones in /var/cache, with an emptied environment (``env -i
+HOME=... PATH=...``) and 7 threads each, two side by side.
+
+1 Findings from signoff_fifth's database
+-----------------------------------------
+
+- Electrical. The 10 slew pins were one net, an ``sg13g2_nand3_1``
+  (``u_engine/_0700_``) driving one ``sg13g2_nand2_2`` input 300 um away
+  (212 fF, 2.867 ns against 2.507 ns). The capacitance pins were an
+  ``sg13g2_inv_1`` in the sequencer driving two clock gate enables 600 um
+  apart (329.8 fF) and a table port buffer driving five write-data
+  registers spread over 420 um (612.1 fF). All three nets had passed the
+  repair at global route; the repair after the detailed route could size
+  but not buffer them. Cure: repair at global route 25% inside the limits
+  (``flow/global_route.tcl``).
+- Antenna. 157 nets, 188 gate pins, ratios up to 736 against 200 (110 on
+  Metal4, 70 on Metal3, 47 on Metal5), most on long nets of the table port,
+  the vector input and the engine. One ``sg13g2_antennanp`` (2.02 um2 of
+  diffusion) on a net raises the kit's cumulative limit from 200 to about
+  40,000. Trials antenna_routed_stock and antenna_routed_round
+  (runs/antenna_trial.rst): the stock repair failed to legalize its
+  diodes; a scripted round for all 157 nets inside the finished route had
+  172 router violations after 12 passes. Cure tried: diodes by script
+  ahead of the routed repair's whole reroute, with a margin
+  (``flow/eco_antennas.tcl``).
+- Register skew. The registers of ``clk`` spread from 2.318 to 2.827 ns
+  (slow corner, extracted parasitics), but each gated branch lay within
+  about 0.02 ns: the vector input's three tap-port branches were latest
+  (2.79 to 2.83 ns), the solver, CORDIC, Gram capture and pair evaluator
+  Gram branches earliest (2.32 to 2.40 ns). The trim at the clock tree
+  step works on placement estimates; the branches moved apart in routing.
+  Trial skew_probe: the new trim on extracted parasitics
+  (``flow/eco_skew.tcl``) on signoff_fifth's final database, without a
+  reroute, predicted 0.509 -> 0.416 ns with 26 buffers at a setup guard of
+  0.05 ns; the earliest branch left (the sequencer's candidate registers,
+  2.385 ns) launches the worst setup path and is held by the guard. A
+  first version without the setup guard reached 0.321 ns but took setup to
+  -0.20 ns. That trial also showed stale arrivals after netlist edits
+  (worst slack -10.17 ns where no endpoint was under +0.12 ns), so the
+  trim recomputes delays and arrivals before each measure.
+
+2 Full runs
+-----------
+
+==============  ===========================  ==================================================
+Run             Commit and settings          Outcome
+==============  ===========================  ==================================================
+sixth_a         540442d, defaults            Global route 0 overflow, repaired setup -0.61 ns
+                (antenna margin 0.5, two     (TNS -12.2 ns, 53 buffers, 9 resized by the
+                rounds of at most 40 nets,   electrical repair). Detailed route 0 violations
+                no skew trim)                after 12 passes. Routed repair: 508 diodes on 375
+                                             nets, reroute 0 violations after 26 passes, then
+                                             39 nets over the antenna ratios; the round for
+                                             them (48 diodes) went 2,754, 344, 349, 137, 130,
+                                             129, 122, 121, 118 and did not converge
+                                             (SIXTH_A_END)
+sixth_b         540442d with                 Same global and detailed route as sixth_a. The
+                ECO_ANTENNA_MARGIN=0.3 and   trim's 18 buffers were locked where they were put
+                ECO_SKEW_GOAL=0.33           and legalization stopped (DPL-0033)
+sixth_b,        91069d9, same settings,      957 diodes on 678 nets; reroute 0 violations after
+second try      routed repair onward         8 passes, but the trim's nets had no guides (it
+                                             ran ahead of the incremental global route) and
+                                             stayed unrouted
+signoff_sixth   213f48a (defaults: margin    SIGNOFF_SIXTH
+                0.3, no round, skew goal
+                0.33 ns), routed repair
+                onward in sixth_b's clone
+==============  ===========================  ==================================================
+
+The stages before the routed repair of signoff_sixth are those of
+sixth_b's clean clone of 540442d; their inputs are the same in content at
+213f48a, so ``make signoff`` redid only the routed repair and the stages
+after it.
