@@ -42,3 +42,7 @@ fifth_d,1,route,-0.19,-0.63,-0.03,0 (global),0 after 34 passes; stopped in the r
 signoff_fifth,1,final,+0.111,0,+0.049,0 (global),0,966549,63506,c2b3605 clean clone (make signoff) then 4581a62 in the same clone (make signoff redid the routed repair onward),fifth_run.rst
 views_fifth,1,views,not run,not run,not run,not run,not run,not run,not run,71b508b make views views-check views-check-fault on the signoff_fifth database,fifth_run.rst
 release_check,1,signoff,+0.111,0,+0.047,not run,0,966549,63506,signoff --release on the signoff_fifth database in its clone at 71b508b (SIGNOFF FAIL: antenna electrical record),fifth_run.rst
+antenna_routed_round,1,route,not run,not run,not run,not run,172 router violations after 12 passes; stopped,not kept,not kept,signoff_fifth database (diodes by script at 188 gates; trial),antenna_trial.rst
+skew_probe,1,final,-0.04 before / +0.12 after (single slow corner),0,+0.10 before / +0.01 after,not run,not run,not kept,not kept,signoff_fifth final database (flow/eco_skew.tcl without reroute; trial),sixth_run.rst
+sixth_a,1,route,+0.116 (routed repair's view before its reroute),0,+0.050,0 (global),0 after 26 passes; antenna round stalled at 118; stopped,not kept,not kept,540442d clean clone (make signoff; stopped in the routed repair),sixth_run.rst
+sixth_b,1,final,-1.123,-431.5,+0.011,0 (global),0,973438,64565,540442d clean clone then 213f48a in the same clone (make signoff redid the routed repair onward; skew trim on),sixth_run.rst

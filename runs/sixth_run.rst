@@ -61,8 +61,9 @@ sixth_a         540442d, defaults            Global route 0 overflow, repaired s
                                              nets, reroute 0 violations after 26 passes, then
                                              39 nets over the antenna ratios; the round for
                                              them (48 diodes) went 2,754, 344, 349, 137, 130,
-                                             129, 122, 121, 118 and did not converge
-                                             (SIXTH_A_END)
+                                             129, 122, 121, 118 and had not converged
+                                             when the run was stopped to free its
+                                             threads
 sixth_b         540442d with                 Same global and detailed route as sixth_a. The
                 ECO_ANTENNA_MARGIN=0.3 and   trim's 18 buffers were locked where they were put
                 ECO_SKEW_GOAL=0.33           and legalization stopped (DPL-0033)
@@ -70,13 +71,24 @@ sixth_b,        91069d9, same settings,      957 diodes on 678 nets; reroute 0 v
 second try      routed repair onward         8 passes, but the trim's nets had no guides (it
                                              ran ahead of the incremental global route) and
                                              stayed unrouted
-signoff_sixth   213f48a (defaults: margin    SIGNOFF_SIXTH
-                0.3, no round, skew goal
-                0.33 ns), routed repair
-                onward in sixth_b's clone
+sixth_b,        213f48a (defaults then:      Trim: 18 buffers, 0.486 -> 0.426 ns predicted;
+third try       margin 0.3, no round, skew   hold repair 181 endpoints, 144 delay cells (7 in
+                goal 0.33 ns), routed        sixth_a). Reroute 0 violations after 8 passes.
+                repair onward                Sign-off: SIGNOFF FAIL, 24 passed; setup -1.123 ns
+                                             slow (654 endpoints, TNS -431.5 ns, from the
+                                             sequencer's candidate registers through a
+                                             0.65 ns hold delay cell and an
+                                             ``sg13g2_nand2_1`` driving 323 fF), hold
+                                             +0.011 ns, clock pin slew 207.9 ps (3 pins),
+                                             45 antenna nets, 15 slew pins (worst at a diode,
+                                             3.236 ns) and 7 capacitance pins; routing, DRC,
+                                             LVS, rtl pass. Clock report: register skew
+                                             0.427 ns (was 0.509), two clock nets with 11
+                                             and 9 loads. The trim is off by default since
+                                             843c390
 ==============  ===========================  ==================================================
 
-The stages before the routed repair of signoff_sixth are those of
-sixth_b's clean clone of 540442d; their inputs are the same in content at
-213f48a, so ``make signoff`` redid only the routed repair and the stages
-after it.
+The stages up to the detailed route of each sixth_b try are those of
+sixth_b's clean clone of 540442d, whose inputs are the same in content at
+the later commits, so ``make signoff`` redid only the routed repair and
+the stages after it.

@@ -138,8 +138,8 @@ placed database, holds the placed design to the floorplan and scan targets
 (`make check-floorplan`, and `make check-floorplan-fault`, which must see
 that check fail on an altered database), and runs the scan flush and the
 four-state reset simulation on the placed database with their planted
-faults. A clean clone of 4581a62 with an empty HOME took 16 minutes at the
-default 8 threads.
+faults. A clean clone of 213f48a with an empty HOME passed in 18 minutes
+at the default 8 threads, beside a 7-thread flow run.
 
 `make signoff` rebuilds from a clean checkout to GDS (`make final`), runs the
 project's own checks on the final database and netlist (`make own-checks`:
@@ -167,11 +167,17 @@ Other targets: `make cells` (cell counts at one, two and three lanes),
 `make cts`, `make grt`, `make route`, `make eco`. The repair on the
 extracted parasitics of the detailed route, followed by a new detailed
 route, is part of the default run (`ROUTED_ECO=1`); `ROUTED_ECO=0` takes
-the final stage from the first detailed route. Antenna repair on the
-global routes is built in but off (`GRT_ANTENNAS=1`), because the detailed
-router did not converge after it in four attempts
-(`runs/antenna_trial.rst`). Detailed routing stops after 40 passes and the
-run goes on to sign-off with any violations listed. `FLOW_CORES` sets the
+the final stage from the first detailed route. That repair also puts an
+antenna diode beside every gate over 0.3 of the kit's antenna ratio ahead
+of its reroute (`ECO_ANTENNA_MARGIN`); further diode rounds after the
+reroute (`ECO_ANTENNA_ROUNDS`) and a register skew trim on the extracted
+parasitics (`ECO_SKEW_GOAL`) are built in but off, because in runs
+sixth_a and sixth_b the first stalled the router and the second broke
+setup through the hold repair (`runs/sixth_run.rst`). Antenna repair on
+the global routes is built in but off (`GRT_ANTENNAS=1`), because the
+detailed router did not converge after it (`runs/antenna_trial.rst`).
+The first detailed route stops after 40 passes and the run goes on to
+sign-off with any violations listed. `FLOW_CORES` sets the
 thread count (8 by default); runs repeat exactly only at a fixed count.
 
 ## Documents
