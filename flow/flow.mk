@@ -51,8 +51,10 @@ GRT_ANTENNAS ?= 0
 # as sign-off does. Setup repair is bounded, since with extracted
 # parasitics it can only size gates.
 #
-# Antenna diodes go beside each gate over ECO_ANTENNA_MARGIN times the
-# kit's ratio on the detailed route, ahead of the whole reroute, and then,
+# ECO_ANTENNA_MARGIN above 0 puts antenna diodes beside each gate over
+# that fraction of the kit's ratio on the detailed route, ahead of the
+# whole reroute (off by default: with 0.3 the diodes took setup after the
+# repair to -0.39 ns in run sixth_c, runs/sixth_run.rst), and then,
 # for at most ECO_ANTENNA_ROUNDS rounds while at most
 # ECO_ANTENNA_ROUND_NETS nets are left, beside each gate that the reroute
 # left over the ratio (flow/eco_antennas.tcl).
@@ -64,7 +66,7 @@ GRT_ANTENNAS ?= 0
 # (18 buffers) raised the hold repair from 113 endpoints and 7 buffers to
 # 181 and 144, and its delay cells on shared launch nets left setup at
 # -1.12 ns after the repair (runs/sixth_run.rst).
-ECO_ANTENNA_MARGIN ?= 0.3
+ECO_ANTENNA_MARGIN ?= 0
 ECO_ANTENNA_ROUNDS ?= 0
 ECO_ANTENNA_ROUND_NETS ?= 40
 ECO_SKEW_GOAL      ?= 0

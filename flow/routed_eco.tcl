@@ -137,9 +137,15 @@ repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -allow_setup_violatio
 # follows by default (ECO_ANTENNA_ROUNDS = 0). With 0.3 (957 diodes) the
 # reroute of run sixth_b converged in 8 passes against 26 and left 45
 # nets.
-check_antennas -verbose -report_file $::env(REPORTS_DIR)/5_4_eco_antennas_0.rpt
-eco_antenna_diodes $::env(REPORTS_DIR)/5_4_eco_antennas_0.rpt $::env(ECO_ANTENNA_MARGIN) eco_antenna_0
-file delete $::env(REPORTS_DIR)/5_4_eco_antennas_0.rpt
+#
+# With a margin of 0 (the default) no diode goes in: in runs sixth_b and
+# sixth_c the diodes' wires and the longer reroute took setup after
+# the repair from +0.11 ns (run signoff_fifth, no diodes) to -0.39 ns.
+if {$::env(ECO_ANTENNA_MARGIN) > 0} {
+    check_antennas -verbose -report_file $::env(REPORTS_DIR)/5_4_eco_antennas_0.rpt
+    eco_antenna_diodes $::env(REPORTS_DIR)/5_4_eco_antennas_0.rpt $::env(ECO_ANTENNA_MARGIN) eco_antenna_0
+    file delete $::env(REPORTS_DIR)/5_4_eco_antennas_0.rpt
+}
 
 # Cells that the repair left as they were are locked while the new and
 # resized ones are legalized around them.
