@@ -259,7 +259,9 @@ and the placed picture of the clean run of 75698cd.
        0.173 ns, both pass; register skew 0.871 ns on the clock report,
        open. Run signoff_fourth: 123.5 ps, 0.244 ns and 0.553 ns. Run
        signoff_fifth, with the skew trim: 92.2 ps, 0.167 ns and 0.509 ns;
-       the register skew stays open
+       the register skew stays open. Run sixth_b, with a second trim on
+       the extracted parasitics: 0.427 ns, but setup -1.123 ns through the
+       hold repair, so that trim is off by default
    * - C-5
      - Global route left 87 to 94 overflows to the detailed router, and the
        detailed routes came out far longer than the global routes, which
@@ -284,7 +286,10 @@ and the placed picture of the clean run of 75698cd.
        tried again now that the channels hold only interface registers.
      - Run signoff_third: 168 nets, was 284. Diodes on the global routes
        of the paired floorplan (trial antenna_pairs) stalled the router at
-       about 650 Metal4 shorts; open, 157 nets in run signoff_fifth
+       about 650 Metal4 shorts; open, 157 nets in run signoff_fifth. Diodes
+       by script ahead of the routed repair's reroute (runs sixth_a to
+       sixth_c): 39 to 45 nets, but setup -0.386 ns, so off by default;
+       the item stays open after five repairs
    * - C-7
      - The detailed route of run signoff_second was made in a scratch
        folder and copied into the build.

@@ -795,9 +795,9 @@ The trim works on placement estimates, and the branches move apart in
 routing: in run signoff_fifth the routed registers spread over 0.509 ns,
 with each gated branch within about 0.02 ns and the branches themselves
 between 2.32 ns (solver, CORDIC, Gram capture) and 2.83 ns (the vector
-input's tap ports). The repair on the routed database therefore trims
+input's tap ports). The repair on the routed database can therefore trim
 again on the extracted parasitics (``flow/eco_skew.tcl``,
-``ECO_SKEW_GOAL`` of 0.33 ns). From the root down, each clock buffer or
+``ECO_SKEW_GOAL``, 0.33 ns when on). From the root down, each clock buffer or
 gate of ``clk`` is judged by the registers under it: where the earliest
 lies more than 0.33 ns under the latest register of ``clk``, a chain of
 ``sg13g2_buf_4`` goes in ahead of the element's clock input, at 0.11 ns a
@@ -806,7 +806,13 @@ of ``clk``, no memory lies under it and the paths that its registers
 launch keep 0.05 ns of setup slack; otherwise its clock loads are judged
 in turn. Two rounds are made, because a chain's small input lightens its
 parent net and so moves the element's siblings earlier. The trim comes
-ahead of the hold repair, which then sees the new arrivals.
+ahead of the hold repair, which then sees the new arrivals. In run
+sixth_b it brought the register skew to 0.427 ns with 18 buffers, but the
+hold repair then went from 113 endpoints and 7 buffers to 181 and 144
+delay cells, some on shared launch nets, and setup fell to -1.123 ns. The
+guard counts setup of the paths that a delayed register launches, not
+the hold of the paths that it captures, so the trim is off by default
+and the register skew stays open.
 
 The macros are taken off the ``clk`` tree before it is built and get a
 branch of their own. A chain of buffers runs from the ``clk`` pin north
@@ -891,14 +897,20 @@ sizing and pin swaps for setup (the resizer cannot buffer a net whose
 parasitics are extracted) and buffers for slew, capacitance and hold, and
 routes the block again on the updated global routes (``ROUTED_ECO = 1``).
 
-Antennas are repaired in the same step, with diodes. The kit allows a
+Antenna diodes can be put in by the same step (built in, off by
+default). The kit allows a
 cumulative metal-to-gate area ratio of 200, and 3,200 and more once a
 diffusion of 0.16 um2 or more is on the net, so one sg13g2_antennanp
 (2.02 um2) beside a gate clears that gate on every layer, if the router
 joins the diode to the net below the layer that breaks the ratio. The
 repair puts one beside each gate whose ratio on the detailed route is over
 0.3 of the limit, ahead of the whole reroute (``flow/eco_antennas.tcl``,
-``ECO_ANTENNA_MARGIN``). With a margin of 0.5, run sixth_a's reroute left
+``ECO_ANTENNA_MARGIN``). With a margin of 0.3, run sixth_c's reroute left
+45 nets over the ratio, but setup after the repair fell to -0.39 ns
+against +0.11 ns without diodes from the same start (run signoff_fifth):
+a diode that legalization puts away from its gate lengthens its net, and
+the worst slew pins were at diodes. The default margin is therefore 0, no
+diode. With a margin of 0.5, run sixth_a's reroute left
 39 nets over the ratio, and a further round for those nets alone, with
 every other wire kept, stalled the router at about 120 violations; such
 rounds are built in (``ECO_ANTENNA_ROUNDS``) but not part of the default

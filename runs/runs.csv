@@ -46,3 +46,4 @@ antenna_routed_round,1,route,not run,not run,not run,not run,172 router violatio
 skew_probe,1,final,-0.04 before / +0.12 after (single slow corner),0,+0.10 before / +0.01 after,not run,not run,not kept,not kept,signoff_fifth final database (flow/eco_skew.tcl without reroute; trial),sixth_run.rst
 sixth_a,1,route,+0.116 (routed repair's view before its reroute),0,+0.050,0 (global),0 after 26 passes; antenna round stalled at 118; stopped,not kept,not kept,540442d clean clone (make signoff; stopped in the routed repair),sixth_run.rst
 sixth_b,1,final,-1.123,-431.5,+0.011,0 (global),0,973438,64565,540442d clean clone then 213f48a in the same clone (make signoff redid the routed repair onward; skew trim on),sixth_run.rst
+sixth_c,1,final,-0.386,-74.77,+0.006,0 (global),0,972121,64444,843c390 in a copy of sixth_b's build (make signoff redid the routed repair onward; 900 antenna diodes),sixth_run.rst

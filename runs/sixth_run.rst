@@ -86,9 +86,47 @@ third try       margin 0.3, no round, skew   hold repair 181 endpoints, 144 dela
                                              0.427 ns (was 0.509), two clock nets with 11
                                              and 9 loads. The trim is off by default since
                                              843c390
+sixth_c         843c390 (margin 0.3, no      900 diodes on 645 nets; reroute 0 violations
+                round, no trim), routed      after 50 passes. Sign-off: SIGNOFF FAIL, 24
+                repair onward in a copy of   passed; setup -0.386 ns slow (480 endpoints, TNS
+                sixth_b's build              -74.8 ns, ``ready_q`` to the vector input's tap
+                                             port clock gate), hold +0.006 ns, clock pin slew
+                                             87.0 ps, 45 antenna nets, 4 slew pins (worst
+                                             2.622 ns, at a diode) and 5 capacitance pins
+                                             (616 fF against 600 at a table port buffer);
+                                             routing, DRC, LVS, rtl pass; 64,444 cells,
+                                             75.9 mW. Clock report: register skew 0.556 ns.
+                                             The routed repair's own view after the reroute:
+                                             setup -0.39 ns, where signoff_fifth's (no
+                                             diodes) read +0.11 ns from the same start
+                                             (-0.24 ns). Diodes are off by default since
+                                             f16a538
 ==============  ===========================  ==================================================
 
-The stages up to the detailed route of each sixth_b try are those of
-sixth_b's clean clone of 540442d, whose inputs are the same in content at
+The stages up to the detailed route of each sixth_b try and of sixth_c
+are those of sixth_b's clean clone of 540442d, whose inputs are the same in content at
 the later commits, so ``make signoff`` redid only the routed repair and
 the stages after it.
+
+3 Outcome of the round
+----------------------
+
+- Antenna (the fifth repair). Diodes ahead of the routed repair's reroute
+  cut the antenna nets from 157 to 39 (margin 0.5, sixth_a) and 45
+  (margin 0.3, sixth_b and sixth_c), but a diode that legalization puts
+  away from its gate and the longer reroute cost setup (-0.39 ns in
+  sixth_c against +0.11 ns without diodes from the same start) and left
+  the worst slew pins at diodes. A round for the nets left after the
+  reroute stalled the router (sixth_a). Five repairs have now missed; the
+  item stays open and the diodes are off by default.
+- Electrical. Repair at global route 25% inside the limits is in the
+  default flow; with diodes on, sixth_c still had 4 slew and 5
+  capacitance pins over. It has not yet been measured without diodes.
+- Register skew (the third attempt). The trim on extracted parasitics
+  brought the register skew to 0.427 ns (sixth_b) but broke setup through
+  the hold repair; it is off by default, and the item stays open with
+  signoff_fifth's 0.509 ns as the figure of the default flow.
+- Best database. signoff_fifth's (flow of 4581a62) stays the best routed
+  database: SIGNOFF OPEN with setup and hold met. The default flow of
+  f16a538 (global route repair with margin, no diodes, no trim) has not
+  been run in full.

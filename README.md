@@ -12,22 +12,34 @@ register port on the south edge.
 
 <img src="runs/routed.png" alt="Routed layout" width="300">
 
-The block is **not signed off**. Run `signoff_fifth` ended SIGNOFF OPEN
-with 26 checks passed: routing, DRC, LVS, rtl, slack (setup +0.111 ns and
-hold +0.049 ns at the slow corner) and the clock checks pass, and two items
-stay open on their pending rows, antenna (157 nets) and electrical (10
-slew and 2 capacitance pins). The project's clock report also fails on
-register skew, 0.509 ns against 0.40 ns. The six memories stand in three
-face-to-face pairs in the north-east corner, each memory with its own
-interface registers at its pins (specification, sections 6.1 and 7.2).
+The block is **not signed off**, and release 1.0 has not been made. The
+best routed database is that of run `signoff_fifth`, which ended SIGNOFF
+OPEN with 26 checks passed: routing, DRC, LVS, rtl, slack (setup
++0.111 ns and hold +0.049 ns at the slow corner) and the clock checks
+pass, and two items stay open on their pending rows, antenna (157 nets)
+and electrical (10 slew and 2 capacitance pins). The project's clock
+report also fails on register skew, 0.509 ns against 0.40 ns. The six
+memories stand in three face-to-face pairs in the north-east corner, each
+memory with its own interface registers at its pins (specification,
+sections 6.1 and 7.2).
 
 Run `signoff_fifth` is a clean clone of c2b3605 taken through
 `make signoff`, then, after commit 4581a62 changed the repair on the routed
 database, `make signoff` again in the same clone, which redid that repair,
 the final stage, the own checks and sign-off with every earlier stage's
-inputs unchanged (`runs/fifth_run.rst`). Its flow equals that of the
-current commit; no fresh clone of the current commit has been taken
-through `make signoff`, and release 1.0 has not been made.
+inputs unchanged (`runs/fifth_run.rst`).
+
+The flow has changed since then. Global route repairs slew and
+capacitance 25% inside the limits (`flow/global_route.tcl`), and the
+repair on the routed database has antenna diodes and a register skew
+trim built in, both off by default. The sixth round's runs
+(`runs/sixth_run.rst`) measured them: diodes cut the antenna nets to 39
+to 45 but took setup to -0.386 ns (run `sixth_c`, SIGNOFF FAIL), and the
+trim brought the register skew to 0.427 ns but took setup to -1.123 ns
+through the hold repair (run `sixth_b`, SIGNOFF FAIL). The default flow of
+the current commit, global route repair with margin and neither diodes
+nor trim, has not yet been taken through `make signoff`; its stages up to
+the detailed route equal those of runs `sixth_b` and `sixth_c`.
 
 ## Targets and results
 
@@ -96,21 +108,27 @@ views and their checks (`make views`).
 
 Open, each in `signoff/pending` with its figure:
 
-- Antenna. 157 nets over the kit's ratios. Four antenna repairs (after the
-  detailed route; on the global routes with jumpers; with diodes on the
-  earlier floorplan; with diodes on this one) each left the detailed router
-  far from converging, the last with Metal4 shorts against the memories'
-  supply pins (`runs/antenna_trial.rst`).
+- Antenna. 157 nets over the kit's ratios (signoff_fifth). Five repairs
+  have missed: four (after the detailed route; on the global routes with
+  jumpers; with diodes on the earlier floorplan and on this one) left the
+  detailed router far from converging (`runs/antenna_trial.rst`), and the
+  fifth, diodes by script ahead of the routed repair's reroute, left 39 to
+  45 nets and cost 0.5 ns of setup (`runs/sixth_run.rst`).
 - Electrical. 10 slew pins on one engine net (2.867 ns against 2.507 ns)
   and 2 capacitance pins (329.8 fF against 300 fF, 612.1 fF against
-  600 fF). The repair on the routed database cannot buffer a net on
-  extracted parasitics, and its sizing did not reach these.
-- Clock report (own check). Register skew 0.509 ns against 0.40 ns. Clock
-  gates at their registers and a skew trim of 1,471 buffers each missed
-  it; the trim also raised the clock power by about 10 mW.
+  600 fF) in signoff_fifth. The repair on the routed database cannot
+  buffer a net on extracted parasitics; the repair at global route now
+  aims 25% inside the limits, which with diodes on (sixth_c) left 4 slew
+  and 5 capacitance pins, and has not been measured without them.
+- Clock report (own check). Register skew 0.509 ns against 0.40 ns
+  (signoff_fifth). Three attempts missed: clock gates at their registers,
+  the skew trim at the clock tree step, and a trim on the extracted
+  parasitics (0.427 ns in sixth_b, with setup at -1.123 ns).
 
-Release 1.0 has not been made: a release run and a fresh clone of the
-final commit through `make signoff` did not fit this session.
+Release 1.0 has not been made: no run of the current flow has yet been
+taken through `make signoff`, and the release run (`signoff run
+signoff/berneray_mme.toml --release`) of signoff_fifth's database failed
+on antenna, electrical and record (`runs/fifth_run.rst`).
 
 The block is flat, so flat timing across levels does not apply. The kit's
 extra DRC rules are left out, as a release run of a block over 10,000 cells
@@ -167,13 +185,13 @@ Other targets: `make cells` (cell counts at one, two and three lanes),
 `make cts`, `make grt`, `make route`, `make eco`. The repair on the
 extracted parasitics of the detailed route, followed by a new detailed
 route, is part of the default run (`ROUTED_ECO=1`); `ROUTED_ECO=0` takes
-the final stage from the first detailed route. That repair also puts an
-antenna diode beside every gate over 0.3 of the kit's antenna ratio ahead
-of its reroute (`ECO_ANTENNA_MARGIN`); further diode rounds after the
-reroute (`ECO_ANTENNA_ROUNDS`) and a register skew trim on the extracted
+the final stage from the first detailed route. Antenna diodes ahead of
+that repair's reroute (`ECO_ANTENNA_MARGIN`, the fraction of the kit's
+ratio above which a gate gets one), diode rounds after it
+(`ECO_ANTENNA_ROUNDS`) and a register skew trim on the extracted
 parasitics (`ECO_SKEW_GOAL`) are built in but off, because in runs
-sixth_a and sixth_b the first stalled the router and the second broke
-setup through the hold repair (`runs/sixth_run.rst`). Antenna repair on
+sixth_a to sixth_c the diodes cost setup, the rounds stalled the router
+and the trim broke setup through the hold repair (`runs/sixth_run.rst`). Antenna repair on
 the global routes is built in but off (`GRT_ANTENNAS=1`), because the
 detailed router did not converge after it (`runs/antenna_trial.rst`).
 The first detailed route stops after 40 passes and the run goes on to
