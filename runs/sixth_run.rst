@@ -67,12 +67,12 @@ sixth_a         540442d, defaults            Global route 0 overflow, repaired s
 sixth_b         540442d with                 Same global and detailed route as sixth_a. The
                 ECO_ANTENNA_MARGIN=0.3 and   trim's 18 buffers were locked where they were put
                 ECO_SKEW_GOAL=0.33           and legalization stopped (DPL-0033)
-sixth_b,        91069d9, same settings,      957 diodes on 678 nets; reroute 0 violations after
-second try      routed repair onward         8 passes, but the trim's nets had no guides (it
+sixth_b (2nd)   91069d9, same settings,      957 diodes on 678 nets; reroute 0 violations after
+                routed repair onward         8 passes, but the trim's nets had no guides (it
                                              ran ahead of the incremental global route) and
                                              stayed unrouted
-sixth_b,        213f48a (defaults then:      Trim: 18 buffers, 0.486 -> 0.426 ns predicted;
-third try       margin 0.3, no round, skew   hold repair 181 endpoints, 144 delay cells (7 in
+sixth_b (3rd)   213f48a (defaults then:      Trim: 18 buffers, 0.486 -> 0.426 ns predicted;
+                margin 0.3, no round, skew   hold repair 181 endpoints, 144 delay cells (7 in
                 goal 0.33 ns), routed        sixth_a). Reroute 0 violations after 8 passes.
                 repair onward                Sign-off: SIGNOFF FAIL, 24 passed; setup -1.123 ns
                                              slow (654 endpoints, TNS -431.5 ns, from the
@@ -101,6 +101,24 @@ sixth_c         843c390 (margin 0.3, no      900 diodes on 645 nets; reroute 0 v
                                              diodes) read +0.11 ns from the same start
                                              (-0.24 ns). Diodes are off by default since
                                              f16a538
+sixth_d trial   843c390 with a scratch       957 diodes put in ahead of the repair, 207 of
+                change: diodes ahead of the  them taken out after legalization as more than
+                electrical repair, and any   10 um from their gates; reroute 0 violations
+                diode legalized more than    after 10 passes; 82 antenna nets left. The
+                10 um from its gate taken    repair's own view after the reroute: setup
+                out                          -2.02 ns (TNS -160 ns), worst slew 3.68 ns
+                                             at a table port register. Sign-off
+                                             was stopped before DRC and LVS, with slack
+                                             failing; not kept
+signoff_sixth   f16a538 (default: no         Routed repair onward in a copy of sixth_b's
+                diodes, no trim), routed     build. Reroute 0 violations after 15 passes;
+                repair onward                169 antenna nets. The repair's own view after
+                                             the reroute: setup +0.06 ns, hold +0.04 ns,
+                                             worst slew 2.52 ns against 2.507
+                                             (``u_engine/_0753_/B``), worst capacitance
+                                             0.34 pF against 0.30 (``u_vector_input/_3473_``).
+                                             Stopped before the final stage and sign-off,
+                                             at the end of the session; no sign-off figure
 ==============  ===========================  ==================================================
 
 The stages up to the detailed route of each sixth_b try and of sixth_c
@@ -128,5 +146,7 @@ the stages after it.
   signoff_fifth's 0.509 ns as the figure of the default flow.
 - Best database. signoff_fifth's (flow of 4581a62) stays the best routed
   database: SIGNOFF OPEN with setup and hold met. The default flow of
-  f16a538 (global route repair with margin, no diodes, no trim) has not
-  been run in full.
+  f16a538 (global route repair with margin, no diodes, no trim) reached
+  the end of its routed repair in run signoff_sixth (setup +0.06 ns in the
+  repair's own view, one slew and one capacitance pin still over there,
+  169 antenna nets) and was stopped before sign-off.

@@ -38,8 +38,11 @@ to 45 but took setup to -0.386 ns (run `sixth_c`, SIGNOFF FAIL), and the
 trim brought the register skew to 0.427 ns but took setup to -1.123 ns
 through the hold repair (run `sixth_b`, SIGNOFF FAIL). The default flow of
 the current commit, global route repair with margin and neither diodes
-nor trim, has not yet been taken through `make signoff`; its stages up to
-the detailed route equal those of runs `sixth_b` and `sixth_c`.
+nor trim, has not been taken through sign-off: run `signoff_sixth`
+reached the end of its routed repair (setup +0.06 ns in the repair's own
+view, one slew and one capacitance pin still over, 169 antenna nets) and
+was stopped at the end of the session. Its stages up to the detailed
+route equal those of runs `sixth_b` and `sixth_c`.
 
 ## Targets and results
 
