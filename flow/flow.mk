@@ -31,7 +31,7 @@ PLACE_INPUTS     = flow/placement.tcl flow/memory_ports.tcl flow/after_global_pl
                    flow/placed_repair.tcl flow/placed_timing.tcl flow/placed_picture.tcl flow/placed_picture.py
 CTS_INPUTS       = flow/clock_tree.tcl flow/clock_skew.tcl constraints/flow_test_ports.sdc
 GRT_INPUTS       = flow/global_route.tcl flow/route_capacity.tcl flow/grt_antennas.tcl
-ECO_INPUTS       = flow/routed_eco.tcl flow/eco_antennas.tcl flow/eco_skew.tcl
+ECO_INPUTS       = flow/routed_eco.tcl flow/eco_antennas.tcl flow/eco_skew.tcl flow/eco_electrical.tcl
 FINAL_INPUTS     = flow/routed_picture.tcl flow/routed_picture.py
 
 # Plain fill cells only, because the kit's decap cells break rule M1.b.
@@ -66,6 +66,13 @@ GRT_ANTENNAS ?= 0
 # (18 buffers) raised the hold repair from 113 endpoints and 7 buffers to
 # 181 and 144, and its delay cells on shared launch nets left setup at
 # -1.12 ns after the repair (runs/sixth_run.rst).
+#
+# ECO_ELECTRICAL_MARGIN: after repair_design, every pin within that
+# fraction of its slew or capacitance limit on the extracted parasitics
+# gets a stronger driver or a buffer (flow/eco_electrical.tcl); run
+# signoff_sixth left 2 slew and 4 capacitance pins over at sign-off, all
+# within 10% of the limits before the repair.
+ECO_ELECTRICAL_MARGIN ?= 0.10
 ECO_ANTENNA_MARGIN ?= 0
 ECO_ANTENNA_ROUNDS ?= 0
 ECO_ANTENNA_ROUND_NETS ?= 40
@@ -75,7 +82,8 @@ ECO_SETTINGS = ECO_RCX_RULES=$(PDK_ROOT)/ihp-sg13g2/libs.tech/librelane/openrcx/
                ECO_SETUP_ITERATIONS=600 ECO_ANTENNA_MARGIN=$(ECO_ANTENNA_MARGIN) \
                ECO_ANTENNA_ROUNDS=$(ECO_ANTENNA_ROUNDS) ECO_ANTENNA_ROUND_NETS=$(ECO_ANTENNA_ROUND_NETS) \
                ECO_SKEW_GOAL=$(ECO_SKEW_GOAL) \
-               ECO_SKEW_SLACK=$(ECO_SKEW_SLACK) ECO_SKEW_VERBOSE=1
+               ECO_SKEW_SLACK=$(ECO_SKEW_SLACK) ECO_SKEW_VERBOSE=1 \
+               ECO_ELECTRICAL_MARGIN=$(ECO_ELECTRICAL_MARGIN)
 
 # ROUTED_ECO = 1 (the default) takes the final stage from the repair on the
 # routed database, 0 from the detailed route itself. On the floorplan of

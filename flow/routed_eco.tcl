@@ -120,6 +120,12 @@ puts "routed_eco: $skew_sized last buffers of skew chains sized to sg13g2_buf_8"
 # pins over at sign-off, all within 13% of their limits, where its own
 # view had found only 4 and 3.
 repair_design -slew_margin 15 -cap_margin 15 -verbose
+# What repair_design leaves within ECO_ELECTRICAL_MARGIN of a limit gets a
+# stronger driver or a buffer (flow/eco_electrical.tcl): in run
+# signoff_sixth one slew net and four capacitance pins passed the limits
+# at sign-off, all of which its view had listed before the repair.
+source $::env(FLOW_DIR)/eco_electrical.tcl
+eco_electrical_repair $::env(ECO_ELECTRICAL_MARGIN)
 repair_timing -setup -setup_margin 0.0 -sequence sizeup,swap \
     -repair_tns 100 -max_iterations $::env(ECO_SETUP_ITERATIONS) -verbose
 repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -allow_setup_violations -verbose
