@@ -897,6 +897,20 @@ sizing and pin swaps for setup (the resizer cannot buffer a net whose
 parasitics are extracted) and buffers for slew, capacitance and hold, and
 routes the block again on the updated global routes (``ROUTED_ECO = 1``).
 
+The resizer's electrical repair on extracted parasitics sizes gates but
+builds no buffer: in run signoff_sixth it listed 12 slew and 10
+capacitance pins inside its 15% margin, resized 5 gates, and sign-off
+then found 2 slew pins on a sg13g2_nand3_1 net (2.524 ns) and 4
+capacitance pins (two sg13g2_mux2_1 at 335 and 303 fF against 300 fF, two
+sg13g2_buf_2 at 600 fF against 600 fF) over the limits. A scripted step
+follows it (``flow/eco_electrical.tcl``): every pin within 10% of its
+slew or capacitance limit at either corner (``ECO_ELECTRICAL_MARGIN``)
+gets the next drive strength of its driver's cell, which doubles the
+capacitance limit of a sg13g2_mux2 or sg13g2_buf, or, where the kit has
+no stronger cell of that function (sg13g2_nand3_1), a sg13g2_buf_4 at the
+driver that takes over the net. The 10% covers the reroute, which moved
+these pins by up to 3% in run signoff_sixth.
+
 Antenna diodes can be put in by the same step (built in, off by
 default). The kit allows a
 cumulative metal-to-gate area ratio of 200, and 3,200 and more once a

@@ -48,4 +48,6 @@ sixth_a,1,route,+0.116 (routed repair's view before its reroute),0,+0.050,0 (glo
 sixth_b,1,final,-1.123,-431.5,+0.011,0 (global),0,973438,64565,540442d clean clone then 213f48a in the same clone (make signoff redid the routed repair onward; skew trim on),sixth_run.rst
 sixth_c,1,final,-0.386,-74.77,+0.006,0 (global),0,972121,64444,843c390 in a copy of sixth_b's build (make signoff redid the routed repair onward; 900 antenna diodes),sixth_run.rst
 sixth_d,1,route,-2.02 (routed repair's view after its reroute),-160.4,+0.04,0 (global),0 after 10 passes,not kept,not kept,843c390 with a scratch change of flow/routed_eco.tcl and flow/eco_antennas.tcl in a copy of sixth_b's build (trial; sign-off stopped),sixth_run.rst
-signoff_sixth,1,route,+0.06 (routed repair's view after its reroute),0,+0.04,0 (global),0 after 15 passes; stopped before the final stage,not kept,not kept,f16a538 in a copy of sixth_b's build (make signoff redid the routed repair; stopped at the end of the session),sixth_run.rst
+signoff_sixth,1,final,+0.058,0,+0.040,0 (global),0,967222,63544,f16a538 in a copy of sixth_b's build (make signoff redid the routed repair onward; stopped in the own checks) then 396fde1 in the same clone (make signoff reused every stage: own checks and sign-off; SIGNOFF OPEN: antenna electrical),sixth_run.rst
+elec_unit,1,route,not run,not run,not run,not run,not run,not kept,not kept,signoff_sixth routed repair database (flow/eco_electrical.tcl and legalization without reroute; trial),seventh_run.rst
+seventh_a,1,final,+0.103,0,+0.038,0 (global),0,967347,63551,d36a3a4 in a copy of signoff_sixth's build (make signoff redid the routed repair onward; SIGNOFF FAIL: electrical passes but its pending row was stale; antenna open),seventh_run.rst

@@ -117,8 +117,24 @@ signoff_sixth   f16a538 (default: no         Routed repair onward in a copy of s
                                              worst slew 2.52 ns against 2.507
                                              (``u_engine/_0753_/B``), worst capacitance
                                              0.34 pF against 0.30 (``u_vector_input/_3473_``).
-                                             Stopped before the final stage and sign-off,
-                                             at the end of the session; no sign-off figure
+                                             Stopped during the own checks at the end of a
+                                             session (the final stage had finished); in the
+                                             next session ``make signoff`` in the same
+                                             clone at 396fde1 (same stage inputs) reused
+                                             every stage and ran the own checks and
+                                             sign-off: SIGNOFF OPEN, 26 passed, open
+                                             antenna (169 nets) and electrical (2 slew
+                                             pins on the ``u_engine/_0752_`` nand3_1 net,
+                                             2.524 ns against 2.507; 4 capacitance pins,
+                                             worst ``u_vector_input/_3473_`` 335.3 fF
+                                             against 300); setup +0.058 ns slow, +2.416
+                                             typical; hold +0.041 slow, +0.067 typical,
+                                             +0.040 fast; clock pin slew 116.9 ps; port
+                                             skew 0.153 ns; 63,544 cells, 75.7 mW, IR
+                                             drop 0.17%; routing, DRC, LVS, rtl pass.
+                                             Clock report: register skew 0.468 ns (fails
+                                             the 0.40 ns), macro clocks 0.849 to
+                                             0.958 ns ahead
 ==============  ===========================  ==================================================
 
 The stages up to the detailed route of each sixth_b try and of sixth_c
@@ -149,4 +165,8 @@ the stages after it.
   f16a538 (global route repair with margin, no diodes, no trim) reached
   the end of its routed repair in run signoff_sixth (setup +0.06 ns in the
   repair's own view, one slew and one capacitance pin still over there,
-  169 antenna nets) and was stopped before sign-off.
+  169 antenna nets) and was stopped before sign-off. Its sign-off, run in
+  the next session on the same build, ended SIGNOFF OPEN with setup
+  +0.058 ns and hold +0.040 ns, open on antenna (169 nets) and electrical
+  (2 slew and 4 capacitance pins), and a register skew of 0.468 ns in the
+  clock report (runs/seventh_run.rst).

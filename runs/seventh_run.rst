@@ -1,0 +1,74 @@
+.. Run record: seventh round (electrical closure and release 1.0)
+
+Seventh round: the last slew and capacitance pins, and release 1.0
+==================================================================
+
+1 Starting point
+----------------
+
+Run signoff_sixth (flow of f16a538: global route repair 25% inside the
+limits, no antenna diodes, no skew trim) was finished on its own build in
+this round: ``make signoff`` in the same clone at 396fde1, whose stage
+inputs equal f16a538's, reused every stage and ran the own checks and
+sign-off (runs/sixth_run.rst). It ended SIGNOFF OPEN, 26 passed, open on
+antenna (169 nets) and electrical: 2 slew pins on one net,
+``u_engine/_0752_/Y`` (sg13g2_nand3_1) to ``u_engine/_0753_/B`` 300 um
+north, 2.524 ns against 2.507 ns, and 4 capacitance pins,
+``u_vector_input/_3473_/X`` and ``_3463_/X`` (sg13g2_mux2_1, 335.3 and
+303.3 fF against 300 fF) and ``place17571/X`` and
+``u_table_port/place17573/X`` (sg13g2_buf_2, at their 600 fF). Setup
++0.058 ns and hold +0.040 ns at the slow corner; clock report register
+skew 0.468 ns.
+
+2 Finding
+---------
+
+The routed repair's log showed the cause. Its ``repair_design`` works on
+the extracted parasitics; it warned EST-0027 (no estimated parasitics,
+wire load models for new nets), listed 12 slew and 10 capacitance pins
+inside its 15% margin, resized 5 gates and inserted no buffer. Every pin
+that sign-off found over was in its view before the repair, over or
+within 3% of the limit: the repair could size a sg13g2_mux2_1 or a
+sg13g2_buf_2 but did not, and the kit has no stronger sg13g2_nand3.
+
+Fix (d36a3a4): ``flow/eco_electrical.tcl`` after ``repair_design``. Every
+pin within ``ECO_ELECTRICAL_MARGIN`` (default 0.10) of its slew or
+capacitance limit at either corner, from ``report_check_types`` (each line
+of the report must be understood, and a list cut at its count must end
+beyond the margin), is taken to its net's driver; the driver gets the next
+drive strength of its cell, or, with none in the kit, a sg13g2_buf_4 at the
+driver takes over the net. On signoff_sixth's routed database the step
+found 9 pins and, with legalization of the changed cells, placed them
+all (unit trial elec_unit, 4 threads, no reroute).
+
+3 Runs
+------
+
+==============  ===========================  ==================================================
+Run             Flow                         Outcome
+==============  ===========================  ==================================================
+seventh_a       d36a3a4, routed repair       11 pins within the margin: 5 drivers sized
+                onward in a copy of          (2 sg13g2_mux2_1 to _2, 2 sg13g2_buf_2 to _4,
+                signoff_sixth's build        a sg13g2_buf_1 to _2), 3 sg13g2_buf_4 on the
+                (7 threads)                  three sg13g2_nand3_1 nets. Reroute 0 violations
+                                             after 27 passes (15 in signoff_sixth). The
+                                             repair's view after the reroute: setup
+                                             +0.10 ns, hold +0.04 ns, every slew and
+                                             capacitance pin within its limit. Sign-off:
+                                             SIGNOFF FAIL, 26 passed; electrical passes on
+                                             every item and fails only because its pending
+                                             row had nothing left to cover; antenna open
+                                             (180 nets). Setup +0.103 ns slow, +2.427
+                                             typical; hold +0.038 slow, +0.063 typical,
+                                             +0.043 fast; clock pin slew 120.5 ps; port
+                                             skew 0.158 ns; 63,551 cells, 75.7 mW, IR drop
+                                             0.17%; routing, DRC, LVS, rtl pass. Clock
+                                             report: register skew 0.469 ns (fails 0.40),
+                                             macro clocks 0.844 to 0.949 ns ahead. 66 min
+                                             from the routed repair through sign-off,
+                                             beside another 7-thread run
+==============  ===========================  ==================================================
+
+The stages up to the detailed route of seventh_a are those of run
+sixth_b's clean clone of 540442d (7 threads), whose inputs are the same in
+content at d36a3a4.
