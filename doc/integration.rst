@@ -16,13 +16,10 @@ at 7.30 ns and the AXI4-Lite clock ``s_axi_aclk`` at 14.60 ns from the same
 source. The block is not signed off. Its open items and their figures are
 listed in section 12.
 
-Every figure names the run that gave it. Run signoff_fifth is the recorded
-sign-off run of the routed block: a clean clone of c2b3605 through ``make
-signoff``, then, after commit 4581a62 changed the repair on the routed
-database, ``make signoff`` again in the same clone, which redid that
-repair, the final stage and sign-off (every earlier stage's inputs were
-unchanged). Run views_fifth made every view from the final database of
-run signoff_fifth with ``make views``, and every view check and its
+Every figure names the run that gave it. Run signoff_seventh is the
+recorded sign-off run of the routed block: a clean clone of d36a3a4 with
+an empty HOME through ``make signoff``. Run views_seventh made every view
+from its final database with ``make views``, and every view check and its
 planted fault passed (section 11). Figures named views_pairs come from
 estimates on an earlier database (the trial floorplan_pairs, placement
 parasitics) and were not measured again.
@@ -58,7 +55,7 @@ Every signal pin is a 0.30 x 1.00 um rectangle that touches the outline. The
 west edge carries the tracking block's interface in its order from the north
 end, and the south edge carries AXI4-Lite, the clocks, the resets and the
 scan ports. The pin groups are listed below, with positions from the pin
-order of run signoff_second, which runs signoff_third and views_fifth repeat exactly.
+order of run signoff_second, which runs signoff_third, views_fifth and views_seventh repeat exactly.
 
 .. list-table::
    :header-rows: 1
@@ -122,18 +119,18 @@ at 40 ns in phase.
 Inside the block the ``s_axi_aclk`` tree is brought to the mean latency of
 the ``clk`` tree, so both clocks reach their registers at about the same time
 after their pins. The insertion delays at the slow corner are listed below,
-from the clock report of run signoff_fifth on extracted parasitics (with
+from the clock report of run signoff_seventh on extracted parasitics (with
 the slow corner's capacitance), with the constraints' ``sg13g2_buf_8``
 driving each clock pin.
 
 ==============  ===============  ========  =========  ========
 Clock           Register leaves  Min (ns)  Mean (ns)  Max (ns)
 ==============  ===============  ========  =========  ========
-``clk``         5,741            2.318     2.542      2.827
-``s_axi_aclk``  207              2.725     2.862      2.893
+``clk``         5,741            2.319     2.537      2.788
+``s_axi_aclk``  207              2.719     2.865      2.897
 ==============  ===============  ========  =========  ========
 
-The six memory clock pins of ``clk`` lie at 1.575 to 1.700 ns in the same
+The six memory clock pins of ``clk`` lie at 1.588 to 1.693 ns in the same
 report. Each timing model gives the least and greatest insertion delay of
 each clock from its pin at its own corner (``min_clock_tree_path`` and
 ``max_clock_tree_path``). The top level should balance the registers that
@@ -214,7 +211,7 @@ receiver that waits for ``res_valid`` stops the block for good.
 Every register is a scan flop on one of eight chains from ``scan_in[i]`` to
 ``scan_out[i]``. The chains hold 743 flops each, with lockup
 latches where a chain passes from ``clk`` to ``s_axi_aclk`` (run
-signoff_fifth, scan flush on the final netlist, 5,944 scan flops). ``scan_en`` shifts the
+signoff_seventh, scan flush on the final netlist, 5,944 scan flops). ``scan_en`` shifts the
 chains and also drives the test enable of every clock gate, and
 ``test_mode`` bypasses the reset synchronizers. The chains shift at 25 MHz
 with both clocks in phase.
@@ -264,7 +261,7 @@ VDD    TopMetal1  3.00        70.78                       75.24       15     22.
 
 Static IR drop adds across the levels, so the block and the die grid share
 the limit of 3% on each rail. The block's own drop at 75.7 mW on the workload
-was 0.17% (2.07 mV) on the worse rail (run signoff_fifth, typical corner), with
+was 0.17% (2.06 mV) on the worse rail (run signoff_seventh, typical corner), with
 each strap fed along its whole length. That leaves the die grid 2.83% of the
 supply down to the TopMetal1 straps. With feed points only at the TopMetal2
 crossings the block's own share grows with the distance between them, which
@@ -367,13 +364,15 @@ are listed below.
      - A setup arc of ``vec_data[0]`` 50 ps larger in the slow functional
        model
 
-In run views_fifth (``make views``, ``make views-check`` and ``make
-views-check-fault`` on the final database of run signoff_fifth, 8 minutes
-at 4 threads) every view was written, the LEF check passed (291 signal
-pins, 156 with gate area), the pin order check passed (163 west pins in
-the tracking block's order), and the Liberty check passed for both modes
-at all three corners, every arc within 1 ps of the block's own report.
-Each check failed on its planted fault. Earlier, run views_pairs ran the
+In run views_seventh (``make views``, ``make views-check`` and ``make
+views-check-fault`` on the final database of run signoff_seventh, in its
+clone at d36a3a4, 9 minutes at 4 threads) every view was written, the LEF
+check passed (291 signal pins, 156 with gate area, 131 with diffusion
+area), the pin order check passed (163 west pins in the tracking block's
+order, 128 south pins), and the Liberty check passed for both modes at
+all three corners, every arc within 1 ps of the block's own report. Each
+check failed on its planted fault. Run views_fifth had done the same on
+the database of run signoff_fifth. Earlier, run views_pairs ran the
 checks on the databases of the trial floorplan_pairs with placement
 parasitics.
 
@@ -423,19 +422,15 @@ their figures and the run that gave each.
      - No diodes in the default flow
      - ..
    * - Antenna ratios are exceeded inside the block.
-     - 157 nets
-     - signoff_fifth
-   * - Slew and capacitance limits are exceeded inside the block.
-     - 10 slew pins (2.867 ns against 2.507 ns) and 2 capacitance pins
-       (329.8 fF against 300 fF) at the slow corner
-     - signoff_fifth
+     - 180 nets
+     - signoff_seventh
    * - The register skew of ``clk`` exceeds the specification's 0.40 ns.
-     - 0.509 ns on the extracted parasitics
-     - signoff_fifth
+     - 0.469 ns on the extracted parasitics
+     - signoff_seventh
 
-Setup and hold are met at every corner in both modes (setup +0.111 ns,
-hold +0.047 ns at worst, run signoff_fifth), and routing, DRC and LVS are
-clean.
+Setup and hold are met at every corner in both modes (setup +0.103 ns,
+hold +0.038 ns at worst, run signoff_seventh), every pin is within its slew
+and capacitance limits, and routing, DRC and LVS are clean.
 
 The models describe the block at its ports and do not show its internal
 misses. Until the block is signed off, the top level should time it flat

@@ -51,3 +51,5 @@ sixth_d,1,route,-2.02 (routed repair's view after its reroute),-160.4,+0.04,0 (g
 signoff_sixth,1,final,+0.058,0,+0.040,0 (global),0,967222,63544,f16a538 in a copy of sixth_b's build (make signoff redid the routed repair onward; stopped in the own checks) then 396fde1 in the same clone (make signoff reused every stage: own checks and sign-off; SIGNOFF OPEN: antenna electrical),sixth_run.rst
 elec_unit,1,route,not run,not run,not run,not run,not run,not kept,not kept,signoff_sixth routed repair database (flow/eco_electrical.tcl and legalization without reroute; trial),seventh_run.rst
 seventh_a,1,final,+0.103,0,+0.038,0 (global),0,967347,63551,d36a3a4 in a copy of signoff_sixth's build (make signoff redid the routed repair onward; SIGNOFF FAIL: electrical passes but its pending row was stale; antenna open),seventh_run.rst
+signoff_seventh,1,final,+0.103,0,+0.038,0 (global),0,967347,63551,d36a3a4 clean clone (make signoff; SIGNOFF FAIL: electrical passes but its pending row was stale; antenna open),seventh_run.rst
+views_seventh,1,views,not run,not run,not run,not run,not run,not run,not run,d36a3a4 make views views-check views-check-fault on the signoff_seventh database in its clone,seventh_run.rst

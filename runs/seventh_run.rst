@@ -44,31 +44,55 @@ all (unit trial elec_unit, 4 threads, no reroute).
 3 Runs
 ------
 
-==============  ===========================  ==================================================
-Run             Flow                         Outcome
-==============  ===========================  ==================================================
-seventh_a       d36a3a4, routed repair       11 pins within the margin: 5 drivers sized
-                onward in a copy of          (2 sg13g2_mux2_1 to _2, 2 sg13g2_buf_2 to _4,
-                signoff_sixth's build        a sg13g2_buf_1 to _2), 3 sg13g2_buf_4 on the
-                (7 threads)                  three sg13g2_nand3_1 nets. Reroute 0 violations
-                                             after 27 passes (15 in signoff_sixth). The
-                                             repair's view after the reroute: setup
-                                             +0.10 ns, hold +0.04 ns, every slew and
-                                             capacitance pin within its limit. Sign-off:
-                                             SIGNOFF FAIL, 26 passed; electrical passes on
-                                             every item and fails only because its pending
-                                             row had nothing left to cover; antenna open
-                                             (180 nets). Setup +0.103 ns slow, +2.427
-                                             typical; hold +0.038 slow, +0.063 typical,
-                                             +0.043 fast; clock pin slew 120.5 ps; port
-                                             skew 0.158 ns; 63,551 cells, 75.7 mW, IR drop
-                                             0.17%; routing, DRC, LVS, rtl pass. Clock
-                                             report: register skew 0.469 ns (fails 0.40),
-                                             macro clocks 0.844 to 0.949 ns ahead. 66 min
-                                             from the routed repair through sign-off,
-                                             beside another 7-thread run
-==============  ===========================  ==================================================
+===============  ===========================  ==================================================
+Run              Flow                         Outcome
+===============  ===========================  ==================================================
+seventh_a        d36a3a4, routed repair       11 pins within the margin: 5 drivers sized
+                 onward in a copy of          (2 sg13g2_mux2_1 to _2, 2 sg13g2_buf_2 to _4,
+                 signoff_sixth's build        a sg13g2_buf_1 to _2), 3 sg13g2_buf_4 on the
+                 (7 threads)                  three sg13g2_nand3_1 nets. Reroute 0 violations
+                                              after 27 passes (15 in signoff_sixth). The
+                                              repair's view after the reroute: setup
+                                              +0.10 ns, hold +0.04 ns, every slew and
+                                              capacitance pin within its limit. Sign-off:
+                                              SIGNOFF FAIL, 26 passed; electrical passes on
+                                              every item and fails only because its pending
+                                              row had nothing left to cover; antenna open
+                                              (180 nets). Setup +0.103 ns slow, +2.427
+                                              typical; hold +0.038 slow, +0.063 typical,
+                                              +0.043 fast; clock pin slew 120.5 ps; port
+                                              skew 0.158 ns; 63,551 cells, 75.7 mW, IR drop
+                                              0.17%; routing, DRC, LVS, rtl pass. Clock
+                                              report: register skew 0.469 ns (fails 0.40),
+                                              macro clocks 0.844 to 0.949 ns ahead. 66 min
+                                              from the routed repair through sign-off,
+                                              beside another 7-thread run
+signoff_seventh  d36a3a4, clean clone, empty  Every stage made by ``make signoff`` (7 threads,
+                 HOME, 7 threads              2 h 12 min to the verdict, beside other runs).
+                                              First detailed route 0 violations after 12
+                                              passes, the routed repair's reroute after 27,
+                                              each pass count equal to those of sixth_b and
+                                              seventh_a. Sign-off equal to seventh_a in every
+                                              figure: SIGNOFF FAIL, 26 passed; electrical
+                                              passes every item and fails only on its stale
+                                              pending row, which 7576f5e removed; antenna
+                                              open (180 nets). Setup +0.103 ns, hold
+                                              +0.038 ns; 63,551 cells; 75.7 mW. Clock
+                                              report: register skew 0.469 ns (fails 0.40),
+                                              ``clk`` leaves 2.319 to 2.788 ns (mean 2.537),
+                                              ``s_axi_aclk`` 2.719 to 2.897 ns (mean
+                                              2.865), macro clocks 0.844 to 0.949 ns ahead.
+                                              Its figures are those of runs/signoff.csv
+===============  ===========================  ==================================================
 
 The stages up to the detailed route of seventh_a are those of run
 sixth_b's clean clone of 540442d (7 threads), whose inputs are the same in
 content at d36a3a4.
+
+Run views_seventh: ``make views views-check views-check-fault`` in
+signoff_seventh's clone on its final database (9 min at 4 threads). Every
+view written; LEF check PASS (291 signal pins, 156 with gate area, 131
+with diffusion area); pin order check PASS (163 west pins in the tracking
+block's order, 128 south); Liberty check PASS in both modes at all three
+corners, every arc within 1 ps of the block's own report; each check
+failed on its planted fault.

@@ -12,71 +12,61 @@ register port on the south edge.
 
 <img src="runs/routed.png" alt="Routed layout" width="300">
 
-The block is **not signed off**, and release 1.0 has not been made. The
-best routed database is that of run `signoff_fifth`, which ended SIGNOFF
-OPEN with 26 checks passed: routing, DRC, LVS, rtl, slack (setup
-+0.111 ns and hold +0.049 ns at the slow corner) and the clock checks
-pass, and two items stay open on their pending rows, antenna (157 nets)
-and electrical (10 slew and 2 capacitance pins). The project's clock
-report also fails on register skew, 0.509 ns against 0.40 ns. The six
-memories stand in three face-to-face pairs in the north-east corner, each
-memory with its own interface registers at its pins (specification,
-sections 6.1 and 7.2).
+The block is **not signed off**. Run `signoff_seventh`, `make signoff` on
+a clean clone of d36a3a4 with an empty HOME, is the recorded run and its
+final database is the one that the hand-off views are made from. Every
+sign-off check passes there except two: antenna (180 nets over the kit's
+ratios), which stays open on its pending row, and electrical, whose items
+all pass at every corner but whose pending row from the earlier runs had
+nothing left to cover; commit 7576f5e removed that row, so the same
+database now ends SIGNOFF OPEN on antenna alone. The project's clock report
+also fails on register skew, 0.469 ns against 0.40 ns. Setup (+0.103 ns)
+and hold (+0.038 ns) are met at every corner in both modes; routing, DRC,
+LVS and the rtl comparison pass. The six memories stand in three
+face-to-face pairs in the north-east corner, each memory with its own
+interface registers at its pins (specification, sections 6.1 and 7.2).
 
-Run `signoff_fifth` is a clean clone of c2b3605 taken through
-`make signoff`, then, after commit 4581a62 changed the repair on the routed
-database, `make signoff` again in the same clone, which redid that repair,
-the final stage, the own checks and sign-off with every earlier stage's
-inputs unchanged (`runs/fifth_run.rst`).
-
-The flow has changed since then. Global route repairs slew and
-capacitance 25% inside the limits (`flow/global_route.tcl`), and the
-repair on the routed database has antenna diodes and a register skew
-trim built in, both off by default. The sixth round's runs
-(`runs/sixth_run.rst`) measured them: diodes cut the antenna nets to 39
-to 45 but took setup to -0.386 ns (run `sixth_c`, SIGNOFF FAIL), and the
-trim brought the register skew to 0.427 ns but took setup to -1.123 ns
-through the hold repair (run `sixth_b`, SIGNOFF FAIL). The default flow of
-the current commit, global route repair with margin and neither diodes
-nor trim, has not been taken through sign-off: run `signoff_sixth`
-reached the end of its routed repair (setup +0.06 ns in the repair's own
-view, one slew and one capacitance pin still over, 169 antenna nets) and
-was stopped at the end of the session. Its stages up to the detailed
-route equal those of runs `sixth_b` and `sixth_c`.
+The last slew and capacitance pins closed in this flow: the repair on the
+routed database now gives every pin within 10% of its limit a stronger
+driver or a buffer (`flow/eco_electrical.tcl`), which run `signoff_sixth`
+had shown the resizer does not do on extracted parasitics
+(`runs/seventh_run.rst`). Antenna diodes and a register skew trim are built
+into the same repair but off by default, because each cost setup in the
+sixth round (`runs/sixth_run.rst`).
 
 ## Targets and results
 
-Each figure names its run. Run `signoff_fifth` is described above
-(commits c2b3605 and 4581a62, `runs/fifth_run.rst`); `signoff_fourth` is
-`make signoff` on a clean clone of cd35054 (`runs/fourth_run.rst`), and
-`signoff_second` the last run of the earlier floorplan.
+Each figure names its run. `signoff_seventh` is `make signoff` on a clean
+clone of d36a3a4 (`runs/seventh_run.rst`); `signoff_fifth`,
+`signoff_fourth` and `signoff_second` are earlier recorded runs.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Setup, slow corner | 7.30 ns, slack not negative | +0.111 ns (was -0.762 ns in signoff_fourth, -5.200 ns in signoff_second) | signoff_fifth |
-| Setup, typical corner | not negative | +2.325 ns | signoff_fifth |
-| Hold, 50 ps uncertainty | not negative at every corner | +0.049 ns slow, +0.078 ns typical, +0.047 ns fast | signoff_fifth |
-| Placed timing | no worse than -0.37 ns | +0.373 ns, ideal clocks | signoff_fifth |
-| Clock pin slew | 150 ps at typical | 92.2 ps | signoff_fifth |
-| Port register skew | 300 ps of the mean | 0.167 ns | signoff_fifth |
-| Register skew of `clk` | 0.40 ns (specification, section 7.4) | 0.509 ns on the extracted parasitics (not met) | clock report, signoff_fifth |
-| Macro clock lead | 0.8 to 1.3 ns | 0.842 to 0.967 ns | clock report, signoff_fifth |
-| Die area | at most 2,354,100 um2 | 2,354,055 um2 (1,218.72 x 1,931.58 um) | signoff_fifth |
-| Cells | 66,000 at most | 63,506 placed (55,513 at synthesis) | signoff_fifth |
-| Epoch of 48 channels | at most 49,320 cycles (360 us) | 49,205 cycles | signoff_fifth (bench) |
-| First read to result | at most 1,120 cycles | 1,077 cycles | signoff_fifth (bench) |
-| Bit-exact to the model | every result of the workload | all nine bench runs pass on RTL and final netlist | signoff_fifth (bench, gatesim) |
-| Stall freezes every pipeline register | the cycle after the registered ready falls | passes on the RTL and the final netlist | own checks, signoff_fifth |
-| Coverage | 90% of lines and branches | 100% and 100% | signoff_fifth |
-| Mutants | 85% of 30, 70% of 20 in control | all caught | signoff_fifth |
-| Static IR drop | 3% per rail | 0.17% at 75.7 mW on the workload | signoff_fifth |
-| Routing | no router violation | 0 | signoff_fifth |
-| DRC, LVS | clean | clean | signoff_fifth |
-| RTL against the final netlist | every register | every register proved equal | signoff_fifth |
-| Slew, capacitance | Liberty and SDC limits | 10 slew and 2 capacitance pins over at slow (not met) | signoff_fifth |
-| Antenna | no violation | 157 nets (not met) | signoff_fifth |
-| Scan | 8 chains balanced within one flop | 743 flops each, flushed on the final netlist | own checks, signoff_fifth |
-| Hand-off views | every view, each check passing | all views made, LEF, pin order and six Liberty checks pass, each fails on its fault | views_fifth, on the database of signoff_fifth |
+| Setup, slow corner | 7.30 ns, slack not negative | +0.103 ns (was +0.111 ns in signoff_fifth, -0.762 ns in signoff_fourth, -5.200 ns in signoff_second) | signoff_seventh |
+| Setup, typical corner | not negative | +2.427 ns | signoff_seventh |
+| Hold, 50 ps uncertainty | not negative at every corner | +0.038 ns slow, +0.063 ns typical, +0.043 ns fast | signoff_seventh |
+| Scan shift (`shift`, 40 ns) | setup and hold not negative | setup +18.155 ns, hold +0.038 ns slow | signoff_seventh |
+| Placed timing | no worse than -0.37 ns | +0.373 ns, ideal clocks | signoff_seventh |
+| Clock pin slew | 150 ps at typical | 120.5 ps | signoff_seventh |
+| Port register skew | 300 ps of the mean | 0.158 ns | signoff_seventh |
+| Register skew of `clk` | 0.40 ns (specification, section 7.4) | 0.469 ns on the extracted parasitics (not met; 0.509 ns in signoff_fifth) | clock report, signoff_seventh |
+| Macro clock lead | 0.8 to 1.3 ns | 0.844 to 0.949 ns | clock report, signoff_seventh |
+| Die area | at most 2,354,100 um2 | 2,354,055 um2 (1,218.72 x 1,931.58 um) | signoff_seventh |
+| Cells | 66,000 at most | 63,551 placed (55,513 at synthesis) | signoff_seventh |
+| Epoch of 48 channels | at most 49,320 cycles (360 us) | 49,205 cycles | signoff_seventh (bench) |
+| First read to result | at most 1,120 cycles | 1,077 cycles | signoff_seventh (bench) |
+| Bit-exact to the model | every result of the workload | all nine bench runs pass on RTL and final netlist | signoff_seventh (bench, gatesim) |
+| Stall freezes every pipeline register | the cycle after the registered ready falls | passes on the RTL and the final netlist | own checks, signoff_seventh |
+| Coverage | 90% of lines and branches | 100% and 100% | signoff_seventh |
+| Mutants | 85% of 30, 70% of 20 in control | all caught | signoff_seventh |
+| Static IR drop | 3% per rail | 0.17% (2.06 mV) at 75.7 mW on the workload | signoff_seventh |
+| Routing | no router violation | 0 | signoff_seventh |
+| DRC, LVS | clean | clean | signoff_seventh |
+| RTL against the final netlist | every register | every register proved equal | signoff_seventh |
+| Slew, capacitance | Liberty and SDC limits | every pin within its limit at every corner, both modes (was 10 slew and 2 capacitance pins over in signoff_fifth) | signoff_seventh |
+| Antenna | no violation | 180 nets (not met) | signoff_seventh |
+| Scan | 8 chains balanced within one flop | 743 flops each, flushed on the final netlist | own checks, signoff_seventh |
+| Hand-off views | every view, each check passing | all views made; LEF, pin order and six Liberty checks pass, each fails on its fault | views_seventh, on the database of signoff_seventh |
 
 ## RTL freeze
 
@@ -104,34 +94,27 @@ and its cases; the RTL; the testbench (nine runs) with 100% line and branch
 coverage and all mutants caught; the stall-freeze test; the constraints of
 both modes; the flow from synthesis to GDS made by `make` alone, with a
 clean detailed route, DRC and LVS; setup and hold at every corner in both
-modes; the rtl comparison; the clock pin slew, port register skew and the
-macro clock lead; the project's own floorplan, scan flush, four-state reset
-and stall-freeze checks, each seen to fail on a planted fault; the hand-off
-views and their checks (`make views`).
+modes; slew and capacitance at every corner; the rtl comparison; the clock
+pin slew, port register skew and the macro clock lead; the project's own
+floorplan, scan flush, four-state reset and stall-freeze checks, each seen
+to fail on a planted fault; the hand-off views and their checks
+(`make views`).
 
 Open, each in `signoff/pending` with its figure:
 
-- Antenna. 157 nets over the kit's ratios (signoff_fifth). Five repairs
-  have missed: four (after the detailed route; on the global routes with
-  jumpers; with diodes on the earlier floorplan and on this one) left the
-  detailed router far from converging (`runs/antenna_trial.rst`), and the
-  fifth, diodes by script ahead of the routed repair's reroute, left 39 to
-  45 nets and cost 0.5 ns of setup (`runs/sixth_run.rst`).
-- Electrical. 10 slew pins on one engine net (2.867 ns against 2.507 ns)
-  and 2 capacitance pins (329.8 fF against 300 fF, 612.1 fF against
-  600 fF) in signoff_fifth. The repair on the routed database cannot
-  buffer a net on extracted parasitics; the repair at global route now
-  aims 25% inside the limits, which with diodes on (sixth_c) left 4 slew
-  and 5 capacitance pins, and has not been measured without them.
-- Clock report (own check). Register skew 0.509 ns against 0.40 ns
-  (signoff_fifth). Three attempts missed: clock gates at their registers,
+- Antenna. 180 nets over the kit's ratios (signoff_seventh; 157 in
+  signoff_fifth). Five repairs have missed: four (after the detailed
+  route; on the global routes with jumpers; with diodes on the earlier
+  floorplan and on this one) left the detailed router far from converging
+  (`runs/antenna_trial.rst`), and the fifth, diodes by script ahead of the
+  routed repair's reroute, left 39 to 45 nets and cost 0.5 ns of setup
+  (`runs/sixth_run.rst`). A sixth, the repair on the global routes again
+  now that the memories carry a Metal4 obstruction, is recorded in
+  `runs/seventh_run.rst`.
+- Clock report (own check). Register skew 0.469 ns against 0.40 ns
+  (signoff_seventh). Three attempts missed: clock gates at their registers,
   the skew trim at the clock tree step, and a trim on the extracted
   parasitics (0.427 ns in sixth_b, with setup at -1.123 ns).
-
-Release 1.0 has not been made: no run of the current flow has yet been
-taken through `make signoff`, and the release run (`signoff run
-signoff/berneray_mme.toml --release`) of signoff_fifth's database failed
-on antenna, electrical and record (`runs/fifth_run.rst`).
 
 The block is flat, so flat timing across levels does not apply. The kit's
 extra DRC rules are left out, as a release run of a block over 10,000 cells
@@ -160,7 +143,8 @@ placed database, holds the placed design to the floorplan and scan targets
 that check fail on an altered database), and runs the scan flush and the
 four-state reset simulation on the placed database with their planted
 faults. A clean clone of 213f48a with an empty HOME passed in 18 minutes
-at the default 8 threads, beside a 7-thread flow run.
+at the default 8 threads, beside a 7-thread flow run; CI of 396fde1 passed
+in 11 minutes.
 
 `make signoff` rebuilds from a clean checkout to GDS (`make final`), runs the
 project's own checks on the final database and netlist (`make own-checks`:
@@ -188,7 +172,9 @@ Other targets: `make cells` (cell counts at one, two and three lanes),
 `make cts`, `make grt`, `make route`, `make eco`. The repair on the
 extracted parasitics of the detailed route, followed by a new detailed
 route, is part of the default run (`ROUTED_ECO=1`); `ROUTED_ECO=0` takes
-the final stage from the first detailed route. Antenna diodes ahead of
+the final stage from the first detailed route. That repair gives every
+pin within `ECO_ELECTRICAL_MARGIN` (0.10) of its slew or capacitance limit
+a stronger driver or a buffer (`flow/eco_electrical.tcl`). Antenna diodes ahead of
 that repair's reroute (`ECO_ANTENNA_MARGIN`, the fraction of the kit's
 ratio above which a gate gets one), diode rounds after it
 (`ECO_ANTENNA_ROUNDS`) and a register skew trim on the extracted
