@@ -18,7 +18,10 @@ listed in section 12.
 
 Every figure names the run that gave it. Run signoff_seventh is the
 recorded sign-off run of the routed block: a clean clone of d36a3a4 with
-an empty HOME through ``make signoff``. Run views_seventh made every view
+an empty HOME through ``make signoff``. Release 1.0 (commit f4520cd) was
+made from that database: its release run ended ``SIGNOFF FAIL
+berneray_mme (not signed off): 29 passed; failed: antenna``, the antenna
+item being open (section 12), and its figures equal signoff_seventh's. Run views_seventh made every view
 from its final database with ``make views``, and every view check and its
 planted fault passed (section 11). Figures named views_pairs come from
 estimates on an earlier database (the trial floorplan_pairs, placement

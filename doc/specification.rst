@@ -935,7 +935,10 @@ repairs on the global routes (jumpers and diodes, then diodes alone) each
 left the detailed router far from converging, at Metal4 shorts with the
 memories' supply pins before those were obstructed (section 7.3). The
 repair on the global routes is still built in (``GRT_ANTENNAS = 1``) but
-is not part of the default run.
+is not part of the default run: tried again with the obstruction in place
+(trial antenna_grt_obstructed), its jumpers still left the detailed router
+at about 220 Metal4 shorts at the kernel memories' pin edges after ten
+passes.
 
 8 Size
 ======

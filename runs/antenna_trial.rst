@@ -108,3 +108,28 @@ sign-off's report.
 
 This is the fifth antenna repair. Its outcome in a full run is recorded in
 ``runs/sixth_run.rst``.
+
+Repair on the global routes with the memories obstructed (trial antenna_grt_obstructed)
+---------------------------------------------------------------------------------------
+
+The four repairs before the routed one each stalled the detailed router at
+Metal4 shorts with the memories' supply pins, and all ran before the
+Metal4 routing obstruction over each memory (specification, section 7.3)
+was in the flow. This trial ran the repair on the global routes again with
+the obstruction in place: ``make signoff GRT_ANTENNAS=1`` at 7576f5e in a
+copy of run signoff_seventh's build up to the clock tree (7 threads).
+
+``flow/grt_antennas.tcl`` found 166 nets and 211 pins over the ratios with
+its 30% margin, inserted 225 jumpers on 137 nets, 157 diodes, then 38
+jumpers, 13 diodes, 5 jumpers, 4 diodes and 1 jumper, and left no
+violation; the flow's global-route view read setup -0.33 ns (TNS
+-5.40 ns) and hold -0.06 ns after it. The detailed router went 24,166,
+8,412, 7,635, 1,240, 803, 671, 638, 557, 510 and 441 over its first ten
+passes (the same route without the repair: 20,443, 5,924, 5,457, 389, 96
+and 30, and no violation at the twelfth), and was stopped. From the fifth
+pass on, 221 to 227 of the violations were Metal4 shorts with VDD, VSS and
+the memory obstruction at the kernel memories' pin edges (x 600 to
+900 um, y 1,000 to 1,300 um), and about 120 were TopMetal1 spacing and
+shorts above them: the jumpers lift segments to Metal4 and above where
+the global router counts the gaps between the memories' supply pins as
+room. This is the sixth antenna repair, and it missed like the others.

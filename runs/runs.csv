@@ -53,3 +53,7 @@ elec_unit,1,route,not run,not run,not run,not run,not run,not kept,not kept,sign
 seventh_a,1,final,+0.103,0,+0.038,0 (global),0,967347,63551,d36a3a4 in a copy of signoff_sixth's build (make signoff redid the routed repair onward; SIGNOFF FAIL: electrical passes but its pending row was stale; antenna open),seventh_run.rst
 signoff_seventh,1,final,+0.103,0,+0.038,0 (global),0,967347,63551,d36a3a4 clean clone (make signoff; SIGNOFF FAIL: electrical passes but its pending row was stale; antenna open),seventh_run.rst
 views_seventh,1,views,not run,not run,not run,not run,not run,not run,not run,d36a3a4 make views views-check views-check-fault on the signoff_seventh database in its clone,seventh_run.rst
+antenna_grt_obstructed,1,route,-0.33 (global route view after the repair),-5.40,-0.06,0 (global),441 after 10 passes; stopped,not kept,not kept,7576f5e GRT_ANTENNAS=1 in a copy of signoff_seventh's build up to the clock tree (trial),antenna_trial.rst
+release_signoff,1,final,+0.103,0,+0.038,0 (global),0,967347,63551,f4520cd clean clone under the project's parent folder with build linked to signoff_seventh's (make signoff reused every stage; SIGNOFF OPEN: antenna),seventh_run.rst
+release_1_0,1,signoff,+0.103,0,+0.038,not run,0,967347,63551,f4520cd signoff --release on the signoff_seventh database (SIGNOFF FAIL: antenna),seventh_run.rst
+views_release,1,views,not run,not run,not run,not run,not run,not run,not run,f4520cd make views views-check views-check-fault on the signoff_seventh database,seventh_run.rst

@@ -96,3 +96,40 @@ with diffusion area); pin order check PASS (163 west pins in the tracking
 block's order, 128 south); Liberty check PASS in both modes at all three
 corners, every arc within 1 ps of the block's own report; each check
 failed on its planted fault.
+
+4 Release 1.0
+-------------
+
+Release commit: f4520cd. From a clean clone of it under the project's
+parent folder (so that ``signoff lock`` compares the locked limits), with
+an empty HOME and ``build`` linked to run signoff_seventh's build, whose
+stage inputs are equal in content:
+
+- ``make signoff`` (run release_signoff, 16.5 min): every stage reused
+  from its content stamp; own checks and sign-off run again. Own checks:
+  scan flush of 8 chains, four-state reset and stall freeze on the final
+  netlist pass, and each planted fault is caught; the clock report fails
+  on register skew, 0.469 ns against 0.40 ns (macro clocks 0.844 to
+  0.949 ns ahead pass). Sign-off printed ``SIGNOFF OPEN berneray_mme (not
+  signed off): 29 passed; open: antenna; not applicable: frozen, rebuilt,
+  levels, faults``. Lock, electrical and record pass; every figure equals
+  signoff_seventh's.
+- ``signoff run signoff/berneray_mme.toml --release`` (run release_1_0,
+  14.8 min, ``-j 7``, its own output folder) printed::
+
+    SIGNOFF FAIL berneray_mme (not signed off): 29 passed; failed: antenna; not applicable: frozen, rebuilt, levels, faults
+
+  The release bars fail any open item, so the antenna item (180 nets)
+  fails there; every other check passes, the record check with all 17
+  figures within its bounds of runs/signoff.csv. The kit's extra DRC rules
+  were not run (a release of over 10,000 cells) and density was not
+  checked, as the DRC check notes.
+- ``make views views-check views-check-fault`` (run views_release, 9 min
+  at 4 threads): every view written again; LEF, pin order and the six
+  Liberty checks pass, each fails on its planted fault; the pin order file
+  equals ``runs/berneray_mme.pins``.
+
+Release 1.0 is therefore made but not signed off: the block leaves with
+one sign-off item open (antenna, six repairs missed,
+runs/antenna_trial.rst) and one own check failing (register skew, three
+attempts missed, runs/sixth_run.rst).

@@ -14,17 +14,33 @@ register port on the south edge.
 
 The block is **not signed off**. Run `signoff_seventh`, `make signoff` on
 a clean clone of d36a3a4 with an empty HOME, is the recorded run and its
-final database is the one that the hand-off views are made from. Every
-sign-off check passes there except two: antenna (180 nets over the kit's
-ratios), which stays open on its pending row, and electrical, whose items
-all pass at every corner but whose pending row from the earlier runs had
-nothing left to cover; commit 7576f5e removed that row, so the same
-database now ends SIGNOFF OPEN on antenna alone. The project's clock report
+final database is the one that the hand-off views are made from (the
+picture above is its routed layout, drawn by `flow/routed_picture.py`).
+Its sign-off ended SIGNOFF FAIL with 26 checks passed: antenna (180 nets
+over the kit's ratios) stays open on its pending row, and electrical,
+whose items all pass at every corner, failed only because its pending row
+from the earlier runs had nothing left to cover. Commit 7576f5e removed
+that row, and the same database then ended SIGNOFF OPEN on antenna alone
+(29 passed) in the release checkout below. The project's clock report
 also fails on register skew, 0.469 ns against 0.40 ns. Setup (+0.103 ns)
 and hold (+0.038 ns) are met at every corner in both modes; routing, DRC,
 LVS and the rtl comparison pass. The six memories stand in three
 face-to-face pairs in the north-east corner, each memory with its own
 interface registers at its pins (specification, sections 6.1 and 7.2).
+
+**Release 1.0** is commit f4520cd, made from a clean clone of it with
+`make signoff` (SIGNOFF OPEN, 29 passed, open: antenna; the clock report
+fails on register skew), the release run and `make views` (every view and
+view check passing). The release run, `signoff run
+signoff/berneray_mme.toml --release` (run `release_1_0`), printed
+
+    SIGNOFF FAIL berneray_mme (not signed off): 29 passed; failed: antenna; not applicable: frozen, rebuilt, levels, faults
+
+since the release bars fail any open item. Its figures equal those of run
+`signoff_seventh` in the table below, from which the clone reused every
+stage (`runs/seventh_run.rst`, section 4). Not signed off in the release:
+antenna (180 nets) and the register skew of `clk` (0.469 ns against
+0.40 ns).
 
 The last slew and capacitance pins closed in this flow: the repair on the
 routed database now gives every pin within 10% of its limit a stronger
@@ -108,9 +124,11 @@ Open, each in `signoff/pending` with its figure:
   floorplan and on this one) left the detailed router far from converging
   (`runs/antenna_trial.rst`), and the fifth, diodes by script ahead of the
   routed repair's reroute, left 39 to 45 nets and cost 0.5 ns of setup
-  (`runs/sixth_run.rst`). A sixth, the repair on the global routes again
-  now that the memories carry a Metal4 obstruction, is recorded in
-  `runs/seventh_run.rst`.
+  (`runs/sixth_run.rst`). The sixth, the repair on the global routes again
+  now that the memories carry a Metal4 obstruction, stalled the detailed
+  router at 441 violations after 10 passes, Metal4 shorts at the kernel
+  memories' pin edges (trial antenna_grt_obstructed,
+  `runs/antenna_trial.rst`).
 - Clock report (own check). Register skew 0.469 ns against 0.40 ns
   (signoff_seventh). Three attempts missed: clock gates at their registers,
   the skew trim at the clock tree step, and a trim on the extracted
