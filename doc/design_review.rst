@@ -229,7 +229,9 @@ and the placed picture of the clean run of 75698cd.
      - Bench, coverage, mutants and stall freeze on the new RTL; floorplan
        check (every register within 70 um of its pins). Run signoff_third:
        11 slew and 14 capacitance pins over, was 453 and 130, none of them
-       at a memory pin
+       at a memory pin. Run signoff_seventh, with the routed repair's
+       sizing and buffering of every pin within 10% of a limit: no slew or
+       capacitance pin over at any corner
    * - C-3
      - The macro clock lead of 0.8 ns was set for the memories' input hold,
        but the routed lead came out -0.40 to +0.13 ns in run
@@ -261,7 +263,8 @@ and the placed picture of the clean run of 75698cd.
        signoff_fifth, with the skew trim: 92.2 ps, 0.167 ns and 0.509 ns;
        the register skew stays open. Run sixth_b, with a second trim on
        the extracted parasitics: 0.427 ns, but setup -1.123 ns through the
-       hold repair, so that trim is off by default
+       hold repair, so that trim is off by default. Run signoff_seventh
+       (default flow): 120.5 ps, 0.158 ns and 0.469 ns; open
    * - C-5
      - Global route left 87 to 94 overflows to the detailed router, and the
        detailed routes came out far longer than the global routes, which
@@ -288,8 +291,12 @@ and the placed picture of the clean run of 75698cd.
        of the paired floorplan (trial antenna_pairs) stalled the router at
        about 650 Metal4 shorts; open, 157 nets in run signoff_fifth. Diodes
        by script ahead of the routed repair's reroute (runs sixth_a to
-       sixth_c): 39 to 45 nets, but setup -0.386 ns, so off by default;
-       the item stays open after five repairs
+       sixth_c): 39 to 45 nets, but setup -0.386 ns, so off by default.
+       The repair on the global routes again with the memories' Metal4
+       obstruction (trial antenna_grt_obstructed): 441 router violations
+       after 10 passes, Metal4 shorts at the kernel memories' pin edges.
+       The item stays open after six repairs, 180 nets in run
+       signoff_seventh
    * - C-7
      - The detailed route of run signoff_second was made in a scratch
        folder and copied into the build.
