@@ -160,9 +160,9 @@ placed database, holds the placed design to the floorplan and scan targets
 (`make check-floorplan`, and `make check-floorplan-fault`, which must see
 that check fail on an altered database), and runs the scan flush and the
 four-state reset simulation on the placed database with their planted
-faults. A clean clone of 213f48a with an empty HOME passed in 18 minutes
-at the default 8 threads, beside a 7-thread flow run; CI of 396fde1 passed
-in 11 minutes.
+faults. A clean clone of 3e8f07d with an empty HOME passed `bash .ci/run`
+in 16 minutes at the default 8 threads, beside a 7-thread flow run; CI of
+396fde1 passed in 11 minutes.
 
 `make signoff` rebuilds from a clean checkout to GDS (`make final`), runs the
 project's own checks on the final database and netlist (`make own-checks`:
