@@ -294,8 +294,9 @@ and the placed picture of the clean run of 75698cd.
        sixth_c): 39 to 45 nets, but setup -0.386 ns, so off by default.
        The repair on the global routes again with the memories' Metal4
        obstruction (trial antenna_grt_obstructed): 441 router violations
-       after 10 passes, Metal4 shorts at the kernel memories' pin edges.
-       The item stays open after six repairs, 180 nets in run
+       after 10 passes, Metal4 shorts at the kernel memories' pin edges;
+       with diodes only (trial antenna_grt_diodes_obstructed) 859 after 8
+       passes. The item stays open after seven repairs, 180 nets in run
        signoff_seventh
    * - C-7
      - The detailed route of run signoff_second was made in a scratch

@@ -938,7 +938,9 @@ repair on the global routes is still built in (``GRT_ANTENNAS = 1``) but
 is not part of the default run: tried again with the obstruction in place
 (trial antenna_grt_obstructed), its jumpers still left the detailed router
 at about 220 Metal4 shorts at the kernel memories' pin edges after ten
-passes.
+passes, and with diodes only (trial antenna_grt_diodes_obstructed) at 859
+violations after eight, most of them Metal4 and Metal5 shorts and
+TopMetal1 spacing over those memories.
 
 8 Size
 ======

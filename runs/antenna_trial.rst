@@ -133,3 +133,22 @@ the memory obstruction at the kernel memories' pin edges (x 600 to
 shorts above them: the jumpers lift segments to Metal4 and above where
 the global router counts the gaps between the memories' supply pins as
 room. This is the sixth antenna repair, and it missed like the others.
+
+Diodes only on the global routes with the memories obstructed (trial antenna_grt_diodes_obstructed)
+---------------------------------------------------------------------------------------------------
+
+The same as antenna_grt_obstructed with a scratch change of
+``flow/grt_antennas.tcl``: ``repair_antennas -iterations 5 -ratio_margin 30
+-diode_only`` in place of the stock call, so that no segment is lifted to
+an upper layer (``make route GRT_ANTENNAS=1`` at ff19ed4 in a copy of run
+signoff_seventh's build up to the clock tree, 7 threads). The repair
+inserted 429, 88, 18 and 1 diodes and left no violation on the global
+routes; the flow's global-route view read setup -0.49 ns (TNS -5.39 ns),
+hold -0.05 ns. The detailed router went 26,054, 8,736, 7,941, 1,696, 1,279,
+989, 903 and 859 over its first eight passes and was stopped. At the
+eighth pass 296 violations were Metal4 shorts, 170 TopMetal1 spacing and
+123 Metal5 shorts, over the kernel memories (x 800 to 900 um, y 800 to
+1,300 um), and 126 Metal2 spacing and shorts at x 300 to 400 um, y 1,000
+to 1,200 um: the diodes and their nets crowd the cell rows beside the
+memories' pin edges, and the nets pushed out of them climb over the
+memories. This is the seventh antenna repair, and it missed.

@@ -57,3 +57,4 @@ antenna_grt_obstructed,1,route,-0.33 (global route view after the repair),-5.40,
 release_signoff,1,final,+0.103,0,+0.038,0 (global),0,967347,63551,f4520cd clean clone under the project's parent folder with build linked to signoff_seventh's (make signoff reused every stage; SIGNOFF OPEN: antenna),seventh_run.rst
 release_1_0,1,signoff,+0.103,0,+0.038,not run,0,967347,63551,f4520cd signoff --release on the signoff_seventh database (SIGNOFF FAIL: antenna),seventh_run.rst
 views_release,1,views,not run,not run,not run,not run,not run,not run,not run,f4520cd make views views-check views-check-fault on the signoff_seventh database,seventh_run.rst
+antenna_grt_diodes_obstructed,1,route,-0.49 (global route view after the repair),-5.39,-0.05,0 (global),859 after 8 passes; stopped,not kept,not kept,ff19ed4 GRT_ANTENNAS=1 with a scratch change of flow/grt_antennas.tcl (-diode_only) in a copy of signoff_seventh's build up to the clock tree (trial),antenna_trial.rst

@@ -133,3 +133,15 @@ Release 1.0 is therefore made but not signed off: the block leaves with
 one sign-off item open (antenna, six repairs missed,
 runs/antenna_trial.rst) and one own check failing (register skew, three
 attempts missed, runs/sixth_run.rst).
+
+5 Antenna trials of the round
+-----------------------------
+
+Two more antenna repairs were tried on signoff_seventh's build up to the
+clock tree, both on the global routes now that the memories carry a Metal4
+routing obstruction: the stock repair with jumpers and diodes (trial
+antenna_grt_obstructed, 441 router violations after 10 passes) and diodes
+only (trial antenna_grt_diodes_obstructed, 859 after 8 passes). Both were
+stopped, with most violations Metal4 shorts over the kernel memories'
+pin edges (runs/antenna_trial.rst). Seven antenna repairs have now
+missed; the item stays open.

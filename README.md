@@ -127,8 +127,9 @@ Open, each in `signoff/pending` with its figure:
   (`runs/sixth_run.rst`). The sixth, the repair on the global routes again
   now that the memories carry a Metal4 obstruction, stalled the detailed
   router at 441 violations after 10 passes, Metal4 shorts at the kernel
-  memories' pin edges (trial antenna_grt_obstructed,
-  `runs/antenna_trial.rst`).
+  memories' pin edges (trial antenna_grt_obstructed), and the seventh,
+  the same with diodes only, at 859 after 8 passes (trial
+  antenna_grt_diodes_obstructed, `runs/antenna_trial.rst`).
 - Clock report (own check). Register skew 0.469 ns against 0.40 ns
   (signoff_seventh). Three attempts missed: clock gates at their registers,
   the skew trim at the clock tree step, and a trim on the extracted
