@@ -119,7 +119,7 @@ to fail on a planted fault; the hand-off views and their checks
 Open, each in `signoff/pending` with its figure:
 
 - Antenna. 180 nets over the kit's ratios (signoff_seventh; 157 in
-  signoff_fifth). Five repairs have missed: four (after the detailed
+  signoff_fifth). Seven repairs have missed: four (after the detailed
   route; on the global routes with jumpers; with diodes on the earlier
   floorplan and on this one) left the detailed router far from converging
   (`runs/antenna_trial.rst`), and the fifth, diodes by script ahead of the
