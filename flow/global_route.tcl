@@ -55,6 +55,40 @@ report_tns
 report_wns
 report_worst_slack -min
 
+# ---------------------------------------------------------------- antenna diodes
+# Diodes go in before the last route, so that the router and the legalizer
+# see them from the start. A gate whose net's metal on the guides exceeds
+# GRT_DIODE_NET_RATIO times its gate area gets one (flow/grt_diodes.tcl),
+# and so does each gate whose cumulative ratio on the guides exceeds
+# GRT_DIODE_MARGIN times the kit's limit (flow/eco_antennas.tcl). On the
+# guides of run signoff_seventh a margin of 0.3 flagged 899 gates, among
+# them 200 of the 219 that its detailed route left over the limit.
+source $::env(FLOW_DIR)/grt_diodes.tcl
+source $::env(FLOW_DIR)/eco_antennas.tcl
+set diodes 0
+if {$::env(GRT_DIODE_NET_RATIO) > 0} {
+    incr diodes [antenna_guard_diodes $::env(SC_LEF) $::env(GRT_DIODE_NET_RATIO) antenna_net]
+}
+if {$::env(GRT_DIODE_MARGIN) > 0} {
+    set report $::env(REPORTS_DIR)/5_1_1_grt_antennas.rpt
+    check_antennas -verbose -report_file $report
+    set before [llength [[ord::get_db_block] getInsts]]
+    eco_antenna_diodes $report $::env(GRT_DIODE_MARGIN) antenna_grt
+    incr diodes [expr {[llength [[ord::get_db_block] getInsts]] - $before}]
+    file delete $report
+}
+if {$diodes > 0} {
+    detailed_placement
+    global_connect
+    check_placement -verbose
+
+    route_all
+    check_antennas -report_file $::env(REPORTS_DIR)/5_1_1_grt_antennas_left.rpt
+    report_tns
+    report_wns
+    report_worst_slack -min
+}
+
 # Antennas are repaired in a session of their own (flow/grt_antennas.tcl).
 orfs_write_db  $::env(RESULTS_DIR)/5_1_1_grt_routed.odb
 orfs_write_sdc $::env(RESULTS_DIR)/5_1_1_grt_routed.sdc
