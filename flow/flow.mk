@@ -50,6 +50,7 @@ GRT_ANTENNAS ?= 0
 
 # Antenna diodes ahead of the last global route (flow/global_route.tcl).
 GRT_DIODE_MARGIN    ?= 0.3
+GRT_DIODE_ROUNDS    ?= 6
 GRT_DIODE_NET_RATIO ?= 0
 
 # The repair on the routed database extracts with the kit's OpenRCX rules,
@@ -115,7 +116,7 @@ FLOORPLAN_HASH := $(call flow_hash,$(FLOORPLAN_INPUTS),$(SYNTH_HASH))
 PLACE_HASH     := $(call flow_hash,$(PLACE_INPUTS),$(FLOORPLAN_HASH))
 CTS_HASH       := $(call flow_hash,$(CTS_INPUTS),$(PLACE_HASH))
 GRT_HASH       := $(call flow_hash,$(GRT_INPUTS),$(CTS_HASH) antennas $(GRT_ANTENNAS) \
-                  diodes $(GRT_DIODE_MARGIN) $(GRT_DIODE_NET_RATIO))
+                  diodes $(GRT_DIODE_MARGIN) $(GRT_DIODE_ROUNDS) $(GRT_DIODE_NET_RATIO))
 ROUTE_HASH     := $(call flow_hash,/dev/null,$(GRT_HASH) $(ROUTE_FILL))
 ECO_HASH       := $(call flow_hash,$(ECO_INPUTS),$(ROUTE_HASH) $(ECO_SETTINGS))
 ifeq ($(ROUTED_ECO),1)
@@ -175,7 +176,7 @@ $(FLOW_STAMPS)/cts.done: $(FLOW_STAMPS)/cts.hash $(FLOW_STAMPS)/place.done
 
 $(FLOW_STAMPS)/grt.done: $(FLOW_STAMPS)/grt.hash $(FLOW_STAMPS)/cts.done
 	rm -f $(FLOW_RESULTS)/5_*
-	$(FLOW_RUN) GRT_DIODE_MARGIN=$(GRT_DIODE_MARGIN) GRT_DIODE_NET_RATIO=$(GRT_DIODE_NET_RATIO) \
+	$(FLOW_RUN) GRT_DIODE_MARGIN=$(GRT_DIODE_MARGIN) GRT_DIODE_ROUNDS=$(GRT_DIODE_ROUNDS) GRT_DIODE_NET_RATIO=$(GRT_DIODE_NET_RATIO) \
 	    RUN_SCRIPT=$(CURDIR)/flow/global_route.tcl RUN_LOG_NAME_STEM=5_1_1_grt_routed run
 ifeq ($(GRT_ANTENNAS),1)
 	$(FLOW_RUN) RUN_SCRIPT=$(CURDIR)/flow/grt_antennas.tcl RUN_LOG_NAME_STEM=5_1_grt run

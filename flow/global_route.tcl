@@ -56,38 +56,64 @@ report_wns
 report_worst_slack -min
 
 # ---------------------------------------------------------------- antenna diodes
-# Diodes go in before the last route, so that the router and the legalizer
-# see them from the start. A gate whose net's metal on the guides exceeds
-# GRT_DIODE_NET_RATIO times its gate area gets one (flow/grt_diodes.tcl),
-# and so does each gate whose cumulative ratio on the guides exceeds
-# GRT_DIODE_MARGIN times the kit's limit (flow/eco_antennas.tcl). On the
-# guides of run signoff_seventh a margin of 0.3 flagged 899 gates, among
-# them 200 of the 219 that its detailed route left over the limit.
+# Diodes go in before the detailed route. A gate whose net's metal on the
+# guides exceeds GRT_DIODE_NET_RATIO times its gate area gets one
+# (flow/grt_diodes.tcl), and so does each gate whose cumulative ratio on
+# the guides exceeds GRT_DIODE_MARGIN times the kit's limit
+# (flow/eco_antennas.tcl). On the guides of run signoff_seventh a margin
+# of 0.3 flagged 899 gates, among them 200 of the 219 that its detailed
+# route left over the limit. Only the nets that gained a diode are routed
+# again, with every other cell locked, because a whole new route moves
+# other nets over the limit (28 nets after 736 diodes in trial
+# antenna_ports_a). Rounds go on while the guides leave a gate over the
+# margin, for at most GRT_DIODE_ROUNDS.
 source $::env(FLOW_DIR)/grt_diodes.tcl
 source $::env(FLOW_DIR)/eco_antennas.tcl
-set diodes 0
-if {$::env(GRT_DIODE_NET_RATIO) > 0} {
-    incr diodes [antenna_guard_diodes $::env(SC_LEF) $::env(GRT_DIODE_NET_RATIO) antenna_net]
-}
-if {$::env(GRT_DIODE_MARGIN) > 0} {
-    set report $::env(REPORTS_DIR)/5_1_1_grt_antennas.rpt
-    check_antennas -verbose -report_file $report
-    set before [llength [[ord::get_db_block] getInsts]]
-    eco_antenna_diodes $report $::env(GRT_DIODE_MARGIN) antenna_grt
-    incr diodes [expr {[llength [[ord::get_db_block] getInsts]] - $before}]
-    file delete $report
-}
-if {$diodes > 0} {
+set block [ord::get_db_block]
+
+proc antenna_legalize {tag} {
+    set locked {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {[$inst getPlacementStatus] eq "PLACED" && ![string match ${tag}_* [$inst getName]]} {
+            $inst setPlacementStatus LOCKED
+            lappend locked $inst
+        }
+    }
     detailed_placement
+    foreach inst $locked {
+        $inst setPlacementStatus PLACED
+    }
     global_connect
     check_placement -verbose
-
-    route_all
-    check_antennas -report_file $::env(REPORTS_DIR)/5_1_1_grt_antennas_left.rpt
-    report_tns
-    report_wns
-    report_worst_slack -min
 }
+
+if {$::env(GRT_DIODE_NET_RATIO) > 0} {
+    global_route -start_incremental
+    antenna_guard_diodes $::env(SC_LEF) $::env(GRT_DIODE_NET_RATIO) antenna_net
+    antenna_legalize antenna_net
+    global_route -end_incremental -allow_congestion
+}
+if {$::env(GRT_DIODE_MARGIN) > 0} {
+    for {set round 0} {$round < $::env(GRT_DIODE_ROUNDS)} {incr round} {
+        set report $::env(REPORTS_DIR)/5_1_1_grt_antennas_$round.rpt
+        check_antennas -verbose -report_file $report
+        if {[dict size [eco_antenna_violations $report $::env(GRT_DIODE_MARGIN)]] == 0} {
+            file delete $report
+            break
+        }
+        global_route -start_incremental
+        eco_antenna_diodes $report $::env(GRT_DIODE_MARGIN) antenna_grt_$round
+        file delete $report
+        antenna_legalize antenna_grt_$round
+        global_route -end_incremental -allow_congestion
+    }
+}
+set antenna_nets [check_antennas -report_file $::env(REPORTS_DIR)/5_1_1_grt_antennas.rpt]
+puts "global_route: $antenna_nets nets over the antenna ratios on the guides"
+estimate_parasitics -global_routing
+report_tns
+report_wns
+report_worst_slack -min
 
 # Antennas are repaired in a session of their own (flow/grt_antennas.tcl).
 orfs_write_db  $::env(RESULTS_DIR)/5_1_1_grt_routed.odb
