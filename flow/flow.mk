@@ -50,7 +50,7 @@ GRT_ANTENNAS ?= 0
 
 # Antenna diodes ahead of the last global route (flow/global_route.tcl).
 GRT_DIODE_MARGIN    ?= 0.3
-GRT_DIODE_ROUNDS    ?= 6
+GRT_DIODE_ROUNDS    ?= 3
 GRT_DIODE_NET_RATIO ?= 0
 
 # The repair on the routed database extracts with the kit's OpenRCX rules,

@@ -156,6 +156,7 @@ foreach macro $macros {
             $diode setLocation [expr {$x + [[$inst getMaster] getWidth]}] [[$row getBBox] yMin]
             $diode setPlacementStatus FIRM
             [$diode findITerm A] connect $data_net
+            odb::dbStringProperty_create $diode antenna_gate [$inst getName]
             incr port_diodes
         }
         lappend ::taken([$row getName]) [list $x [expr {$x + $width}]]
