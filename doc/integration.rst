@@ -21,33 +21,43 @@ recorded sign-off run of the routed block: a clean clone of d36a3a4 with
 an empty HOME through ``make signoff``. Release 1.0 (commit f4520cd) was
 made from that database: its release run ended ``SIGNOFF FAIL
 berneray_mme (not signed off): 29 passed; failed: antenna``, the antenna
-item being open (section 12), and its figures equal signoff_seventh's. Run views_seventh made every view
-from its final database with ``make views``, and every view check and its
-planted fault passed (section 11). Figures named views_pairs come from
-estimates on an earlier database (the trial floorplan_pairs, placement
-parasitics) and were not measured again.
+item being open (section 12), and its figures equal signoff_seventh's.
+Run views_seventh made every view from its final database with ``make
+views``. Run views_pessimistic made them again from the same database with
+the derated timing models and the slow and fast parasitics of section 10,
+and every view check and its planted fault passed (section 11). Figures
+named views_pairs come from estimates on an earlier database (the trial
+floorplan_pairs, placement parasitics) and were not measured again.
 
 ``make views`` writes the hand-off views of the final database to
 ``build/views``, and ``make views-check`` checks them (section 11). The views
 are listed below.
 
-==================================  ===========================================================
-File                                Content
-==================================  ===========================================================
-``berneray_mme.gds``                Layout with filler cells, top cell ``berneray_mme``
-``berneray_mme.v``                  Netlist for timing, without filler, decap and diode cells
-``berneray_mme_physical.v``         Netlist for LVS, every cell with its supply pins
-``berneray_mme.lef``                Abstract with pins, obstructions, supply pins and antenna areas
-``berneray_mme.pins``               Pin order with side, layer and centre of every pin
-``berneray_mme_typical_rc.spef``    Parasitics extracted with the kit's typical rules
-``berneray_mme_func.sdc``           Constraints of the functional mode, as signed off
-``berneray_mme_shift.sdc``          Constraints of the scan shift mode, as signed off
-``berneray_mme_MODE_CORNER.lib``    Timing model for each mode (``func``, ``shift``) and corner
-                                    (``slow`` 1.08 V 125 C, ``typ`` 1.20 V 25 C, ``fast`` 1.32 V
-                                    -40 C)
-==================================  ===========================================================
+==========================================  ===================================================
+File                                        Content
+==========================================  ===================================================
+``berneray_mme.gds``                        Layout with filler cells, top cell ``berneray_mme``
+``berneray_mme.v``                          Netlist for timing, without filler cells
+``berneray_mme_physical.v``                 Netlist for LVS, every cell with its supply pins
+``berneray_mme.lef``                        Abstract with pins, obstructions, supply pins and
+                                            antenna areas
+``berneray_mme.pins``                       Pin order with side, layer and centre of every pin
+``berneray_mme_typ.spef``                   Parasitics of the typical corner, as extracted
+``berneray_mme_slow.spef``                  Parasitics of the slow corner (section 10.3)
+``berneray_mme_fast.spef``                  Parasitics of the fast corner (section 10.3)
+``berneray_mme_func.sdc``                   Constraints of the functional mode, as signed off
+``berneray_mme_shift.sdc``                  Constraints of the scan shift mode, as signed off
+``berneray_mme_MODE_CORNER_late.lib``       Timing model for late analysis (setup), for each
+                                            mode (``func``, ``shift``) and corner (``slow``
+                                            1.08 V 125 C, ``typ`` 1.20 V 25 C, ``fast``
+                                            1.32 V -40 C)
+``berneray_mme_MODE_CORNER_early.lib``      Timing model for early analysis (hold), for the
+                                            same modes and corners
+==========================================  ===================================================
 
-Tie cells stay in both netlists, because they hold logic levels. The netlists
+Tie cells and antenna diodes stay in both netlists, because the parasitics
+name their pins. Only cells without a signal pin leave the timing netlist,
+which in this database are the filler cells. The netlists
 and the parasitics carry the flattened hierarchy in their names, so a name
 such as ``u_engine/u_window/...`` is one instance name with slashes in it.
 
@@ -134,9 +144,9 @@ Clock           Register leaves  Min (ns)  Mean (ns)  Max (ns)
 ==============  ===============  ========  =========  ========
 
 The six memory clock pins of ``clk`` lie at 1.588 to 1.693 ns in the same
-report. Each timing model gives the least and greatest insertion delay of
-each clock from its pin at its own corner (``min_clock_tree_path`` and
-``max_clock_tree_path``). The top level should balance the registers that
+report. Each timing model gives the least early and the greatest late
+insertion delay of each clock from its pin at its own corner, derated as
+in section 10.1 (``min_clock_tree_path`` and ``max_clock_tree_path``). The top level should balance the registers that
 exchange data with the block against the mean register latency, because
 every port budget of section 4 counts from it.
 
@@ -287,15 +297,61 @@ block's area.
 10 Timing models, parasitics and constraints
 ============================================
 
-Each timing model is written by OpenSTA's ``write_timing_model`` in an
-OpenROAD session of its own, from the final database, its parasitics and
-one mode's constraints, with the libraries that sign-off times with. The
-clocks are propagated from the pins with no source latency. The model holds
-setup and hold arcs at every input with a timing path, a clock-to-output
-table at every output, the insertion delays of both clocks, and the
-capacitance of every pin. The model writer lists the supplies as signal
-pins, so ``VDD`` and ``VSS`` are rewritten as ``pg_pin`` groups with the
-corner's voltage, and the cell area is the outline's.
+10.1 Timing models
+------------------
+
+Each mode and corner has two timing models of the cell ``berneray_mme``.
+The late model is read for late analysis (setup checks and the late
+clock-to-output delays) and the early model for early analysis (hold checks
+and the early delays), for example with ``read_liberty -max`` and
+``read_liberty -min`` in OpenSTA. The two models hold the same setup and
+hold arcs, insertion delays, pin capacitances and pin limits, and differ
+only in their clock-to-output tables. A single table cannot be both, since
+an output's early delay at the slow corner lies about 0.36 ns below its
+late one (``res_valid``, run views_pessimistic).
+
+Both models are written in one OpenROAD session for each mode and corner,
+from the final database, that corner's parasitics, one mode's constraints
+and the libraries that sign-off times with. The clocks are propagated from
+the pins with no source latency, and the analysis is set up as in sign-off:
+on-chip variation with the constraints' 5% derates on cells and nets, early
+and late, and recovery, removal and clock gating checks. OpenSTA's
+``write_timing_model`` gives the pins, the arcs and the shape of each
+output table, but it clears the derates. Every value is therefore taken
+again from the derated block in the same session, as follows.
+
+* A setup or hold arc is the block's worst requirement at that port and
+  edge over four cases: data and clock pins each at no transition or at
+  their limit of section 10.2.
+* A clock-to-output table is moved by a correction that is linear in the
+  load, so that it meets the block's late (or early) derated delay with no
+  load outside the pin and with the signed-off load, the clock pins at no
+  transition and at their limit. The correction is then raised (early,
+  lowered) by the shortfall at half the load, which was below 0.2 ps in
+  run views_pessimistic.
+* The least insertion delay is the least early latency and the greatest
+  the greatest late latency over the same cases.
+* Requirements and late delays are rounded up to the table's fifth
+  decimal, early delays down.
+
+The clock uncertainty is left out, because the top level applies its own
+clocks' uncertainty to every check of the model (the block was signed off
+with 0.22 ns for setup and 0.05 ns for hold). The derates are in the
+models, so a top level that derates the block's instance again only adds
+pessimism and may set the instance's derates to 1.0.
+
+The reset inputs are bounded by ``set_max_delay -ignore_clock_latency``
+(section 5). Their setup arc counts that bound from the pin to the next
+edge of the clock, without the capture latency, and at the slow corner it
+is about 2 ns larger than an arc against the synchronizer's clock pin
+would be (run views_pessimistic). The block's own requirement is kept as signed off.
+
+The models list the supplies as ``pg_pin`` groups at the corner's voltage,
+and the cell area is the outline's. An output table runs over the whole
+load at its driver, and the model gives the block's own wire on that port
+as the pin's capacitance, which the top level's timer adds to its own load.
+The output transition tables are those of the model writer, because
+sign-off does not derate transitions either.
 
 A few ports have no timed path and so no arcs. They are the unread address
 bits ``s_axi_araddr[1:0]`` and ``s_axi_awaddr[1:0]``, the constant response
@@ -303,27 +359,58 @@ bits ``s_axi_bresp[0]`` and ``s_axi_rresp[0]``, and ``scan_en`` and
 ``test_mode``, which both modes hold by case analysis. In the shift models
 the two resets, which the tester holds high, have none either.
 
-The models are written from the constraints without their driving cells and
-loads, because the model writer would count a driving cell into every arc
-and a port's load into its table a second time. The arcs therefore start at
-the pins with an ideal transition. An output's table runs over the whole
-load at its driver, and the model gives the block's own wire on that port
-as the pin's capacitance, which the top level's timer adds to its own load.
-The model writer leaves out the derates and the clock uncertainty, so the
-top level applies its own. Its 5% cell derates on the block's instance give
-the block's derated clock-to-output delays within 1 ps (run views_pairs),
-while the setup and hold arcs carry no derate (section 12).
+10.2 Pin limits
+---------------
 
-The kit ships one set of extraction rules, the typical one, so the block is
-extracted once and that SPEF is delivered under a name that says so. The
-slow and fast timing, in sign-off and in the slow and fast models alike,
-uses the same typical extraction with every capacitance scaled by 1.12 and
-0.88, the spread of the kit's other rule sets. Those sets, written for
-Magic, are not used for extraction, because sign-off extracts with the
-reference rules and takes only their spread. To time the block flat at the
-slow or fast corner, the ``*C_UNIT 1 PF`` line of the SPEF is changed to
-``*C_UNIT 1.12 PF`` or ``*C_UNIT 0.88 PF``. The via resistances are the
-technology LEF's, as in sign-off.
+The arcs hold within the conditions with which the block was closed, and
+the models give these as limits. Every input carries a ``max_transition``,
+the transition that the constraints' driving cell (``sg13g2_buf_4``, on
+the clocks ``sg13g2_buf_8``) gives at that pin, rounded down to 0.1 ps.
+Every output carries a ``max_capacitance`` of its own wire and the
+signed-off load (10 fF, 20 fF on the AXI4-Lite outputs). The transition
+limits of the functional models are listed below by corner (run
+views_pessimistic).
+
+===============================  =================  =================  =================
+Inputs                           Slow (ns)          Typical (ns)       Fast (ns)
+===============================  =================  =================  =================
+``clk``                          0.1585             0.0922             0.0507
+``s_axi_aclk``                   0.0308             0.0193             0.0126
+``vec_*`` and ``res_ready``      0.0332 to 0.0458   0.0204 to 0.0277   0.0137 to 0.0179
+``s_axi_*``                      0.0284 to 0.0677   0.0173 to 0.0405   0.0118 to 0.0251
+Scan, test and reset inputs      0.0336 to 0.1313   0.0206 to 0.0779   0.0139 to 0.0466
+===============================  =================  =================  =================
+
+A top level that drives a pin harder than this is within the models. A
+slower transition, or a larger load, is outside what was signed off, and
+the top level's timer reports it against these limits.
+
+10.3 Parasitics
+---------------
+
+The kit ships one set of extraction rules, the typical one, and all three
+SPEF files come from that one extraction of the final database. The slow
+and fast corners are timed in sign-off on the same extraction with every
+capacitance scaled and the resistance as extracted, and the delivered slow
+and fast files are made in exactly that way. Each is the typical file with
+its unit line changed, as listed below.
+
+==============================  ================  ===============  ===========
+File                            Capacitance unit  Resistance unit  Rule set
+==============================  ================  ===============  ===========
+``berneray_mme_typ.spef``       1 pF              1 ohm            typical
+``berneray_mme_slow.spef``      1.12 pF           1 ohm            typical
+``berneray_mme_fast.spef``      0.88 pF           1 ohm            typical
+==============================  ================  ===============  ===========
+
+The factors 1.12 and 0.88 are the spread of the kit's other rule sets,
+which are written for Magic and are not used for extraction. The via
+resistances are the technology LEF's, as in sign-off. The timing netlist
+contains every instance that the parasitics name, so a top level that
+times the block flat reads ``berneray_mme.v`` with the SPEF of its corner.
+
+10.4 Constraints
+----------------
 
 The two SDC files are the ones that sign-off reads for its modes. Both
 source the sign-off command's SDC helper (``/opt/signoff/sdc.tcl``) for
@@ -333,7 +420,7 @@ the mean clock arrival.
 11 Checks of the views
 ======================
 
-Three checks of the project's own cover the views, and each is shown to fail
+Four checks of the project's own cover the views, and each is shown to fail
 on a copy of its view with planted faults (``make views-check-fault``). They
 are listed below.
 
@@ -357,27 +444,63 @@ are listed below.
        pin on the south edge.
      - ``vec_data[5]`` and ``vec_data[6]`` swapped
    * - ``views-check-liberty``
-     - Setup and hold arcs of ``vec_data[0]``, ``res_ready`` and
-       ``s_axi_wdata[0]``, clock-to-output tables of ``res_valid`` and
-       ``s_axi_rvalid``, insertion delays and pin capacitances, against
-       ``report_checks`` in a session with the same database, parasitics
-       and corner, each within 2 ps. In shift mode the arcs are those of
-       ``scan_in[0]`` and ``scan_out[0]``. Every port with a timed path in
-       the block has arcs in the model, and no other port has any.
-     - A setup arc of ``vec_data[0]`` 50 ps larger in the slow functional
-       model
+     - Every setup and hold arc and insertion delay of both models against
+       the derated block without clock uncertainty, in a session with the
+       same database, parasitics and corner, in the four transition cases of
+       section 10.1. Every clock-to-output table at no load, half and all
+       of the signed-off load, late against the late delay and early
+       against the early one. An arc fails when it is optimistic by more
+       than 0.01 ps. Every transition and load limit against the block
+       under the signed-off constraints, every pin capacitance within
+       0.1 fF, and every port with a timed path has arcs, and no other.
+     - In the slow functional models: a setup arc of ``vec_data[0]`` 50 ps
+       short (late), the delay to ``res_valid`` 50 ps long (early), the
+       transition limit of ``vec_valid`` 50 ps high
+   * - ``views-check-parasitics``
+     - Each corner's SPEF against the typical one line for line, with only
+       its capacitance unit changed by sign-off's factor. The timing netlist
+       and the typical SPEF read in a plain OpenSTA session: every instance
+       that the SPEF names is in the netlist, the reader gives no warning,
+       and every unannotated driver has no load.
+     - A netlist without one instance that the SPEF names (an antenna diode
+       where the netlist has one, else a tie cell), slow parasitics with the
+       resistance scaled as well
 
-In run views_seventh (``make views``, ``make views-check`` and ``make
-views-check-fault`` on the final database of run signoff_seventh, in its
-clone at d36a3a4, 9 minutes at 4 threads) every view was written, the LEF
-check passed (291 signal pins, 156 with gate area, 131 with diffusion
-area), the pin order check passed (163 west pins in the tracking block's
-order, 128 south pins), and the Liberty check passed for both modes at
-all three corners, every arc within 1 ps of the block's own report. Each
-check failed on its planted fault. Run views_fifth had done the same on
-the database of run signoff_fifth. Earlier, run views_pairs ran the
-checks on the databases of the trial floorplan_pairs with placement
-parasitics.
+The least margins of the models against the derated block are listed below
+for each mode and corner, from run views_pessimistic (``make views-files
+views-check views-check-fault`` on the final database of run
+signoff_seventh, at 4 threads). A margin is the model's figure less the
+block's for a late figure and the reverse for an early one. The least
+margin over every arc, case and load is given first, and then the greatest
+margin of the setup arcs, hold arcs, late delays and early delays, which
+shows how far the scalar arcs exceed the block in the most favourable case.
+
+==========  ======  ============  ============  ============  ============  ============
+Mode        Corner  Least (ns)    Setup (ns)    Hold (ns)     Late (ns)     Early (ns)
+==========  ======  ============  ============  ============  ============  ============
+``func``    slow    0.000         0.103         0.108         0.083         0.075
+``func``    typ     0.000         0.056         0.059         0.044         0.040
+``func``    fast    0.000         0.028         0.029         0.021         0.019
+``shift``   slow    0.000         0.103         0.108         0.083         0.075
+``shift``   typ     0.000         0.056         0.059         0.044         0.040
+``shift``   fast    0.000         0.028         0.029         0.021         0.019
+==========  ======  ============  ============  ============  ============  ============
+
+No arc was optimistic by more than 0.01 ps. Every transition limit lay
+within 0.1 ps below the signed-off transition, every load limit equalled
+the pin's own wire and the signed-off load, and every pin capacitance was
+within 0.1 fF of the block. The parasitics check read 2,433,630 lines in
+each SPEF with only the capacitance unit changed, and all 63,557
+instances that the typical SPEF names were found in the timing netlist,
+which holds no antenna diodes in this database. The 432 unannotated
+drivers are the unconnected outputs of the clock tree's load cells and
+the four unread address inputs, none with a load. The LEF check passed
+(291 signal pins, 156 with gate area, 131 with diffusion area), the pin
+order check passed (163 west pins in the tracking block's order), and each
+check failed on its planted faults. Runs views_seventh and views_fifth had
+passed the earlier checks on the databases of runs signoff_seventh and
+signoff_fifth, and run views_pairs ran them on the trial floorplan_pairs
+with placement parasitics.
 
 12 Known limitations
 ====================
@@ -392,37 +515,31 @@ their figures and the run that gave each.
    * - Limitation
      - Figure
      - Run
-   * - There is no slow or fast extraction. The slow and fast timing uses
-       the typical extraction with scaled capacitance.
+   * - There is no slow or fast extraction. The slow and fast parasitics
+       are the typical extraction with scaled capacitance, as in sign-off.
      - Capacitance x 1.12 and x 0.88, resistance unscaled
+     - views_pessimistic
+   * - The arcs are scalars at the worst transition case, so they are
+       pessimistic at any other transition. The clock pin's transition range
+       is the largest part of this.
+     - Up to 0.108 ns at the slow corner (section 11)
+     - views_pessimistic
+   * - The clock-to-output tables are measured at three loads within the
+       load limit. Between the table's points and beyond the limit they
+       follow the model writer's shape.
      - ..
-   * - The setup and hold arcs carry no derate.
-     - 0.11 to 0.18 ns short of the derated block at the slow corner
-     - views_pairs
-   * - The model has one clock-to-output table, the late one. Early delays
-       need the top level's 0.95 cell derate.
-     - Early derated delay 0.13 to 0.14 ns below the table at slow, 0.06 ns
-       at fast
-     - views_pairs
-   * - The arcs start at the pins with an ideal transition.
-     - 42 ps less setup margin at ``vec_data[0]`` with 0.1 ns there and at
-       ``clk`` (slow)
-     - views_pairs
+     - ..
    * - ``scan_en`` and ``test_mode`` have no arcs in either mode, so the
        top level times the change of ``scan_en`` between shift and capture
        on its own.
      - ..
      - ..
-   * - The models hold no transition or capacitance limits and no power.
-     - Output tables reach 0.30 pF
-     - views_pairs
+   * - The models hold no power.
+     - ..
+     - ..
    * - The obstructions cover whole layers. The wire areas of the pins
        leave out the router's patches and the cuts.
      - ..
-     - ..
-   * - The timing netlist has no antenna diodes, so their SPEF entries find
-       no instance and their pin load is lost.
-     - No diodes in the default flow
      - ..
    * - Antenna ratios are exceeded inside the block.
      - 180 nets

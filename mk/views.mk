@@ -42,32 +42,33 @@ VIEW_SDC_func  = constraints/berneray_mme.sdc
 VIEW_SDC_shift = constraints/berneray_mme_shift.sdc
 
 # ---------------------------------------------------------------- parasitics
-# The kit has one set of extraction rules, the typical one, and that
-# extraction is delivered once. Sign-off times the slow and fast corners on
-# it with every capacitance scaled by 1.12 and 0.88, the spread of the
-# kit's other rule sets, so the models do the same from scaled copies that
-# stay in the work folder.
-VIEW_SPEF      = $(VIEWS_DIR)/$(VIEW_TOP)_typical_rc.spef
+# The kit has one set of extraction rules, the typical one. Sign-off times
+# its slow and fast corners on that extraction with every capacitance
+# scaled by 1.12 and 0.88 and the resistance as extracted, by the unit line
+# of the SPEF alone. The slow and fast parasitics are made the same way.
+VIEW_SPEF_typ  = $(VIEWS_DIR)/$(VIEW_TOP)_typ.spef
+VIEW_SPEF_slow = $(VIEWS_DIR)/$(VIEW_TOP)_slow.spef
+VIEW_SPEF_fast = $(VIEWS_DIR)/$(VIEW_TOP)_fast.spef
 VIEW_CAP_slow  = 1.12
 VIEW_CAP_fast  = 0.88
+VIEW_SPEFS     = $(foreach corner,$(VIEW_CORNERS),$(VIEW_SPEF_$(corner)))
 
 ifeq ($(VIEWS_PARASITICS),extract)
-view_spef = $(if $(filter typ,$(1)),$(VIEW_SPEF),$(VIEWS_WORK)/$(VIEW_TOP)_$(1)_rc.spef)
+view_spef = $(VIEW_SPEF_$(1))
 else
 view_spef =
 endif
 
-$(VIEW_SPEF): $(VIEWS_ODB) flow/extract.tcl
+$(VIEW_SPEF_typ): $(VIEWS_ODB) flow/extract.tcl
 	mkdir -p $(@D) $(VIEWS_WORK)
 	EXTRACT_ODB=$(VIEWS_ODB) EXTRACT_RULES=$(VIEW_RULES) EXTRACT_TECH_LEF=$(VIEW_TECH_LEF) EXTRACT_SPEF=$@ \
 	    openroad -threads $(VIEWS_THREADS) -no_splash -exit flow/extract.tcl > $(VIEWS_WORK)/extract.log 2>&1 || \
 	    { tail -n 20 $(VIEWS_WORK)/extract.log; rm -f $@; exit 1; }
 	grep "^extract:" $(VIEWS_WORK)/extract.log
 
-$(VIEWS_WORK)/$(VIEW_TOP)_%_rc.spef: $(VIEW_SPEF)
-	mkdir -p $(@D)
+$(VIEWS_DIR)/$(VIEW_TOP)_slow.spef $(VIEWS_DIR)/$(VIEW_TOP)_fast.spef: $(VIEWS_DIR)/$(VIEW_TOP)_%.spef: $(VIEW_SPEF_typ)
 	sed '1,/^\*D_NET/s/^\*C_UNIT 1 PF$$/*C_UNIT $(VIEW_CAP_$*) PF/' $< > $@
-	grep -q '^\*C_UNIT $(VIEW_CAP_$*) PF$$' $@
+	grep -q '^\*C_UNIT $(VIEW_CAP_$*) PF$$' $@ || { rm -f $@; exit 1; }
 
 # ---------------------------------------------------------------- constraints
 # Each mode's SDC as signed off is delivered. The models are written from a
@@ -95,19 +96,36 @@ $(foreach mode,$(VIEW_MODES),$(eval $(call view_mode,$(mode))))
 # ---------------------------------------------------------------- timing models
 # One OpenROAD session for each mode and corner, since with several
 # corners loaded the fast model would take the slow corner's
-# clock-to-output delays.
+# clock-to-output delays. A first session reads the pin limits with the
+# signed-off driving cells and loads, and the second writes the late and
+# the early model at those limits.
+view_session = env -u FLOW_SCAN_FREE VIEW_MODE=$(1) VIEW_CORNER=$(2) VIEW_LIBS="$(call view_libs,$(2))" \
+	VIEW_SPEF=$(call view_spef,$(2)) VIEW_RC=$(VIEW_RC) VIEW_ODB=$(VIEWS_ODB) VIEW_DIR=$(VIEWS_DIR) \
+	VIEW_LIMITS=$(VIEWS_WORK)/limits_$(1)_$(2).tcl
+
 define view_model
-$(VIEWS_DIR)/$(VIEW_TOP)_$(1)_$(2).lib: $(VIEWS_WORK)/model_$(1).sdc $(call view_spef,$(2)) $(VIEWS_ODB) flow/views.tcl
+$(VIEWS_WORK)/limits_$(1)_$(2).tcl: $(VIEWS_DIR)/$(VIEW_TOP)_$(1).sdc $(call view_spef,$(2)) $(VIEWS_ODB) flow/views.tcl
 	mkdir -p $$(@D)
-	env -u FLOW_SCAN_FREE VIEW_PART=timing VIEW_MODE=$(1) VIEW_CORNER=$(2) VIEW_LIBS="$(call view_libs,$(2))" \
-	    VIEW_SDC=$$< VIEW_SPEF=$(call view_spef,$(2)) VIEW_RC=$(VIEW_RC) VIEW_ODB=$(VIEWS_ODB) VIEW_DIR=$(VIEWS_DIR) \
+	$(call view_session,$(1),$(2)) VIEW_PART=limits VIEW_SDC=$$< \
+	    openroad -threads $(VIEWS_THREADS) -no_splash -exit flow/views.tcl > $(VIEWS_WORK)/limits_$(1)_$(2).log 2>&1 || \
+	    { tail -n 20 $(VIEWS_WORK)/limits_$(1)_$(2).log; rm -f $$@; exit 1; }
+	grep "^views:" $(VIEWS_WORK)/limits_$(1)_$(2).log
+
+$(VIEWS_DIR)/$(VIEW_TOP)_$(1)_$(2)_late.lib: $(VIEWS_WORK)/model_$(1).sdc $(VIEWS_WORK)/limits_$(1)_$(2).tcl \
+        $(call view_spef,$(2)) $(VIEWS_ODB) flow/views.tcl
+	mkdir -p $$(@D)
+	$(call view_session,$(1),$(2)) VIEW_PART=timing VIEW_SDC=$$< \
 	    openroad -threads $(VIEWS_THREADS) -no_splash -exit flow/views.tcl > $(VIEWS_WORK)/model_$(1)_$(2).log 2>&1 || \
-	    { tail -n 20 $(VIEWS_WORK)/model_$(1)_$(2).log; rm -f $$@; exit 1; }
+	    { tail -n 20 $(VIEWS_WORK)/model_$(1)_$(2).log; rm -f $$@ $$(@:_late.lib=_early.lib); exit 1; }
 	grep "^views:" $(VIEWS_WORK)/model_$(1)_$(2).log
+
+$(VIEWS_DIR)/$(VIEW_TOP)_$(1)_$(2)_early.lib: $(VIEWS_DIR)/$(VIEW_TOP)_$(1)_$(2)_late.lib
+	test -s $$@
 endef
 $(foreach mode,$(VIEW_MODES),$(foreach corner,$(VIEW_CORNERS),$(eval $(call view_model,$(mode),$(corner)))))
 
-VIEW_MODELS = $(foreach mode,$(VIEW_MODES),$(foreach corner,$(VIEW_CORNERS),$(VIEWS_DIR)/$(VIEW_TOP)_$(mode)_$(corner).lib))
+VIEW_MODELS = $(foreach mode,$(VIEW_MODES),$(foreach corner,$(VIEW_CORNERS),$(foreach side,late early,\
+              $(VIEWS_DIR)/$(VIEW_TOP)_$(mode)_$(corner)_$(side).lib)))
 
 # ---------------------------------------------------------------- layout views
 # One session writes the abstract, both netlists and the pin order. The
@@ -136,7 +154,7 @@ $(VIEWS_DIR)/$(VIEW_TOP).gds: $(VIEWS_GDS) scripts/gds_top.py
 # ---------------------------------------------------------------- all views
 VIEW_FILES = $(VIEWS_DIR)/$(VIEW_TOP).gds $(VIEWS_DIR)/$(VIEW_TOP).lef $(VIEW_LAYOUT) \
              $(foreach mode,$(VIEW_MODES),$(VIEWS_DIR)/$(VIEW_TOP)_$(mode).sdc) $(VIEW_MODELS) \
-             $(if $(filter extract,$(VIEWS_PARASITICS)),$(VIEW_SPEF))
+             $(if $(filter extract,$(VIEWS_PARASITICS)),$(VIEW_SPEFS))
 
 views: $(FLOW_STAMPS)/final.done
 	rm -rf $(VIEWS_DIR) $(VIEWS_WORK)
@@ -148,11 +166,12 @@ views-files: $(VIEW_FILES)
 
 # ---------------------------------------------------------------- checks
 # The abstract against the database, the pin order against the abstract
-# and the database, and each model against the block's own timing in a
-# session with the same database, parasitics and corner.
+# and the database, each pair of models against the block's own derated
+# timing in a session with the same database, parasitics and corner, and
+# the netlist and parasitics as a top level reads them.
 CHECK_LOGS = $(VIEWS_WORK)/checks
 
-views-check: views-check-lef views-check-pins views-check-liberty
+views-check: views-check-lef views-check-pins views-check-liberty views-check-parasitics
 
 views-check-lef: $(VIEWS_DIR)/$(VIEW_TOP).lef
 	mkdir -p $(CHECK_LOGS)
@@ -165,13 +184,15 @@ views-check-pins: $(VIEWS_DIR)/$(VIEW_TOP).pins $(VIEWS_DIR)/$(VIEW_TOP).lef
 	    openroad -python -no_splash scripts/check_pin_order.py > $(CHECK_LOGS)/pins.log 2>&1; \
 	    status=$$?; grep -v -e "memory leak" -e "ORD-0039" $(CHECK_LOGS)/pins.log; exit $$status
 
-# CHECK_MODEL names another model file, for the planted fault.
+# CHECK_LATE and CHECK_EARLY name other model files, for the planted faults.
 define view_check
-views-check-$(1)-$(2): $(VIEWS_DIR)/$(VIEW_TOP)_$(1)_$(2).lib $(VIEWS_WORK)/check_$(1).sdc $(call view_spef,$(2))
+views-check-$(1)-$(2): $(VIEWS_DIR)/$(VIEW_TOP)_$(1)_$(2)_late.lib $(VIEWS_DIR)/$(VIEW_TOP)_$(1)_$(2)_early.lib \
+        $(VIEWS_WORK)/check_$(1).sdc $(VIEWS_DIR)/$(VIEW_TOP)_$(1).sdc $(call view_spef,$(2))
 	mkdir -p $(CHECK_LOGS)
 	env -u FLOW_SCAN_FREE CHECK_MODE=$(1) CHECK_CORNER=$(2) CHECK_LIBS="$(call view_libs,$(2))" \
-	    CHECK_SDC=$(VIEWS_WORK)/check_$(1).sdc CHECK_SPEF=$(call view_spef,$(2)) CHECK_RC=$(VIEW_RC) \
-	    CHECK_ODB=$(VIEWS_ODB) CHECK_MODEL=$$(or $$(CHECK_MODEL),$$<) \
+	    CHECK_SDC=$(VIEWS_WORK)/check_$(1).sdc CHECK_SIGNED_SDC=$(VIEWS_DIR)/$(VIEW_TOP)_$(1).sdc \
+	    CHECK_SPEF=$(call view_spef,$(2)) CHECK_RC=$(VIEW_RC) CHECK_ODB=$(VIEWS_ODB) \
+	    CHECK_LATE=$$(or $$(CHECK_LATE),$$<) CHECK_EARLY=$$(or $$(CHECK_EARLY),$$(word 2,$$^)) \
 	    openroad -threads $(VIEWS_THREADS) -no_splash -exit scripts/check_liberty.tcl > $(CHECK_LOGS)/liberty_$(1)_$(2).log 2>&1; \
 	    status=$$$$?; sed -n '/^check_liberty.tcl:/,$$$$p' $(CHECK_LOGS)/liberty_$(1)_$(2).log; exit $$$$status
 endef
@@ -182,11 +203,23 @@ VIEW_CHECKS = $(foreach mode,$(VIEW_MODES),$(foreach corner,$(VIEW_CORNERS),view
 
 views-check-liberty: $(VIEW_CHECKS)
 
+# The parasitics against each other and against sign-off's scaling, then the
+# timing netlist and the typical SPEF in a plain OpenSTA session, as a top
+# level reads them. CHECK_NETLIST and CHECK_SLOW name altered files.
+CHECK_SCALES = typ 1 $(foreach corner,slow fast,$(corner) $(VIEW_CAP_$(corner)))
+
+views-check-parasitics: $(VIEWS_DIR)/$(VIEW_TOP).v $(VIEW_SPEFS)
+	mkdir -p $(CHECK_LOGS)
+	CHECK_LIBS="$(call view_libs,typ)" CHECK_NETLIST=$(or $(CHECK_NETLIST),$<) CHECK_SCALES="$(CHECK_SCALES)" \
+	    CHECK_SPEFS="typ $(VIEW_SPEF_typ) slow $(or $(CHECK_SLOW),$(VIEW_SPEF_slow)) fast $(VIEW_SPEF_fast)" \
+	    sta -no_splash -exit scripts/check_parasitics.tcl > $(CHECK_LOGS)/parasitics.log 2>&1; \
+	    status=$$?; sed -n '/^check_parasitics.tcl:/,$$p' $(CHECK_LOGS)/parasitics.log; exit $$status
+
 # ---------------------------------------------------------------- planted faults
 # Each check must fail on a copy of its view with known faults.
 FAULT_LOGS = $(VIEWS_WORK)/faults
 
-views-check-fault: views-lef-fault views-pins-fault views-liberty-fault
+views-check-fault: views-lef-fault views-pins-fault views-liberty-fault views-parasitics-fault
 
 # An input without its antenna areas, an obstruction on TopMetal2, no VDD
 # pin and an output pin 2 um away from where it is placed
@@ -213,13 +246,34 @@ views-pins-fault: $(VIEWS_DIR)/$(VIEW_TOP).pins $(VIEWS_DIR)/$(VIEW_TOP).lef
 	grep -q "^FAIL  vec_data\[5\]: the pin file has west Metal3 .*, the database" $(FAULT_LOGS)/pins.log
 	@echo "views-pins-fault: the check failed on the altered pin order, as it must"
 
-# The slow functional model with one setup arc of vec_data[0] 50 ps larger
-views-liberty-fault: $(VIEWS_DIR)/$(VIEW_TOP)_func_slow.lib
+# In the slow functional models: the rising setup arc of vec_data[0] 50 ps
+# short in the late model, the rising delay to res_valid 50 ps long in the
+# early model, and a transition limit 50 ps above the signed-off one at
+# vec_valid. Every miss must be one of these or follow from them.
+views-liberty-fault: $(VIEWS_DIR)/$(VIEW_TOP)_func_slow_late.lib $(VIEWS_DIR)/$(VIEW_TOP)_func_slow_early.lib
 	mkdir -p $(FAULT_LOGS)
-	$(PYTHON) scripts/view_faults.py liberty $< $(FAULT_LOGS)/bad.lib
-	! $(MAKE) --no-print-directory views-check-func-slow CHECK_MODEL=$(FAULT_LOGS)/bad.lib \
-	    CHECK_LOGS=$(FAULT_LOGS) > $(FAULT_LOGS)/liberty.log 2>&1
+	$(PYTHON) scripts/view_faults.py late $< $(FAULT_LOGS)/bad_late.lib
+	$(PYTHON) scripts/view_faults.py early $(word 2,$^) $(FAULT_LOGS)/bad_early.lib
+	! $(MAKE) --no-print-directory views-check-func-slow CHECK_LATE=$(FAULT_LOGS)/bad_late.lib \
+	    CHECK_EARLY=$(FAULT_LOGS)/bad_early.lib CHECK_LOGS=$(FAULT_LOGS) > $(FAULT_LOGS)/liberty.log 2>&1
 	grep "^FAIL" $(FAULT_LOGS)/liberty.log
-	grep -q "^FAIL  setup arc of vec_data\[0\] (rise) is" $(FAULT_LOGS)/liberty.log
-	test $$(grep -c "^FAIL" $(FAULT_LOGS)/liberty.log) -eq 1
-	@echo "views-liberty-fault: the check failed on the altered model, as it must"
+	grep -q "^FAIL  late setup arc of vec_data\[0\] (rise, clk) is optimistic" $(FAULT_LOGS)/liberty.log
+	grep -q "^FAIL  early delay to res_valid (rise, clk) is optimistic" $(FAULT_LOGS)/liberty.log
+	grep -q "^FAIL  late max_transition of vec_valid is" $(FAULT_LOGS)/liberty.log
+	! grep "^FAIL" $(FAULT_LOGS)/liberty.log | grep -v -e 'vec_data\[0\]' -e 'res_valid' -e 'vec_valid'
+	@echo "views-liberty-fault: the check failed on the altered models, as it must"
+
+# A netlist without one instance that the parasitics name, preferably an
+# antenna diode, and slow parasitics with the resistance scaled as well
+views-parasitics-fault: $(VIEWS_DIR)/$(VIEW_TOP).v $(VIEW_SPEF_slow)
+	mkdir -p $(FAULT_LOGS)
+	$(PYTHON) scripts/view_faults.py netlist $< $(FAULT_LOGS)/bad.v > $(FAULT_LOGS)/netlist_fault.log
+	cat $(FAULT_LOGS)/netlist_fault.log
+	$(PYTHON) scripts/view_faults.py spef $(VIEW_SPEF_slow) $(FAULT_LOGS)/bad_slow.spef
+	! $(MAKE) --no-print-directory views-check-parasitics CHECK_NETLIST=$(FAULT_LOGS)/bad.v \
+	    CHECK_SLOW=$(FAULT_LOGS)/bad_slow.spef CHECK_LOGS=$(FAULT_LOGS) > $(FAULT_LOGS)/parasitics.log 2>&1
+	grep "^FAIL" $(FAULT_LOGS)/parasitics.log
+	grep -q "^FAIL  slow parasitics differ from the typical ones at line [0-9]*: \*R_UNIT" $(FAULT_LOGS)/parasitics.log
+	grep -q "^FAIL  the netlist has no instance $$(sed -n 's/^view_faults.py: planted .* \(.*\) left out of the netlist$$/\1/p' \
+	    $(FAULT_LOGS)/netlist_fault.log | sed 's/[][\\.]/\\&/g')" $(FAULT_LOGS)/parasitics.log
+	@echo "views-parasitics-fault: the check failed on the altered netlist and parasitics, as it must"

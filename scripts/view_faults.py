@@ -5,8 +5,9 @@
 import re
 import sys
 
-if len(sys.argv) != 4 or sys.argv[1] not in ("lef", "pins", "liberty"):
-    print("usage: view_faults.py lef|pins|liberty GOOD BAD")
+KINDS = ("lef", "pins", "late", "early", "netlist", "spef")
+if len(sys.argv) != 4 or sys.argv[1] not in KINDS:
+    print(f"usage: view_faults.py {'|'.join(KINDS)} GOOD BAD")
     sys.exit(2)
 kind, good, bad = sys.argv[1:]
 
@@ -41,12 +42,44 @@ if kind == "pins":
             r"\1vec_data[6]\2\3vec_data[5]\4", "vec_data[5] and vec_data[6] swapped", flags=re.M)
 
 # ---------------------------------------------------------------- Liberty
-# The setup arc of vec_data[0] 50 ps larger on a rising input
-if kind == "liberty":
-    planted(r'(pin\("vec_data\[0\]"\).*?timing_type : setup_rising;\s*rise_constraint\(scalar\) \{\s*values\(")'
-            r'([-\d.]+)',
-            lambda match: f"{match.group(1)}{float(match.group(2)) + 0.050:.5f}",
-            "a setup arc of vec_data[0] 50 ps larger")
+def shifted(match, amount):
+    values = ",".join(f"{float(value) + amount:.5f}" for value in match.group(2).split(","))
+    return f"{match.group(1)}{values}"
+
+
+# Late model: the rising setup arc of vec_data[0] 50 ps short, and the
+# transition limit of vec_valid 50 ps high
+if kind == "late":
+    planted(r'(pin\("vec_data\[0\]"\)(?:(?!pin\().)*?timing_type : setup_rising;\s*rise_constraint\(scalar\) \{\s*values\(")'
+            r'([-\d.]+)', lambda match: shifted(match, -0.050), "the setup arc of vec_data[0] 50 ps short")
+    planted(r'(pin\("vec_valid"\) \{[^{}]*?max_transition : )([\d.]+)',
+            lambda match: f"{match.group(1)}{float(match.group(2)) + 0.050:.4f}",
+            "the transition limit of vec_valid 50 ps high")
+
+# Early model: the rising delay to res_valid 50 ps long at every load
+if kind == "early":
+    planted(r'(pin\("res_valid"\)(?:(?!pin\().)*?cell_rise\(\w+\) \{[^}]*?values\(")([^"]*)',
+            lambda match: shifted(match, 0.050), "the rising delay to res_valid 50 ps long")
+
+# ---------------------------------------------------------------- netlist
+# One instance left out, an antenna diode where the netlist has one, else
+# the first tie cell
+if kind == "netlist":
+    for cell in ("sg13g2_antennanp", "sg13g2_tiehi", "sg13g2_tielo"):
+        match = re.search(rf"^ {cell} (\\\S+ |\S+)\s*\(.*?\);\n", text, flags=re.M | re.S)
+        if match:
+            name = match.group(1).strip().lstrip("\\")
+            text = text[:match.start()] + text[match.end():]
+            print(f"view_faults.py: planted {cell} {name} left out of the netlist")
+            break
+    else:
+        print(f"view_faults.py: cannot plant a missing instance in {good}")
+        sys.exit(1)
+
+# ---------------------------------------------------------------- parasitics
+# Slow parasitics with the resistance scaled as well as the capacitance
+if kind == "spef":
+    planted(r"^\*R_UNIT 1 OHM$", "*R_UNIT 1.12 OHM", "the resistance scaled by 1.12", flags=re.M)
 
 with open(bad, "w") as target:
     target.write(text)
