@@ -24,7 +24,8 @@ The findings are listed below in the order in which they were raised. The
 rows C-1 to C-7 come from the records of run signoff_second. The rows FR-1
 to FR-9 come from a review of the floorplan of section 7.2 by a reading
 that had no part in it and was given the requirements, the specification
-and the placed picture of the clean run of 75698cd.
+and the placed picture of the clean run of 75698cd. The rows R1-1 to R1-4
+come from a review of release 1.0 and its records.
 
 .. list-table::
    :header-rows: 1
@@ -389,3 +390,40 @@ and the placed picture of the clean run of 75698cd.
      - Open. No region holds the unit; its paths met timing at
        placement (+0.213 ns) in run signoff_third.
      - Setup of run signoff_third
+   * - R1-1
+     - Every antenna repair of release 1.0 added diodes or jumpers after
+       the nets were long and into full rows. 134 of the 180 nets of run
+       signoff_seventh end at scan flops, most of them registers ahead of
+       the memories' pins in the channels, and nothing cut or protected
+       those long nets before routing.
+     - high
+     - ANTENNA_RESULT
+     - ANTENNA_COVER
+   * - R1-2
+     - The timing models carried no derate. Their setup and hold arcs were
+       0.11 to 0.18 ns short of the derated block at the slow corner, and
+       the early clock-to-output needed a derate at the top level.
+     - medium
+     - Closed. A late and an early model for each mode and corner, each arc
+       at least as pessimistic as the block's own derated timing, with the
+       block's input transition and output load limits (integration notes,
+       section 10). The Liberty check compares every arc with the derated
+       block and fails on a model with a setup arc 50 ps short, a delay
+       50 ps long in the early model, or a transition limit above the
+       signed-off one.
+     - views_pessimistic; VIEWS_RUN
+   * - R1-3
+     - No slow or fast parasitics were delivered.
+     - medium
+     - Closed. Slow and fast SPEF beside the typical one, made from the one
+       extraction with the capacitance scaled by 1.12 and 0.88 as sign-off
+       scales it, and a check that each differs from the typical one only
+       in that unit and that the timing netlist holds every instance that
+       they name, diodes included (integration notes, section 10.3).
+     - views_pessimistic; VIEWS_RUN
+   * - R1-4
+     - The record of the final run named its slack but no worst path.
+     - low
+     - Closed. Each recorded sign-off run keeps the worst setup and hold
+       path of the slow corner in each mode and what limits it.
+     - runs/seventh_run.rst, section 6; PATHS_COVER

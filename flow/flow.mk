@@ -48,7 +48,13 @@ ROUTE_FILL = FILL_CELLS='sg13g2_fill_1 sg13g2_fill_2' SKIP_ANTENNA_REPAIR_POST_D
 # (runs/antenna_trial.rst).
 GRT_ANTENNAS ?= 0
 
-# Antenna diodes ahead of the last global route (flow/global_route.tcl).
+# Antenna diodes ahead of the detailed route (flow/global_route.tcl): each
+# gate over GRT_DIODE_MARGIN of the kit's ratio on the guides gets one, for
+# at most GRT_DIODE_ROUNDS rounds, each with a whole global route
+# (specification, section 7.6). GRT_DIODE_NET_RATIO above 0 also puts one
+# at each gate whose net's metal on the guides exceeds that many times its
+# gate area (off: at 600, 2,035 diodes and setup -0.79 ns at global route
+# in trial antenna_ports_b, runs/antenna_ports.rst).
 GRT_DIODE_MARGIN    ?= 0.3
 GRT_DIODE_ROUNDS    ?= 3
 GRT_DIODE_NET_RATIO ?= 0
@@ -60,10 +66,11 @@ GRT_DIODE_NET_RATIO ?= 0
 # ECO_ANTENNA_MARGIN above 0 puts antenna diodes beside each gate over
 # that fraction of the kit's ratio on the detailed route, ahead of the
 # whole reroute (off by default: with 0.3 the diodes took setup after the
-# repair to -0.39 ns in run sixth_c, runs/sixth_run.rst), and then,
-# for at most ECO_ANTENNA_ROUNDS rounds while at most
-# ECO_ANTENNA_ROUND_NETS nets are left, beside each gate that the reroute
-# left over the ratio (flow/eco_antennas.tcl).
+# repair to -0.39 ns in run sixth_c, runs/sixth_run.rst). After the
+# reroute, for at most ECO_ANTENNA_ROUNDS rounds while at most
+# ECO_ANTENNA_ROUND_NETS nets are left, each gate that the reroute left over
+# the ratio gets one, and only those nets are routed again
+# (flow/eco_antennas.tcl).
 #
 # ECO_SKEW_GOAL above 0 delays early clk branches on the extracted
 # parasitics until every register lies within the goal of the latest, where

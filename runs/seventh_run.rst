@@ -145,3 +145,41 @@ only (trial antenna_grt_diodes_obstructed, 859 after 8 passes). Both were
 stopped, with most violations Metal4 shorts over the kernel memories'
 pin edges (runs/antenna_trial.rst). Seven antenna repairs have now
 missed; the item stays open.
+
+6 Worst paths of run signoff_seventh
+------------------------------------
+
+The worst paths of the slow corner in sign-off's timing reports are listed
+below. Sign-off adds 0.22 ns of setup and 0.05 ns of hold uncertainty and
+times with 5% on-chip variation.
+
+=====  =====  ==========================================  ===============================================  =========
+Mode   Check  Startpoint                                  Endpoint                                         Slack
+=====  =====  ==========================================  ===============================================  =========
+func   setup  ``u_engine/u_sequencer/candidate[1]``       ``u_engine/u_sequencer/tap_port[0].address[1]``  +0.103 ns
+func   hold   ``u_table_port/kernel_port[1].write_data``  ``u_kernel_boc/u_macro``, ``A_DIN[44]``          +0.038 ns
+shift  setup  ``scan_lockup_4``                           ``u_regfile/enable[33]``                         +18.155 ns
+shift  hold   ``u_table_port/kernel_port[1].write_data``  ``u_kernel_boc/u_macro``, ``A_DIN[44]``          +0.038 ns
+=====  =====  ==========================================  ===============================================  =========
+
+The functional setup path runs 6.46 ns through 24 cells from the
+sequencer's candidate register to a tap bank's address register in its
+channel, launched at 2.416 ns and captured at 2.248 ns after the edge::
+
+    2.4164 ^ u_engine/u_sequencer/candidate[1]$_DFF_PN0_/CLK (sg13g2_sdfrbpq_1)
+    3.4335 ^ u_engine/u_sequencer/hold19682/X (sg13g2_dlygate4sd3_1)
+    6.4225 ^ u_engine/u_sequencer/rebuffer19211/X (sg13g2_buf_8)   186.3 fF
+    8.2312 v u_engine/u_sequencer/place14290/X (sg13g2_buf_4)      191.4 fF
+    8.8751 ^ u_engine/u_sequencer/tap_port[0].address[1]$_DFFE_PN0P_/D
+   -0.3818   library setup time
+    0.1025   slack (MET)
+
+It is limited by the two long nets of 186 and 191 fF that carry the next
+address from the sequencer into the channel, by a hold delay cell of
+0.64 ns at its start and by the capture clock, 0.17 ns earlier than the
+launch. The hold path in both modes is the kernel memory's write data: the
+register's clock arrives at 2.342 ns and the memory's at 1.643 ns, and the
+memory's hold time is 0.948 ns, so the memory clock's lead of about 0.7 ns
+over its port registers binds it (specification, section 7.4). The shift
+mode's setup path is a lockup latch into the AXI clock domain, with half a
+period to spare.
