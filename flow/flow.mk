@@ -243,18 +243,26 @@ runs/cell_counts.rst: $(foreach lanes,$(CELL_LANES),build/flow-lanes-$(lanes)/st
 # ---------------------------------------------------------------- floorplan check
 CHECK_ENV = CHECK_CONFIG=flow/config.mk
 
-check-floorplan: $(FLOW_STAMPS)/place.done
-	$(CHECK_ENV) CHECK_ODB=$(FLOW_RESULTS)/3_6_place_repair_timing.odb \
+# The memories' own registers as placement found them, on the floorplan's
+# netlist
+MEMBERS = $(FLOW_WORK)/memory_members.txt
+
+$(MEMBERS): $(FLOW_STAMPS)/place.done scripts/memory_members.tcl
+	MEMBERS_ODB=$(FLOW_RESULTS)/2_floorplan.odb MEMBERS_OUT=$@ \
+	    openroad -no_splash -exit scripts/memory_members.tcl
+
+check-floorplan: $(FLOW_STAMPS)/place.done $(MEMBERS)
+	$(CHECK_ENV) CHECK_ODB=$(FLOW_RESULTS)/3_6_place_repair_timing.odb CHECK_MEMBERS=$(MEMBERS) \
 	    openroad -no_splash -exit scripts/check_floorplan.tcl
 
 # The check must fail on a placed database with a macro moved into the
 # channel above it, two west pins swapped, a memory register moved away
 # from its pins and a chain that ends on a synchronizer's first stage.
-check-floorplan-fault: $(FLOW_STAMPS)/place.done
+check-floorplan-fault: $(FLOW_STAMPS)/place.done $(MEMBERS)
 	mkdir -p $(FLOW_WORK)/fault
 	FAULT_IN=$(FLOW_RESULTS)/3_6_place_repair_timing.odb FAULT_OUT=$(FLOW_WORK)/fault/placed.odb \
-	    openroad -no_splash -exit scripts/floorplan_fault.tcl
-	! $(CHECK_ENV) CHECK_ODB=$(FLOW_WORK)/fault/placed.odb \
+	    FAULT_MEMBERS=$(MEMBERS) openroad -no_splash -exit scripts/floorplan_fault.tcl
+	! $(CHECK_ENV) CHECK_ODB=$(FLOW_WORK)/fault/placed.odb CHECK_MEMBERS=$(MEMBERS) \
 	    openroad -no_splash -exit scripts/check_floorplan.tcl > $(FLOW_WORK)/fault/check.log 2>&1
 	grep -q "channel below u_tap_bank_0" $(FLOW_WORK)/fault/check.log
 	grep -q "west pins out of order" $(FLOW_WORK)/fault/check.log

@@ -212,7 +212,10 @@ if {$intrusions} {
 # ---------------------------------------------------------------- memory registers
 # Each memory's own address, control, write-data and read-capture registers
 # stand at its pins, in its half of the shared channel: within half the
-# channel's height and two register widths across.
+# channel's height and two register widths across. The registers are those
+# that placement fixed, found on the floorplan's netlist (CHECK_MEMBERS),
+# because repair after placement clones and buffers gates, and on its
+# netlist a register that placement left free can reach one memory alone.
 source [file join [file dirname [info script]] .. flow memory_ports.tcl]
 set reach_limit 80.0
 foreach inst $macros {
@@ -220,7 +223,24 @@ foreach inst $macros {
     set worst($inst) 0.0
     set total($inst) 0.0
 }
-foreach entry [memory_registers] {
+set members {}
+if {[info exists ::env(CHECK_MEMBERS)]} {
+    set in [open $::env(CHECK_MEMBERS)]
+    foreach line [split [string trim [read $in]] "\n"] {
+        lassign $line macro_name register_name pin_x
+        set macro [$block findInst $macro_name]
+        set register [$block findInst $register_name]
+        if {$macro eq "NULL" || $register eq "NULL"} {
+            fail "memory register $register_name of $macro_name is not in the placed database"
+            continue
+        }
+        lappend members [list $macro $register $pin_x]
+    }
+    close $in
+} else {
+    set members [memory_registers]
+}
+foreach entry $members {
     lassign $entry macro register pin_x
     set box  [$macro getBBox]
     set edge [expr {[$macro getOrient] eq "MX" ? [$box yMax] : [$box yMin]}]

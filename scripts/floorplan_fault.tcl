@@ -97,8 +97,14 @@ $cut disconnect
 [$output_buffer findITerm A] connect $net
 
 # one register of tap bank 2 away from its pins
-source [file join [file dirname [info script]] .. flow memory_ports.tcl]
-foreach entry [memory_registers] {
+set members {}
+set in [open $::env(FAULT_MEMBERS)]
+foreach line [split [string trim [read $in]] "\n"] {
+    lassign $line macro_name register_name
+    lappend members [list [$block findInst $macro_name] [$block findInst $register_name]]
+}
+close $in
+foreach entry $members {
     lassign $entry macro register
     if {[string match {u_tap_bank_2[./]*} [$macro getName]]} {
         lassign [$register getLocation] x y
