@@ -11,24 +11,6 @@ set_global_routing_layer_adjustment Metal2           0.60
 set_global_routing_layer_adjustment Metal3           0.35
 set_global_routing_layer_adjustment Metal4-TopMetal1 0.05
 
-# ---------------------------------------------------------------- over the memories
-# Across the memories only TopMetal1 runs upright, since Metal4 is
-# obstructed there, with two or three tracks a gcell between the supply
-# straps. Filled to 95%, the detailed router of trial antenna_ports_a kept
-# Metal5 and TopMetal1 shorts over the kernel memories (x 800 to 850 um,
-# y 1,080 to 1,200 um) through the routed repair's reroute, so the guides
-# take at most 70% of it there.
-set dbu [[ord::get_db_block] getDbUnitsPerMicron]
-foreach inst [[ord::get_db_block] getInsts] {
-    if {[[$inst getMaster] isBlock]} {
-        set box [$inst getBBox]
-        set_global_routing_region_adjustment \
-            [list [expr {[$box xMin] / double($dbu)}] [expr {[$box yMin] / double($dbu)}] \
-                  [expr {[$box xMax] / double($dbu)}] [expr {[$box yMax] / double($dbu)}]] \
-            -layer TopMetal1 -adjustment 0.30
-    }
-}
-
 # ---------------------------------------------------------------- clock nets
 # The clock trunks, the nets whose loads are all clock buffers or clock
 # gates, route with twice the width on Metal3 to Metal5 and twice the
