@@ -397,8 +397,15 @@ come from a review of release 1.0 and its records.
        the memories' pins in the channels, and nothing cut or protected
        those long nets before routing.
      - high
-     - ANTENNA_RESULT
-     - ANTENNA_COVER
+     - Open. Diodes go in ahead of the detailed route where the long nets
+       end: beside each register ahead of a memory's pins, with its site
+       kept from global placement, and at each gate over 0.3 of the ratio
+       on the global routes (specification, section 7.6). Three attempts at
+       that cause missed. The last left no antenna net at sign-off, but
+       setup at -0.59 ns and clock pin slew at 289 ps, because nets held
+       off TopMetal1 over the memories went round them. The default flow
+       keeps signoff_seventh's routes, with 180 antenna nets listed.
+     - antenna_ports_a, antenna_ports_c, antenna_ports_f (runs/antenna_ports.rst)
    * - R1-2
      - The timing models carried no derate. Their setup and hold arcs were
        0.11 to 0.18 ns short of the derated block at the slow corner, and
@@ -411,7 +418,7 @@ come from a review of release 1.0 and its records.
        block and fails on a model with a setup arc 50 ps short, a delay
        50 ps long in the early model, or a transition limit above the
        signed-off one.
-     - views_pessimistic; VIEWS_RUN
+     - views_pessimistic, views_release_1_1
    * - R1-3
      - No slow or fast parasitics were delivered.
      - medium
@@ -420,10 +427,10 @@ come from a review of release 1.0 and its records.
        scales it, and a check that each differs from the typical one only
        in that unit and that the timing netlist holds every instance that
        they name, diodes included (integration notes, section 10.3).
-     - views_pessimistic; VIEWS_RUN
+     - views_pessimistic, views_release_1_1
    * - R1-4
      - The record of the final run named its slack but no worst path.
      - low
      - Closed. Each recorded sign-off run keeps the worst setup and hold
        path of the slow corner in each mode and what limits it.
-     - runs/seventh_run.rst, section 6; PATHS_COVER
+     - runs/seventh_run.rst, section 6; runs/antenna_ports.rst, section 4

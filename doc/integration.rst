@@ -22,10 +22,14 @@ an empty HOME through ``make signoff``. Release 1.0 (commit f4520cd) was
 made from that database: its release run ended ``SIGNOFF FAIL
 berneray_mme (not signed off): 29 passed; failed: antenna``, the antenna
 item being open (section 12), and its figures equal signoff_seventh's.
-Run views_seventh made every view from its final database with ``make
-views``. Run views_pessimistic made them again from the same database with
-the derated timing models and the slow and fast parasitics of section 10,
-and every view check and its planted fault passed (section 11). Figures
+Release 1.1 (commit 82d19cd) was made from the same database with the
+derated timing models and the slow and fast parasitics of section 10. Its
+release run ended ``REL_RELEASE_VERDICT_SHORT``, and its views were made
+and checked by ``make views views-check views-check-fault`` in the release
+checkout (run views_release_1_1). Run views_seventh made the earlier views
+from the same database. Run views_pessimistic made the present ones before
+the release, and every view check and its planted fault passed (section
+11). Figures
 named views_pairs come from estimates on an earlier database (the trial
 floorplan_pairs, placement parasitics) and were not measured again.
 

@@ -911,14 +911,36 @@ no stronger cell of that function (sg13g2_nand3_1), a sg13g2_buf_4 at the
 driver that takes over the net. The 10% covers the reroute, which moved
 these pins by up to 3% in run signoff_sixth.
 
-After the reroute, each gate still over the antenna ratio gets a diode,
-with every other cell locked, and only the nets that gained one are routed
-again, for at most two rounds while at most 40 nets are left
-(``ECO_ANTENNA_ROUNDS``, ``ECO_ANTENNA_ROUND_NETS``). Diodes ahead of the
-reroute itself (``ECO_ANTENNA_MARGIN``) are built in but not part of the
-default run: with a margin of 0.3 in run sixth_c the diodes that
-legalization put away from their gates took setup after the repair from
-+0.11 ns to -0.39 ns, and 45 nets were still left.
+Antenna diodes can be put in by the same step (built in, off by
+default). The kit allows a
+cumulative metal-to-gate area ratio of 200, and 3,200 and more once a
+diffusion of 0.16 um2 or more is on the net, so one sg13g2_antennanp
+(2.02 um2) beside a gate clears that gate on every layer, if the router
+joins the diode to the net below the layer that breaks the ratio. The
+repair puts one beside each gate whose ratio on the detailed route is over
+0.3 of the limit, ahead of the whole reroute (``flow/eco_antennas.tcl``,
+``ECO_ANTENNA_MARGIN``). With a margin of 0.3, run sixth_c's reroute left
+45 nets over the ratio, but setup after the repair fell to -0.39 ns
+against +0.11 ns without diodes from the same start (run signoff_fifth):
+a diode that legalization puts away from its gate lengthens its net, and
+the worst slew pins were at diodes. The default margin is therefore 0, no
+diode. With a margin of 0.5, run sixth_a's reroute left
+39 nets over the ratio, and a further round for those nets alone, with
+every other wire kept, stalled the router at about 120 violations; such
+rounds are built in (``ECO_ANTENNA_ROUNDS``) but not part of the default
+run. Diodes go in by script because the stock
+repair's own legalization failed on all 328 of its diodes on run
+signoff_fifth's database, and after the detailed route because the
+repairs on the global routes (jumpers and diodes, then diodes alone) each
+left the detailed router far from converging, at Metal4 shorts with the
+memories' supply pins before those were obstructed (section 7.3). The
+repair on the global routes is still built in (``GRT_ANTENNAS = 1``) but
+is not part of the default run: tried again with the obstruction in place
+(trial antenna_grt_obstructed), its jumpers still left the detailed router
+at about 220 Metal4 shorts at the kernel memories' pin edges after ten
+passes, and with diodes only (trial antenna_grt_diodes_obstructed) at 859
+violations after eight, most of them Metal4 and Metal5 shorts and
+TopMetal1 spacing over those memories.
 
 7.6 Antenna protection
 ----------------------
@@ -940,35 +962,33 @@ TopMetal1 to break the rule at some gate on some route (6,870 gates), and
 
 Repeaters every 180 um would make every route safe, at about 5,100
 buffers on those routes, and a diode at every gate that could break the
-rule at 6,870 diodes. The flow instead puts a diode where a long net is
-known to end or where the global routes show a risk, before the detailed
-route, so that the router and the legalizer see every diode from the
-start.
+rule at 6,870 diodes. The diode flow of 1b97fc4 instead puts a diode
+where a long net is known to end or where the global routes show a risk,
+before the detailed route, so that the router and the legalizer see every
+diode from the start:
 
-- Each register ahead of a memory's pins has a diode on its D net beside
-  it (654 of the 1,110 interface registers). Its site is taken with the
-  register's in the channel rows and fixed through global placement
-  (section 7.2). Before global routing the diode is put back on the
-  register's D net and beside it, because repair after placement
-  buffers some of those nets and moves some registers.
-- After the global route's repair, each gate over 0.3 of the limit on the
-  guides gets a diode, the diodes are legalized and the block is routed
-  again as a whole, for at most three rounds (``GRT_DIODE_MARGIN``,
-  ``GRT_DIODE_ROUNDS``). On the guides of run signoff_seventh that
-  fraction flagged 899 gates, among them 200 of the 219 that the detailed
-  route left over the limit. A whole route moves some other nets over the
-  margin, which the next round takes. A last round takes the gates still
-  over the limit with every other cell locked and an incremental route:
-  incremental rounds throughout left setup at -2.04 ns, because the long
-  nets among them detoured (trial antenna_ports_c).
-- The detailed routes differ from the guides, so a few gates end over the
-  limit after the routed repair's reroute, and the rounds of section 7.5
-  take them.
+- a diode on the D net beside each register ahead of a memory's pins (654
+  of the 1,110 interface registers), its site taken with the register's
+  in the channel rows through global placement and restored beside the
+  register before global routing, since repair after placement buffers
+  some of those nets and moves some registers;
+- after the global route's repair, a diode at each gate over 0.3 of the
+  limit on the guides, legalized, with the block routed again as a whole,
+  for at most three rounds, then one incremental round for the gates
+  still over the limit (on the guides of run signoff_seventh that fraction
+  flagged 899 gates, among them 200 of the 219 that the detailed route
+  left over the limit);
+- TopMetal1 over the memories filled to at most 70% by the global router;
+- rounds after the routed repair's reroute for the few gates that the
+  detailed routes leave over the limit.
 
-The repairs tried before this scheme, after the detailed route and on the
-global routes with jumpers or diodes alone, each put their cells into
-full channel rows after the nets were long, and each left the detailed
-router far from converging (runs/antenna_trial.rst).
+In run antenna_ports_f that flow left no antenna net at sign-off, but
+setup at -0.59 ns and the clock pin slew at 289 ps, because the nets and
+one clock leaf net that no longer cross the memories on TopMetal1 go round
+them through the west rows. With TopMetal1 over the memories filled as
+before, the routed repair's reroute did not converge (run
+antenna_ports_a). The default flow is therefore without antenna
+protection, and the antenna item is open (runs/antenna_ports.rst).
 
 8 Size
 ======

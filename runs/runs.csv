@@ -58,3 +58,11 @@ release_signoff,1,final,+0.103,0,+0.038,0 (global),0,967347,63551,f4520cd clean 
 release_1_0,1,signoff,+0.103,0,+0.038,not run,0,967347,63551,f4520cd signoff --release on the signoff_seventh database (SIGNOFF FAIL: antenna),seventh_run.rst
 views_release,1,views,not run,not run,not run,not run,not run,not run,not run,f4520cd make views views-check views-check-fault on the signoff_seventh database,seventh_run.rst
 antenna_grt_diodes_obstructed,1,route,-0.49 (global route view after the repair),-5.39,-0.05,0 (global),859 after 8 passes; stopped,not kept,not kept,ff19ed4 GRT_ANTENNAS=1 with a scratch change of flow/grt_antennas.tcl (-diode_only) in a copy of signoff_seventh's build up to the clock tree (trial),antenna_trial.rst
+antenna_diagnose,1,signoff,not run,not run,not run,not run,not run,not run,not run,scripts/antenna_diagnose.py on signoff_seventh's final database and antenna report (180 nets and 219 pins by class),antenna_ports.rst
+antenna_ports_a,1,eco,-0.10 (global route view),-0.14,-0.06,0 (global),first route 0 after 35 passes; routed repair's reroute 215 after 11 passes; stopped,not kept,not kept,7932e77 in a copy of signoff_seventh's build from synthesis (6 threads; 31 antenna nets on the first detailed route),antenna_ports.rst
+antenna_ports_b,1,grt,-0.79 (global route view),-14.52,-0.20,0 (global),not run,not kept,not kept,7932e77 with GRT_DIODE_NET_RATIO=600 (5 threads); stopped at global route,antenna_ports.rst
+antenna_ports_c,1,grt,-2.04 (global route view),-119.53,-0.21,0 (global),not run,not kept,not kept,c9bbbda on antenna_ports_a's clock tree (5 threads); stopped at global route,antenna_ports.rst
+antenna_ports_d,1,grt,-1.56 (global route view),-6.44,-0.04,0 (global),not run,not kept,not kept,2d9ea4b (5 threads; placement differs from the 6-thread runs); stopped at global route,antenna_ports.rst
+antenna_ports_e,1,route,-0.36 (global route view),-2.00,-0.02,0 (global),1 marker from pass 11 to pass 35; stopped,not kept,not kept,2d9ea4b (6 threads),antenna_ports.rst
+antenna_ports_f,1,signoff,-0.592,-15.11,+0.036,0 (global),0,958105,64378,1b97fc4 on antenna_ports_e's clock tree (6 threads); sign-off SIGNOFF FAIL on slack and clock pin slew (289 ps); no antenna net,antenna_ports.rst
+views_pessimistic,1,views,not run,not run,not run,not run,not run,not run,not run,6aaf42e views and checks (late and early models and slow and fast SPEF) on signoff_seventh's database,antenna_ports.rst
