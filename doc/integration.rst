@@ -24,7 +24,8 @@ berneray_mme (not signed off): 29 passed; failed: antenna``, the antenna
 item being open (section 12), and its figures equal signoff_seventh's.
 Release 1.1 (commit 82d19cd) was made from the same database with the
 derated timing models and the slow and fast parasitics of section 10. Its
-release run ended ``REL_RELEASE_VERDICT_SHORT``, and its views were made
+release run ended ``SIGNOFF FAIL berneray_mme (not signed off): 29 passed; failed:
+antenna``, and its views were made
 and checked by ``make views views-check views-check-fault`` in the release
 checkout (run views_release_1_1). Run views_seventh made the earlier views
 from the same database. Run views_pessimistic made the present ones before

@@ -213,3 +213,35 @@ room for the crossings over the memories, for example wider gaps between
 the macro rows or a memory pair turned so that the sequencer's nets do not
 cross both kernel memories, and a clock tree that does not cluster
 registers on both sides of a memory pair.
+
+6 Release 1.1
+-------------
+
+Release commit: 82d19cd, whose stage inputs equal those of run
+signoff_seventh (d36a3a4), with the timing models and parasitics of the
+integration notes, section 10. From a clean clone of it under the
+project's parent folder, with an empty HOME and ``build`` linked to
+signoff_seventh's build:
+
+- ``make signoff`` (run release_1_1_signoff, 12.7 min): every stage
+  reused from its content stamp. Own checks: scan flush of 8 chains,
+  four-state reset and stall freeze on the final netlist pass, and each
+  planted fault is caught; the clock report fails on register skew,
+  0.469 ns against 0.40 ns. Sign-off printed ``SIGNOFF OPEN berneray_mme
+  (not signed off): 29 passed; open: antenna; not applicable: frozen,
+  rebuilt, levels, faults``.
+- ``signoff run signoff/berneray_mme.toml --release`` (run release_1_1,
+  13.6 min, ``-j 6``, its own output folder) printed::
+
+    SIGNOFF FAIL berneray_mme (not signed off): 29 passed; failed: antenna; not applicable: frozen, rebuilt, levels, faults
+
+  Setup +0.103 ns and hold +0.038 ns at the slow corner, 75.7 mW, every
+  figure equal to signoff_seventh's.
+- ``make -j2 views VIEWS_THREADS=4``, then ``views-check`` and
+  ``views-check-fault`` (run views_release_1_1, 21 min): all 22 views
+  written; LEF, pin order, the six Liberty checks (late and early model of
+  each mode and corner) and the parasitics check pass, and each fails on
+  its planted faults; the pin order file equals ``runs/berneray_mme.pins``.
+
+Release 1.1 is therefore made but not signed off, with the antenna item
+(180 nets) and the register skew (0.469 ns) listed.

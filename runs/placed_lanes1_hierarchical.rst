@@ -100,7 +100,7 @@ within the placed target of -0.37 ns and move with the RTL.
 Run                                    WNS (ns)   TNS (ns)   Hold WNS (ns)   Cells    Area (um2)
 =====================================  =========  =========  ==============  =======  ============
 placed_lanes1_hierarchical_rtl1904     -0.062     -0.062     -0.362          58,249   775,877
-placed_lanes1_scan_buffers             +0.017     0.0        not kept        not kept not kept
+placed_lanes1_scan_buffers             +0.017     0.0        not kept        ..       not kept
 placed_lanes1_rtl_f736cff              -0.056     -0.118     -0.405          57,916   776,035
 placed_lanes1_flow_1f5eca2             -0.070     -0.073     -0.574          57,746   776,380
 =====================================  =========  =========  ==============  =======  ============

@@ -32,24 +32,24 @@ change: changed nets are timed without wire until the next extraction.
 Legalization and routing
 ------------------------
 
-============  ======================================================  =================================
-Trial         What happened                                           Change for the next trial
-============  ======================================================  =================================
-1             All cells locked before the repair; resized cells       Lock only the cells whose
-              stayed locked and overlapped their neighbours           master did not change, after
-              (DPL-0033, 260 overlaps)                                the repair
-2             826 new and resized cells legalized (max 86 um);        Reroute the nets of memory and
-              2,023 changed nets rerouted with all other wires        port pins too
+============  ========================================================  =================================
+Trial         What happened                                             Change for the next trial
+============  ========================================================  =================================
+1             All cells locked before the repair; resized cells         Lock only the cells whose
+              stayed locked and overlapped their neighbours             master did not change, after
+              (DPL-0033, 260 overlaps)                                  the repair
+2             826 new and resized cells legalized (max 86 um);          Reroute the nets of memory and
+              2,023 changed nets rerouted with all other wires          port pins too
               kept; the router could not read back its own wires to
               off-grid memory and port pins (DRT-1010, non-orthogonal
               wire) and stopped
-3             3,989 nets rerouted; the first router pass reached      Take every signal wire out and
-              119,147 violations at 30% (the whole first route:       route again on the updated
-              3,394)                                                  global routes
-4             All 59,590 signal nets routed again: 19,730             Stopped at the 11th iteration
-              violations after the first pass (first route 19,926),   after about 50 minutes
+3             3,989 nets rerouted; the first router pass reached        Take every signal wire out and
+              119,147 violations at 30% (the whole first route:         route again on the updated
+              3,394)                                                    global routes
+4             All 59,590 signal nets routed again: 19,730               Stopped at the 11th iteration
+              violations after the first pass (first route 19,926),     after about 50 minutes
               then 5,034, 4,385, 390, 299, 268, 211, 181, 167, 137
-============  ======================================================  =================================
+============  ========================================================  =================================
 
 The first route reached no violation at its sixth pass; the repaired one
 kept 137 after ten, in the places where the 398 new buffers went into

@@ -66,3 +66,6 @@ antenna_ports_d,1,grt,-1.56 (global route view),-6.44,-0.04,0 (global),not run,n
 antenna_ports_e,1,route,-0.36 (global route view),-2.00,-0.02,0 (global),1 marker from pass 11 to pass 35; stopped,not kept,not kept,2d9ea4b (6 threads),antenna_ports.rst
 antenna_ports_f,1,signoff,-0.592,-15.11,+0.036,0 (global),0,958105,64378,1b97fc4 on antenna_ports_e's clock tree (6 threads); sign-off SIGNOFF FAIL on slack and clock pin slew (289 ps); no antenna net,antenna_ports.rst
 views_pessimistic,1,views,not run,not run,not run,not run,not run,not run,not run,6aaf42e views and checks (late and early models and slow and fast SPEF) on signoff_seventh's database,antenna_ports.rst
+release_1_1_signoff,1,final,+0.103,0,+0.038,0 (global),0,967347,63551,82d19cd clean clone under the project's parent folder with build linked to signoff_seventh's (make signoff reused every stage; SIGNOFF OPEN: antenna; clock report fails on skew),antenna_ports.rst
+release_1_1,1,signoff,+0.103,0,+0.038,not run,0,967347,63551,82d19cd signoff --release on the signoff_seventh database (SIGNOFF FAIL: antenna),antenna_ports.rst
+views_release_1_1,1,views,not run,not run,not run,not run,not run,not run,not run,82d19cd make views views-check views-check-fault on the signoff_seventh database (every check and planted fault passes),antenna_ports.rst

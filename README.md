@@ -35,17 +35,22 @@ and printed
 and then ended with an error, because the own clock report fails on
 register skew (0.469 ns); scan flush, four-state reset, stall freeze and
 every planted fault passed. `signoff run signoff/berneray_mme.toml
---release` (run `release_1_1`, its own output folder) printed
+--release` (run `release_1_1`, its own output folder, 13.6 min at 6
+jobs) printed
 
-    REL_RELEASE_VERDICT
+    SIGNOFF FAIL berneray_mme (not signed off): 29 passed; failed: antenna; not applicable: frozen, rebuilt, levels, faults
 
-`make views views-check views-check-fault` (run `views_release_1_1`)
-REL_VIEWS. Release 1.1 adds to release 1.0 timing models that are no less
-pessimistic than the derated block, early and late, with the block's pin
-limits, slow and fast SPEF beside the typical one, and the worst paths in
-the run records (`doc/integration.rst`, `runs/seventh_run.rst`). Not
-signed off in the release: antenna (180 nets) and the register skew of
-`clk` (0.469 ns against 0.40 ns).
+since the release bars fail any open item; every figure equals
+signoff_seventh's. `make views views-check views-check-fault` (run
+`views_release_1_1`, 21 min at two jobs of 4 threads) wrote all 22 views,
+and the LEF, pin order, six Liberty pair and parasitics checks passed,
+each failing on its planted faults; the pin order file equals
+`runs/berneray_mme.pins`. Release 1.1 adds to release 1.0 timing models
+that are no less pessimistic than the derated block, early and late, with
+the block's pin limits, slow and fast SPEF beside the typical one, and the
+worst paths in the run records (`doc/integration.rst`,
+`runs/seventh_run.rst`). Not signed off in the release: antenna (180 nets)
+and the register skew of `clk` (0.469 ns against 0.40 ns).
 
 Antenna diodes placed ahead of the detailed route, beside the memories'
 port registers and at the gates that the global routes put over 0.3 of the
@@ -171,7 +176,8 @@ placed database, holds the placed design to the floorplan and scan targets
 (`make check-floorplan`, and `make check-floorplan-fault`, which must see
 that check fail on an altered database), and runs the scan flush and the
 four-state reset simulation on the placed database with their planted
-faults. CI_TIME
+faults. A clean clone of 7cd4dad with an empty HOME passed `bash .ci/run`
+in 12.6 minutes at the default 8 threads.
 
 `make signoff` rebuilds from a clean checkout to GDS (`make final`), runs the
 project's own checks on the final database and netlist (`make own-checks`:
