@@ -911,6 +911,24 @@ no stronger cell of that function (sg13g2_nand3_1), a sg13g2_buf_4 at the
 driver that takes over the net. The 10% covers the reroute, which moved
 these pins by up to 3% in run signoff_sixth.
 
+The hold repair puts one delay cell at a driver for every load of it
+that misses hold, so a short path can hang its delay on a load that also
+begins a long path. In run signoff_seventh the worst setup path (+0.103 ns)
+began with a ``sg13g2_dlygate4sd3_1`` of 0.64 ns behind
+``u_engine/u_sequencer/candidate[1]``, which the global route's hold repair
+had put in for the scan input of the next flop of the chain
+(``last_started[2]``, hold slack +0.32 ns with the cell) through a fanout
+buffer that also drives the next address into a tap channel. No delay cell
+may stand on a path with less than 0.5 ns of setup slack. After each hold
+repair (clock tree, global route, routed repair), every delay cell whose
+output has less than that is taken out, and the hold repair runs again
+without leave to break setup and with 0.5 ns as its setup margin, so that
+it mends those holds further down their paths, at loads with setup to
+spare (``flow/hold_apart.tcl``). On the global routes of run
+signoff_seventh this took out the one such cell and moved the worst setup
+slack on those parasitics from -0.612 to -0.194 ns, with hold at +0.050 ns
+after the second repair.
+
 Antenna diodes can be put in by the same step (built in, off by
 default). The kit allows a
 cumulative metal-to-gate area ratio of 200, and 3,200 and more once a

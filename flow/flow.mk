@@ -27,9 +27,9 @@ ORFS = env -u MAKEFLAGS -u MFLAGS -u MAKELEVEL TMPDIR=/tmp \
 SYNTH_INPUTS     = $(sort $(wildcard rtl/*.v)) constraints/berneray_mme.sdc flow/config.mk
 FLOORPLAN_INPUTS = flow/parasitics.tcl flow/outline.tcl flow/tracks.tcl flow/routing_layers.tcl flow/pins.tcl \
                    flow/scan_replace.tcl flow/macros.tcl flow/rows.tcl flow/pdn.tcl
-PLACE_INPUTS     = flow/placement.tcl flow/memory_ports.tcl flow/after_global_place.tcl flow/scan_stitch.tcl \
+PLACE_INPUTS     = flow/placement.tcl flow/memory_ports.tcl flow/long_nets.tcl flow/after_global_place.tcl flow/scan_stitch.tcl \
                    flow/placed_repair.tcl flow/placed_timing.tcl flow/placed_picture.tcl flow/placed_picture.py
-CTS_INPUTS       = flow/clock_tree.tcl flow/clock_skew.tcl constraints/flow_test_ports.sdc
+CTS_INPUTS       = flow/clock_tree.tcl flow/clock_leaves.tcl flow/clock_skew.tcl flow/hold_apart.tcl constraints/flow_test_ports.sdc
 GRT_INPUTS       = flow/global_route.tcl flow/route_capacity.tcl flow/grt_antennas.tcl
 ECO_INPUTS       = flow/routed_eco.tcl flow/eco_antennas.tcl flow/eco_skew.tcl flow/eco_electrical.tcl
 FINAL_INPUTS     = flow/routed_picture.tcl flow/routed_picture.py
