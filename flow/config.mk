@@ -87,10 +87,7 @@ export SCAN_CHAINS           = 8
 # ---------------------------------------------------------------- repair
 # No buffer move in setup repair: it strings dozens of rebuffer cells on a
 # side path, one of which cost the solver 5 ns in the first placed run.
-# Buffer removal is left out too, since it would take the long nets'
-# repeaters out again.
-export SETUP_MOVE_SEQUENCE = sizeup,swap,clone
-export REPEATER_LENGTH     = 160
+export SETUP_MOVE_SEQUENCE = unbuffer,sizeup,swap,clone
 export HOLD_SLACK_MARGIN   = 0.05
 export SETUP_SLACK_MARGIN  = 0.0
 export TNS_END_PERCENT     = 100

@@ -38,7 +38,7 @@ report_wns
 # 2% over their capacitance limits, which the routed repair could only
 # size, not buffer (specification, section 7.5).
 repair_design -slew_margin 25 -cap_margin 25 -verbose
-repair_timing -setup -setup_margin 0.0 -sequence sizeup,swap,buffer,clone \
+repair_timing -setup -setup_margin 0.0 -sequence unbuffer,sizeup,swap,buffer,clone \
     -repair_tns 20 -max_iterations 400 -match_cell_footprint -verbose
 repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -allow_setup_violations \
     -match_cell_footprint -verbose

@@ -9,19 +9,6 @@ set_dont_use $::env(DONT_USE_CELLS)
 set_placement_padding -global -left 0 -right 0
 estimate_parasitics -placement
 
-# ---------------------------------------------------------------- long nets
-# A repeater at least every 160 um of estimated wire keeps each net under
-# the 180 um of minimum-width metal that the kit's antenna ratio allows at
-# the smallest common input gate, with room for the routes' detours. The
-# nets that cross a memory pair cannot be split over the macros, so the
-# gates at their ends are protected instead (flow/long_nets.tcl,
-# specification, section 7.6).
-source $::env(FLOW_DIR)/long_nets.tcl
-repair_design -max_wire_length $::env(REPEATER_LENGTH) -verbose
-protect_long_ends antenna_end
-detailed_placement
-estimate_parasitics -placement
-
 # Setup only. Hold waits for the clock tree, because ideal clocks show no
 # real hold.
 repair_timing_helper -setup
