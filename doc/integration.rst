@@ -417,15 +417,51 @@ times the block flat reads ``berneray_mme.v`` with the SPEF of its corner.
 10.4 Constraints
 ----------------
 
-The two SDC files are the ones that sign-off reads for its modes. Both
-source the sign-off command's SDC helper (``/opt/signoff/sdc.tcl``) for
-``at_mean_arrival``, which refers each port delay to the register nearest
-the mean clock arrival.
+Each mode has one SDC view, ``berneray_mme_func.sdc`` and
+``berneray_mme_shift.sdc``, with the constraints with which sign-off timed
+that mode. It reads in a plain OpenSTA session with nothing but the timing
+netlist, a SPEF and the kit's Liberty. The reader propagates the clocks and
+reads the SPEF again after the SDC, because the timer keeps the reduced
+model of each net from before the SDC's ``set_load``.
+
+The block's own constraint files refer their port delays to
+``at_mean_arrival`` of the sign-off command's SDC helper, which is not
+delivered. On a built tree the helper returns ``-clock CLOCK
+-reference_pin PIN`` for the register clock pin whose arrival lies nearest
+the mean of the clock's registers (memories left out) at every corner of
+the session. The views flow (``flow/sdc_view.tcl``) reads each signed-off
+file with the helper on the final database with the slow, typical and fast
+corners loaded together, and writes the view without the helper's
+``source`` line and with that pin named, so one view serves every corner.
+A pin is kept rather than a latency figure, because its arrival follows
+the corner and the early or late analysis. The pins are listed below with
+their distance from the mean (run views_sdc).
+
+==============  ================================================  ======================
+Clock           Reference pin                                     Slow, typ, fast (ps)
+==============  ================================================  ======================
+``clk``         ``u_engine/tap_capture[1].word[39]$_DFF_P_/CLK``  +3.7, +0.1, -3.1
+``s_axi_aclk``  ``u_regfile/transaction_index[6]$_DFFE_PP_/CLK``  +2.9, +2.2, +2.4
+==============  ================================================  ======================
+
+Sign-off picks the register at each corner alone, so the view's port
+slacks differ from sign-off's by up to 3.95 ps at the slow corner and
+4.34 ps at the typical one. The worst slack of each mode is unchanged. At
+the slow corner in plain OpenSTA, with that corner alone, the views give
+the worst slacks below, the same to 0.001 ps as the signed-off constraints
+with the helper in that session (run views_sdc).
+
+=========  ================  ===============
+Mode       Worst setup (ns)  Worst hold (ns)
+=========  ================  ===============
+``func``   +0.102539         +0.037840
+``shift``  +18.155133        +0.037821
+=========  ================  ===============
 
 11 Checks of the views
 ======================
 
-Four checks of the project's own cover the views, and each is shown to fail
+Five checks of the project's own cover the views, and each is shown to fail
 on a copy of its view with planted faults (``make views-check-fault``). They
 are listed below.
 
@@ -470,6 +506,14 @@ are listed below.
      - A netlist without one instance that the SPEF names (an antenna diode
        where the netlist has one, else a tie cell), slow parasitics with the
        resistance scaled as well
+   * - ``views-check-sdc``
+     - Each SDC view read in plain OpenSTA with the timing netlist, the three
+       SPEF files and the kit's Liberty, every ``source`` refused, against the
+       signed-off constraints with the helper on the database at the same
+       three corners. The view reads with no warning, and the worst setup
+       and hold slack of the mode and of every port agree within 1 ps.
+     - In the functional view: the helper's ``source`` line restored, the
+       ``clk`` reference pin left out
 
 The least margins of the models against the derated block are listed below
 for each mode and corner, from run views_pessimistic (``make views-files
@@ -502,7 +546,13 @@ drivers are the unconnected outputs of the clock tree's load cells and
 the four unread address inputs, none with a load. The LEF check passed
 (291 signal pins, 156 with gate area, 131 with diffusion area), the pin
 order check passed (163 west pins in the tracking block's order), and each
-check failed on its planted faults. Runs views_seventh and views_fifth had
+check failed on its planted faults. In run views_sdc (``make views
+views-check views-check-fault`` on the same database, at 3 threads) both SDC
+views read alone and agreed with the signed-off constraints to 0.001 ps at
+every corner, on 281 ports in the functional mode and 279 in shift. The view
+with the ``source`` line restored stopped at that line, and the one without
+the ``clk`` reference moved the functional mode's worst hold slack at the
+slow corner to -1.917 ns. Runs views_seventh and views_fifth had
 passed the earlier checks on the databases of runs signoff_seventh and
 signoff_fifth, and run views_pairs ran them on the trial floorplan_pairs
 with placement parasitics.
@@ -549,6 +599,11 @@ their figures and the run that gave each.
    * - Antenna ratios are exceeded inside the block.
      - 180 nets
      - signoff_seventh
+   * - The SDC views name one reference register for all corners, where
+       sign-off picks one at each corner, so their port slacks differ from
+       sign-off's (section 10.4).
+     - Up to 4.34 ps; the worst slack of each mode is the same
+     - views_sdc
    * - The register skew of ``clk`` exceeds the specification's 0.40 ns.
      - 0.469 ns on the extracted parasitics
      - signoff_seventh

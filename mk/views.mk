@@ -19,7 +19,7 @@ VIEW_TECH_LEF = $(VIEW_PLATFORM)/lef/sg13g2_tech.lef
 VIEW_RC       = $(VIEW_PLATFORM)/setRC.tcl
 
 .PHONY: views views-files views-check views-check-lef views-check-pins views-check-liberty \
-        views-check-fault views-lef-fault views-pins-fault views-liberty-fault
+        views-check-fault views-lef-fault views-pins-fault views-liberty-fault views-sdc-fault
 
 # ---------------------------------------------------------------- corners and modes
 # The libraries that sign-off times with: the platform's cell Liberty and
@@ -71,15 +71,25 @@ $(VIEWS_DIR)/$(VIEW_TOP)_slow.spef $(VIEWS_DIR)/$(VIEW_TOP)_fast.spef: $(VIEWS_D
 	grep -q '^\*C_UNIT $(VIEW_CAP_$*) PF$$' $@ || { rm -f $@; exit 1; }
 
 # ---------------------------------------------------------------- constraints
-# Each mode's SDC as signed off is delivered. The models are written from a
-# copy without its driving cells and loads, because write_timing_model
-# counts a driving cell into every arc and a port's load into its
-# clock-to-output table a second time. The Liberty check keeps the loads,
-# so that it compares those tables at the signed-off load.
+# Each mode's SDC is delivered as signed off, except that the sign-off
+# helper's clock references are resolved, so that the view reads without
+# the helper. Its port delays name the register that the helper picks in a
+# session with every corner. The models are written from a copy without its
+# driving cells and loads, because write_timing_model counts a driving cell
+# into every arc and a port's load into its clock-to-output table a second
+# time. The Liberty check keeps the loads, so that it compares those tables
+# at the signed-off load.
+view_corner_files = VIEW_CORNERS="$(VIEW_CORNERS)" \
+	$(foreach corner,$(VIEW_CORNERS),VIEW_LIBS_$(corner)="$(call view_libs,$(corner))" VIEW_SPEF_$(corner)=$(call view_spef,$(corner)))
+
 define view_mode
-$(VIEWS_DIR)/$(VIEW_TOP)_$(1).sdc: $(VIEW_SDC_$(1))
-	mkdir -p $$(@D)
-	cp $$< $$@
+$(VIEWS_DIR)/$(VIEW_TOP)_$(1).sdc: $(VIEW_SDC_$(1)) $(foreach corner,$(VIEW_CORNERS),$(call view_spef,$(corner))) \
+        $(VIEWS_ODB) flow/sdc_view.tcl
+	mkdir -p $$(@D) $(VIEWS_WORK)
+	env -u FLOW_SCAN_FREE $(view_corner_files) VIEW_RC=$(VIEW_RC) VIEW_ODB=$(VIEWS_ODB) VIEW_SDC=$$< VIEW_OUT=$$@ \
+	    openroad -threads $(VIEWS_THREADS) -no_splash -exit flow/sdc_view.tcl > $(VIEWS_WORK)/sdc_$(1).log 2>&1 || \
+	    { tail -n 20 $(VIEWS_WORK)/sdc_$(1).log; rm -f $$@; exit 1; }
+	grep "^sdc_view:" $(VIEWS_WORK)/sdc_$(1).log
 
 $(VIEWS_WORK)/model_$(1).sdc: $(VIEW_SDC_$(1))
 	mkdir -p $$(@D)
@@ -168,10 +178,10 @@ views-files: $(VIEW_FILES)
 # The abstract against the database, the pin order against the abstract
 # and the database, each pair of models against the block's own derated
 # timing in a session with the same database, parasitics and corner, and
-# the netlist and parasitics as a top level reads them.
+# the netlist, parasitics and SDC views as a top level reads them.
 CHECK_LOGS = $(VIEWS_WORK)/checks
 
-views-check: views-check-lef views-check-pins views-check-liberty views-check-parasitics
+views-check: views-check-lef views-check-pins views-check-liberty views-check-parasitics views-check-sdc
 
 views-check-lef: $(VIEWS_DIR)/$(VIEW_TOP).lef
 	mkdir -p $(CHECK_LOGS)
@@ -215,11 +225,43 @@ views-check-parasitics: $(VIEWS_DIR)/$(VIEW_TOP).v $(VIEW_SPEFS)
 	    sta -no_splash -exit scripts/check_parasitics.tcl > $(CHECK_LOGS)/parasitics.log 2>&1; \
 	    status=$$?; sed -n '/^check_parasitics.tcl:/,$$p' $(CHECK_LOGS)/parasitics.log; exit $$status
 
+# Each SDC view in a plain OpenSTA session with nothing but the delivered
+# netlist and parasitics and the kit's Liberty, against the signed-off
+# constraints timed with the helper on the database at the same corners.
+# Every slack of the mode and of each port must agree. CHECK_SDC_VIEW names
+# an altered view.
+check_corner_files = CHECK_CORNERS="$(VIEW_CORNERS)" \
+	$(foreach corner,$(VIEW_CORNERS),CHECK_LIBS_$(corner)="$(call view_libs,$(corner))" CHECK_SPEF_$(corner)=$(VIEW_SPEF_$(corner)))
+
+define view_sdc_check
+$(VIEWS_WORK)/sdc_reference_$(1).tsv: $(VIEW_SDC_$(1)) $(VIEW_SPEFS) $(VIEWS_ODB) scripts/check_sdc.tcl
+	mkdir -p $$(@D)
+	env -u FLOW_SCAN_FREE $(check_corner_files) CHECK_PART=reference CHECK_MODE=$(1) CHECK_ODB=$(VIEWS_ODB) \
+	    CHECK_SDC=$$< CHECK_FIGURES=$$@ \
+	    openroad -threads $(VIEWS_THREADS) -no_splash -exit scripts/check_sdc.tcl > $(VIEWS_WORK)/sdc_reference_$(1).log 2>&1 || \
+	    { tail -n 20 $(VIEWS_WORK)/sdc_reference_$(1).log; rm -f $$@; exit 1; }
+	grep "^check_sdc.tcl:" $(VIEWS_WORK)/sdc_reference_$(1).log
+
+views-check-sdc-$(1): $(VIEWS_DIR)/$(VIEW_TOP)_$(1).sdc $(VIEWS_WORK)/sdc_reference_$(1).tsv $(VIEWS_DIR)/$(VIEW_TOP).v \
+        $(VIEW_SPEFS)
+	mkdir -p $(CHECK_LOGS)
+	env -u FLOW_SCAN_FREE $(check_corner_files) CHECK_PART=view CHECK_MODE=$(1) CHECK_NETLIST=$(VIEWS_DIR)/$(VIEW_TOP).v \
+	    CHECK_SDC=$$(or $$(CHECK_SDC_VIEW),$$<) CHECK_FIGURES=$(VIEWS_WORK)/sdc_reference_$(1).tsv \
+	    sta -no_init -threads $(VIEWS_THREADS) -no_splash -exit scripts/check_sdc.tcl > $(CHECK_LOGS)/sdc_$(1).log 2>&1; \
+	    status=$$$$?; sed -n '/^\(FAIL\|check_sdc.tcl:\)/,$$$$p' $(CHECK_LOGS)/sdc_$(1).log; exit $$$$status
+endef
+$(foreach mode,$(VIEW_MODES),$(eval $(call view_sdc_check,$(mode))))
+
+VIEW_SDC_CHECKS = $(foreach mode,$(VIEW_MODES),views-check-sdc-$(mode))
+.PHONY: views-check-sdc $(VIEW_SDC_CHECKS)
+
+views-check-sdc: $(VIEW_SDC_CHECKS)
+
 # ---------------------------------------------------------------- planted faults
 # Each check must fail on a copy of its view with known faults.
 FAULT_LOGS = $(VIEWS_WORK)/faults
 
-views-check-fault: views-lef-fault views-pins-fault views-liberty-fault views-parasitics-fault
+views-check-fault: views-lef-fault views-pins-fault views-liberty-fault views-parasitics-fault views-sdc-fault
 
 # An input without its antenna areas, an obstruction on TopMetal2, no VDD
 # pin and an output pin 2 um away from where it is placed
@@ -277,3 +319,22 @@ views-parasitics-fault: $(VIEWS_DIR)/$(VIEW_TOP).v $(VIEW_SPEF_slow)
 	grep -q "^FAIL  the netlist has no instance $$(sed -n 's/^view_faults.py: planted .* \(.*\) left out of the netlist$$/\1/p' \
 	    $(FAULT_LOGS)/netlist_fault.log | sed 's/[][\\.]/\\&/g')" $(FAULT_LOGS)/parasitics.log
 	@echo "views-parasitics-fault: the check failed on the altered netlist and parasitics, as it must"
+
+# The functional SDC view with the helper's source line restored, which a
+# receiver cannot read, and with the clk reference pin left out, which
+# moves every clk port by the clock latency
+views-sdc-fault: $(VIEWS_DIR)/$(VIEW_TOP)_func.sdc $(VIEWS_WORK)/sdc_reference_func.tsv
+	mkdir -p $(FAULT_LOGS)
+	$(PYTHON) scripts/view_faults.py sdc $< $(FAULT_LOGS)/bad_func.sdc
+	! $(MAKE) --no-print-directory views-check-sdc-func CHECK_SDC_VIEW=$(FAULT_LOGS)/bad_func.sdc \
+	    CHECK_LOGS=$(FAULT_LOGS) > $(FAULT_LOGS)/sdc.log 2>&1
+	grep "^FAIL" $(FAULT_LOGS)/sdc.log
+	grep -q "^FAIL  bad_func.sdc does not read alone: line [0-9]* sources /opt/signoff/sdc.tcl" $(FAULT_LOGS)/sdc.log
+	test $$(grep -c "^FAIL" $(FAULT_LOGS)/sdc.log) -eq 1
+	$(PYTHON) scripts/view_faults.py reference $< $(FAULT_LOGS)/bad_reference_func.sdc
+	! $(MAKE) --no-print-directory views-check-sdc-func CHECK_SDC_VIEW=$(FAULT_LOGS)/bad_reference_func.sdc \
+	    CHECK_LOGS=$(FAULT_LOGS) > $(FAULT_LOGS)/sdc_reference.log 2>&1
+	grep "^FAIL" $(FAULT_LOGS)/sdc_reference.log | head -n 4
+	grep -q "^FAIL  slow hold slack of the mode is" $(FAULT_LOGS)/sdc_reference.log
+	! grep "^FAIL" $(FAULT_LOGS)/sdc_reference.log | grep -v -e " slack of " -e " more slacks differ"
+	@echo "views-sdc-fault: the check failed on the altered SDC views, as it must"

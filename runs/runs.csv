@@ -69,3 +69,4 @@ views_pessimistic,1,views,not run,not run,not run,not run,not run,not run,not ru
 release_1_1_signoff,1,final,+0.103,0,+0.038,0 (global),0,967347,63551,82d19cd clean clone under the project's parent folder with build linked to signoff_seventh's (make signoff reused every stage; SIGNOFF OPEN: antenna; clock report fails on skew),antenna_ports.rst
 release_1_1,1,signoff,+0.103,0,+0.038,not run,0,967347,63551,82d19cd signoff --release on the signoff_seventh database (SIGNOFF FAIL: antenna),antenna_ports.rst
 views_release_1_1,1,views,not run,not run,not run,not run,not run,not run,not run,82d19cd make views views-check views-check-fault on the signoff_seventh database (every check and planted fault passes),antenna_ports.rst
+views_sdc,1,views,+0.103 (SDC views in plain OpenSTA),not run,+0.038,not run,not run,not run,not run,0148d67 and the SDC view changes: make views views-check views-check-fault on the signoff_seventh database at 3 threads (every check and planted fault passes; SDC views read without the helper),sdc_view.rst

@@ -5,7 +5,7 @@
 import re
 import sys
 
-KINDS = ("lef", "pins", "late", "early", "netlist", "spef")
+KINDS = ("lef", "pins", "late", "early", "netlist", "spef", "sdc", "reference")
 if len(sys.argv) != 4 or sys.argv[1] not in KINDS:
     print(f"usage: view_faults.py {'|'.join(KINDS)} GOOD BAD")
     sys.exit(2)
@@ -80,6 +80,17 @@ if kind == "netlist":
 # Slow parasitics with the resistance scaled as well as the capacitance
 if kind == "spef":
     planted(r"^\*R_UNIT 1 OHM$", "*R_UNIT 1.12 OHM", "the resistance scaled by 1.12", flags=re.M)
+
+# ---------------------------------------------------------------- constraints
+# The helper's source line back below the banner
+if kind == "sdc":
+    planted(r"(\A(?:#[^\n]*\n)+\n)", r"\1source /opt/signoff/sdc.tcl\n\n", "the helper's source line restored")
+
+# Port delays on clk from the ideal clock edge, without the register
+# reference
+if kind == "reference":
+    planted(r"(set \w+ \[list -clock clk) -reference_pin \[get_pins \{[^}]*\}\]\]", r"\1]",
+            "the clk reference pin left out")
 
 with open(bad, "w") as target:
     target.write(text)

@@ -189,14 +189,16 @@ stall freeze, each with its fault) and then every check of
 `make views` writes the hand-off views of the final block to `build/views`:
 GDS with fill, the netlist with and without physical cells, an abstract LEF
 with the pins' antenna data, the pin order (a copy is in
-`runs/berneray_mme.pins`), the SDC of each mode, the typical SPEF extracted
+`runs/berneray_mme.pins`), the SDC of each mode with its clock references
+resolved so that it reads without the sign-off helper, the typical SPEF extracted
 with the kit's one set of rules and a slow and a fast SPEF scaled from it
 as sign-off scales it, and a late and an early Liberty timing model of
 each mode at the slow, typical and fast corners, each written in an
 OpenROAD session of its own so that no corner takes another's delays.
 `make views-check` compares the LEF and the pin order with the database,
-every arc of each model with the block's own derated timing, and the
-parasitics with each other and with the timing netlist, and `make
+every arc of each model with the block's own derated timing, the
+parasitics with each other and with the timing netlist, and each SDC view,
+read in plain OpenSTA, with the signed-off constraints, and `make
 views-check-fault` shows each of those checks failing on a planted fault.
 `doc/integration.rst` holds the notes for the top level.
 
