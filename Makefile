@@ -50,9 +50,9 @@ ci: cases-check bench stall-freeze stall-freeze-fault place early check-floorpla
 
 # ---------------------------------------------------------------- sign-off
 # The project's own checks on the final database and netlist, the clock
-# report on the flow's extracted parasitics, then every check of the
-# sign-off command. A failing own check does not stop the sign-off run, but
-# fails the target.
+# report and the hold delay cells on the flow's extracted parasitics, then
+# every check of the sign-off command. A failing own check does not stop
+# the sign-off run, but fails the target.
 FINAL_SPEF = $(FLOW_RESULTS)/6_final.spef
 
 own-checks: $(FLOW_STAMPS)/final.done
@@ -60,6 +60,7 @@ own-checks: $(FLOW_STAMPS)/final.done
 	$(MAKE) --no-print-directory -k scan-flush scan-flush-fault reset-x reset-x-fault clock-report-fault \
 	    ODB=$(FLOW_RESULTS)/6_final.odb || status=1; \
 	$(MAKE) --no-print-directory clock-report ODB=$(FLOW_RESULTS)/6_final.odb SPEF=$(FINAL_SPEF) || status=1; \
+	$(MAKE) --no-print-directory -k hold-cells hold-cells-fault ODB=$(FLOW_RESULTS)/6_final.odb SPEF=$(FINAL_SPEF) || status=1; \
 	$(MAKE) --no-print-directory stall-freeze-netlist NETLIST=$(FLOW_RESULTS)/6_final.v || status=1; \
 	exit $$status
 

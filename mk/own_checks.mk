@@ -164,3 +164,27 @@ clock-report-fault:
 	test $$(sed -n 3p $(CLOCK_FAULT_WORK)/planted.txt) -le 8 || \
 	    grep -qF "FAIL  clock net $$(sed -n 2p $(CLOCK_FAULT_WORK)/planted.txt) (clk) drives" $(CLOCK_FAULT_WORK)/check.log
 	@echo "clock-report-fault: the report failed on the altered database, as it must"
+
+# ---------------------------------------------------------------- hold delay cells
+# No hold delay cell on a path with less than 0.5 ns of setup slack at the
+# slow corner on the extracted parasitics (specification, section 7.5).
+HOLD_CELLS_WORK = $(OWN_WORK)/hold-cells
+
+.PHONY: hold-cells hold-cells-fault
+
+hold-cells:
+	@test -n "$(ODB)" -a -n "$(SPEF)" || { echo "$@: give ODB=... SPEF=..."; exit 1; }
+	mkdir -p $(HOLD_CELLS_WORK)
+	$(call logged,$(HOLD_CELLS_WORK)/hold_cells.log,env -u FLOW_SCAN_FREE \
+	    HOLD_FAULT=$(HOLD_FAULT) HOLD_ODB=$(ODB) HOLD_SPEF=$(SPEF) HOLD_CAP_SCALE=1.12 HOLD_LIBS="$(OWN_SLOW_LIBS)" \
+	    HOLD_SDC=constraints/berneray_mme.sdc HOLD_REPORT=$(HOLD_CELLS_WORK)/hold_cells.rpt \
+	    openroad -threads $(OWN_THREADS) -no_splash -exit scripts/hold_cells.tcl)
+
+# A delay cell planted before the worst setup endpoint must fail the check.
+hold-cells-fault:
+	@test -n "$(ODB)" -a -n "$(SPEF)" || { echo "$@: give ODB=... SPEF=..."; exit 1; }
+	mkdir -p $(HOLD_CELLS_WORK)-fault
+	! $(MAKE) --no-print-directory -f $(OWN_MAKEFILE) hold-cells HOLD_FAULT=1 \
+	    HOLD_CELLS_WORK=$(HOLD_CELLS_WORK)-fault > $(HOLD_CELLS_WORK)-fault/check.log 2>&1
+	grep -qE "FAIL  (.*/)?hold_fault[0-9]* \(sg13g2_dlygate4sd3_1\)" $(HOLD_CELLS_WORK)-fault/check.log
+	@echo "hold-cells-fault: the check failed on the planted delay cell, as it must"
