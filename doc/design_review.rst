@@ -25,7 +25,8 @@ rows C-1 to C-7 come from the records of run signoff_second. The rows FR-1
 to FR-9 come from a review of the floorplan of section 7.2 by a reading
 that had no part in it and was given the requirements, the specification
 and the placed picture of the clean run of 75698cd. The rows R1-1 to R1-4
-come from a review of release 1.0 and its records.
+come from a review of release 1.0 and its records, and the rows R2-1 to
+R2-3 from a review of release 1.1 and its records.
 
 .. list-table::
    :header-rows: 1
@@ -434,3 +435,51 @@ come from a review of release 1.0 and its records.
      - Closed. Each recorded sign-off run keeps the worst setup and hold
        path of the slow corner in each mode and what limits it.
      - runs/seventh_run.rst, section 6; runs/antenna_ports.rst, section 4
+   * - R2-1
+     - The three antenna attempts of release 1.1 were one remedy, diodes
+       ahead of the detailed route, and changed neither cause that the
+       diagnosis named: every violating net was 237 um or longer, and the
+       nets to the channels had only Metal5 and TopMetal1 over memories
+       standing back to back.
+     - high
+     - Open. One attempt was made at each cause and judged on the global
+       routes first. Repeaters every 160 um with the ends of the nets over
+       the memories protected left 128 and 81 antenna nets on the guides
+       and setup at -0.50 and -0.97 ns. TopMetal1 on the kit's pitch of
+       3.28 um, on which the crossings fit at 67% of the busiest strap gap
+       without holding the layer back, with the diodes ahead of the
+       detailed route, left no antenna net at sign-off and met the clock
+       pin slew, but setup after the routed repair was -0.81 ns
+       (specification, sections 7.3 and 7.6). The default flow keeps
+       signoff_seventh's routes, with 180 antenna nets listed.
+     - long_nets_a, long_nets_b, track_grid_a, release_1_2_a, release_1_2_b,
+       release_1_2_c (runs/antenna_causes.rst)
+   * - R2-2
+     - The worst setup path of signoff_seventh (+0.103 ns) began with a
+       hold delay cell of 0.64 ns (``hold19682``) behind
+       ``u_engine/u_sequencer/candidate[1]``, on a load that it shared.
+     - medium
+     - Open in the default flow. After each hold repair every delay cell
+       under 0.5 ns of setup slack is taken out and the hold repair runs
+       again without leave to break setup (specification, section 7.5).
+       On signoff_seventh's global routes this took out ``hold19682`` and
+       moved setup on those parasitics from -0.612 to -0.194 ns, with hold
+       at +0.050 ns. The full runs with the step had no such cell
+       (least 0.830 and 4.244 ns) but missed setup for other reasons, so
+       the default flow does not take it yet, and the own check
+       ``make hold-cells`` fails on signoff_seventh's database.
+     - release_1_2_b, release_1_2_c, hold-cells (runs/antenna_causes.rst,
+       section 7)
+   * - R2-3
+     - The delivered SDC views sourced the sign-off command's SDC helper,
+       which is not delivered, so a receiver's timer stopped at their first
+       line.
+     - medium
+     - Closed. The views name the register clock pins that the helper
+       chose as the port delays' references and read in plain OpenSTA with
+       the delivered netlist, SPEF and the kit's Liberty. The views check
+       reads them that way, compares every port and mode slack with the
+       signed-off constraints at each corner within 1 ps, and fails on a
+       view with the helper line restored and on one with a reference left
+       out (integration notes, section 10.4).
+     - views_sdc (runs/sdc_view.rst)

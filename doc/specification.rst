@@ -749,6 +749,33 @@ violations with VDD and VSS there, next to the kernel memories' pin edges,
 from its eighth pass on. The memories' signal pins are on Metal2. The
 static IR drop limit is 3% of the supply on each rail.
 
+Over a memory, TopMetal1 is therefore the only upright layer, between
+supply straps of 3.0 um every 37.62 um. Its wires are 1.64 um wide at a
+spacing of 1.64 um, so every track carries a wire only on the kit's own
+pitch of 3.28 um. The default flow keeps the platform's grid of 2.28 um,
+on which neighbouring tracks stand closer than one wire and its space, as
+in run signoff_seventh: the global router
+counted 8 to 11 wires in a strap gap where 7 fit, and on the guides of run
+signoff_seventh four gaps over the kernel memories were full (7 of 7, and
+7 of 6 at the west end), where the routed repair's reroute of trial
+antenna_ports_a kept its TopMetal1 shorts. On the 3.28 um pitch 192 wires
+fit across a 784 um memory against 146, and on the guides of trial
+track_grid_a, with TopMetal1 at its full capacity, the busiest gap held 6
+of 9 (``scripts/route_demand.py``, runs/antenna_causes.rst). On that
+pitch TopMetal1 must get no capacity reduction at global routing, since a
+gcell of 7.2 um holds two of its tracks, which any reduction rounds down
+to one. The full runs on the 3.28 um pitch (release_1_2_b and
+release_1_2_c, c7da938 and b380499) routed with no violation, where the
+same flow on the 2.28 um grid stalled at about 200 shorts over the BOC
+kernel memory (release_1_2_a), but neither met setup (section 7.6), so
+the pitch is not yet part of the default flow.
+
+No gap between the pairs and no other order or turn of them lowers the
+demand across the memories: each of the 81 nets that crossed the BOC
+kernel memory in run signoff_seventh crossed the BPSK kernel memory too,
+with pins in the channels on both sides, so none could end in a gap. The
+arrangement of section 7.2 therefore stands.
+
 7.4 Clock trees
 ---------------
 
@@ -764,6 +791,24 @@ the tree is built. Where a gate's load still lies more than 60 um away
 after legalization, a ``sg13g2_buf_16`` at its output drives it, since the
 gate itself (``sg13g2_slgcp_1``, the kit's only clock gate with a test
 enable) is a single-drive cell.
+
+No clock leaf net may span a memory. The tree builder clusters the sinks
+by distance alone, so a leaf buffer can stand on one side of a memory row
+and some of its registers on the other, both over the macros' width. Such
+a net is joined only across the memory or round the west end of its row:
+in trial antenna_ports_f, with TopMetal1 held back over the memories, the
+leaf net ``clknet_4_12_0_u_engine/u_sequencer/step_clk`` ran 1,442 um
+round the kernel memories and its 16 clock pins reached 289 ps of slew.
+After the tree is built, the loads of every leaf net that lie across a
+memory from its buffer move to a new buffer of the same cell, driven from
+the leaf buffer's input and placed at their centre, so that the two halves
+stay on one level of the tree (``flow/clock_leaves.tcl`` of b380499). In
+trial track_grid_a this split 17 leaf nets and moved 58 loads, most of
+them of the sequencer's gated tree, whose registers stand in the channels
+and in the rows south of the macro block. The split belongs to the flows
+of runs release_1_2_b and release_1_2_c, which missed setup, so the
+default flow does not yet make it; its tree has met the clock pin slew
+limit (run signoff_seventh), where TopMetal1 crosses the memories.
 
 The clock trunks, the clock nets whose loads are all clock buffers or
 clock gates, route with a rule of twice the width on Metal3 to Metal5
@@ -924,10 +969,13 @@ repair (clock tree, global route, routed repair), every delay cell whose
 output has less than that is taken out, and the hold repair runs again
 without leave to break setup and with 0.5 ns as its setup margin, so that
 it mends those holds further down their paths, at loads with setup to
-spare (``flow/hold_apart.tcl``). On the global routes of run
+spare (``flow/hold_apart.tcl`` of b380499). On the global routes of run
 signoff_seventh this took out the one such cell and moved the worst setup
 slack on those parasitics from -0.612 to -0.194 ns, with hold at +0.050 ns
-after the second repair.
+after the second repair. The step belongs to the flows of runs
+release_1_2_b and release_1_2_c, which missed setup for other reasons, so
+the default flow does not yet take it, and the own check
+``make hold-cells`` fails on the database of signoff_seventh (pending).
 
 Antenna diodes can be put in by the same step (built in, off by
 default). The kit allows a
@@ -978,35 +1026,55 @@ table port. In run signoff_seventh 2,106 nets had enough metal below
 TopMetal1 to break the rule at some gate on some route (6,870 gates), and
 180 nets broke it (219 gates), all of them 237 um or longer.
 
-Repeaters every 180 um would make every route safe, at about 5,100
-buffers on those routes, and a diode at every gate that could break the
-rule at 6,870 diodes. The diode flow of 1b97fc4 instead puts a diode
-where a long net is known to end or where the global routes show a risk,
-before the detailed route, so that the router and the legalizer see every
-diode from the start:
+A net is safe when no piece of it that reaches a gate before the driver
+does is longer than that gate allows, 1,000 um of minimum-width wire for
+each um2 of gate, or 180 um at the common input gate of 0.18 um2
+(``sg13g2_buf_1`` and most logic inputs). Two causes were attacked
+(runs/antenna_causes.rst):
 
-- a diode on the D net beside each register ahead of a memory's pins (654
-  of the 1,110 interface registers), its site taken with the register's
-  in the channel rows through global placement and restored beside the
-  register before global routing, since repair after placement buffers
-  some of those nets and moves some registers;
-- after the global route's repair, a diode at each gate over 0.3 of the
-  limit on the guides, legalized, with the block routed again as a whole,
-  for at most three rounds, then one incremental round for the gates
-  still over the limit (on the guides of run signoff_seventh that fraction
-  flagged 899 gates, among them 200 of the 219 that the detailed route
-  left over the limit);
-- TopMetal1 over the memories filled to at most 70% by the global router;
-- rounds after the routed repair's reroute for the few gates that the
-  detailed routes leave over the limit.
+- Length. A repeater at least every 160 um of estimated wire after
+  detailed placement, 10% under the bound for the routes' detours, with
+  buffer removal taken out of setup repair, and protection at every gate
+  that still ends a longer net (a buffer sized up until its gate covers
+  the net, a diode beside any other gate), since the nets that cross a
+  memory pair, 237 um or more with no row, cannot be split over the
+  macros. In trials long_nets_a and long_nets_b, 4,737 repeaters on 2,230
+  nets left 128 and 81 nets over the ratio on the global routes, most of
+  them at the repeaters' own inputs, because the routes between repeaters
+  ran well beyond the estimate round the macros and through the channel
+  mouths. The resizer's own best spacing of repeaters on this layer stack
+  is 1,388 um, and setup on the global routes fell to -0.50 and -0.97 ns.
+- Room over the memories. With TopMetal1 on the kit's pitch (section 7.3)
+  the crossings fit without holding TopMetal1 back, and the diode flow of
+  1b97fc4 runs on it: a diode on the D net beside each register ahead of
+  a memory's pins (654 of the 1,110 interface registers), its site taken
+  with the register's in the channel rows through global placement and
+  restored beside the register before global routing; after the global
+  route's repair, a diode at each gate over 0.3 of the limit on the
+  guides, legalized, with the block routed again as a whole, for at most
+  three rounds, then one incremental round; and rounds after the routed
+  repair's reroute for the gates that the detailed routes leave over the
+  limit. In trial track_grid_a one net was left on the guides, with setup
+  at -0.52 ns and hold at -0.23 ns on the global routes.
 
-In run antenna_ports_f that flow left no antenna net at sign-off, but
-setup at -0.59 ns and the clock pin slew at 289 ps, because the nets and
-one clock leaf net that no longer cross the memories on TopMetal1 go round
-them through the west rows. With TopMetal1 over the memories filled as
-before, the routed repair's reroute did not converge (run
-antenna_ports_a). The default flow is therefore without antenna
-protection, and the antenna item is open (runs/antenna_ports.rst).
+The diode flow with TopMetal1 over the memories held to 70% of the
+platform's capacity (run antenna_ports_f) left no antenna net at
+sign-off, but setup at -0.59 ns and the clock pin slew at 289 ps, because
+nets and one clock leaf net that no longer crossed the memories went round
+them through the west rows; with TopMetal1 filled on the platform's grid
+the routed repair's reroute did not converge (run antenna_ports_a).
+
+Both attempts were taken to full runs from clean clones with the clock
+leaves split (section 7.4) and the hold delays kept apart (section 7.5).
+With TopMetal1 on the kit's pitch and the diode flow (run release_1_2_b),
+no antenna net was left, the clock pin slew passed and the routes had no
+violation, but setup after the routed repair was -0.81 ns, on the
+sequencer's control fanout, where the repair, which can only size gates
+on extracted parasitics, left nets of 140 to 192 fF on the smallest
+buffers. Without diodes on the same pitch (run release_1_2_c) 158 nets
+broke the rule and setup was -0.22 ns. The default flow is therefore
+that of run signoff_seventh, without antenna protection, and the antenna
+item is open (runs/antenna_causes.rst).
 
 8 Size
 ======

@@ -4,9 +4,7 @@
 
 FLOW_HOME  ?= /opt/orfs/flow
 PDK_ROOT   ?= /opt/pdk
-# Placement, repair and routing repeat exactly only at a fixed thread
-# count. The recorded runs use 7.
-FLOW_CORES ?= 7
+FLOW_CORES ?= 8
 LANES      ?= 1
 FLOW_WORK  ?= build/flow
 
@@ -31,7 +29,7 @@ FLOORPLAN_INPUTS = flow/parasitics.tcl flow/outline.tcl flow/tracks.tcl flow/rou
                    flow/scan_replace.tcl flow/macros.tcl flow/rows.tcl flow/pdn.tcl
 PLACE_INPUTS     = flow/placement.tcl flow/memory_ports.tcl flow/after_global_place.tcl flow/scan_stitch.tcl \
                    flow/placed_repair.tcl flow/placed_timing.tcl flow/placed_picture.tcl flow/placed_picture.py
-CTS_INPUTS       = flow/clock_tree.tcl flow/clock_leaves.tcl flow/clock_skew.tcl flow/hold_apart.tcl constraints/flow_test_ports.sdc
+CTS_INPUTS       = flow/clock_tree.tcl flow/clock_skew.tcl constraints/flow_test_ports.sdc
 GRT_INPUTS       = flow/global_route.tcl flow/route_capacity.tcl flow/grt_antennas.tcl
 ECO_INPUTS       = flow/routed_eco.tcl flow/eco_antennas.tcl flow/eco_skew.tcl flow/eco_electrical.tcl
 FINAL_INPUTS     = flow/routed_picture.tcl flow/routed_picture.py

@@ -42,10 +42,6 @@ repair_timing -setup -setup_margin 0.0 -sequence unbuffer,sizeup,swap,buffer,clo
     -repair_tns 20 -max_iterations 400 -match_cell_footprint -verbose
 repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -allow_setup_violations \
     -match_cell_footprint -verbose
-source $::env(FLOW_DIR)/hold_apart.tcl
-hold_apart $hold_setup_floor
-repair_timing -hold -setup_margin $hold_setup_floor -hold_margin $::env(HOLD_SLACK_MARGIN) \
-    -match_cell_footprint -verbose
 set_placement_padding -global \
     -left  $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT) \
     -right $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT)

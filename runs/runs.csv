@@ -70,3 +70,9 @@ release_1_1_signoff,1,final,+0.103,0,+0.038,0 (global),0,967347,63551,82d19cd cl
 release_1_1,1,signoff,+0.103,0,+0.038,not run,0,967347,63551,82d19cd signoff --release on the signoff_seventh database (SIGNOFF FAIL: antenna),antenna_ports.rst
 views_release_1_1,1,views,not run,not run,not run,not run,not run,not run,not run,82d19cd make views views-check views-check-fault on the signoff_seventh database (every check and planted fault passes),antenna_ports.rst
 views_sdc,1,views,+0.103 (SDC views in plain OpenSTA),not run,+0.038,not run,not run,not run,not run,0148d67 and the SDC view changes: make views views-check views-check-fault on the signoff_seventh database at 3 threads (every check and planted fault passes; SDC views read without the helper),sdc_view.rst
+long_nets_a,1,grt,-0.496,-100.87,-0.033,0,not run,not run,69220,1a426a3 (5 threads to the clock tree and 4 at global route): repeaters every 160 um and end protection at placement; 128 antenna nets (130 pins) on the guides; stopped at global route,antenna_causes.rst
+long_nets_b,1,grt,-0.972,-16.44,-0.297,0,not run,not run,69233,02dbb86 (2 threads): ends judged after legalization; 81 antenna nets (82 pins) on the guides; stopped at global route,antenna_causes.rst
+track_grid_a,1,grt,-0.520,-8.91,-0.230,0,not run,not run,63621,c7da938 (5 threads): TopMetal1 on the 3.28 um pitch with the diode flow of 1b97fc4 and no hold-back; 1 antenna net on the guides,antenna_causes.rst
+release_1_2_a,1,route,-0.30 (global route),-0.84,-0.06,0,about 200 after 11 passes (stopped),not run,not run,73e63a9 make signoff from a clean clone with an empty build (7 threads): detailed route stalled at Metal4 and Metal5 shorts with the supply over the BOC kernel memory; stopped,antenna_causes.rst
+release_1_2_b,1,signoff,-0.805,-126.5,+0.025,0 (global),0,969180,not run,c7da938 make signoff from a clean clone with an empty build (7 threads; resumed from its detailed route after a stop in the routed repair): SIGNOFF FAIL on antenna (pending row with nothing left to cover: no antenna net) slack and record,antenna_causes.rst
+release_1_2_c,1,signoff,-0.224,-2.249,+0.038,0 (global),0,982820,not run,b380499 make signoff from a clean clone with an empty build (7 threads): SIGNOFF FAIL on slack electrical and record; open antenna (158 nets),antenna_causes.rst

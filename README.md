@@ -52,6 +52,33 @@ worst paths in the run records (`doc/integration.rst`,
 `runs/seventh_run.rst`). Not signed off in the release: antenna (180 nets)
 and the register skew of `clk` (0.469 ns against 0.40 ns).
 
+**Release 1.2 was not made.** The antenna class was attacked at its two
+causes, each attempt judged on the global routes first
+(`runs/antenna_causes.rst`). Repeaters every 160 um with the long ends
+protected (trials `long_nets_a`, `long_nets_b`) left 128 and 81 antenna
+nets on the guides with setup at -0.50 and -0.97 ns. The global router
+counted 8 to 11 TopMetal1 wires in a strap gap over the memories where 7
+fit on the platform's 2.28 um grid; on the kit's pitch of 3.28 um the
+crossings fit at 67% of the busiest gap without holding TopMetal1 back
+(`scripts/route_demand.py`, specification, section 7.3). Full runs from
+clean clones with empty build folders, with clock leaves split at the
+memories and hold delay cells kept off setup-critical loads, then gave:
+
+| Run | Flow | Verdict of `make signoff` | Antenna | Setup, slow |
+|---|---|---|---|---|
+| `release_1_2_a` | 73e63a9 (seventh's, 2.28 um grid) | stopped: detailed route stalled at about 200 shorts over the BOC kernel memory | not reached | -0.30 ns at global route |
+| `release_1_2_b` | c7da938 (3.28 um pitch, diodes) | `SIGNOFF FAIL berneray_mme (not signed off): 27 passed; failed: antenna, slack, record; not applicable: frozen, rebuilt, levels, faults` | 0 nets (the item failed on its pending row) | -0.805 ns |
+| `release_1_2_c` | b380499 (3.28 um pitch, no diodes) | `SIGNOFF FAIL berneray_mme (not signed off): 26 passed; failed: slack, electrical, record; open: antenna; not applicable: frozen, rebuilt, levels, faults` | 158 nets | -0.224 ns |
+
+The record item failed because the figures moved from `runs/signoff.csv`.
+Neither finished run is better than signoff_seventh on every item, so the
+default flow stays signoff_seventh's (its stage hashes are unchanged) and
+those flows stay in the history. In `release_1_2_b` the antenna class is
+closed and the clock pin slew met, and setup is limited by the
+sequencer's control fanout, nets of 140 to 192 fF on the smallest
+buffers after the routed repair, which can only size gates. The SDC views
+now read alone in plain OpenSTA (run `views_sdc`, `runs/sdc_view.rst`).
+
 Antenna diodes placed ahead of the detailed route, beside the memories'
 port registers and at the gates that the global routes put over 0.3 of the
 ratio, were tried in three attempts (`runs/antenna_ports.rst`). The last,
@@ -96,9 +123,10 @@ clone of d36a3a4 (`runs/seventh_run.rst`); `signoff_fifth`,
 | DRC, LVS | clean | clean | signoff_seventh |
 | RTL against the final netlist | every register | every register proved equal | signoff_seventh |
 | Slew, capacitance | Liberty and SDC limits | every pin within its limit at every corner, both modes (was 10 slew and 2 capacitance pins over in signoff_fifth) | signoff_seventh |
-| Antenna | no violation | 180 nets (not met); none in antenna_ports_f, whose setup was -0.592 ns | signoff_seventh, antenna_ports_f |
+| Antenna | no violation | 180 nets (not met); none in release_1_2_b, whose setup was -0.805 ns, and in antenna_ports_f, -0.592 ns | signoff_seventh, release_1_2_b, antenna_ports_f |
+| Hold delay cells | at least 0.5 ns of setup slack at each output (specification, section 7.5) | hold19682 at -0.076 ns (not met); least 0.830 ns in release_1_2_b | own check `make hold-cells`, signoff_seventh |
 | Scan | 8 chains balanced within one flop | 743 flops each, flushed on the final netlist | own checks, signoff_seventh |
-| Hand-off views | every view, each check passing | all views made; LEF, pin order, twelve Liberty models and the parasitics checks pass, each fails on its fault | views_release_1_1, on the database of signoff_seventh |
+| Hand-off views | every view, each check passing | all views made; LEF, pin order, twelve Liberty models, the parasitics and the SDC views read in plain OpenSTA pass, each fails on its fault | views_release_1_1 and views_sdc, on the database of signoff_seventh |
 
 ## RTL freeze
 
@@ -135,16 +163,19 @@ to fail on a planted fault; the hand-off views and their checks
 Open, each in `signoff/pending` with its figure:
 
 - Antenna. 180 nets over the kit's ratios (signoff_seventh; 157 in
-  signoff_fifth). Seven repairs after the nets were long missed, each
-  leaving the detailed router far from converging or costing setup
-  (`runs/antenna_trial.rst`, `runs/sixth_run.rst`). Three attempts at the
-  cause, diodes placed ahead of the detailed route, missed as well: the
-  routed repair's reroute stalled at 215 violations over the kernel
-  memories (antenna_ports_a), incremental diode routes took setup to
-  -2.04 ns at global route (antenna_ports_c), and with TopMetal1 over the
-  memories held to 70% no antenna net was left but setup fell to
-  -0.592 ns and the clock pin slew rose to 289 ps (antenna_ports_f). The
-  routes across the memories limit it (`runs/antenna_ports.rst`).
+  signoff_fifth). Seven repairs after the nets were long missed
+  (`runs/antenna_trial.rst`, `runs/sixth_run.rst`). The diode series
+  ahead of the detailed route counts as one attempt (best: no net, setup
+  -0.592 ns, antenna_ports_f, `runs/antenna_ports.rst`). At net length,
+  repeaters every 160 um left 81 nets at best and setup at -0.50 ns or
+  worse on the global routes. At room over the memories, TopMetal1 on the
+  kit's pitch with the diodes left no net, but setup fell to -0.805 ns
+  after the routed repair (release_1_2_b), limited by the sequencer's
+  control fanout (`runs/antenna_causes.rst`).
+- Hold delay cells (own check). `hold19682` begins signoff_seventh's worst
+  setup path; the flow step that keeps such cells off setup-critical
+  loads left none in release_1_2_b and release_1_2_c, whose flows missed
+  setup for other reasons, so the default flow does not take it yet.
 - Clock report (own check). Register skew 0.469 ns against 0.40 ns
   (signoff_seventh). Three attempts missed: clock gates at their registers,
   the skew trim at the clock tree step, and a trim on the extracted
@@ -181,10 +212,15 @@ in 12.6 minutes at the default 8 threads.
 
 `make signoff` rebuilds from a clean checkout to GDS (`make final`), runs the
 project's own checks on the final database and netlist (`make own-checks`:
-scan flush, four-state reset, clock report on the extracted parasitics and
-stall freeze, each with its fault) and then every check of
+scan flush, four-state reset, clock report and hold delay cells on the
+extracted parasitics, and stall freeze, each with its fault) and then every
+check of
 `signoff run signoff/berneray_mme.toml` (`SIGNOFF_ARGS=--record` writes
 `runs/signoff.csv`). It fails while any own check or sign-off item fails.
+`scripts/route_demand.py` counts the global routes' crossings over each
+memory row and the TopMetal1 wires that fit in each strap gap, and
+`scripts/grt_judge.tcl` gives a global-routed trial's slack, clock pin
+slew, delay cells and antenna check of the guides.
 
 `make views` writes the hand-off views of the final block to `build/views`:
 GDS with fill, the netlist with and without physical cells, an abstract LEF
