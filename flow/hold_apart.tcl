@@ -21,7 +21,7 @@ proc tight_delay_cells {floor} {
             continue
         }
         set out [get_pins -of_objects $inst -filter "direction == output"]
-        if {[get_property $out slack_max] * 1e9 < $floor} {
+        if {[get_property $out slack_max] < $floor} {
             lappend found [get_full_name $inst]
         }
     }

@@ -14,10 +14,11 @@ estimate_parasitics -placement
 # the 180 um of minimum-width metal that the kit's antenna ratio allows at
 # the smallest common input gate, with room for the routes' detours. The
 # nets that cross a memory pair cannot be split over the macros, so the
-# gates at their ends are protected instead (flow/long_nets.tcl,
-# specification, section 7.6).
+# gates at their ends are protected instead, once the repeaters are legal
+# (flow/long_nets.tcl, specification, section 7.6).
 source $::env(FLOW_DIR)/long_nets.tcl
 repair_design -max_wire_length $::env(REPEATER_LENGTH) -verbose
+detailed_placement
 protect_long_ends antenna_end
 detailed_placement
 estimate_parasitics -placement
