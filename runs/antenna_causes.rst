@@ -205,8 +205,10 @@ routed repair to -0.22 ns after it, worst from
 ``u_regfile/transaction_index[5]`` to the table port's kernel write mask
 register ``kernel_port[0].write_mask[60]``, a net that crosses the macro
 rows, and its Gram memory clock led by 0.782 ns, under the 0.8 ns of the
-specification. Neither full run is better than signoff_seventh on every
-item, so the default flow stays that of signoff_seventh, and the flows of
+specification. The routed layout of release_1_2_b, drawn by the flow's
+``flow/routed_picture.py``, is ``runs/routed_release_1_2_b.png``; its
+macro arrangement is that of signoff_seventh. Neither full run is better
+than signoff_seventh on every item, so the default flow stays that of signoff_seventh, and the flows of
 release_1_2_b (c7da938) and release_1_2_c (b380499) stay in the history.
 
 7 Hold delays off the setup-critical loads
