@@ -449,8 +449,10 @@ R2-3 from a review of release 1.1 and its records.
        3.28 um, on which the crossings fit at 67% of the busiest strap gap
        without holding the layer back, with the diodes ahead of the
        detailed route, left no antenna net at sign-off and met the clock
-       pin slew, but setup after the routed repair was -0.81 ns
-       (specification, sections 7.3 and 7.6). The default flow keeps
+       pin slew, but setup after the routed repair was -0.81 ns, because
+       the diodes took 88 nets over the fanout limit of 8 and the repair
+       split them with the smallest buffers (specification, sections 7.3
+       and 7.6). The default flow keeps
        signoff_seventh's routes, with 180 antenna nets listed.
      - long_nets_a, long_nets_b, track_grid_a, release_1_2_a, release_1_2_b,
        release_1_2_c (runs/antenna_causes.rst)

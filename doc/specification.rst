@@ -1069,9 +1069,10 @@ leaves split (section 7.4) and the hold delays kept apart (section 7.5).
 With TopMetal1 on the kit's pitch and the diode flow (run release_1_2_b),
 no antenna net was left, the clock pin slew passed and the routes had no
 violation, but setup after the routed repair was -0.81 ns, on the
-sequencer's control fanout, where the repair, which can only size gates
-on extracted parasitics, left nets of 140 to 192 fF on the smallest
-buffers. Without diodes on the same pitch (run release_1_2_c) 158 nets
+sequencer's control fanout. The diodes count as loads against the fanout
+limit of 8: 88 nets were over it with them and none without, and the
+routed repair put fanout buffers of the smallest size on them, which
+left nets of 140 to 192 fF on sg13g2_buf_1 and sg13g2_buf_2 drivers. Without diodes on the same pitch (run release_1_2_c) 158 nets
 broke the rule and setup was -0.22 ns. The default flow is therefore
 that of run signoff_seventh, without antenna protection, and the antenna
 item is open (runs/antenna_causes.rst).

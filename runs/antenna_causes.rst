@@ -199,7 +199,12 @@ runs from the sequencer's ``step_valid`` through its fanout, four nets of
 140 to 192 fF on sg13g2_buf_1, sg13g2_buf_2 and sg13g2_nand2_2 drivers
 with slews of 0.6 to 1.1 ns, to ``step_channel[5]``, and the routed
 repair, which can only size gates, added fanout buffers of the smallest
-size there. The hold path is a Gram memory's write data, limited by the
+size there. The cause lies in the diodes: on release_1_2_b's detailed
+route (``scripts/diode_fanout.py`` on ``5_3_fillcell.odb``) 88 nets had more than the 8 loads of the fanout limit when its
+diodes were counted and none without them (release_1_2_c: none either
+way), and the routed repair's electrical step put 99 fanout buffers on
+115 nets for them, the buffers on the sequencer's control nets among
+them. The hold path is a Gram memory's write data, limited by the
 memory clock's lead. In release_1_2_c setup went from +0.03 ns before the
 routed repair to -0.22 ns after it, worst from
 ``u_regfile/transaction_index[5]`` to the table port's kernel write mask

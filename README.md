@@ -75,8 +75,9 @@ Neither finished run is better than signoff_seventh on every item, so the
 default flow stays signoff_seventh's (its stage hashes are unchanged) and
 those flows stay in the history. In `release_1_2_b` the antenna class is
 closed and the clock pin slew met, and setup is limited by the
-sequencer's control fanout, nets of 140 to 192 fF on the smallest
-buffers after the routed repair, which can only size gates. The SDC views
+sequencer's control fanout: the diodes took 88 nets over the fanout limit
+of 8, and the routed repair split them with fanout buffers of the
+smallest size, which left nets of 140 to 192 fF on them. The SDC views
 now read alone in plain OpenSTA (run `views_sdc`, `runs/sdc_view.rst`).
 
 Antenna diodes placed ahead of the detailed route, beside the memories'
