@@ -208,8 +208,8 @@ placed database, holds the placed design to the floorplan and scan targets
 (`make check-floorplan`, and `make check-floorplan-fault`, which must see
 that check fail on an altered database), and runs the scan flush and the
 four-state reset simulation on the placed database with their planted
-faults. A clean clone of 7cd4dad with an empty HOME passed `bash .ci/run`
-in 12.6 minutes at the default 8 threads.
+faults. A clean clone of 827469c with an empty HOME passed `bash .ci/run`
+in 12.3 minutes at the default 8 threads.
 
 `make signoff` rebuilds from a clean checkout to GDS (`make final`), runs the
 project's own checks on the final database and netlist (`make own-checks`:
