@@ -10,8 +10,8 @@ foreach blockage [[ord::get_db_block] getBlockages] {
     }
 }
 
-# The memory interface registers were fixed at the pins for global
-# placement. Freed now, they move only as far as legalization and repair
+# The memory interface registers and their diodes were fixed at the pins
+# for global placement. Freed now, they move only as far as legalization and repair
 # need.
 set freed 0
 foreach inst [[ord::get_db_block] getInsts] {
@@ -20,6 +20,6 @@ foreach inst [[ord::get_db_block] getInsts] {
         incr freed
     }
 }
-puts "after_global_place.tcl: $freed memory interface registers freed"
+puts "after_global_place.tcl: $freed memory interface registers and diodes freed"
 
 source $::env(FLOW_DIR)/scan_stitch.tcl

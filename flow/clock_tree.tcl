@@ -70,6 +70,11 @@ log_cmd clock_tree_synthesis \
     -sink_clustering_size     $::env(CTS_CLUSTER_SIZE) \
     -distance_between_buffers $::env(CTS_BUF_DISTANCE) \
     -repair_clock_nets
+
+# ---------------------------------------------------------------- leaves across memories
+source $::env(FLOW_DIR)/clock_leaves.tcl
+lassign [split_clock_leaves] leaves_split loads_moved
+puts $report [format "%-34s %3d nets, %d loads" "clock leaves split at memories" $leaves_split $loads_moved]
 detailed_placement
 
 # ---------------------------------------------------------------- geometry
@@ -423,6 +428,11 @@ estimate_parasitics -placement
 repair_design_helper
 estimate_parasitics -placement
 repair_timing_helper
+
+# ---------------------------------------------------------------- hold delays apart
+source $::env(FLOW_DIR)/hold_apart.tcl
+hold_apart $hold_setup_floor
+repair_timing -hold -setup_margin $hold_setup_floor -hold_margin $::env(HOLD_SLACK_MARGIN) -verbose
 
 detailed_placement
 check_placement -verbose

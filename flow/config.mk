@@ -41,7 +41,13 @@ export LOAD_ADDITIONAL_FILES = 0
 
 # ---------------------------------------------------------------- corners
 export CORNERS   = slow fast
-export LIB_FILES = $(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib $(ADDITIONAL_SLOW_LIBS)
+# The standard cells are read from run-time copies of the kit's files in
+# which the antenna diode counts as capacitance and not as fanout, as at
+# sign-off (flow/flow_liberty.py, made by flow/flow.mk).
+FLOW_LIBERTY_DIR      = $(PROJECT_DIR)/build/liberty
+export SLOW_LIB_FILES = $(FLOW_LIBERTY_DIR)/sg13g2_stdcell_slow_1p08V_125C.lib $(ADDITIONAL_SLOW_LIBS)
+export FAST_LIB_FILES = $(FLOW_LIBERTY_DIR)/sg13g2_stdcell_fast_1p32V_m40C.lib $(ADDITIONAL_FAST_LIBS)
+export LIB_FILES      = $(SLOW_LIB_FILES)
 
 # ---------------------------------------------------------------- synthesis
 # Hierarchical, with constants carried across the boundaries, and a flat

@@ -4,7 +4,9 @@
 
 FLOW_HOME  ?= /opt/orfs/flow
 PDK_ROOT   ?= /opt/pdk
-FLOW_CORES ?= 8
+# Placement, repair and routing repeat exactly only at a fixed thread
+# count. The recorded runs use 7.
+FLOW_CORES ?= 7
 LANES      ?= 1
 FLOW_WORK  ?= build/flow
 
@@ -24,13 +26,14 @@ ORFS = env -u MAKEFLAGS -u MFLAGS -u MAKELEVEL TMPDIR=/tmp \
 # A stage is redone when the content of its inputs changes, not their dates.
 # Each stamp holds a hash of the stage's inputs and of the stage before it,
 # and is rewritten only when that hash changes.
-SYNTH_INPUTS     = $(sort $(wildcard rtl/*.v)) constraints/berneray_mme.sdc flow/config.mk
+SYNTH_INPUTS     = $(sort $(wildcard rtl/*.v)) constraints/berneray_mme.sdc flow/config.mk flow/flow_liberty.py
 FLOORPLAN_INPUTS = flow/parasitics.tcl flow/outline.tcl flow/tracks.tcl flow/routing_layers.tcl flow/pins.tcl \
                    flow/scan_replace.tcl flow/macros.tcl flow/rows.tcl flow/pdn.tcl
 PLACE_INPUTS     = flow/placement.tcl flow/memory_ports.tcl flow/after_global_place.tcl flow/scan_stitch.tcl \
                    flow/placed_repair.tcl flow/placed_timing.tcl flow/placed_picture.tcl flow/placed_picture.py
-CTS_INPUTS       = flow/clock_tree.tcl flow/clock_skew.tcl constraints/flow_test_ports.sdc
-GRT_INPUTS       = flow/global_route.tcl flow/route_capacity.tcl flow/grt_antennas.tcl
+CTS_INPUTS       = flow/clock_tree.tcl flow/clock_leaves.tcl flow/clock_skew.tcl flow/hold_apart.tcl constraints/flow_test_ports.sdc
+GRT_INPUTS       = flow/global_route.tcl flow/route_capacity.tcl flow/grt_antennas.tcl flow/grt_diodes.tcl \
+                   flow/eco_antennas.tcl
 ECO_INPUTS       = flow/routed_eco.tcl flow/eco_antennas.tcl flow/eco_skew.tcl flow/eco_electrical.tcl
 FINAL_INPUTS     = flow/routed_picture.tcl flow/routed_picture.py
 
@@ -46,6 +49,17 @@ ROUTE_FILL = FILL_CELLS='sg13g2_fill_1 sg13g2_fill_2' SKIP_ANTENNA_REPAIR_POST_D
 # shorts with the supply at the memories' pin edges, after eight passes
 # (runs/antenna_trial.rst).
 GRT_ANTENNAS ?= 0
+
+# Antenna diodes ahead of the detailed route (flow/global_route.tcl): each
+# gate over GRT_DIODE_MARGIN of the kit's ratio on the guides gets one, for
+# at most GRT_DIODE_ROUNDS rounds, each with a whole global route
+# (specification, section 7.6). GRT_DIODE_NET_RATIO above 0 also puts one
+# at each gate whose net's metal on the guides exceeds that many times its
+# gate area (off: at 600, 2,035 diodes and setup -0.79 ns at global route
+# in trial antenna_ports_b, runs/antenna_ports.rst).
+GRT_DIODE_MARGIN    ?= 0.3
+GRT_DIODE_ROUNDS    ?= 3
+GRT_DIODE_NET_RATIO ?= 0
 
 # The repair on the routed database extracts with the kit's OpenRCX rules,
 # as sign-off does. Setup repair is bounded, since with extracted
@@ -75,7 +89,7 @@ GRT_ANTENNAS ?= 0
 # within 10% of the limits before the repair.
 ECO_ELECTRICAL_MARGIN ?= 0.10
 ECO_ANTENNA_MARGIN ?= 0
-ECO_ANTENNA_ROUNDS ?= 0
+ECO_ANTENNA_ROUNDS ?= 2
 ECO_ANTENNA_ROUND_NETS ?= 40
 ECO_SKEW_GOAL      ?= 0
 ECO_SKEW_SLACK     ?= 0.05
@@ -110,7 +124,8 @@ SYNTH_HASH     := $(call flow_hash,$(SYNTH_INPUTS),lanes $(LANES))
 FLOORPLAN_HASH := $(call flow_hash,$(FLOORPLAN_INPUTS),$(SYNTH_HASH))
 PLACE_HASH     := $(call flow_hash,$(PLACE_INPUTS),$(FLOORPLAN_HASH))
 CTS_HASH       := $(call flow_hash,$(CTS_INPUTS),$(PLACE_HASH))
-GRT_HASH       := $(call flow_hash,$(GRT_INPUTS),$(CTS_HASH) antennas $(GRT_ANTENNAS))
+GRT_HASH       := $(call flow_hash,$(GRT_INPUTS),$(CTS_HASH) antennas $(GRT_ANTENNAS) \
+                  diodes $(GRT_DIODE_MARGIN) $(GRT_DIODE_ROUNDS) $(GRT_DIODE_NET_RATIO))
 ROUTE_HASH     := $(call flow_hash,/dev/null,$(GRT_HASH) $(ROUTE_FILL))
 ECO_HASH       := $(call flow_hash,$(ECO_INPUTS),$(ROUTE_HASH) $(ECO_SETTINGS))
 ifeq ($(ROUTED_ECO),1)
@@ -134,6 +149,19 @@ FLOW_RUN = $(ORFS) WORK_HOME=$(CURDIR)/$(FLOW_WORK) LANES=$(LANES)
 synth: $(FLOW_STAMPS)/synth.done
 floorplan: $(FLOW_STAMPS)/floorplan.done
 place: $(FLOW_STAMPS)/place.done
+
+# ---------------------------------------------------------------- Liberty
+# Run-time copies of the kit's standard-cell Liberty (flow/config.mk).
+KIT_LIBERTY  = $(FLOW_HOME)/platforms/ihp-sg13g2/lib
+FLOW_LIBERTY = build/liberty/sg13g2_stdcell_slow_1p08V_125C.lib build/liberty/sg13g2_stdcell_fast_1p32V_m40C.lib
+
+build/liberty/%.lib: $(KIT_LIBERTY)/%.lib flow/flow_liberty.py
+	@mkdir -p $(@D)
+	python3 flow/flow_liberty.py $< $@
+
+# Order-only: a stage is redone when the copies' content changes, which
+# the synthesis hash follows through flow/flow_liberty.py, not their dates.
+$(foreach stage,synth floorplan place cts grt route eco final,$(FLOW_STAMPS)/$(stage).done): | $(FLOW_LIBERTY)
 
 $(FLOW_STAMPS)/synth.done: $(FLOW_STAMPS)/synth.hash
 	$(FLOW_RUN) clean_synth
@@ -170,7 +198,8 @@ $(FLOW_STAMPS)/cts.done: $(FLOW_STAMPS)/cts.hash $(FLOW_STAMPS)/place.done
 
 $(FLOW_STAMPS)/grt.done: $(FLOW_STAMPS)/grt.hash $(FLOW_STAMPS)/cts.done
 	rm -f $(FLOW_RESULTS)/5_*
-	$(FLOW_RUN) RUN_SCRIPT=$(CURDIR)/flow/global_route.tcl RUN_LOG_NAME_STEM=5_1_1_grt_routed run
+	$(FLOW_RUN) GRT_DIODE_MARGIN=$(GRT_DIODE_MARGIN) GRT_DIODE_ROUNDS=$(GRT_DIODE_ROUNDS) GRT_DIODE_NET_RATIO=$(GRT_DIODE_NET_RATIO) \
+	    RUN_SCRIPT=$(CURDIR)/flow/global_route.tcl RUN_LOG_NAME_STEM=5_1_1_grt_routed run
 ifeq ($(GRT_ANTENNAS),1)
 	$(FLOW_RUN) RUN_SCRIPT=$(CURDIR)/flow/grt_antennas.tcl RUN_LOG_NAME_STEM=5_1_grt run
 else
@@ -211,7 +240,7 @@ CELL_LANES = 1 2 3
 $(foreach lanes,$(CELL_LANES),$(eval $(call hash_stamp,build/flow-lanes-$(lanes)/stamps/synth.hash,$\
     $(call flow_hash,$(SYNTH_INPUTS),lanes $(lanes)))))
 
-build/flow-lanes-%/stamps/synth.done: build/flow-lanes-%/stamps/synth.hash
+build/flow-lanes-%/stamps/synth.done: build/flow-lanes-%/stamps/synth.hash | $(FLOW_LIBERTY)
 	$(ORFS) WORK_HOME=$(CURDIR)/build/flow-lanes-$* LANES=$* clean_synth
 	$(ORFS) WORK_HOME=$(CURDIR)/build/flow-lanes-$* LANES=$* do-yosys-canonicalize do-yosys
 	touch $@

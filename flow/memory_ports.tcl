@@ -48,7 +48,8 @@ proc walk {iterm direction depth} {
 }
 
 # Returns a list of {macro register mean-pin-x} in database units, for every
-# register that serves exactly one memory.
+# register that serves exactly one memory. ::memory_register_side holds
+# "in" for a register ahead of the pins and "out" for one behind them.
 proc memory_registers {} {
     set block [ord::get_db_block]
     set interface_pins {^A_(ADDR|DIN|BM|MEN|WEN|REN|DOUT)(\[\d+\])?$}
@@ -70,6 +71,7 @@ proc memory_registers {} {
             foreach register [walk $iterm $direction 0] {
                 set key [$register getName]
                 set insts($key) $register
+                set ::memory_register_side($key) $direction
                 if {![info exists reaches($key)] || $macro ni $reaches($key)} {
                     lappend reaches($key) $macro
                 }

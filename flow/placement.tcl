@@ -91,6 +91,21 @@ proc free_x {row target width} {
 set registers [memory_registers]
 set macros    [lsort -unique [lmap entry $registers {lindex $entry 0}]]
 
+# ---------------------------------------------------------------- port diodes
+# The nets into the registers ahead of the memory pins come from the
+# units west of the macros and run 0.3 to 2.3 mm, the last of it in the
+# packed channel rows. One sg13g2_antennanp (2.02 um2 of diffusion) on the
+# D net beside each such register lifts the kit's cumulative ratio from
+# 200 to over 40,000 for the register's gate, wherever the router puts the
+# net's layers, so its site is taken here with the register's and kept
+# through global placement (specification, section 7.5).
+set diode_master [[ord::get_db] findMaster sg13g2_antennanp]
+if {$diode_master eq "NULL"} {
+    utl::error FLW 922 "placement.tcl: no sg13g2_antennanp master"
+}
+set diode_width [$diode_master getWidth]
+set port_diodes 0
+
 set report [open $::env(REPORTS_DIR)/memory_registers.rpt w]
 set fixed 0
 foreach macro $macros {
@@ -105,7 +120,15 @@ foreach macro $macros {
     set worst 0
     foreach entry [lsort -real -index 0 $members] {
         lassign $entry target inst
+        set data_net "NULL"
+        set data_pin [$inst findITerm D]
+        if {$::memory_register_side([$inst getName]) eq "in" && $data_pin ne "NULL"} {
+            set data_net [$data_pin getNet]
+        }
         set width [[$inst getMaster] getWidth]
+        if {$data_net ne "NULL"} {
+            set width [expr {$width + $diode_width}]
+        }
         set target [expr {int($target - $width / 2)}]
         set spot ""
         set best ""
@@ -127,6 +150,15 @@ foreach macro $macros {
         $inst setOrient [$row getOrient]
         $inst setLocation $x [[$row getBBox] yMin]
         $inst setPlacementStatus FIRM
+        if {$data_net ne "NULL"} {
+            set diode [odb::dbInst_create $block $diode_master antenna_port_$port_diodes]
+            $diode setOrient [$row getOrient]
+            $diode setLocation [expr {$x + [[$inst getMaster] getWidth]}] [[$row getBBox] yMin]
+            $diode setPlacementStatus FIRM
+            [$diode findITerm A] connect $data_net
+            odb::dbStringProperty_create $diode antenna_gate [$inst getName]
+            incr port_diodes
+        }
         lappend ::taken([$row getName]) [list $x [expr {$x + $width}]]
         set worst [expr {max($worst, $best)}]
         incr fixed
@@ -136,6 +168,8 @@ foreach macro $macros {
 }
 close $report
 puts "placement.tcl: $fixed memory interface registers fixed at the macro pins"
+global_connect
+puts "placement.tcl: $port_diodes antenna diodes beside the registers ahead of the pins"
 
 # ---------------------------------------------------------------- channel density
 # Other logic may use the channels, but at most half of their area, so that

@@ -6,10 +6,13 @@
 # routing the overflow lies on Metal3 to Metal5 along the west edge of the
 # macro column and in the channel above the Gram memory, where signals climb
 # to the layers that cross the macros, so those layers get more capacity.
+# TopMetal1 gets no reduction: on its own pitch of 3.28 um a gcell of
+# 7.2 um holds two tracks, which any reduction would round down to one.
 set_global_routing_layer_adjustment Metal1           0.80
 set_global_routing_layer_adjustment Metal2           0.60
 set_global_routing_layer_adjustment Metal3           0.35
-set_global_routing_layer_adjustment Metal4-TopMetal1 0.05
+set_global_routing_layer_adjustment Metal4-Metal5    0.05
+set_global_routing_layer_adjustment TopMetal1        0.00
 
 # ---------------------------------------------------------------- clock nets
 # The clock trunks, the nets whose loads are all clock buffers or clock

@@ -129,6 +129,9 @@ eco_electrical_repair $::env(ECO_ELECTRICAL_MARGIN)
 repair_timing -setup -setup_margin 0.0 -sequence sizeup,swap \
     -repair_tns 100 -max_iterations $::env(ECO_SETUP_ITERATIONS) -verbose
 repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -allow_setup_violations -verbose
+source $::env(FLOW_DIR)/hold_apart.tcl
+hold_apart $hold_setup_floor
+repair_timing -hold -setup_margin $hold_setup_floor -hold_margin $::env(HOLD_SLACK_MARGIN) -verbose
 
 # ---------------------------------------------------------------- antennas
 # A diode beside each gate whose cumulative antenna ratio on the detailed

@@ -10,4 +10,5 @@ set_routing_layers -signal Metal1-TopMetal1
 set_global_routing_layer_adjustment Metal1 0.80
 set_global_routing_layer_adjustment Metal2 0.65
 set_global_routing_layer_adjustment Metal3 0.50
-set_global_routing_layer_adjustment Metal4-TopMetal1 0.15
+set_global_routing_layer_adjustment Metal4-Metal5 0.15
+set_global_routing_layer_adjustment TopMetal1    0.00

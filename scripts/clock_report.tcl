@@ -102,6 +102,7 @@ proc clock_output {inst} {
 }
 
 set largest_fanout 0
+set clock_diodes 0
 set over_limit {}
 set buffer_count 0
 foreach clock $clock_names {
@@ -127,8 +128,15 @@ foreach clock $clock_names {
             if {![$iterm isInputSignal]} {
                 continue
             }
-            incr loads
+            # An antenna diode is capacitance on the net, which the
+            # parasitics carry, and not fanout: sign-off counts it so, and
+            # so does the flow's Liberty (flow/flow_liberty.py).
             set inst [$iterm getInst]
+            if {[[$inst getMaster] getName] eq "sg13g2_antennanp"} {
+                incr clock_diodes
+                continue
+            }
+            incr loads
             set output [clock_output $inst]
             if {$output ne "" && [[$iterm getMTerm] getName] in {A CLK}} {
                 set next [[$inst findITerm $output] getNet]
@@ -246,6 +254,7 @@ if {[llength $over_limit]} {
     }
 }
 say "largest clock net fanout: $largest_fanout"
+say "antenna diodes on clock nets, counted as capacitance and not as fanout: $clock_diodes"
 
 if {[llength $unclocked]} {
     foreach pin [lrange [lsort $unclocked] 0 9] {
