@@ -116,6 +116,28 @@ proc eco_electrical_pins {margin} {
     return $pins
 }
 
+# The timer prints instance names without the escapes that the database
+# keeps before their brackets (u_regfile/table_address\[0\]$_SDFFE_PN0P_),
+# so a pin that is not found as printed is looked up again with the
+# instance's brackets escaped. In run release_1_2_d two register outputs
+# over the capacitance limit at sign-off (332.2 and 302.1 fF against 300)
+# had been listed here and left as "not a cell pin".
+proc eco_electrical_iterm {block pin} {
+    set iterm [$block findITerm $pin]
+    if {$iterm ne "NULL"} {
+        return $iterm
+    }
+    set slash [string last / $pin]
+    if {$slash < 0} {
+        return NULL
+    }
+    set inst [$block findInst [string map {[ \\[ ] \\]} [string range $pin 0 [expr {$slash - 1}]]]]
+    if {$inst eq "NULL"} {
+        return NULL
+    }
+    return [$inst findITerm [string range $pin [expr {$slash + 1}] end]]
+}
+
 proc eco_electrical_repair {margin} {
     set block [ord::get_db_block]
     set pins [eco_electrical_pins $margin]
@@ -127,7 +149,7 @@ proc eco_electrical_repair {margin} {
     foreach entry $pins {
         lassign $entry kind pin limit value
         set what "$kind $pin $value (limit $limit)"
-        set iterm [$block findITerm $pin]
+        set iterm [eco_electrical_iterm $block $pin]
         if {$iterm eq "NULL"} {
             puts "eco_electrical: $what is not a cell pin, left as it is"
             continue

@@ -34,7 +34,7 @@ PLACE_INPUTS     = flow/placement.tcl flow/memory_ports.tcl flow/after_global_pl
 CTS_INPUTS       = flow/clock_tree.tcl flow/clock_leaves.tcl flow/clock_skew.tcl flow/hold_apart.tcl constraints/flow_test_ports.sdc
 GRT_INPUTS       = flow/global_route.tcl flow/route_capacity.tcl flow/grt_antennas.tcl flow/grt_diodes.tcl \
                    flow/eco_antennas.tcl
-ECO_INPUTS       = flow/routed_eco.tcl flow/eco_antennas.tcl flow/eco_skew.tcl flow/eco_electrical.tcl
+ECO_INPUTS       = flow/routed_eco.tcl flow/eco_antennas.tcl flow/eco_skew.tcl flow/eco_electrical.tcl flow/eco_setup.tcl
 FINAL_INPUTS     = flow/routed_picture.tcl flow/routed_picture.py
 
 # Plain fill cells only, because the kit's decap cells break rule M1.b.
@@ -93,12 +93,19 @@ ECO_ANTENNA_ROUNDS ?= 2
 ECO_ANTENNA_ROUND_NETS ?= 40
 ECO_SKEW_GOAL      ?= 0
 ECO_SKEW_SLACK     ?= 0.05
+# Setup rounds on the extraction of the routed repair's own reroute
+# (flow/eco_setup.tcl): in trial eco_fanout_b the reroute took setup from
+# +0.074 ns on the repair's extraction to -0.021 ns at sign-off, and in
+# trial eco_setup_b one round took it to +0.063 ns on the next extraction.
+ECO_SETUP_GOAL     ?= 0.05
+ECO_SETUP_ROUNDS   ?= 2
 ECO_SETTINGS = ECO_RCX_RULES=$(PDK_ROOT)/ihp-sg13g2/libs.tech/librelane/openrcx/IHP_rcx_patterns.rules \
                ECO_SETUP_ITERATIONS=600 ECO_ANTENNA_MARGIN=$(ECO_ANTENNA_MARGIN) \
                ECO_ANTENNA_ROUNDS=$(ECO_ANTENNA_ROUNDS) ECO_ANTENNA_ROUND_NETS=$(ECO_ANTENNA_ROUND_NETS) \
                ECO_SKEW_GOAL=$(ECO_SKEW_GOAL) \
                ECO_SKEW_SLACK=$(ECO_SKEW_SLACK) ECO_SKEW_VERBOSE=1 \
-               ECO_ELECTRICAL_MARGIN=$(ECO_ELECTRICAL_MARGIN)
+               ECO_ELECTRICAL_MARGIN=$(ECO_ELECTRICAL_MARGIN) \
+               ECO_SETUP_GOAL=$(ECO_SETUP_GOAL) ECO_SETUP_ROUNDS=$(ECO_SETUP_ROUNDS)
 
 # ROUTED_ECO = 1 (the default) takes the final stage from the repair on the
 # routed database, 0 from the detailed route itself. On the floorplan of

@@ -200,6 +200,19 @@ if {![design_is_routed]} {
     error "routed_eco: the design has unrouted nets after the repair"
 }
 
+# ---------------------------------------------------------------- setup again
+# The reroute's own wires, extracted: while setup is under ECO_SETUP_GOAL,
+# at most ECO_SETUP_ROUNDS rounds of sizing, with only the changed cells'
+# nets routed again (flow/eco_setup.tcl). The antenna rounds below then
+# take any gate that those routes leave over the ratios.
+source $::env(FLOW_DIR)/eco_setup.tcl
+for {set round 1} {$round <= $::env(ECO_SETUP_ROUNDS)} {incr round} {
+    if {[eco_setup_round $::env(ECO_SETUP_GOAL) $::env(ECO_SETUP_ITERATIONS) \
+            $::env(HOLD_SLACK_MARGIN) $round $route_args] == 0} {
+        break
+    }
+}
+
 # ---------------------------------------------------------------- antennas again
 # Gates still over the antenna ratios after the reroute get a diode each,
 # legalized with every other cell locked, and only the nets that gained a

@@ -1,0 +1,117 @@
+# ============================================================================
+# eco_setup.tcl : setup repair on the extraction of the routed repair's
+#                 own reroute
+# ============================================================================
+
+# Sourced by flow/routed_eco.tcl after its whole reroute. The routed
+# repair sizes gates on the extraction of the first detailed route and
+# then routes every signal net again, so its last slack is that of other
+# wires: in trial eco_fanout_b the repair took setup to +0.074 ns on the
+# first extraction and the reroute to -0.021 ns at sign-off (one clock
+# gate enable). Here the reroute is extracted, and while the worst setup
+# slack of the slow corner is under ECO_SETUP_GOAL, gates are sized up
+# and pins swapped towards that goal, hold is repaired without leave to
+# break it, the changed cells alone are legalized, and every net of a
+# changed cell is routed again (specification, section 7.5). In trial
+# eco_setup_b, on the same routed database, one round sized one gate,
+# swapped the pins of one and put in two hold buffers, one of them at a
+# memory's pin, so that the memory's 609 nets were routed again (clean
+# after four passes); the next extraction read +0.063 ns and the round
+# ended.
+
+# Master and pin nets of every instance, to tell the cells that the repair
+# changed.
+proc eco_setup_state {} {
+    set state [dict create]
+    foreach inst [[ord::get_db_block] getInsts] {
+        set pins {}
+        foreach iterm [$inst getITerms] {
+            set net [$iterm getNet]
+            lappend pins [[$iterm getMTerm] getName] [expr {$net eq "NULL" ? "" : [$net getName]}]
+        }
+        dict set state [$inst getName] [list [[$inst getMaster] getName] $pins]
+    }
+    return $state
+}
+
+proc eco_setup_worst {} {
+    return [sta::time_sta_ui [sta::worst_slack_cmd max]]
+}
+
+# One round. Returns the number of changed cells, 0 when the slack was
+# already at the goal or the repair changed nothing. A cell counts as
+# changed when its master or the net on any of its pins changed.
+proc eco_setup_round {goal iterations hold_margin round route_args} {
+    set block [ord::get_db_block]
+    extract_and_load setup_$round
+    set worst [eco_setup_worst]
+    puts [format "eco_setup: round %d, worst setup slack %.3f ns on the extraction, goal %.3f ns" $round $worst $goal]
+    if {$worst >= $goal} {
+        return 0
+    }
+    set before [eco_setup_state]
+    global_route -start_incremental
+    repair_timing -setup -setup_margin $goal -sequence sizeup,swap \
+        -repair_tns 100 -max_iterations $iterations -verbose
+    repair_timing -hold -setup_margin $goal -hold_margin $hold_margin -verbose
+    set after [eco_setup_state]
+
+    set changed [dict create]
+    set nets [dict create]
+    dict for {name entry} $after {
+        if {[dict exists $before $name] && [dict get $before $name] eq $entry} {
+            continue
+        }
+        dict set changed $name 1
+        foreach {pin net} [lindex $entry 1] {
+            if {$net ne ""} {
+                dict set nets $net 1
+            }
+        }
+        if {[dict exists $before $name]} {
+            foreach {pin net} [lindex [dict get $before $name] 1] {
+                if {$net ne ""} {
+                    dict set nets $net 1
+                }
+            }
+        }
+    }
+    puts "eco_setup: round $round changed [dict size $changed] cells on [dict size $nets] nets"
+    if {[dict size $changed] == 0} {
+        global_route -end_incremental -allow_congestion
+        return 0
+    }
+
+    set locked {}
+    foreach inst [$block getInsts] {
+        if {[$inst getPlacementStatus] eq "PLACED" && ![dict exists $changed [$inst getName]]} {
+            $inst setPlacementStatus LOCKED
+            lappend locked $inst
+        }
+    }
+    detailed_placement
+    foreach inst $locked {
+        $inst setPlacementStatus PLACED
+    }
+    global_connect
+    check_placement -verbose
+    global_route -end_incremental -allow_congestion
+
+    set rerouted 0
+    dict for {name -} $nets {
+        set net [$block findNet $name]
+        if {$net eq "NULL" || [$net isSpecial] || [$net getSigType] in {POWER GROUND}} {
+            continue
+        }
+        if {[$net getWire] ne "NULL"} {
+            odb::dbWire_destroy [$net getWire]
+            incr rerouted
+        }
+    }
+    puts "eco_setup: wires of $rerouted nets taken out for detailed routing"
+    detailed_route {*}$route_args
+    if {![design_is_routed]} {
+        error "eco_setup: the design has unrouted nets after setup round $round"
+    }
+    return [dict size $changed]
+}
