@@ -265,8 +265,9 @@ R2-3 from a review of release 1.1 and its records.
        signoff_fifth, with the skew trim: 92.2 ps, 0.167 ns and 0.509 ns;
        the register skew stays open. Run sixth_b, with a second trim on
        the extracted parasitics: 0.427 ns, but setup -1.123 ns through the
-       hold repair, so that trim is off by default. Run signoff_seventh
-       (default flow): 120.5 ps, 0.158 ns and 0.469 ns; open
+       hold repair, so that trim is off by default. Run signoff_seventh:
+       120.5 ps, 0.158 ns and 0.469 ns. Run release_1_2 (release 1.2):
+       100.3 ps, 0.237 ns and 0.425 ns; the register skew stays open
    * - C-5
      - Global route left 87 to 94 overflows to the detailed router, and the
        detailed routes came out far longer than the global routes, which
@@ -398,15 +399,18 @@ R2-3 from a review of release 1.1 and its records.
        the memories' pins in the channels, and nothing cut or protected
        those long nets before routing.
      - high
-     - Open. Diodes go in ahead of the detailed route where the long nets
-       end: beside each register ahead of a memory's pins, with its site
-       kept from global placement, and at each gate over 0.3 of the ratio
-       on the global routes (specification, section 7.6). Three attempts at
-       that cause missed. The last left no antenna net at sign-off, but
-       setup at -0.59 ns and clock pin slew at 289 ps, because nets held
-       off TopMetal1 over the memories went round them. The default flow
-       keeps signoff_seventh's routes, with 180 antenna nets listed.
-     - antenna_ports_a, antenna_ports_c, antenna_ports_f (runs/antenna_ports.rst)
+     - Closed in release 1.2 (row R2-1). Diodes go in ahead of the
+       detailed route where the long nets end: beside each register ahead
+       of a memory's pins, with its site kept from global placement, and
+       at each gate over 0.3 of the ratio on the global routes
+       (specification, section 7.6). Three attempts in release 1.1 missed:
+       the last left no antenna net at sign-off, but setup at -0.59 ns and
+       clock pin slew at 289 ps, because nets held off TopMetal1 over the
+       memories went round them. With TopMetal1 on the kit's pitch and the
+       diodes counted as sign-off counts them, run release_1_2 left no
+       antenna net and met setup, hold and the clock pin slew.
+     - antenna_ports_a, antenna_ports_c, antenna_ports_f (runs/antenna_ports.rst),
+       release_1_2 (runs/antenna_causes.rst)
    * - R1-2
      - The timing models carried no derate. Their setup and hold arcs were
        0.11 to 0.18 ns short of the derated block at the slow corner, and
@@ -442,36 +446,42 @@ R2-3 from a review of release 1.1 and its records.
        nets to the channels had only Metal5 and TopMetal1 over memories
        standing back to back.
      - high
-     - Open. One attempt was made at each cause and judged on the global
-       routes first. Repeaters every 160 um with the ends of the nets over
-       the memories protected left 128 and 81 antenna nets on the guides
-       and setup at -0.50 and -0.97 ns. TopMetal1 on the kit's pitch of
-       3.28 um, on which the crossings fit at 67% of the busiest strap gap
-       without holding the layer back, with the diodes ahead of the
-       detailed route, left no antenna net at sign-off and met the clock
-       pin slew, but setup after the routed repair was -0.81 ns, because
-       the diodes took 88 nets over the fanout limit of 8 and the repair
-       split them with the smallest buffers (specification, sections 7.3
-       and 7.6). The default flow keeps
-       signoff_seventh's routes, with 180 antenna nets listed.
-     - long_nets_a, long_nets_b, track_grid_a, release_1_2_a, release_1_2_b,
-       release_1_2_c (runs/antenna_causes.rst)
+     - Closed in release 1.2. One attempt was made at each cause and
+       judged on the global routes first. Repeaters every 160 um with the
+       ends of the nets over the memories protected left 128 and 81
+       antenna nets on the guides and setup at -0.50 and -0.97 ns.
+       TopMetal1 on the kit's pitch of 3.28 um, on which the crossings fit
+       at 67% of the busiest strap gap without holding the layer back,
+       with the diodes ahead of the detailed route, left no antenna net at
+       sign-off and met the clock pin slew, but setup after the routed
+       repair was -0.81 ns, because the flow's timer counted the diodes
+       as loads (88 nets over the fanout limit of 8, none without them)
+       and the repair split them with the smallest buffers. The flow now
+       reads Liberty copies in which a diode counts as capacitance and not
+       as fanout, as sign-off counts it, and the routed repair finds pins
+       whose names hold brackets and sets setup right on its own reroute
+       (specification, sections 7.3, 7.5 and 7.6). That flow is the
+       default of release 1.2: no antenna net, setup and hold met at
+       every corner in both modes, clock pin slew within its limit.
+     - long_nets_a, long_nets_b, track_grid_a, release_1_2_a to
+       release_1_2_d, eco_fanout_b, eco_setup_b, release_1_2
+       (runs/antenna_causes.rst, sections 6, 8 and 9)
    * - R2-2
      - The worst setup path of signoff_seventh (+0.103 ns) began with a
        hold delay cell of 0.64 ns (``hold19682``) behind
        ``u_engine/u_sequencer/candidate[1]``, on a load that it shared.
      - medium
-     - Open in the default flow. After each hold repair every delay cell
+     - Closed in release 1.2. After each hold repair every delay cell
        under 0.5 ns of setup slack is taken out and the hold repair runs
        again without leave to break setup (specification, section 7.5).
        On signoff_seventh's global routes this took out ``hold19682`` and
        moved setup on those parasitics from -0.612 to -0.194 ns, with hold
-       at +0.050 ns. The full runs with the step had no such cell
-       (least 0.830 and 4.244 ns) but missed setup for other reasons, so
-       the default flow does not take it yet, and the own check
-       ``make hold-cells`` fails on signoff_seventh's database.
-     - release_1_2_b, release_1_2_c, hold-cells (runs/antenna_causes.rst,
-       section 7)
+       at +0.050 ns. The step is in the default flow of release 1.2, and
+       the own check ``make hold-cells``, which failed on signoff_seventh's
+       database (-0.076 ns), passes on release_1_2_d (least 4.564 ns) and
+       on the release run.
+     - release_1_2_b, release_1_2_c, release_1_2_d, release_1_2,
+       hold-cells (runs/antenna_causes.rst, sections 7 and 9)
    * - R2-3
      - The delivered SDC views sourced the sign-off command's SDC helper,
        which is not delivered, so a receiver's timer stopped at their first

@@ -13,24 +13,21 @@ Berneray-MME integration
 1,218.72 x 1,931.58 um, its long side on the west. It routes on Metal1 to
 TopMetal1 and leaves TopMetal2 to the die grid. The core clock ``clk`` runs
 at 7.30 ns and the AXI4-Lite clock ``s_axi_aclk`` at 14.60 ns from the same
-source. The block is not signed off. Its open items and their figures are
-listed in section 12.
+source. The block is signed off (release 1.2, run release_1_2: SIGNOFF
+PASS). Its known limitations, the register skew of ``clk`` among them,
+are listed in section 12.
 
-Every figure names the run that gave it. Run signoff_seventh is the
-recorded sign-off run of the routed block: a clean clone of d36a3a4 with
-an empty HOME through ``make signoff``. Release 1.0 (commit f4520cd) was
-made from that database: its release run ended ``SIGNOFF FAIL
-berneray_mme (not signed off): 29 passed; failed: antenna``, the antenna
-item being open (section 12), and its figures equal signoff_seventh's.
-Release 1.1 (commit 82d19cd) was made from the same database with the
-derated timing models and the slow and fast parasitics of section 10. Its
-release run ended ``SIGNOFF FAIL berneray_mme (not signed off): 29 passed; failed:
-antenna``, and its views were made
-and checked by ``make views views-check views-check-fault`` in the release
-checkout (run views_release_1_1). Run views_seventh made the earlier views
-from the same database. Run views_pessimistic made the present ones before
-the release, and every view check and its planted fault passed (section
-11). Figures
+Every figure names the run that gave it. Run release_1_2 is the
+recorded sign-off run of the routed block: a clean clone of 0811ee2 with
+an empty build folder and an empty HOME through ``make signoff``, which
+ended ``SIGNOFF PASS berneray_mme: 30 passed``. Release 1.2 is that
+commit; its release run and its views, made and checked by ``make views
+views-check views-check-fault`` in the release checkout (run
+views_release_1_2), are described in section 11. Releases 1.0 (f4520cd)
+and 1.1 (82d19cd) were made from the database of run signoff_seventh,
+which was not signed off (180 antenna nets); its figures, and those of
+runs views_seventh, views_pessimistic and views_sdc on it, are kept
+where they are named. Figures
 named views_pairs come from estimates on an earlier database (the trial
 floorplan_pairs, placement parasitics) and were not measured again.
 
@@ -137,15 +134,15 @@ at 40 ns in phase.
 Inside the block the ``s_axi_aclk`` tree is brought to the mean latency of
 the ``clk`` tree, so both clocks reach their registers at about the same time
 after their pins. The insertion delays at the slow corner are listed below,
-from the clock report of run signoff_seventh on extracted parasitics (with
+from the clock report of run release_1_2 on extracted parasitics (with
 the slow corner's capacitance), with the constraints' ``sg13g2_buf_8``
 driving each clock pin.
 
 ==============  ===============  ========  =========  ========
 Clock           Register leaves  Min (ns)  Mean (ns)  Max (ns)
 ==============  ===============  ========  =========  ========
-``clk``         5,741            2.319     2.537      2.788
-``s_axi_aclk``  207              2.719     2.865      2.897
+``clk``         5,742            2.341     2.514      2.766
+``s_axi_aclk``  207              2.608     2.767      2.826
 ==============  ===============  ========  =========  ========
 
 The six memory clock pins of ``clk`` lie at 1.588 to 1.693 ns in the same
@@ -229,7 +226,7 @@ receiver that waits for ``res_valid`` stops the block for good.
 Every register is a scan flop on one of eight chains from ``scan_in[i]`` to
 ``scan_out[i]``. The chains hold 743 flops each, with lockup
 latches where a chain passes from ``clk`` to ``s_axi_aclk`` (run
-signoff_seventh, scan flush on the final netlist, 5,944 scan flops). ``scan_en`` shifts the
+release_1_2, scan flush on the final netlist, 5,944 scan flops). ``scan_en`` shifts the
 chains and also drives the test enable of every clock gate, and
 ``test_mode`` bypasses the reset synchronizers. The chains shift at 25 MHz
 with both clocks in phase.
@@ -278,9 +275,9 @@ VDD    TopMetal1  3.00        70.78                       75.24       15     22.
 =====  =========  ==========  ==========================  ==========  =====  ======================
 
 Static IR drop adds across the levels, so the block and the die grid share
-the limit of 3% on each rail. The block's own drop at 75.7 mW on the workload
-was 0.17% (2.06 mV) on the worse rail (run signoff_seventh, typical corner), with
-each strap fed along its whole length. That leaves the die grid 2.83% of the
+the limit of 3% on each rail. The block's own drop at 72.7 mW on the workload
+was 0.13% (1.54 mV) on the worse rail (run release_1_2, typical corner), with
+each strap fed along its whole length. That leaves the die grid 2.87% of the
 supply down to the TopMetal1 straps. With feed points only at the TopMetal2
 crossings the block's own share grows with the distance between them, which
 has not been measured.
@@ -374,16 +371,16 @@ the clocks ``sg13g2_buf_8``) gives at that pin, rounded down to 0.1 ps.
 Every output carries a ``max_capacitance`` of its own wire and the
 signed-off load (10 fF, 20 fF on the AXI4-Lite outputs). The transition
 limits of the functional models are listed below by corner (run
-views_pessimistic).
+views_release_1_2).
 
 ===============================  =================  =================  =================
 Inputs                           Slow (ns)          Typical (ns)       Fast (ns)
 ===============================  =================  =================  =================
-``clk``                          0.1585             0.0922             0.0507
-``s_axi_aclk``                   0.0308             0.0193             0.0126
-``vec_*`` and ``res_ready``      0.0332 to 0.0458   0.0204 to 0.0277   0.0137 to 0.0179
-``s_axi_*``                      0.0284 to 0.0677   0.0173 to 0.0405   0.0118 to 0.0251
-Scan, test and reset inputs      0.0336 to 0.1313   0.0206 to 0.0779   0.0139 to 0.0466
+``clk``                          0.1612             0.0886             0.0454
+``s_axi_aclk``                   0.0310             0.0193             0.0127
+``vec_*`` and ``res_ready``      0.0332 to 0.0752   0.0204 to 0.0449   0.0137 to 0.0276
+``s_axi_*``                      0.0284 to 0.2491   0.0173 to 0.1435   0.0118 to 0.0793
+Scan, test and reset inputs      0.0343 to 0.0804   0.0210 to 0.0480   0.0141 to 0.0294
 ===============================  =================  =================  =================
 
 A top level that drives a pin harder than this is within the models. A
@@ -435,28 +432,34 @@ corners loaded together, and writes the view without the helper's
 ``source`` line and with that pin named, so one view serves every corner.
 A pin is kept rather than a latency figure, because its arrival follows
 the corner and the early or late analysis. The pins are listed below with
-their distance from the mean (run views_sdc).
+their distance from the mean (run views_release_1_2).
 
-==============  ================================================  ======================
-Clock           Reference pin                                     Slow, typ, fast (ps)
-==============  ================================================  ======================
-``clk``         ``u_engine/tap_capture[1].word[39]$_DFF_P_/CLK``  +3.7, +0.1, -3.1
-``s_axi_aclk``  ``u_regfile/transaction_index[6]$_DFFE_PP_/CLK``  +2.9, +2.2, +2.4
-==============  ================================================  ======================
+==============  =============================================================  ======================
+Clock           Reference pin                                                  Slow, typ, fast (ps)
+==============  =============================================================  ======================
+``clk``         ``u_engine/pair[0].u_pair_evaluator/cross_index[2]$_DFF_P_/CLK``  -0.8, +1.6, -0.4
+``s_axi_aclk``  ``u_regfile/kernel_select[18]$_SDFFE_PN0P_/CLK``               -0.7, +0.2, +1.6
+==============  =============================================================  ======================
 
 Sign-off picks the register at each corner alone, so the view's port
-slacks differ from sign-off's by up to 3.95 ps at the slow corner and
-4.34 ps at the typical one. The worst slack of each mode is unchanged. At
-the slow corner in plain OpenSTA, with that corner alone, the views give
-the worst slacks below, the same to 0.001 ps as the signed-off constraints
-with the helper in that session (run views_sdc).
+slacks can differ from sign-off's by a few picoseconds: up to 3.95 ps at
+the slow corner and 4.34 ps at the typical one on the database of run
+signoff_seventh (run views_sdc); this was not measured again on the
+release database. With the slow, typical and fast corners loaded in plain
+OpenSTA, the views give the worst slacks below, the same to 0.001 ps as
+the signed-off constraints with the helper in that session (run
+views_release_1_2).
 
-=========  ================  ===============
-Mode       Worst setup (ns)  Worst hold (ns)
-=========  ================  ===============
-``func``   +0.102539         +0.037840
-``shift``  +18.155133        +0.037821
-=========  ================  ===============
+=========  ======  ================  ===============
+Mode       Corner  Worst setup (ns)  Worst hold (ns)
+=========  ======  ================  ===============
+``func``   slow    +0.109931         +0.008521
+``func``   typ     +2.336189         +0.044667
+``func``   fast    +2.771805         +0.049796
+``shift``  slow    +18.023934        +0.008493
+``shift``  typ     +18.686196        +0.044626
+``shift``  fast    +19.121812        +0.049788
+=========  ======  ================  ===============
 
 11 Checks of the views
 ======================
@@ -516,46 +519,44 @@ are listed below.
        ``clk`` reference pin left out
 
 The least margins of the models against the derated block are listed below
-for each mode and corner, from run views_pessimistic (``make views-files
-views-check views-check-fault`` on the final database of run
-signoff_seventh, at 4 threads). A margin is the model's figure less the
-block's for a late figure and the reverse for an early one. The least
-margin over every arc, case and load is given first, and then the greatest
-margin of the setup arcs, hold arcs, late delays and early delays, which
-shows how far the scalar arcs exceed the block in the most favourable case.
+for each mode and corner, from run views_release_1_2 (``make views
+views-check views-check-fault`` in the release checkout, on the final
+database of run release_1_2, at 4 threads). A margin is the model's figure
+less the block's for a late figure and the reverse for an early one. The
+least margin over every arc, case and load is given first, and then the
+greatest margin of the setup arcs, hold arcs, late delays and early
+delays, which shows how far the scalar arcs exceed the block in the most
+favourable case.
 
 ==========  ======  ============  ============  ============  ============  ============
 Mode        Corner  Least (ns)    Setup (ns)    Hold (ns)     Late (ns)     Early (ns)
 ==========  ======  ============  ============  ============  ============  ============
-``func``    slow    0.000         0.103         0.108         0.083         0.075
-``func``    typ     0.000         0.056         0.059         0.044         0.040
-``func``    fast    0.000         0.028         0.029         0.021         0.019
-``shift``   slow    0.000         0.103         0.108         0.083         0.075
-``shift``   typ     0.000         0.056         0.059         0.044         0.040
-``shift``   fast    0.000         0.028         0.029         0.021         0.019
+``func``    slow    0.000         0.122         0.125         0.084         0.076
+``func``    typ     0.000         0.065         0.066         0.043         0.039
+``func``    fast    0.000         0.031         0.032         0.019         0.017
+``shift``   slow    0.000         0.122         0.125         0.084         0.076
+``shift``   typ     0.000         0.065         0.066         0.043         0.039
+``shift``   fast    0.000         0.031         0.032         0.019         0.017
 ==========  ======  ============  ============  ============  ============  ============
 
-No arc was optimistic by more than 0.01 ps. Every transition limit lay
-within 0.1 ps below the signed-off transition, every load limit equalled
-the pin's own wire and the signed-off load, and every pin capacitance was
-within 0.1 fF of the block. The parasitics check read 2,433,630 lines in
-each SPEF with only the capacitance unit changed, and all 63,557
-instances that the typical SPEF names were found in the timing netlist,
-which holds no antenna diodes in this database. The 432 unannotated
-drivers are the unconnected outputs of the clock tree's load cells and
-the four unread address inputs, none with a load. The LEF check passed
-(291 signal pins, 156 with gate area, 131 with diffusion area), the pin
-order check passed (163 west pins in the tracking block's order), and each
-check failed on its planted faults. In run views_sdc (``make views
-views-check views-check-fault`` on the same database, at 3 threads) both SDC
-views read alone and agreed with the signed-off constraints to 0.001 ps at
-every corner, on 281 ports in the functional mode and 279 in shift. The view
-with the ``source`` line restored stopped at that line, and the one without
-the ``clk`` reference moved the functional mode's worst hold slack at the
-slow corner to -1.917 ns. Runs views_seventh and views_fifth had
-passed the earlier checks on the databases of runs signoff_seventh and
-signoff_fifth, and run views_pairs ran them on the trial floorplan_pairs
-with placement parasitics.
+The least margins print as -0.00000 ns, under 0.005 ps. Every transition
+limit lay within 0.1 ps below the signed-off transition on 160 inputs,
+every load limit equalled the pin's own wire and the signed-off load on
+131 outputs, and every pin capacitance was within 0.1 fF of the block on
+291 ports. The parasitics check read 2,405,842 lines in each SPEF with
+only the capacitance unit changed, and all 63,943 instances that the
+typical SPEF names were found in the timing netlist, 1,698 antenna diodes
+among them. The 421 unannotated drivers have no load. The LEF check
+passed (291 signal pins, 156 with gate area, 186 with diffusion area, 15
+VDD and 16 VSS straps on TopMetal1), the pin order check passed (163 west
+pins in the tracking block's order), and each check failed on its planted
+faults. Both SDC views read alone in plain OpenSTA and agreed with the
+signed-off constraints to 0.001 ps at every corner, on 281 ports in the
+functional mode and 279 in shift. Runs views_sdc, views_pessimistic,
+views_seventh and views_fifth had passed these checks, or the earlier
+ones, on the databases of runs signoff_seventh and signoff_fifth, and run
+views_pairs ran them on the trial floorplan_pairs with placement
+parasitics.
 
 12 Known limitations
 ====================
@@ -573,12 +574,12 @@ their figures and the run that gave each.
    * - There is no slow or fast extraction. The slow and fast parasitics
        are the typical extraction with scaled capacitance, as in sign-off.
      - Capacitance x 1.12 and x 0.88, resistance unscaled
-     - views_pessimistic
+     - views_release_1_2
    * - The arcs are scalars at the worst transition case, so they are
        pessimistic at any other transition. The clock pin's transition range
        is the largest part of this.
-     - Up to 0.108 ns at the slow corner (section 11)
-     - views_pessimistic
+     - Up to 0.125 ns at the slow corner (section 11)
+     - views_release_1_2
    * - The clock-to-output tables are measured at three loads within the
        load limit. Between the table's points and beyond the limit they
        follow the model writer's shape.
@@ -596,22 +597,23 @@ their figures and the run that gave each.
        leave out the router's patches and the cuts.
      - ..
      - ..
-   * - Antenna ratios are exceeded inside the block.
-     - 180 nets
-     - signoff_seventh
    * - The SDC views name one reference register for all corners, where
        sign-off picks one at each corner, so their port slacks differ from
        sign-off's (section 10.4).
      - Up to 4.34 ps; the worst slack of each mode is the same
      - views_sdc
    * - The register skew of ``clk`` exceeds the specification's 0.40 ns.
-     - 0.469 ns on the extracted parasitics
-     - signoff_seventh
+     - 0.425 ns on the extracted parasitics
+     - release_1_2
 
-Setup and hold are met at every corner in both modes (setup +0.103 ns,
-hold +0.038 ns at worst, run signoff_seventh), every pin is within its slew
-and capacitance limits, and routing, DRC and LVS are clean.
+Setup and hold are met at every corner in both modes (setup +0.110 ns,
+hold +0.008 ns at worst, run release_1_2), every pin is within its slew
+and capacitance limits, no net breaks the kit's antenna ratios, and
+routing, DRC and LVS are clean.
 
-The models describe the block at its ports and do not show its internal
-misses. Until the block is signed off, the top level should time it flat
-with the netlist and the SPEF for its own sign-off.
+The models describe the block at its ports. Its internal paths were
+signed off with the clock uncertainty of the sign-off limits (50 ps for
+hold); the least internal hold slack is +0.008 ns at the slow corner, at
+a data pin of the BOC kernel memory (run release_1_2), so a top level
+that adds clock variation at the block's clock pins beyond that
+uncertainty should time the block flat with the netlist and the SPEF.

@@ -752,9 +752,9 @@ static IR drop limit is 3% of the supply on each rail.
 Over a memory, TopMetal1 is therefore the only upright layer, between
 supply straps of 3.0 um every 37.62 um. Its wires are 1.64 um wide at a
 spacing of 1.64 um, so every track carries a wire only on the kit's own
-pitch of 3.28 um. The default flow keeps the platform's grid of 2.28 um,
-on which neighbouring tracks stand closer than one wire and its space, as
-in run signoff_seventh: the global router
+pitch of 3.28 um. Up to release 1.1 the flow kept the platform's grid of
+2.28 um, on which neighbouring tracks stand closer than one wire and its
+space: the global router
 counted 8 to 11 wires in a strap gap where 7 fit, and on the guides of run
 signoff_seventh four gaps over the kernel memories were full (7 of 7, and
 7 of 6 at the west end), where the routed repair's reroute of trial
@@ -767,8 +767,8 @@ gcell of 7.2 um holds two of its tracks, which any reduction rounds down
 to one. The full runs on the 3.28 um pitch (release_1_2_b and
 release_1_2_c, c7da938 and b380499) routed with no violation, where the
 same flow on the 2.28 um grid stalled at about 200 shorts over the BOC
-kernel memory (release_1_2_a), but neither met setup (section 7.6), so
-the pitch is not yet part of the default flow.
+kernel memory (release_1_2_a). The 3.28 um pitch is part of the default
+flow from release 1.2 on (``flow/tracks.tcl``, ``flow/route_capacity.tcl``).
 
 No gap between the pairs and no other order or turn of them lowers the
 demand across the memories: each of the 81 nets that crossed the BOC
@@ -780,7 +780,10 @@ arrangement of section 7.2 therefore stands.
 ---------------
 
 The register trees of both clocks are built by the flow's tree builder with
-at most 8 loads on any clock net. The ``clk`` tree reaches the registers
+at most 8 loads on any clock net. An antenna diode on a clock net (section
+7.6) counts as capacitance there and not as a load, as sign-off counts it;
+the own clock report lists such diodes apart (56 on the clock nets of run
+release_1_2_d). The ``clk`` tree reaches the registers
 through the 42 stage clock gates, the six clock gates of the memory port
 registers (section 6.1) and the ungated registers. Before the tree is
 built, every clock gate is moved to the centre of the registers that it
@@ -802,13 +805,12 @@ round the kernel memories and its 16 clock pins reached 289 ps of slew.
 After the tree is built, the loads of every leaf net that lie across a
 memory from its buffer move to a new buffer of the same cell, driven from
 the leaf buffer's input and placed at their centre, so that the two halves
-stay on one level of the tree (``flow/clock_leaves.tcl`` of b380499). In
-trial track_grid_a this split 17 leaf nets and moved 58 loads, most of
-them of the sequencer's gated tree, whose registers stand in the channels
-and in the rows south of the macro block. The split belongs to the flows
-of runs release_1_2_b and release_1_2_c, which missed setup, so the
-default flow does not yet make it; its tree has met the clock pin slew
-limit (run signoff_seventh), where TopMetal1 crosses the memories.
+stay on one level of the tree (``flow/clock_leaves.tcl``). In trial
+track_grid_a this split 17 leaf nets and moved 58 loads, most of them of
+the sequencer's gated tree, whose registers stand in the channels and in
+the rows south of the macro block; in run release_1_2_d it split 10. The
+split is part of the default flow from release 1.2 on, and the clock pin
+slew limit held in runs release_1_2_b and release_1_2_d.
 
 The clock trunks, the clock nets whose loads are all clock buffers or
 clock gates, route with a rule of twice the width on Metal3 to Metal5
@@ -969,13 +971,41 @@ repair (clock tree, global route, routed repair), every delay cell whose
 output has less than that is taken out, and the hold repair runs again
 without leave to break setup and with 0.5 ns as its setup margin, so that
 it mends those holds further down their paths, at loads with setup to
-spare (``flow/hold_apart.tcl`` of b380499). On the global routes of run
+spare (``flow/hold_apart.tcl``). On the global routes of run
 signoff_seventh this took out the one such cell and moved the worst setup
 slack on those parasitics from -0.612 to -0.194 ns, with hold at +0.050 ns
-after the second repair. The step belongs to the flows of runs
-release_1_2_b and release_1_2_c, which missed setup for other reasons, so
-the default flow does not yet take it, and the own check
-``make hold-cells`` fails on the database of signoff_seventh (pending).
+after the second repair. The step is part of the default flow from
+release 1.2 on. The own check ``make hold-cells`` times every delay cell's
+output on the final extraction: it failed on the database of
+signoff_seventh (``hold19682`` at -0.076 ns) and passed on release_1_2_d
+(751 delay cells, the least at 4.564 ns of setup slack).
+
+The electrical step reads the pins that the timer lists and finds each in
+the database. The timer prints instance names without the escapes that
+the database keeps before their brackets, so in run release_1_2_d the
+step listed two register outputs of the register file,
+``table_address[0]`` and ``table_address[6]`` (0.33 and 0.32 pF against
+0.30 pF on its extraction), and left them as no cell pin; sign-off then
+found them at 332.2 and 302.1 fF. A pin that is not found as printed is
+now looked up with the instance's brackets escaped.
+
+The repair sizes gates on the extraction of the first detailed route and
+then routes every signal net again, so its last slack is that of other
+wires: in trial eco_fanout_b (the routed repair of release_1_2_d's flow
+on the detailed route of run release_1_2_b) it took setup to +0.074 ns on
+the first extraction, and the reroute to -0.021 ns at sign-off, on one
+clock gate enable. After the whole reroute its wires are therefore
+extracted, and while the worst setup slack of the slow corner is under
+0.05 ns (``ECO_SETUP_GOAL``), for at most two rounds, gates are sized up
+and pins swapped towards that goal, hold is repaired without leave to
+break it, the changed cells alone are legalized, and every net of a
+changed cell is routed again (``flow/eco_setup.tcl``). On the same database (trial
+eco_setup_b) one round sized one gate, swapped the pins of one and put in
+two hold buffers, the next extraction read +0.063 ns, and sign-off passed
+setup and hold at every corner. A hold buffer at a memory pin counts the
+memory as a changed cell, so all its 609 nets were routed again in that
+round (clean after four passes); the round could route only the changed
+nets, which was not tried.
 
 Antenna diodes can be put in by the same step (built in, off by
 default). The kit allows a
@@ -992,9 +1022,12 @@ a diode that legalization puts away from its gate lengthens its net, and
 the worst slew pins were at diodes. The default margin is therefore 0, no
 diode. With a margin of 0.5, run sixth_a's reroute left
 39 nets over the ratio, and a further round for those nets alone, with
-every other wire kept, stalled the router at about 120 violations; such
-rounds are built in (``ECO_ANTENNA_ROUNDS``) but not part of the default
-run. Diodes go in by script because the stock
+every other wire kept, stalled the router at about 120 violations. Such
+rounds (``ECO_ANTENNA_ROUNDS``), for at most 40 nets
+(``ECO_ANTENNA_ROUND_NETS``), are part of the default flow from release
+1.2 on, after the diodes ahead of the detailed route (section 7.6), which
+leave them few nets: in run release_1_2_d the first round put 15 diodes on
+14 nets and the second found none. Diodes go in by script because the stock
 repair's own legalization failed on all 328 of its diodes on run
 signoff_fifth's database, and after the detailed route because the
 repairs on the global routes (jumpers and diodes, then diodes alone) each
@@ -1069,13 +1102,33 @@ leaves split (section 7.4) and the hold delays kept apart (section 7.5).
 With TopMetal1 on the kit's pitch and the diode flow (run release_1_2_b),
 no antenna net was left, the clock pin slew passed and the routes had no
 violation, but setup after the routed repair was -0.81 ns, on the
-sequencer's control fanout. The diodes count as loads against the fanout
-limit of 8: 88 nets were over it with them and none without, and the
-routed repair put fanout buffers of the smallest size on them, which
-left nets of 140 to 192 fF on sg13g2_buf_1 and sg13g2_buf_2 drivers. Without diodes on the same pitch (run release_1_2_c) 158 nets
-broke the rule and setup was -0.22 ns. The default flow is therefore
-that of run signoff_seventh, without antenna protection, and the antenna
-item is open (runs/antenna_causes.rst).
+sequencer's control fanout. Without diodes on the same pitch (run
+release_1_2_c) 158 nets broke the rule and setup was -0.22 ns.
+
+The cause of release_1_2_b's loss was the count of the diodes. The kit's
+Liberty gives the library a default fanout load of 1 and the diode none
+of its own, so the flow's timer counted each diode as one of a net's 8
+loads, while sign-off counts a diode as capacitance and not as fanout.
+With the diodes 88 nets were over the limit in the flow's eyes and none
+without them, and the routed repair, which sees them only there, split
+them with 99 buffers of the smallest size, which left nets of 140 to 192
+fF on sg13g2_buf_1 and sg13g2_buf_2 drivers. The flow therefore reads the
+standard cells from run-time copies of the kit's slow and fast Liberty
+files in which the diode's pin has a fanout load of 0
+(``flow/flow_liberty.py``, written into the build folder and not
+committed); capacitance, slew and timing stay the kit's. On the filled
+database of release_1_2_b the resizer's electrical repair then found no
+fanout violation, against 88 with the kit's files.
+
+With that change the flow of release_1_2_b became the default flow of
+release 1.2. Its first full run (release_1_2_d, 5eb7025, clean clone)
+left no antenna net, met setup (+0.134 ns) and hold (+0.006 ns) at every
+corner in both modes and passed the clock pin slew; it missed only on two
+capacitance pins that the routed repair had failed to find (section 7.5).
+Release 1.2 (0811ee2) takes the repaired step and the setup rounds of
+section 7.5; from a clean clone (run release_1_2) it passed sign-off
+with no antenna net, setup +0.110 ns and hold +0.008 ns at the slow
+corner (runs/antenna_causes.rst, sections 8 and 9).
 
 8 Size
 ======

@@ -238,3 +238,128 @@ cell planted before the worst setup endpoint, and passes on
 release_1_2_b (1,052 cells, least 0.830 ns) and release_1_2_c (1,247
 cells, least 4.244 ns). With the default flow back at signoff_seventh's,
 the check fails on the recorded database and is listed as pending.
+
+8 Release 1.2: the diodes counted as sign-off counts them
+----------------------------------------------------------
+
+Sign-off counts an antenna diode as capacitance and not as fanout (its
+electrical check says so in a note), while the kit's Liberty gives the
+library a default fanout load of 1 and the diode none of its own, so the
+flow's timer counted every diode as a load. On the filled database of
+release_1_2_b, OpenROAD's ``report_check_types -max_fanout`` listed 88
+violators with the kit's slow Liberty and none with a copy in which the
+diode's pin A has ``fanout_load : 0``, and ``repair_design`` on the same
+database found 88 fanout violations and put in 97 buffers with the kit's
+file and found none with the copy. The flow now reads the standard cells
+from such copies of the kit's slow and fast files, written into the build
+folder by ``flow/flow_liberty.py`` (5eb7025). The own clock report counts
+a diode on a clock net as capacitance too: release_1_2_b's one fanout miss
+there, ``clk_skew_net_295`` with 9 loads, was 5 registers and 4 diodes.
+
+Three runs followed, each ``make signoff`` with an empty HOME at 7
+threads:
+
+- Trial eco_fanout_b: the routed repair and sign-off of 5eb7025 on a copy
+  of release_1_2_b's build, its stages up to the detailed route kept. The
+  repair's electrical step found no fanout violation (88 in
+  release_1_2_b) and put in 3 buffers for slew and capacitance, setup went
+  from -0.27 ns to +0.074 ns on the first extraction, 106 hold buffers
+  went in, and the reroute ended at -0.021 ns at sign-off on one clock gate
+  enable (``u_result_buffer/ready_q`` to
+  ``u_vector_input/tap_port[1].u_gate``): SIGNOFF FAIL, 28 passed; failed:
+  antenna (the pending row only: no antenna net) and slack.
+- Trial eco_setup_b: the same, with the setup rounds of
+  ``flow/eco_setup.tcl`` after the reroute (5eb7025 with the rounds of
+  87309bc, in a scratch clone):
+  the first round read -0.019 ns on the reroute's extraction, sized one
+  gate, swapped the pins of one and put in two hold buffers, one at a
+  memory's pin, so that 609 nets were routed again (clean after four
+  passes); the second read +0.063 ns and ended. Sign-off: setup +0.070 ns,
+  hold +0.050 ns, SIGNOFF FAIL, 29 passed; failed: antenna (the pending
+  row only).
+- Run release_1_2_d: a clean clone of 5eb7025 with an empty build folder.
+  Synthesis gave the same netlist as release_1_2_b; from global placement
+  on the runs differ, since the port diodes no longer counted as loads
+  (868 fanout violations in global placement's repair against 914). Its
+  global routes read -0.54 ns of setup and -0.01 ns of hold with 3 nets
+  over the ratios on the guides after 1,032 diodes in four rounds. The
+  routed repair's first extraction read -1.08 ns of setup, with one clock
+  gate enable (``u_engine/kernel_capture[0].u_gate``) at 2.96 ns of slew
+  against 2.51 ns; after its electrical step the setup repair began at
+  -0.193 ns and ended at +0.096 ns, and 306 hold buffers went in, and its first antenna round put 15 diodes on 14 nets
+  and left none. Sign-off (``make signoff``):
+
+      SIGNOFF FAIL berneray_mme (not signed off): 27 passed; failed: antenna, electrical, record; not applicable: frozen, rebuilt, levels, faults
+
+  with no antenna net (the item failed on its pending row), setup +0.134
+  ns and hold +0.006 ns at the slow corner, clock pin slew 95.9 ps, and
+  register skew 0.419 ns in the own clock report. Electrical failed on two
+  register outputs, ``u_regfile/table_address[0]`` and
+  ``table_address[6]`` (332.2 and 302.1 fF against 300 fF), which the
+  routed repair's electrical step had listed and left as "not a cell
+  pin", because the timer prints the instance names without the escapes
+  that the database keeps before their brackets; record failed on power
+  (72.68 mW against 75.74 mW). ``signoff run --record`` on its build wrote
+  runs/signoff.csv (0811ee2).
+
+The routed repair of 87309bc looks such pins up with the brackets escaped
+and carries the setup rounds of eco_setup_b. Release 1.2 is 0811ee2 (that
+flow and the record of release_1_2_d); its runs follow in section 9.
+
+
+9 Release 1.2 runs
+------------------
+
+Run release_1_2_d_eco moved release_1_2_d's checkout to 0811ee2 and ran
+``make signoff`` again, 7 threads: the stage hashes up to the detailed
+route were unchanged, so it made the routed repair onward. The repair's
+electrical step now found ``table_address[0]``, ``[6]`` and ``[4]`` and
+sized them to sg13g2_sdfrbpq_2 (9 drivers sized and 7 buffers in all),
+the setup round read +0.114 ns on the reroute's extraction and changed
+nothing, and the first antenna round put 12 diodes on 12 nets and the
+second found none. Sign-off printed
+
+    SIGNOFF PASS berneray_mme: 30 passed; not applicable: frozen, rebuilt, levels, faults
+
+with setup +0.110 ns and hold +0.008 ns at the slow corner. The own
+checks passed but for the clock report (register skew 0.425 ns against
+0.40 ns); ``make hold-cells`` found 751 delay cells, the least at 4.501 ns
+of setup slack.
+
+Run release_1_2 is the release: a clean clone of 0811ee2 under the
+project's parent folder, an empty build folder and an empty HOME,
+``make signoff`` at 7 threads. It built every stage in 1 h 49 min
+(the detailed route's violation counts, pass by pass, equal those of
+release_1_2_d, and the routed repair's log those of release_1_2_d_eco),
+and sign-off printed
+
+    SIGNOFF PASS berneray_mme: 30 passed; not applicable: frozen, rebuilt, levels, faults
+
+with every figure equal to release_1_2_d_eco's (the report's items and
+figures compared one by one; only the RTL simulation's run time
+differs). ``make signoff`` then ended with an error, because the own
+clock report fails on the register skew of ``clk`` (0.425 ns against
+0.40 ns), listed in signoff/pending; scan flush, four-state reset, stall
+freeze and hold delay cells passed, each with its planted fault. ``signoff run
+signoff/berneray_mme.toml --release`` in the same checkout, with its own
+output folder (12.9 min at 6 jobs), printed
+
+    SIGNOFF PASS berneray_mme: 30 passed; not applicable: frozen, rebuilt, levels, faults
+
+VIEWS_TAIL
+
+The worst paths of the slow corner (release_1_2):
+
+=======  =====  ==========  =====================================================  ==========================================
+Mode     Check  Slack (ns)  Path                                                   What limits it
+=======  =====  ==========  =====================================================  ==========================================
+func     setup  +0.110      ``u_vector_input/head_select[35]`` to the clock gate   13 cells of the vector input's tap port
+                            enable of ``u_vector_input/tap_port[1].u_gate``        select, with nets of 194 and 256 fF on
+                                                                                   sg13g2_buf_2 and sg13g2_buf_4 drivers; the
+                                                                                   gate's own setup is 0.226 ns
+func     hold   +0.008      ``u_table_port/kernel_port[1].write_data[41]`` to      the BOC kernel memory's clock lead
+                            ``u_kernel_boc/u_macro/A_DIN[41]``                     (0.910 ns) against its data hold
+shift    setup  +18.024     ``scan_lockup_4`` to ``u_regfile/table_select[0]``     the 40 ns shift period
+                            (scan input)
+shift    hold   +0.008      as in func                                             as in func
+=======  =====  ==========  =====================================================  ==========================================

@@ -76,3 +76,8 @@ track_grid_a,1,grt,-0.520,-8.91,-0.230,0,not run,not run,63621,c7da938 (5 thread
 release_1_2_a,1,route,-0.30 (global route),-0.84,-0.06,0,about 200 after 11 passes (stopped),not run,not run,73e63a9 make signoff from a clean clone with an empty build (7 threads): detailed route stalled at Metal4 and Metal5 shorts with the supply over the BOC kernel memory; stopped,antenna_causes.rst
 release_1_2_b,1,signoff,-0.805,-126.5,+0.025,0 (global),0,969180,not run,c7da938 make signoff from a clean clone with an empty build (7 threads; resumed from its detailed route after a stop in the routed repair): SIGNOFF FAIL on antenna (pending row with nothing left to cover: no antenna net) slack and record,antenna_causes.rst
 release_1_2_c,1,signoff,-0.224,-2.249,+0.038,0 (global),0,982820,not run,b380499 make signoff from a clean clone with an empty build (7 threads): SIGNOFF FAIL on slack electrical and record; open antenna (158 nets),antenna_causes.rst
+eco_fanout_b,1,signoff,-0.021,-0.021,+0.041,0 (global),0,968443,64797,5eb7025 routed repair onward on a copy of release_1_2_b's build (7 threads): no fanout violation for diodes; SIGNOFF FAIL on antenna (pending row with nothing left to cover: no antenna net) and slack,antenna_causes.rst
+eco_setup_b,1,signoff,+0.070,0,+0.050,0 (global),0,968480,64798,5eb7025 with the setup rounds of 87309bc in a scratch clone routed repair onward on a copy of release_1_2_b's build (7 threads): SIGNOFF FAIL on antenna only (pending row with nothing left to cover: no antenna net),antenna_causes.rst
+release_1_2_d,1,signoff,+0.134,0,+0.006,0 (global),0,955866,63940,5eb7025 make signoff from a clean clone with an empty build (7 threads): SIGNOFF FAIL on antenna (pending row with nothing left to cover: no antenna net) electrical (2 capacitance pins the routed repair could not find by name) and record (power 72.68 mW),antenna_causes.rst
+release_1_2_d_eco,1,signoff,+0.110,0,+0.008,0 (global),0,955857,63937,0811ee2 routed repair onward in release_1_2_d's clone (earlier stage hashes unchanged; 7 threads): SIGNOFF PASS (30 passed),antenna_causes.rst
+release_1_2,1,signoff,+0.110,0,+0.008,0 (global),0,955857,63937,0811ee2 make signoff from a clean clone with an empty build and HOME (7 threads; 1 h 49 min): SIGNOFF PASS (30 passed); own clock report fails on register skew 0.425 ns (pending),antenna_causes.rst
