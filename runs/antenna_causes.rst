@@ -346,7 +346,14 @@ output folder (12.9 min at 6 jobs), printed
 
     SIGNOFF PASS berneray_mme: 30 passed; not applicable: frozen, rebuilt, levels, faults
 
-VIEWS_TAIL
+``make views views-check views-check-fault`` in the same checkout (run
+views_release_1_2, one command without ``-j``, 44.5 min) wrote all 22
+views, and every check passed and failed on its planted faults; its log
+equals, line for line but for the clone's path, that of the same command
+on release_1_2_d_eco's database. A first try of that preview with
+``make -j2 views views-check views-check-fault`` failed, because
+``make views`` empties the views folder while the checks' prerequisites
+were being made beside it.
 
 The worst paths of the slow corner (release_1_2):
 

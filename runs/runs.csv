@@ -81,3 +81,4 @@ eco_setup_b,1,signoff,+0.070,0,+0.050,0 (global),0,968480,64798,5eb7025 with the
 release_1_2_d,1,signoff,+0.134,0,+0.006,0 (global),0,955866,63940,5eb7025 make signoff from a clean clone with an empty build (7 threads): SIGNOFF FAIL on antenna (pending row with nothing left to cover: no antenna net) electrical (2 capacitance pins the routed repair could not find by name) and record (power 72.68 mW),antenna_causes.rst
 release_1_2_d_eco,1,signoff,+0.110,0,+0.008,0 (global),0,955857,63937,0811ee2 routed repair onward in release_1_2_d's clone (earlier stage hashes unchanged; 7 threads): SIGNOFF PASS (30 passed),antenna_causes.rst
 release_1_2,1,signoff,+0.110,0,+0.008,0 (global),0,955857,63937,0811ee2 make signoff from a clean clone with an empty build and HOME (7 threads; 1 h 49 min): SIGNOFF PASS (30 passed); own clock report fails on register skew 0.425 ns (pending),antenna_causes.rst
+views_release_1_2,1,views,+0.110,0,+0.008,not run,not run,955857,63937,0811ee2 make views views-check views-check-fault in release_1_2's checkout (44.5 min): 22 views; every check and planted fault passes,antenna_causes.rst

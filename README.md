@@ -29,8 +29,10 @@ its own output folder, 12.9 min at 6 jobs) printed
 
     SIGNOFF PASS berneray_mme: 30 passed; not applicable: frozen, rebuilt, levels, faults
 
-and `make views views-check views-check-fault` (run `views_release_1_2`)
-VIEWS_RESULT The picture above is the routed layout of
+and `make views views-check views-check-fault` (run `views_release_1_2`,
+44.5 min) wrote all 22 views, and the LEF, pin order, six Liberty pair,
+parasitics and both SDC checks passed, each failing on its planted faults;
+the pin order file equals `runs/berneray_mme.pins`. The picture above is the routed layout of
 the release run, drawn by `flow/routed_picture.py`. The six memories
 stand in three face-to-face pairs in the north-east corner, each memory
 with its own interface registers at its pins (specification, sections
@@ -127,7 +129,7 @@ section 9); `signoff_seventh` (release 1.1), `signoff_fifth`,
 | Antenna | no violation | no net (180 in signoff_seventh) | release_1_2 |
 | Hold delay cells | at least 0.5 ns of setup slack at each output (specification, section 7.5) | 751 delay cells, the least at 4.501 ns (hold19682 at -0.076 ns in signoff_seventh) | own check `make hold-cells`, release_1_2 |
 | Scan | 8 chains balanced within one flop | 743 flops each, flushed on the final netlist | own checks, release_1_2 |
-| Hand-off views | every view, each check passing | VIEWS_TABLE | views_release_1_2 |
+| Hand-off views | every view, each check passing | all 22 views made; LEF, pin order, twelve Liberty models, the parasitics and the SDC views read in plain OpenSTA pass, each fails on its fault | views_release_1_2, on the database of release_1_2 |
 
 ## RTL freeze
 
