@@ -199,8 +199,8 @@ placed database, holds the placed design to the floorplan and scan targets
 (`make check-floorplan`, and `make check-floorplan-fault`, which must see
 that check fail on an altered database), and runs the scan flush and the
 four-state reset simulation on the placed database with their planted
-faults. A clean clone of 0811ee2 with an empty HOME passed `bash .ci/run`
-in 12.8 minutes at the default 7 threads.
+faults. Clean clones with an empty HOME passed `bash .ci/run` at the
+default 7 threads: 0811ee2 in 12.8 minutes and cf71c80 in 12.3 minutes.
 
 `make signoff` rebuilds from a clean checkout to GDS (`make final`), runs the
 project's own checks on the final database and netlist (`make own-checks`:
