@@ -66,7 +66,7 @@ proc eco_electrical_stronger {master} {
 proc eco_electrical_pins {margin} {
     set report $::env(REPORTS_DIR)/5_4_eco_electrical.rpt
     set count 5000
-    report_check_types -max_slew -max_capacitance -max_count $count > $report
+    report_check_types -max_slew -max_capacitance -max_count $count -digits 4 > $report
     set in [open $report r]
     set lines [split [read $in] "\n"]
     close $in

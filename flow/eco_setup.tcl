@@ -54,8 +54,15 @@ proc eco_setup_round {goal iterations hold_margin round route_args} {
     repair_timing -setup -setup_margin $goal -sequence sizeup,swap \
         -repair_tns 100 -max_iterations $iterations -verbose
     repair_timing -hold -setup_margin $goal -hold_margin $hold_margin -verbose
-    set after [eco_setup_state]
+    return [eco_route_changed $before "setup round $round" $route_args]
+}
 
+# Legalizes the cells changed since state before, with every other cell
+# locked, ends the incremental global route and routes every net of a
+# changed, new or removed cell again. Returns the number of changed cells.
+proc eco_route_changed {before title route_args} {
+    set block [ord::get_db_block]
+    set after [eco_setup_state]
     set changed [dict create]
     set nets [dict create]
     dict for {name entry} $after {
@@ -68,15 +75,19 @@ proc eco_setup_round {goal iterations hold_margin round route_args} {
                 dict set nets $net 1
             }
         }
-        if {[dict exists $before $name]} {
-            foreach {pin net} [lindex [dict get $before $name] 1] {
-                if {$net ne ""} {
-                    dict set nets $net 1
-                }
+    }
+    dict for {name entry} $before {
+        if {[dict exists $after $name] && [dict get $after $name] eq $entry} {
+            continue
+        }
+        dict set changed $name 1
+        foreach {pin net} [lindex $entry 1] {
+            if {$net ne ""} {
+                dict set nets $net 1
             }
         }
     }
-    puts "eco_setup: round $round changed [dict size $changed] cells on [dict size $nets] nets"
+    puts "eco_setup: $title changed [dict size $changed] cells on [dict size $nets] nets"
     if {[dict size $changed] == 0} {
         global_route -end_incremental -allow_congestion
         return 0
@@ -111,7 +122,44 @@ proc eco_setup_round {goal iterations hold_margin round route_args} {
     puts "eco_setup: wires of $rerouted nets taken out for detailed routing"
     detailed_route {*}$route_args
     if {![design_is_routed]} {
-        error "eco_setup: the design has unrouted nets after setup round $round"
+        error "eco_setup: the design has unrouted nets after $title"
     }
     return [dict size $changed]
+}
+
+# ---------------------------------------------------------------- last judgement
+# The setup and antenna rounds change cells and wires after the electrical
+# step has judged the pins: in a rebuild of release 1.2 a register output
+# that the flow's last report listed at its limit (0.30 pF) reached
+# 304.1 fF at sign-off. Every change is therefore followed by an
+# extraction on which slew, capacitance, setup, hold and the antenna
+# ratios are judged again. Pins within margin of a limit get a stronger
+# driver (flow/eco_electrical.tcl), setup and hold misses are repaired
+# with no leave to break the other, gates over the antenna ratios get a
+# diode, and the changed cells are legalized and their nets routed again.
+# Returns the number of changed cells, 0 when the extraction was clean.
+proc eco_last_round {margin iterations round route_args} {
+    extract_and_load last_$round
+    report_state "extracted parasitics ahead of last round $round"
+    set setup [eco_setup_worst]
+    set hold [sta::time_sta_ui [sta::worst_slack_cmd min]]
+    set antenna_report $::env(REPORTS_DIR)/5_4_eco_antennas_last_$round.rpt
+    set antenna_nets [check_antennas -report_file $antenna_report]
+    puts [format "eco_setup: last round %d, setup %.3f ns, hold %.3f ns, %d antenna nets" \
+        $round $setup $hold $antenna_nets]
+
+    set before [eco_setup_state]
+    global_route -start_incremental
+    if {$setup < 0} {
+        repair_timing -setup -setup_margin 0.0 -sequence sizeup,swap \
+            -repair_tns 100 -max_iterations $iterations -verbose
+    }
+    if {$hold < 0} {
+        repair_timing -hold -hold_margin 0.0 -verbose
+    }
+    eco_electrical_repair $margin
+    if {$antenna_nets > 0} {
+        eco_antenna_diodes $antenna_report 1.0 eco_antenna_last_$round
+    }
+    return [eco_route_changed $before "last round $round" $route_args]
 }

@@ -5,7 +5,8 @@
 FLOW_HOME  ?= /opt/orfs/flow
 PDK_ROOT   ?= /opt/pdk
 # Placement, repair and routing repeat exactly only at a fixed thread
-# count. The recorded runs use 7.
+# count, so the count is part of every stage's hash. The recorded runs
+# use 7.
 FLOW_CORES ?= 7
 LANES      ?= 1
 FLOW_WORK  ?= build/flow
@@ -99,13 +100,19 @@ ECO_SKEW_SLACK     ?= 0.05
 # trial eco_setup_b one round took it to +0.063 ns on the next extraction.
 ECO_SETUP_GOAL     ?= 0.05
 ECO_SETUP_ROUNDS   ?= 2
+# Rounds of judgement and repair on the extraction after the last change
+# (flow/eco_setup.tcl, eco_last_round): pins within ECO_ELECTRICAL_MARGIN
+# of a limit, setup and hold misses and antenna gates, until an extraction
+# finds none.
+ECO_LAST_ROUNDS    ?= 3
 ECO_SETTINGS = ECO_RCX_RULES=$(PDK_ROOT)/ihp-sg13g2/libs.tech/librelane/openrcx/IHP_rcx_patterns.rules \
                ECO_SETUP_ITERATIONS=600 ECO_ANTENNA_MARGIN=$(ECO_ANTENNA_MARGIN) \
                ECO_ANTENNA_ROUNDS=$(ECO_ANTENNA_ROUNDS) ECO_ANTENNA_ROUND_NETS=$(ECO_ANTENNA_ROUND_NETS) \
                ECO_SKEW_GOAL=$(ECO_SKEW_GOAL) \
                ECO_SKEW_SLACK=$(ECO_SKEW_SLACK) ECO_SKEW_VERBOSE=1 \
                ECO_ELECTRICAL_MARGIN=$(ECO_ELECTRICAL_MARGIN) \
-               ECO_SETUP_GOAL=$(ECO_SETUP_GOAL) ECO_SETUP_ROUNDS=$(ECO_SETUP_ROUNDS)
+               ECO_SETUP_GOAL=$(ECO_SETUP_GOAL) ECO_SETUP_ROUNDS=$(ECO_SETUP_ROUNDS) \
+               ECO_LAST_ROUNDS=$(ECO_LAST_ROUNDS)
 
 # ROUTED_ECO = 1 (the default) takes the final stage from the repair on the
 # routed database, 0 from the detailed route itself. On the floorplan of
@@ -127,7 +134,7 @@ $(1): FORCE
 	@echo "$(2)" | cmp -s - $$@ || echo "$(2)" > $$@
 endef
 
-SYNTH_HASH     := $(call flow_hash,$(SYNTH_INPUTS),lanes $(LANES))
+SYNTH_HASH     := $(call flow_hash,$(SYNTH_INPUTS),lanes $(LANES) cores $(FLOW_CORES))
 FLOORPLAN_HASH := $(call flow_hash,$(FLOORPLAN_INPUTS),$(SYNTH_HASH))
 PLACE_HASH     := $(call flow_hash,$(PLACE_INPUTS),$(FLOORPLAN_HASH))
 CTS_HASH       := $(call flow_hash,$(CTS_INPUTS),$(PLACE_HASH))

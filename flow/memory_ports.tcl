@@ -44,7 +44,18 @@ proc walk {iterm direction depth} {
             }
         }
     }
-    return [lsort -unique $found]
+    return [by_name $found]
+}
+
+# Instances once each, in the order of their names. A handle's text is the
+# object's address, so a list sorted by handle changes with the address
+# layout of the process.
+proc by_name {insts} {
+    set named [dict create]
+    foreach inst $insts {
+        dict set named [$inst getName] $inst
+    }
+    return [lmap name [lsort [dict keys $named]] {dict get $named $name}]
 }
 
 # Returns a list of {macro register mean-pin-x} in database units, for every

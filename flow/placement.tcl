@@ -89,7 +89,7 @@ proc free_x {row target width} {
 }
 
 set registers [memory_registers]
-set macros    [lsort -unique [lmap entry $registers {lindex $entry 0}]]
+set macros    [by_name [lmap entry $registers {lindex $entry 0}]]
 
 # ---------------------------------------------------------------- port diodes
 # The nets into the registers ahead of the memory pins come from the

@@ -257,6 +257,24 @@ for {set round 1} {$round <= $::env(ECO_ANTENNA_ROUNDS)} {incr round} {
         error "routed_eco: the design has unrouted nets after antenna round $round"
     }
 }
+
+# ---------------------------------------------------------------- last judgement
+# Rounds of judgement on the extraction and repair, until an extraction
+# finds nothing to change (flow/eco_setup.tcl), for at most
+# ECO_LAST_ROUNDS rounds.
+set last_clean 0
+for {set round 1} {$round <= $::env(ECO_LAST_ROUNDS)} {incr round} {
+    if {[eco_last_round $::env(ECO_ELECTRICAL_MARGIN) $::env(ECO_SETUP_ITERATIONS) $round $route_args] == 0} {
+        set last_clean 1
+        break
+    }
+}
+if {$last_clean} {
+    puts "routed_eco: last round $round found nothing to change"
+} else {
+    puts "routed_eco: every one of $::env(ECO_LAST_ROUNDS) last rounds changed cells; the extraction below judges the last"
+}
+
 set antenna_nets [check_antennas -report_file $::env(REPORTS_DIR)/5_4_eco_antennas.rpt]
 puts "routed_eco: $antenna_nets nets over the antenna ratios after the repair"
 

@@ -60,7 +60,7 @@ read_sdc $::env(VIEW_SDC)
 
 set references {}
 set offsets {}
-foreach key [array names ::clock_arrival::chosen] {
+foreach key [lsort [array names ::clock_arrival::chosen]] {
     regexp {^([^,]+),(.*)$} $key -> clock pin
     if {[dict exists $references $clock] && [dict get $references $clock] ne $pin} {
         stop "the constraints take $clock from two registers, [dict get $references $clock] and $pin"
