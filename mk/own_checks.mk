@@ -149,21 +149,32 @@ clock-report:
 	    openroad -threads $(OWN_THREADS) -no_splash -exit scripts/clock_report.tcl)
 
 # A macro clock pin moved onto the fullest register leaf net must fail the
-# report on that macro, and on that net's fanout once it passes 8.
+# report on that macro, and on that net's fanout once it passes 8. A
+# register moved across a memory from its leaf buffer must fail it on that
+# net's span.
 CLOCK_FAULT_WORK = $(OWN_WORK)/clock-report-fault
 
 clock-report-fault:
 	@test -n "$(ODB)" || { echo "$@: give ODB=..."; exit 1; }
-	mkdir -p $(CLOCK_FAULT_WORK)
-	FAULT_ODB=$(ODB) FAULT_OUT=$(CLOCK_FAULT_WORK)/fault.odb FAULT_PLANTED=$(CLOCK_FAULT_WORK)/planted.txt \
+	mkdir -p $(CLOCK_FAULT_WORK)/macro $(CLOCK_FAULT_WORK)/span
+	FAULT_ODB=$(ODB) FAULT_KIND=macro FAULT_OUT=$(CLOCK_FAULT_WORK)/macro/fault.odb \
+	    FAULT_PLANTED=$(CLOCK_FAULT_WORK)/macro/planted.txt \
 	    openroad -threads $(OWN_THREADS) -no_splash -exit scripts/clock_report_fault.tcl
-	! $(MAKE) --no-print-directory -f $(OWN_MAKEFILE) clock-report ODB=$(CLOCK_FAULT_WORK)/fault.odb SPEF= \
-	    CLOCK_REPORT_WORK=$(CLOCK_FAULT_WORK) > $(CLOCK_FAULT_WORK)/check.log 2>&1
-	grep "FAIL" $(CLOCK_FAULT_WORK)/check.log
-	grep -qF "FAIL  macro clock $$(sed -n 1p $(CLOCK_FAULT_WORK)/planted.txt) is" $(CLOCK_FAULT_WORK)/check.log
-	test $$(sed -n 3p $(CLOCK_FAULT_WORK)/planted.txt) -le 8 || \
-	    grep -qF "FAIL  clock net $$(sed -n 2p $(CLOCK_FAULT_WORK)/planted.txt) (clk) drives" $(CLOCK_FAULT_WORK)/check.log
-	@echo "clock-report-fault: the report failed on the altered database, as it must"
+	! $(MAKE) --no-print-directory -f $(OWN_MAKEFILE) clock-report ODB=$(CLOCK_FAULT_WORK)/macro/fault.odb SPEF= \
+	    CLOCK_REPORT_WORK=$(CLOCK_FAULT_WORK)/macro > $(CLOCK_FAULT_WORK)/macro/check.log 2>&1
+	grep "FAIL" $(CLOCK_FAULT_WORK)/macro/check.log
+	grep -qF "FAIL  macro clock $$(sed -n 1p $(CLOCK_FAULT_WORK)/macro/planted.txt) is" $(CLOCK_FAULT_WORK)/macro/check.log
+	test $$(sed -n 3p $(CLOCK_FAULT_WORK)/macro/planted.txt) -le 8 || \
+	    grep -qF "FAIL  clock net $$(sed -n 2p $(CLOCK_FAULT_WORK)/macro/planted.txt) (clk) drives" $(CLOCK_FAULT_WORK)/macro/check.log
+	FAULT_ODB=$(ODB) FAULT_KIND=span FAULT_OUT=$(CLOCK_FAULT_WORK)/span/fault.odb \
+	    FAULT_PLANTED=$(CLOCK_FAULT_WORK)/span/planted.txt \
+	    openroad -threads $(OWN_THREADS) -no_splash -exit scripts/clock_report_fault.tcl
+	! $(MAKE) --no-print-directory -f $(OWN_MAKEFILE) clock-report ODB=$(CLOCK_FAULT_WORK)/span/fault.odb SPEF= \
+	    CLOCK_REPORT_WORK=$(CLOCK_FAULT_WORK)/span > $(CLOCK_FAULT_WORK)/span/check.log 2>&1
+	grep "FAIL" $(CLOCK_FAULT_WORK)/span/check.log
+	grep -F "FAIL  clock leaf net $$(sed -n 2p $(CLOCK_FAULT_WORK)/span/planted.txt) spans memory $$(sed -n 3p $(CLOCK_FAULT_WORK)/span/planted.txt)," \
+	    $(CLOCK_FAULT_WORK)/span/check.log | grep -qF "$$(sed -n 1p $(CLOCK_FAULT_WORK)/span/planted.txt)"
+	@echo "clock-report-fault: the report failed on both altered databases, as it must"
 
 # ---------------------------------------------------------------- hold delay cells
 # No hold delay cell on a path with less than 0.5 ns of setup slack at the

@@ -1,5 +1,5 @@
 # ============================================================================
-# clock_report.tcl : clock tree latency, skew and fanout report
+# clock_report.tcl : clock tree latency, skew, fanout and memory spans
 # ============================================================================
 
 # openroad -exit scripts/clock_report.tcl, with CLOCK_ODB (database with a
@@ -103,6 +103,7 @@ proc clock_output {inst} {
 
 set largest_fanout 0
 set clock_diodes 0
+set leaf_nets [dict create]
 set over_limit {}
 set buffer_count 0
 foreach clock $clock_names {
@@ -146,6 +147,8 @@ foreach clock $clock_names {
                 if {$output ne "GCLK"} {
                     incr buffer_count
                 }
+            } elseif {![[$inst getMaster] isBlock]} {
+                dict set leaf_nets $net 1
             }
         }
         foreach bterm [$net getBTerms] {
@@ -265,6 +268,84 @@ if {[llength $unclocked]} {
     }
 }
 say "register clock pins without a clock: [llength $unclocked] of [llength [all_registers -clock_pins]]"
+
+# ---------------------------------------------------------------- memory spans
+# Two pins of a leaf net span a memory when the macro lies between them in
+# y and both lie over its width, the test that flow/clock_leaves.tcl splits
+# nets by. Macro clock pins and antenna diodes are not counted as loads.
+set macros {}
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+        set box [$inst getBBox]
+        lappend macros [list [string map {\\ ""} [$inst getName]] [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    }
+}
+
+proc macro_between {macros x0 y0 x1 y1} {
+    set low  [expr {min($y0, $y1)}]
+    set high [expr {max($y0, $y1)}]
+    foreach entry $macros {
+        lassign $entry name left bottom right top
+        if {$low < $bottom && $high > $top && $x0 > $left && $x0 < $right && $x1 > $left && $x1 < $right} {
+            return $name
+        }
+    }
+    return ""
+}
+
+set spans {}
+foreach net [dict keys $leaf_nets] {
+    set drivers {}
+    set loads {}
+    foreach bterm [$net getBTerms] {
+        if {[$bterm getIoType] eq "INPUT"} {
+            lassign [$bterm getFirstPinLocation] found x y
+            if {$found} {
+                lappend drivers [list [$bterm getName] $x $y]
+            }
+        }
+    }
+    foreach iterm [$net getITerms] {
+        set inst [$iterm getInst]
+        if {[[$inst getMaster] isBlock] || [[$inst getMaster] getName] eq "sg13g2_antennanp"} {
+            continue
+        }
+        lassign [$iterm getAvgXY] found x y
+        if {!$found} {
+            continue
+        }
+        set point [list [string map {\\ ""} "[$inst getName]/[[$iterm getMTerm] getName]"] $x $y]
+        if {[$iterm isOutputSignal]} {
+            lappend drivers $point
+        } elseif {[$iterm isInputSignal]} {
+            lappend loads $point
+        }
+    }
+    set points [concat $drivers $loads]
+
+    set span {}
+    for {set i 0} {$i < [llength $points] && ![llength $span]} {incr i} {
+        lassign [lindex $points $i] first x0 y0
+        for {set j [expr {$i + 1}]} {$j < [llength $points]} {incr j} {
+            lassign [lindex $points $j] second x1 y1
+            set macro [macro_between $macros $x0 $y0 $x1 $y1]
+            if {$macro ne ""} {
+                set span [list [string map {\\ ""} [$net getName]] $first $second $macro]
+                break
+            }
+        }
+    }
+    if {[llength $span]} {
+        lappend spans $span
+    }
+}
+
+say ""
+foreach span [lsort -index 0 $spans] {
+    lassign $span net first second macro
+    fail "clock leaf net $net spans memory $macro, from $first to $second"
+}
+say "clock leaf nets across a memory: [llength $spans] of [dict size $leaf_nets]"
 
 # ---------------------------------------------------------------- verdict
 if {$failures} {
