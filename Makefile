@@ -5,7 +5,8 @@
 SIGNOFF_CONFIG := signoff/berneray_mme.toml
 PYTHON         ?= python3
 
-.PHONY: all ci cases cases-check bench early placed-checks own-checks signoff lock clean
+.PHONY: all ci cases cases-check bench early placed-checks own-checks signoff lock compare-builds \
+        compare-builds-fault clean
 
 all: bench
 
@@ -72,6 +73,20 @@ signoff: $(FLOW_STAMPS)/final.done
 	$(MAKE) --no-print-directory own-checks || status=1; \
 	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_ARGS) || status=1; \
 	exit $$status
+
+# ---------------------------------------------------------------- repeat
+# Two builds' stage databases, netlists, router passes, reports and
+# sign-off figures compared (FIRST=... SECOND=...). The work folder holds
+# cached DEFs and must lie outside both builds.
+COMPARE_WORK ?= /tmp/berneray-compare
+COMPARE_SKIP ?=
+
+compare-builds:
+	$(PYTHON) scripts/compare_builds.py $(FIRST) $(SECOND) $(COMPARE_WORK) $(COMPARE_SKIP:%=--skip %)
+
+# one placed cell moved by a site must fail the comparison at its stage
+compare-builds-fault:
+	sh scripts/compare_builds_fault.sh $(FIRST) $(COMPARE_WORK)
 
 clean:
 	rm -rf build/*
