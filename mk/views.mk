@@ -18,8 +18,16 @@ VIEW_RULES    = $(PDK_ROOT)/ihp-sg13g2/libs.tech/librelane/openrcx/IHP_rcx_patte
 VIEW_TECH_LEF = $(VIEW_PLATFORM)/lef/sg13g2_tech.lef
 VIEW_RC       = $(VIEW_PLATFORM)/setRC.tcl
 
-.PHONY: views views-files views-check views-check-lef views-check-pins views-check-liberty \
-        views-check-fault views-lef-fault views-pins-fault views-liberty-fault views-sdc-fault
+.PHONY: views views-check views-check-lef views-check-pins views-check-liberty views-check-parasitics \
+        views-check-fault views-lef-fault views-pins-fault views-liberty-fault views-parasitics-fault views-sdc-fault
+
+# Every rule that reads the database or writes into the views folders
+# depends, directly or through the views that it reads, on the folders'
+# stamp (below), and on the flow's final stage when the views are made of
+# the flow's own results.
+VIEW_STAMP  = $(VIEWS_WORK)/views.settings
+VIEW_FINAL  = $(if $(filter $(FLOW_RESULTS)/%,$(VIEWS_ODB) $(VIEWS_GDS)),$(FLOW_STAMPS)/final.done)
+VIEW_SOURCE = $(VIEWS_ODB) $(VIEW_FINAL) $(VIEW_STAMP)
 
 # ---------------------------------------------------------------- corners and modes
 # The libraries that sign-off times with: the platform's cell Liberty and
@@ -59,14 +67,14 @@ else
 view_spef =
 endif
 
-$(VIEW_SPEF_typ): $(VIEWS_ODB) flow/extract.tcl
+$(VIEW_SPEF_typ): $(VIEW_SOURCE) flow/extract.tcl
 	mkdir -p $(@D) $(VIEWS_WORK)
 	EXTRACT_ODB=$(VIEWS_ODB) EXTRACT_RULES=$(VIEW_RULES) EXTRACT_TECH_LEF=$(VIEW_TECH_LEF) EXTRACT_SPEF=$@ \
 	    openroad -threads $(VIEWS_THREADS) -no_splash -exit flow/extract.tcl > $(VIEWS_WORK)/extract.log 2>&1 || \
 	    { tail -n 20 $(VIEWS_WORK)/extract.log; rm -f $@; exit 1; }
 	grep "^extract:" $(VIEWS_WORK)/extract.log
 
-$(VIEWS_DIR)/$(VIEW_TOP)_slow.spef $(VIEWS_DIR)/$(VIEW_TOP)_fast.spef: $(VIEWS_DIR)/$(VIEW_TOP)_%.spef: $(VIEW_SPEF_typ)
+$(VIEWS_DIR)/$(VIEW_TOP)_slow.spef $(VIEWS_DIR)/$(VIEW_TOP)_fast.spef: $(VIEWS_DIR)/$(VIEW_TOP)_%.spef: $(VIEW_SPEF_typ) $(VIEW_STAMP)
 	sed '1,/^\*D_NET/s/^\*C_UNIT 1 PF$$/*C_UNIT $(VIEW_CAP_$*) PF/' $< > $@
 	grep -q '^\*C_UNIT $(VIEW_CAP_$*) PF$$' $@ || { rm -f $@; exit 1; }
 
@@ -84,19 +92,19 @@ view_corner_files = VIEW_CORNERS="$(VIEW_CORNERS)" \
 
 define view_mode
 $(VIEWS_DIR)/$(VIEW_TOP)_$(1).sdc: $(VIEW_SDC_$(1)) $(foreach corner,$(VIEW_CORNERS),$(call view_spef,$(corner))) \
-        $(VIEWS_ODB) flow/sdc_view.tcl
+        $(VIEW_SOURCE) flow/sdc_view.tcl
 	mkdir -p $$(@D) $(VIEWS_WORK)
 	env -u FLOW_SCAN_FREE $(view_corner_files) VIEW_RC=$(VIEW_RC) VIEW_ODB=$(VIEWS_ODB) VIEW_SDC=$$< VIEW_OUT=$$@ \
 	    openroad -threads $(VIEWS_THREADS) -no_splash -exit flow/sdc_view.tcl > $(VIEWS_WORK)/sdc_$(1).log 2>&1 || \
 	    { tail -n 20 $(VIEWS_WORK)/sdc_$(1).log; rm -f $$@; exit 1; }
 	grep "^sdc_view:" $(VIEWS_WORK)/sdc_$(1).log
 
-$(VIEWS_WORK)/model_$(1).sdc: $(VIEW_SDC_$(1))
+$(VIEWS_WORK)/model_$(1).sdc: $(VIEW_SDC_$(1)) $(VIEW_STAMP)
 	mkdir -p $$(@D)
 	grep -v -e '^set_driving_cell' -e '^set_load' $$< > $$@
 	! grep -q -e 'set_driving_cell' -e 'set_load' $$@
 
-$(VIEWS_WORK)/check_$(1).sdc: $(VIEW_SDC_$(1))
+$(VIEWS_WORK)/check_$(1).sdc: $(VIEW_SDC_$(1)) $(VIEW_STAMP)
 	mkdir -p $$(@D)
 	grep -v '^set_driving_cell' $$< > $$@
 	! grep -q 'set_driving_cell' $$@
@@ -114,23 +122,20 @@ view_session = env -u FLOW_SCAN_FREE VIEW_MODE=$(1) VIEW_CORNER=$(2) VIEW_LIBS="
 	VIEW_LIMITS=$(VIEWS_WORK)/limits_$(1)_$(2).tcl
 
 define view_model
-$(VIEWS_WORK)/limits_$(1)_$(2).tcl: $(VIEWS_DIR)/$(VIEW_TOP)_$(1).sdc $(call view_spef,$(2)) $(VIEWS_ODB) flow/views.tcl
+$(VIEWS_WORK)/limits_$(1)_$(2).tcl: $(VIEWS_DIR)/$(VIEW_TOP)_$(1).sdc $(call view_spef,$(2)) $(VIEW_SOURCE) flow/views.tcl
 	mkdir -p $$(@D)
 	$(call view_session,$(1),$(2)) VIEW_PART=limits VIEW_SDC=$$< \
 	    openroad -threads $(VIEWS_THREADS) -no_splash -exit flow/views.tcl > $(VIEWS_WORK)/limits_$(1)_$(2).log 2>&1 || \
 	    { tail -n 20 $(VIEWS_WORK)/limits_$(1)_$(2).log; rm -f $$@; exit 1; }
 	grep "^views:" $(VIEWS_WORK)/limits_$(1)_$(2).log
 
-$(VIEWS_DIR)/$(VIEW_TOP)_$(1)_$(2)_late.lib: $(VIEWS_WORK)/model_$(1).sdc $(VIEWS_WORK)/limits_$(1)_$(2).tcl \
-        $(call view_spef,$(2)) $(VIEWS_ODB) flow/views.tcl
+$(VIEWS_DIR)/$(VIEW_TOP)_$(1)_$(2)_late.lib $(VIEWS_DIR)/$(VIEW_TOP)_$(1)_$(2)_early.lib &: $(VIEWS_WORK)/model_$(1).sdc \
+        $(VIEWS_WORK)/limits_$(1)_$(2).tcl $(call view_spef,$(2)) $(VIEW_SOURCE) flow/views.tcl
 	mkdir -p $$(@D)
 	$(call view_session,$(1),$(2)) VIEW_PART=timing VIEW_SDC=$$< \
 	    openroad -threads $(VIEWS_THREADS) -no_splash -exit flow/views.tcl > $(VIEWS_WORK)/model_$(1)_$(2).log 2>&1 || \
-	    { tail -n 20 $(VIEWS_WORK)/model_$(1)_$(2).log; rm -f $$@ $$(@:_late.lib=_early.lib); exit 1; }
+	    { tail -n 20 $(VIEWS_WORK)/model_$(1)_$(2).log; rm -f $(VIEWS_DIR)/$(VIEW_TOP)_$(1)_$(2)_*.lib; exit 1; }
 	grep "^views:" $(VIEWS_WORK)/model_$(1)_$(2).log
-
-$(VIEWS_DIR)/$(VIEW_TOP)_$(1)_$(2)_early.lib: $(VIEWS_DIR)/$(VIEW_TOP)_$(1)_$(2)_late.lib
-	test -s $$@
 endef
 $(foreach mode,$(VIEW_MODES),$(foreach corner,$(VIEW_CORNERS),$(eval $(call view_model,$(mode),$(corner)))))
 
@@ -142,21 +147,19 @@ VIEW_MODELS = $(foreach mode,$(VIEW_MODES),$(foreach corner,$(VIEW_CORNERS),$(fo
 # abstract then gets the antenna areas of its pins.
 VIEW_LAYOUT = $(VIEWS_DIR)/$(VIEW_TOP).v $(VIEWS_DIR)/$(VIEW_TOP)_physical.v $(VIEWS_DIR)/$(VIEW_TOP).pins
 
-$(VIEWS_DIR)/$(VIEW_TOP).lef: $(VIEWS_ODB) flow/views.tcl scripts/lef_antenna.py
-	mkdir -p $(@D) $(VIEWS_WORK)
+$(VIEWS_DIR)/$(VIEW_TOP).lef $(VIEW_LAYOUT) &: $(VIEW_SOURCE) flow/views.tcl scripts/lef_antenna.py
+	mkdir -p $(VIEWS_DIR) $(VIEWS_WORK)
 	VIEW_PART=layout VIEW_ODB=$(VIEWS_ODB) VIEW_DIR=$(VIEWS_DIR) VIEW_ABSTRACT=$(VIEWS_WORK)/abstract.lef \
 	    openroad -threads $(VIEWS_THREADS) -no_splash -exit flow/views.tcl > $(VIEWS_WORK)/layout.log 2>&1 || \
 	    { tail -n 20 $(VIEWS_WORK)/layout.log; exit 1; }
 	grep "^views:" $(VIEWS_WORK)/layout.log
-	ANTENNA_ODB=$(VIEWS_ODB) ANTENNA_IN=$(VIEWS_WORK)/abstract.lef ANTENNA_OUT=$@ \
+	for file in $(VIEW_LAYOUT); do test -s $$file || exit 1; done
+	ANTENNA_ODB=$(VIEWS_ODB) ANTENNA_IN=$(VIEWS_WORK)/abstract.lef ANTENNA_OUT=$(VIEWS_DIR)/$(VIEW_TOP).lef \
 	    openroad -python -no_splash scripts/lef_antenna.py > $(VIEWS_WORK)/antenna.log 2>&1 || \
-	    { tail -n 20 $(VIEWS_WORK)/antenna.log; rm -f $@; exit 1; }
+	    { tail -n 20 $(VIEWS_WORK)/antenna.log; rm -f $(VIEWS_DIR)/$(VIEW_TOP).lef; exit 1; }
 	grep "^lef_antenna:" $(VIEWS_WORK)/antenna.log
 
-$(VIEW_LAYOUT): $(VIEWS_DIR)/$(VIEW_TOP).lef
-	test -s $@
-
-$(VIEWS_DIR)/$(VIEW_TOP).gds: $(VIEWS_GDS) scripts/gds_top.py
+$(VIEWS_DIR)/$(VIEW_TOP).gds: $(VIEWS_GDS) $(VIEW_FINAL) $(VIEW_STAMP) scripts/gds_top.py
 	mkdir -p $(@D)
 	klayout -b -r scripts/gds_top.py -rd gds=$< -rd top=$(VIEW_TOP)
 	cp $< $@
@@ -166,11 +169,23 @@ VIEW_FILES = $(VIEWS_DIR)/$(VIEW_TOP).gds $(VIEWS_DIR)/$(VIEW_TOP).lef $(VIEW_LA
              $(foreach mode,$(VIEW_MODES),$(VIEWS_DIR)/$(VIEW_TOP)_$(mode).sdc) $(VIEW_MODELS) \
              $(if $(filter extract,$(VIEWS_PARASITICS)),$(VIEW_SPEFS))
 
-views: $(FLOW_STAMPS)/final.done
-	rm -rf $(VIEWS_DIR) $(VIEWS_WORK)
-	$(MAKE) --no-print-directory views-files
+# Both folders are emptied when the settings or the list of views differ
+# from those in the stamp, and every view is then made again. The stamp is
+# compared as the makefile is read, so that a dry run of views made with
+# the same settings shows nothing to do.
+VIEW_SETTINGS = $(VIEWS_ODB) $(VIEWS_GDS) $(VIEWS_PARASITICS) $(VIEW_CAP_slow) $(VIEW_CAP_fast) $(VIEW_RULES) \
+                $(foreach corner,$(VIEW_CORNERS),$(call view_libs,$(corner))) $(VIEW_FILES)
 
-views-files: $(VIEW_FILES)
+ifneq ($(strip $(file < $(VIEW_STAMP))),$(strip $(VIEW_SETTINGS)))
+$(VIEW_STAMP): FORCE
+endif
+
+$(VIEW_STAMP):
+	rm -rf $(VIEWS_DIR) $(VIEWS_WORK)
+	mkdir -p $(@D)
+	echo "$(strip $(VIEW_SETTINGS))" > $@
+
+views: $(VIEW_FILES)
 	for file in $(VIEW_FILES); do test -s $$file || { echo "views: $$file is missing or empty"; exit 1; }; done
 	ls -l $(VIEWS_DIR)
 
@@ -195,9 +210,11 @@ views-check-pins: $(VIEWS_DIR)/$(VIEW_TOP).pins $(VIEWS_DIR)/$(VIEW_TOP).lef
 	    status=$$?; grep -v -e "memory leak" -e "ORD-0039" $(CHECK_LOGS)/pins.log; exit $$status
 
 # CHECK_LATE and CHECK_EARLY name other model files, for the planted faults.
+view_check_inputs = $(VIEWS_DIR)/$(VIEW_TOP)_$(1)_$(2)_late.lib $(VIEWS_DIR)/$(VIEW_TOP)_$(1)_$(2)_early.lib \
+                    $(VIEWS_WORK)/check_$(1).sdc $(VIEWS_DIR)/$(VIEW_TOP)_$(1).sdc $(call view_spef,$(2))
+
 define view_check
-views-check-$(1)-$(2): $(VIEWS_DIR)/$(VIEW_TOP)_$(1)_$(2)_late.lib $(VIEWS_DIR)/$(VIEW_TOP)_$(1)_$(2)_early.lib \
-        $(VIEWS_WORK)/check_$(1).sdc $(VIEWS_DIR)/$(VIEW_TOP)_$(1).sdc $(call view_spef,$(2))
+views-check-$(1)-$(2): $(call view_check_inputs,$(1),$(2))
 	mkdir -p $(CHECK_LOGS)
 	env -u FLOW_SCAN_FREE CHECK_MODE=$(1) CHECK_CORNER=$(2) CHECK_LIBS="$(call view_libs,$(2))" \
 	    CHECK_SDC=$(VIEWS_WORK)/check_$(1).sdc CHECK_SIGNED_SDC=$(VIEWS_DIR)/$(VIEW_TOP)_$(1).sdc \
@@ -216,9 +233,10 @@ views-check-liberty: $(VIEW_CHECKS)
 # The parasitics against each other and against sign-off's scaling, then the
 # timing netlist and the typical SPEF in a plain OpenSTA session, as a top
 # level reads them. CHECK_NETLIST and CHECK_SLOW name altered files.
-CHECK_SCALES = typ 1 $(foreach corner,slow fast,$(corner) $(VIEW_CAP_$(corner)))
+CHECK_SCALES            = typ 1 $(foreach corner,slow fast,$(corner) $(VIEW_CAP_$(corner)))
+CHECK_PARASITICS_INPUTS = $(VIEWS_DIR)/$(VIEW_TOP).v $(VIEW_SPEFS)
 
-views-check-parasitics: $(VIEWS_DIR)/$(VIEW_TOP).v $(VIEW_SPEFS)
+views-check-parasitics: $(CHECK_PARASITICS_INPUTS)
 	mkdir -p $(CHECK_LOGS)
 	CHECK_LIBS="$(call view_libs,typ)" CHECK_NETLIST=$(or $(CHECK_NETLIST),$<) CHECK_SCALES="$(CHECK_SCALES)" \
 	    CHECK_SPEFS="typ $(VIEW_SPEF_typ) slow $(or $(CHECK_SLOW),$(VIEW_SPEF_slow)) fast $(VIEW_SPEF_fast)" \
@@ -233,8 +251,11 @@ views-check-parasitics: $(VIEWS_DIR)/$(VIEW_TOP).v $(VIEW_SPEFS)
 check_corner_files = CHECK_CORNERS="$(VIEW_CORNERS)" \
 	$(foreach corner,$(VIEW_CORNERS),CHECK_LIBS_$(corner)="$(call view_libs,$(corner))" CHECK_SPEF_$(corner)=$(VIEW_SPEF_$(corner)))
 
+view_sdc_check_inputs = $(VIEWS_DIR)/$(VIEW_TOP)_$(1).sdc $(VIEWS_WORK)/sdc_reference_$(1).tsv $(VIEWS_DIR)/$(VIEW_TOP).v \
+                        $(VIEW_SPEFS)
+
 define view_sdc_check
-$(VIEWS_WORK)/sdc_reference_$(1).tsv: $(VIEW_SDC_$(1)) $(VIEW_SPEFS) $(VIEWS_ODB) scripts/check_sdc.tcl
+$(VIEWS_WORK)/sdc_reference_$(1).tsv: $(VIEW_SDC_$(1)) $(VIEW_SPEFS) $(VIEW_SOURCE) scripts/check_sdc.tcl
 	mkdir -p $$(@D)
 	env -u FLOW_SCAN_FREE $(check_corner_files) CHECK_PART=reference CHECK_MODE=$(1) CHECK_ODB=$(VIEWS_ODB) \
 	    CHECK_SDC=$$< CHECK_FIGURES=$$@ \
@@ -242,8 +263,7 @@ $(VIEWS_WORK)/sdc_reference_$(1).tsv: $(VIEW_SDC_$(1)) $(VIEW_SPEFS) $(VIEWS_ODB
 	    { tail -n 20 $(VIEWS_WORK)/sdc_reference_$(1).log; rm -f $$@; exit 1; }
 	grep "^check_sdc.tcl:" $(VIEWS_WORK)/sdc_reference_$(1).log
 
-views-check-sdc-$(1): $(VIEWS_DIR)/$(VIEW_TOP)_$(1).sdc $(VIEWS_WORK)/sdc_reference_$(1).tsv $(VIEWS_DIR)/$(VIEW_TOP).v \
-        $(VIEW_SPEFS)
+views-check-sdc-$(1): $(call view_sdc_check_inputs,$(1))
 	mkdir -p $(CHECK_LOGS)
 	env -u FLOW_SCAN_FREE $(check_corner_files) CHECK_PART=view CHECK_MODE=$(1) CHECK_NETLIST=$(VIEWS_DIR)/$(VIEW_TOP).v \
 	    CHECK_SDC=$$(or $$(CHECK_SDC_VIEW),$$<) CHECK_FIGURES=$(VIEWS_WORK)/sdc_reference_$(1).tsv \
@@ -258,7 +278,10 @@ VIEW_SDC_CHECKS = $(foreach mode,$(VIEW_MODES),views-check-sdc-$(mode))
 views-check-sdc: $(VIEW_SDC_CHECKS)
 
 # ---------------------------------------------------------------- planted faults
-# Each check must fail on a copy of its view with known faults.
+# Each check must fail on a copy of its view with known faults. A fault
+# target runs its check in a make of its own and lists that check's inputs
+# as its own prerequisites, so that the inner make finds them made and
+# builds no view beside the outer one.
 FAULT_LOGS = $(VIEWS_WORK)/faults
 
 views-check-fault: views-lef-fault views-pins-fault views-liberty-fault views-parasitics-fault views-sdc-fault
@@ -292,7 +315,7 @@ views-pins-fault: $(VIEWS_DIR)/$(VIEW_TOP).pins $(VIEWS_DIR)/$(VIEW_TOP).lef
 # short in the late model, the rising delay to res_valid 50 ps long in the
 # early model, and a transition limit 50 ps above the signed-off one at
 # vec_valid. Every miss must be one of these or follow from them.
-views-liberty-fault: $(VIEWS_DIR)/$(VIEW_TOP)_func_slow_late.lib $(VIEWS_DIR)/$(VIEW_TOP)_func_slow_early.lib
+views-liberty-fault: $(call view_check_inputs,func,slow)
 	mkdir -p $(FAULT_LOGS)
 	$(PYTHON) scripts/view_faults.py late $< $(FAULT_LOGS)/bad_late.lib
 	$(PYTHON) scripts/view_faults.py early $(word 2,$^) $(FAULT_LOGS)/bad_early.lib
@@ -307,23 +330,23 @@ views-liberty-fault: $(VIEWS_DIR)/$(VIEW_TOP)_func_slow_late.lib $(VIEWS_DIR)/$(
 
 # A netlist without one instance that the parasitics name, preferably an
 # antenna diode, and slow parasitics with the resistance scaled as well
-views-parasitics-fault: $(VIEWS_DIR)/$(VIEW_TOP).v $(VIEW_SPEF_slow)
+views-parasitics-fault: $(CHECK_PARASITICS_INPUTS)
 	mkdir -p $(FAULT_LOGS)
 	$(PYTHON) scripts/view_faults.py netlist $< $(FAULT_LOGS)/bad.v > $(FAULT_LOGS)/netlist_fault.log
 	cat $(FAULT_LOGS)/netlist_fault.log
 	$(PYTHON) scripts/view_faults.py spef $(VIEW_SPEF_slow) $(FAULT_LOGS)/bad_slow.spef
 	! $(MAKE) --no-print-directory views-check-parasitics CHECK_NETLIST=$(FAULT_LOGS)/bad.v \
-	    CHECK_SLOW=$(FAULT_LOGS)/bad_slow.spef CHECK_LOGS=$(FAULT_LOGS) > $(FAULT_LOGS)/parasitics.log 2>&1
-	grep "^FAIL" $(FAULT_LOGS)/parasitics.log
-	grep -q "^FAIL  slow parasitics differ from the typical ones at line [0-9]*: \*R_UNIT" $(FAULT_LOGS)/parasitics.log
+	    CHECK_SLOW=$(FAULT_LOGS)/bad_slow.spef CHECK_LOGS=$(FAULT_LOGS) > $(FAULT_LOGS)/parasitics_check.log 2>&1
+	grep "^FAIL" $(FAULT_LOGS)/parasitics_check.log
+	grep -q "^FAIL  slow parasitics differ from the typical ones at line [0-9]*: \*R_UNIT" $(FAULT_LOGS)/parasitics_check.log
 	grep -q "^FAIL  the netlist has no instance $$(sed -n 's/^view_faults.py: planted .* \(.*\) left out of the netlist$$/\1/p' \
-	    $(FAULT_LOGS)/netlist_fault.log | sed 's/[][\\.]/\\&/g')" $(FAULT_LOGS)/parasitics.log
+	    $(FAULT_LOGS)/netlist_fault.log | sed 's/[][\\.]/\\&/g')" $(FAULT_LOGS)/parasitics_check.log
 	@echo "views-parasitics-fault: the check failed on the altered netlist and parasitics, as it must"
 
 # The functional SDC view with the helper's source line restored, which a
 # receiver cannot read, and with the clk reference pin left out, which
 # moves every clk port by the clock latency
-views-sdc-fault: $(VIEWS_DIR)/$(VIEW_TOP)_func.sdc $(VIEWS_WORK)/sdc_reference_func.tsv
+views-sdc-fault: $(call view_sdc_check_inputs,func)
 	mkdir -p $(FAULT_LOGS)
 	$(PYTHON) scripts/view_faults.py sdc $< $(FAULT_LOGS)/bad_func.sdc
 	! $(MAKE) --no-print-directory views-check-sdc-func CHECK_SDC_VIEW=$(FAULT_LOGS)/bad_func.sdc \
