@@ -54,13 +54,14 @@ proc eco_setup_round {goal iterations hold_margin round route_args} {
     repair_timing -setup -setup_margin $goal -sequence sizeup,swap \
         -repair_tns 100 -max_iterations $iterations -verbose
     repair_timing -hold -setup_margin $goal -hold_margin $hold_margin -verbose
-    return [eco_route_changed $before "setup round $round" $route_args]
+    return [eco_route_changed $before "setup round $round" $route_args 0]
 }
 
 # Legalizes the cells changed since state before, with every other cell
 # locked, ends the incremental global route and routes every net of a
-# changed, new or removed cell again. Returns the number of changed cells.
-proc eco_route_changed {before title route_args} {
+# changed, new or removed cell again. Fill cells, when filled is 1, come
+# out only once a cell has changed. Returns the number of changed cells.
+proc eco_route_changed {before title route_args filled} {
     set block [ord::get_db_block]
     set after [eco_setup_state]
     set changed [dict create]
@@ -91,6 +92,9 @@ proc eco_route_changed {before title route_args} {
     if {[dict size $changed] == 0} {
         global_route -end_incremental -allow_congestion
         return 0
+    }
+    if {$filled} {
+        remove_fillers
     }
 
     set locked {}
@@ -161,5 +165,5 @@ proc eco_last_round {margin iterations round route_args} {
     if {$antenna_nets > 0} {
         eco_antenna_diodes $antenna_report 1.0 eco_antenna_last_$round
     }
-    return [eco_route_changed $before "last round $round" $route_args]
+    return [eco_route_changed $before "last round $round" $route_args 1]
 }

@@ -261,33 +261,39 @@ for {set round 1} {$round <= $::env(ECO_ANTENNA_ROUNDS)} {incr round} {
 # ---------------------------------------------------------------- last judgement
 # Rounds of judgement on the extraction and repair, until an extraction
 # finds nothing to change (flow/eco_setup.tcl), for at most
-# ECO_LAST_ROUNDS rounds.
+# ECO_LAST_ROUNDS rounds. The filled database is written ahead of each
+# round's extraction, because the extraction drops the router's patches:
+# in run fifth_c, written after it, sign-off found 9,476 Metal2 to Metal4
+# minimum-area violations, 9 Metal2 spacing violations and 4 M2.b markers
+# where the router had reported none, and in run repeat_a, whose
+# last round's extraction came between the last route and the write,
+# 9,452 minimum-area and 15 Metal2 spacing violations. The copy written
+# ahead of the round that finds nothing to change is the result.
+proc write_filled {} {
+    filler_placement $::env(FILL_CELLS)
+    global_connect
+    check_placement
+    orfs_write_db  $::env(RESULTS_DIR)/5_4_eco.odb
+    orfs_write_sdc $::env(RESULTS_DIR)/5_4_eco.sdc
+}
+
 set last_clean 0
 for {set round 1} {$round <= $::env(ECO_LAST_ROUNDS)} {incr round} {
+    write_filled
     if {[eco_last_round $::env(ECO_ELECTRICAL_MARGIN) $::env(ECO_SETUP_ITERATIONS) $round $route_args] == 0} {
         set last_clean 1
         break
     }
 }
 if {$last_clean} {
-    puts "routed_eco: last round $round found nothing to change"
+    puts "routed_eco: last round $round found nothing to change; the database written ahead of it is the result"
 } else {
     puts "routed_eco: every one of $::env(ECO_LAST_ROUNDS) last rounds changed cells; the extraction below judges the last"
+    write_filled
 }
 
 set antenna_nets [check_antennas -report_file $::env(REPORTS_DIR)/5_4_eco_antennas.rpt]
 puts "routed_eco: $antenna_nets nets over the antenna ratios after the repair"
-
-filler_placement $::env(FILL_CELLS)
-global_connect
-check_placement
-
-# The database is written before the extraction, which drops the router's
-# patches: in run fifth_c, written after it, sign-off found 9,476 Metal2
-# to Metal4 minimum-area violations, 9 Metal2 spacing violations and 4
-# M2.b markers where the router had reported none.
-orfs_write_db  $::env(RESULTS_DIR)/5_4_eco.odb
-orfs_write_sdc $::env(RESULTS_DIR)/5_4_eco.sdc
 
 # ---------------------------------------------------------------- after
 extract_and_load after
