@@ -1007,6 +1007,21 @@ memory as a changed cell, so all its 609 nets were routed again in that
 round (clean after four passes); the round could route only the changed
 nets, which was not tried.
 
+The setup and antenna rounds change cells, diodes and wires after the
+electrical step has judged the pins. In a rebuild of release 1.2 (run
+rebuild_1_2) a register output of the table port that the flow's last
+report listed at 0.30 of 0.30 pF reached 304.1 fF at sign-off. The last
+change to any net is therefore followed by a judgement on a new
+extraction (``eco_last_round`` in ``flow/eco_setup.tcl``): setup, hold,
+the antenna ratios, and every pin within 10% of its slew or capacitance
+limit, with the timer's report read at four digits. Setup and hold misses
+are repaired with no leave to break the other, the pins in the margin get
+a stronger driver or a buffer as above, and gates over the ratio get a
+diode. The changed cells alone are legalized and their nets routed again,
+and the rounds end when an extraction finds nothing to change, for at
+most three rounds (``ECO_LAST_ROUNDS``). The 10% margin is the electrical
+step's, since the rounds reroute only the changed nets.
+
 Antenna diodes can be put in by the same step (built in, off by
 default). The kit allows a
 cumulative metal-to-gate area ratio of 200, and 3,200 and more once a
@@ -1129,6 +1144,30 @@ Release 1.2 (0811ee2) takes the repaired step and the setup rounds of
 section 7.5; from a clean clone (run release_1_2) it passed sign-off
 with no antenna net, setup +0.110 ns and hold +0.008 ns at the slow
 corner (runs/antenna_causes.rst, sections 8 and 9).
+
+7.7 Repeatable builds
+---------------------
+
+A stage's result depends only on the content of its inputs and on the
+thread count, which is part of every stage's hash (``FLOW_CORES``, 7 by
+default): placement, repair and routing give other results at another
+count. A build therefore gives the same databases from any folder and in
+any process address layout. Every list of design objects that the flow
+builds is in database order, in the order of a timer's report or sorted
+by name or by a value, and a sort by value keeps the name order of
+ties. No order is taken from an object handle, whose text is the
+object's address, or from a Tcl array or a Python set.
+
+Release 1.2's placement step took the memories in the order of their
+handles, so a rebuild of its commit from a checkout in another folder,
+with address-space randomization on, took the memories' interface
+registers and port diodes in another order, placed the block differently
+and failed sign-off on one capacitance pin (run rebuild_1_2,
+runs/release_1_3.rst). ``make compare-builds FIRST=... SECOND=...``
+compares two builds stage by stage: the DEF of every stage database with
+paths taken out, the synthesized and final netlists, the detailed
+router's violation counts pass by pass, the flow's reports and metrics,
+the own checks' reports and the sign-off figures.
 
 8 Size
 ======
