@@ -25,8 +25,9 @@ rows C-1 to C-7 come from the records of run signoff_second. The rows FR-1
 to FR-9 come from a review of the floorplan of section 7.2 by a reading
 that had no part in it and was given the requirements, the specification
 and the placed picture of the clean run of 75698cd. The rows R1-1 to R1-4
-come from a review of release 1.0 and its records, and the rows R2-1 to
-R2-3 from a review of release 1.1 and its records.
+come from a review of release 1.0 and its records, the rows R2-1 to
+R2-3 from a review of release 1.1 and its records, and the rows R3-1 to
+R3-5 from a review of release 1.2 and a rebuild of its commit.
 
 .. list-table::
    :header-rows: 1
@@ -495,3 +496,65 @@ R2-3 from a review of release 1.1 and its records.
        view with the helper line restored and on one with a reference left
        out (integration notes, section 10.4).
      - views_sdc (runs/sdc_view.rst)
+   * - R3-1
+     - The flow did not repeat: a rebuild of release 1.2's commit from a
+       checkout in another folder placed the block differently, because
+       ``flow/placement.tcl`` took the memories in the order of their
+       object handles, whose text is an address, with address-space
+       randomization on.
+     - high
+     - Closed in release 1.3. Every order in the flow and the own scripts
+       that rested on handles or hash order is taken by name (the memories
+       and their registers, the SDC views' references), and the thread
+       count is part of every stage's hash (specification, section 7.7).
+       Two clean checkouts of 26d0684 in different folders, built side by
+       side at 7 threads with randomization on, gave equal stage databases,
+       router passes and sign-off figures, compared by ``make
+       compare-builds``, which fails on one moved cell.
+     - rebuild_1_2, release_1_3_a, release_1_3_b (runs/release_1_3.rst)
+   * - R3-2
+     - The electrical judgement was not the last step that changed a net:
+       the routed repair's setup and antenna rounds changed cells and
+       routes after it, and the rebuild left a register output at
+       304.1 fF against 300 fF.
+     - high
+     - Closed in release 1.3. After the last change the routed repair
+       extracts and judges slew, capacitance, setup, hold and antenna
+       again, repairs what it finds with the electrical step's 10% margin
+       and reroutes, until an extraction finds nothing (specification,
+       section 7.5). In run repeat_a the first round put a buffer at two
+       sg13g2_nand3_1 outputs at 95% of the slew limit and the second found
+       nothing. That run's write came after the second round's extraction,
+       which drops the router's patches, and left 9,452 minimum-area
+       violations; the database is now written ahead of each judging
+       extraction.
+     - last_rounds_a, release_1_3_a, release_1_3_b (runs/release_1_3.rst)
+   * - R3-3
+     - The README was 280 lines, and its targets table began after about
+       100 lines of release narrative.
+     - medium
+     - Closed. The README holds the design, one picture, the targets
+       against results, what is closed and open, the tools and the
+       commands; the release history is in the runs' records and the
+       flow's settings in the specification.
+     - README
+   * - R3-4
+     - The rule that no clock leaf net spans a memory (specification,
+       section 7.4) had no check.
+     - low
+     - Closed. The own clock report counts the leaf nets with two pins on
+       either side of a memory over its width and fails on one; a planted
+       fault moves a leaf register across a memory and must fail it for
+       that reason. On release 1.3 it finds one net, which drives a
+       leaf buffer across the Gram memory, listed in signoff/pending.
+     - clock-report, clock-report-fault, release_1_3_a
+   * - R3-5
+     - ``make -j2 views views-check views-check-fault`` raced, because
+       ``make views`` emptied the views folder while the checks' inputs
+       were made.
+     - low
+     - Closed. The views folder is emptied once, by a stamp of the views'
+       settings that every writer depends on, and the checks depend on the
+       view files they read. ``make -j3`` on release_1_2's database gave
+       views equal to the serial run's, and every check and fault passed.
+     - views_parallel, views_release_1_3

@@ -13,17 +13,19 @@ Berneray-MME integration
 1,218.72 x 1,931.58 um, its long side on the west. It routes on Metal1 to
 TopMetal1 and leaves TopMetal2 to the die grid. The core clock ``clk`` runs
 at 7.30 ns and the AXI4-Lite clock ``s_axi_aclk`` at 14.60 ns from the same
-source. The block is signed off (release 1.2, run release_1_2: SIGNOFF
-PASS). Its known limitations, the register skew of ``clk`` among them,
-are listed in section 12.
+source. The block is signed off (release 1.3, runs release_1_3_a and
+release_1_3_b: SIGNOFF PASS). Its known limitations, the register skew of
+``clk`` among them, are listed in section 12.
 
-Every figure names the run that gave it. Run release_1_2 is the
-recorded sign-off run of the routed block: a clean clone of 0811ee2 with
-an empty build folder and an empty HOME through ``make signoff``, which
-ended ``SIGNOFF PASS berneray_mme: 30 passed``. Release 1.2 is that
-commit; its release run and its views, made and checked by ``make views
-views-check views-check-fault`` in the release checkout (run
-views_release_1_2), are described in section 11. Releases 1.0 (f4520cd)
+Every figure names the run that gave it. Runs release_1_3_a and
+release_1_3_b are the recorded sign-off runs of the routed block: two
+clean checkouts of 26d0684 in different folders, each with an empty
+build folder and an empty HOME, through ``make signoff`` side by side at
+7 threads, with equal results at every stage. Release 1.3 is that commit.
+Figures named release_1_2 and views_release_1_2 are those of release 1.2
+(0811ee2), whose layout was another one: they are kept where the views
+of release 1.3 (run views_release_1_3) were not transcribed, and say so.
+Releases 1.0 (f4520cd)
 and 1.1 (82d19cd) were made from the database of run signoff_seventh,
 which was not signed off (180 antenna nets); its figures, and those of
 runs views_seventh, views_pessimistic and views_sdc on it, are kept
@@ -134,18 +136,18 @@ at 40 ns in phase.
 Inside the block the ``s_axi_aclk`` tree is brought to the mean latency of
 the ``clk`` tree, so both clocks reach their registers at about the same time
 after their pins. The insertion delays at the slow corner are listed below,
-from the clock report of run release_1_2 on extracted parasitics (with
+from the clock report of run release_1_3_a on extracted parasitics (with
 the slow corner's capacitance), with the constraints' ``sg13g2_buf_8``
 driving each clock pin.
 
 ==============  ===============  ========  =========  ========
 Clock           Register leaves  Min (ns)  Mean (ns)  Max (ns)
 ==============  ===============  ========  =========  ========
-``clk``         5,742            2.341     2.514      2.766
-``s_axi_aclk``  207              2.608     2.767      2.826
+``clk``         5,742            2.100     2.309      2.636
+``s_axi_aclk``  207              2.320     2.468      2.502
 ==============  ===============  ========  =========  ========
 
-The six memory clock pins of ``clk`` lie at 1.588 to 1.693 ns in the same
+The six memory clock pins of ``clk`` lie at 1.406 to 1.536 ns in the same
 report. Each timing model gives the least early and the greatest late
 insertion delay of each clock from its pin at its own corner, derated as
 in section 10.1 (``min_clock_tree_path`` and ``max_clock_tree_path``). The top level should balance the registers that
@@ -226,7 +228,7 @@ receiver that waits for ``res_valid`` stops the block for good.
 Every register is a scan flop on one of eight chains from ``scan_in[i]`` to
 ``scan_out[i]``. The chains hold 743 flops each, with lockup
 latches where a chain passes from ``clk`` to ``s_axi_aclk`` (run
-release_1_2, scan flush on the final netlist, 5,944 scan flops). ``scan_en`` shifts the
+release_1_3_a, scan flush on the final netlist, 5,944 scan flops). ``scan_en`` shifts the
 chains and also drives the test enable of every clock gate, and
 ``test_mode`` bypasses the reset synchronizers. The chains shift at 25 MHz
 with both clocks in phase.
@@ -275,9 +277,9 @@ VDD    TopMetal1  3.00        70.78                       75.24       15     22.
 =====  =========  ==========  ==========================  ==========  =====  ======================
 
 Static IR drop adds across the levels, so the block and the die grid share
-the limit of 3% on each rail. The block's own drop at 72.7 mW on the workload
-was 0.13% (1.54 mV) on the worse rail (run release_1_2, typical corner), with
-each strap fed along its whole length. That leaves the die grid 2.87% of the
+the limit of 3% on each rail. The block's own drop at 68.6 mW on the workload
+was 0.16% (1.89 mV) on the worse rail (run release_1_3_a, typical corner), with
+each strap fed along its whole length. That leaves the die grid 2.84% of the
 supply down to the TopMetal1 straps. With feed points only at the TopMetal2
 crossings the block's own share grows with the distance between them, which
 has not been measured.
@@ -434,12 +436,12 @@ A pin is kept rather than a latency figure, because its arrival follows
 the corner and the early or late analysis. The pins are listed below with
 their distance from the mean (run views_release_1_2).
 
-==============  =============================================================  ======================
-Clock           Reference pin                                                  Slow, typ, fast (ps)
-==============  =============================================================  ======================
-``clk``         ``u_engine/pair[0].u_pair_evaluator/cross_index[2]$_DFF_P_/CLK``  -0.8, +1.6, -0.4
-``s_axi_aclk``  ``u_regfile/kernel_select[18]$_SDFFE_PN0P_/CLK``               -0.7, +0.2, +1.6
-==============  =============================================================  ======================
+==============  ==================================================================  ======================
+Clock           Reference pin                                                       Slow, typ, fast (ps)
+==============  ==================================================================  ======================
+``clk``         ``u_engine/pair[0].u_pair_evaluator/cross_index[2]$_DFF_P_/CLK``    -0.8, +1.6, -0.4
+``s_axi_aclk``  ``u_regfile/kernel_select[18]$_SDFFE_PN0P_/CLK``                    -0.7, +0.2, +1.6
+==============  ==================================================================  ======================
 
 Sign-off picks the register at each corner alone, so the view's port
 slacks can differ from sign-off's by a few picoseconds: up to 3.95 ps at
@@ -517,6 +519,14 @@ are listed below.
        and hold slack of the mode and of every port agree within 1 ps.
      - In the functional view: the helper's ``source`` line restored, the
        ``clk`` reference pin left out
+
+Run views_release_1_3 (``make -j3 views views-check views-check-fault``
+in the checkout of run release_1_3_a, on release 1.3's final database)
+wrote all 22 views, and every check passed and failed on its planted
+faults; its pin file equals ``runs/berneray_mme.pins``. Its figures have
+not been transcribed here: the figures of this section and of sections
+10.2 and 10.4 are those of run views_release_1_2, on release 1.2's
+database.
 
 The least margins of the models against the derated block are listed below
 for each mode and corner, from run views_release_1_2 (``make views
@@ -603,17 +613,28 @@ their figures and the run that gave each.
      - Up to 4.34 ps; the worst slack of each mode is the same
      - views_sdc
    * - The register skew of ``clk`` exceeds the specification's 0.40 ns.
-     - 0.425 ns on the extracted parasitics
-     - release_1_2
+     - 0.536 ns on the extracted parasitics
+     - release_1_3_a
+   * - The Gram memory's clock pin leads the mean ``clk`` register leaf by
+       less than the specification's 0.8 ns. Hold at its pins is met at
+       every corner.
+     - 0.773 ns (the other memories 0.818 to 0.902 ns)
+     - release_1_3_a
+   * - One clock net, ``clknet_6_55_0_clk_regs``, drives registers and a
+       leaf buffer across the Gram memory.
+     - clock pin slew 62.5 ps at most
+     - release_1_3_a
 
-Setup and hold are met at every corner in both modes (setup +0.110 ns,
-hold +0.008 ns at worst, run release_1_2), every pin is within its slew
-and capacitance limits, no net breaks the kit's antenna ratios, and
-routing, DRC and LVS are clean.
+Setup and hold are met at every corner in both modes (setup +0.108 ns at
+the slow corner, hold +0.023 ns at the fast corner at worst, run
+release_1_3_a), every pin is within its slew and capacitance limits, no
+net breaks the kit's antenna ratios, and routing, DRC and LVS are clean.
 
 The models describe the block at its ports. Its internal paths were
 signed off with the clock uncertainty of the sign-off limits (50 ps for
-hold); the least internal hold slack is +0.008 ns at the slow corner, at
-a data pin of the BOC kernel memory (run release_1_2), so a top level
+hold); the least internal hold slack is +0.055 ns at the slow corner, at
+a data pin of the BOC kernel memory, and the least hold slack of all is
++0.023 ns at the fast corner, from ``vec_data[19]`` under its port
+budget (run release_1_3_a), so a top level
 that adds clock variation at the block's clock pins beyond that
 uncertainty should time the block flat with the netlist and the SPEF.

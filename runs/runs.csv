@@ -82,3 +82,11 @@ release_1_2_d,1,signoff,+0.134,0,+0.006,0 (global),0,955866,63940,5eb7025 make s
 release_1_2_d_eco,1,signoff,+0.110,0,+0.008,0 (global),0,955857,63937,0811ee2 routed repair onward in release_1_2_d's clone (earlier stage hashes unchanged; 7 threads): SIGNOFF PASS (30 passed),antenna_causes.rst
 release_1_2,1,signoff,+0.110,0,+0.008,0 (global),0,955857,63937,0811ee2 make signoff from a clean clone with an empty build and HOME (7 threads; 1 h 49 min): SIGNOFF PASS (30 passed); own clock report fails on register skew 0.425 ns (pending),antenna_causes.rst
 views_release_1_2,1,views,+0.110,0,+0.008,not run,not run,955857,63937,0811ee2 make views views-check views-check-fault in release_1_2's checkout (44.5 min): 22 views; every check and planted fault passes,antenna_causes.rst
+rebuild_1_2,1,signoff,+0.159,0,+0.051,0 (global),0,962880,not recorded,1ca049b make signoff from a clean checkout in another folder with an empty build and HOME (7 threads; 2 h 31 min; build folder not kept here): SIGNOFF FAIL on electrical (u_table_port/access_table[0] Q 304.1 fF against 300); another placement than release_1_2 (memories taken in handle order),release_1_3.rst
+last_rounds_a,1,eco,+0.111,0,+0.004,not run,not run,not recorded,not recorded,25e1bcf's last rounds (d391919 form) on release_1_2's 5_3_fillcell.odb at 4 threads with a 20% margin for the trial: first last round sized 12 drivers and put 11 buffers; its reroute 1350 to 0 violations in four passes; stopped in the second round,release_1_3.rst
+views_parallel,1,views,+0.110,0,+0.008,not run,not run,955857,63937,d391919's mk/views.mk: make -j3 views views-check views-check-fault VIEWS_THREADS=2 on release_1_2's database (20.4 min): 22 views equal to views_release_1_2's (SPEF but for the date line); every check and fault passes; a second run remade no view,release_1_3.rst
+repeat_a,1,signoff,+0.108,0,+0.023,0 (global),9467 routing; 6 M2.b,949468,63729,d391919 make signoff from a clean clone in /work/r13a with an empty build and HOME (7 threads; 2 h 13 min; side by side with repeat_b): SIGNOFF FAIL on routing (9452 minimum-area and 15 Metal2 spacing: patches dropped by the last extraction) drc (6 M2.b) and record (power 68.571 mW),release_1_3.rst
+repeat_b,1,signoff,+0.108,0,+0.023,0 (global),9467 routing; 6 M2.b,949468,63729,d391919 as repeat_a from /work/release-1.3-second-checkout (2 h 12 min): every one of 107 compared items equal to repeat_a's,release_1_3.rst
+release_1_3_a,1,signoff,+0.108,0,+0.023,0 (global),0,949468,63729,26d0684 make signoff from a clean clone in /work/rel13a with an empty build and HOME (7 threads; 2 h 9 min; side by side with release_1_3_b): SIGNOFF PASS (30 passed); own clock report fails on register skew 0.536 ns and Gram memory clock lead 0.773 ns and one clock net across the Gram memory (pending),release_1_3.rst
+release_1_3_b,1,signoff,+0.108,0,+0.023,0 (global),0,949468,63729,26d0684 as release_1_3_a from /work/release-1.3-b-second-checkout (2 h 10 min): SIGNOFF PASS (30 passed); every one of 107 compared items equal to release_1_3_a's,release_1_3.rst
+views_release_1_3,1,views,+0.108,0,+0.023,not run,not run,949468,63729,26d0684 make -j3 views views-check views-check-fault VIEWS_THREADS=2 in release_1_3_a's checkout (24.5 min beside its sign-off): 22 views; LEF and pin order and six Liberty pairs and parasitics and both SDC checks pass; each of five planted faults caught; pin file equals runs/berneray_mme.pins,release_1_3.rst
