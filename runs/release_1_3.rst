@@ -181,3 +181,56 @@ The own clock report failed on three items (make signoff exits 2 on it):
 Scan flush, four-state reset, stall freeze, hold delay cells (1,002
 cells, the least at 4.127 ns of setup slack) and every planted fault
 passed.
+
+5 Release 1.3: runs release_1_3_a and release_1_3_b
+---------------------------------------------------
+
+Release 1.3 is 26d0684: 25e1bcf's write ahead of each judging
+extraction, with ``runs/signoff.csv`` recorded on repeat_a's build
+(``signoff run --record``) and the pending list of section 4. Runs
+release_1_3_a and release_1_3_b built it from two clean checkouts of
+main in folders of different path lengths (``/work/rel13a`` and
+``/work/release-1.3-b-second-checkout``), each with an empty build
+folder and an empty HOME, ``make signoff`` side by side at 7 threads with
+``kernel.randomize_va_space = 2``, in 2 h 9 min and 2 h 10 min. Both printed
+
+    SIGNOFF PASS berneray_mme: 30 passed; not applicable: frozen, rebuilt, levels, faults
+
+``make signoff`` then ended with an error in both, because the own clock
+report fails on the three items of section 4, listed in signoff/pending;
+scan flush, four-state reset, stall freeze, hold delay cells and every
+planted fault passed. ``make compare-builds`` found all 107 items equal (the full
+table is runs/compare_release_1_3.txt). Up to the routed repair's last
+round the stage databases equal those of repeat_a; the router's pass counts of both detailed routes are equal to
+repeat_a's too, and the databases from ``5_4_eco`` on differ from
+repeat_a's, because those of the release keep the router's patches.
+Every sign-off figure of release_1_3_a equals the one recorded from
+repeat_a, so the record item passed.
+
+``signoff run signoff/berneray_mme.toml --release`` in release_1_3_a's
+checkout, with its own output folder (15.3 min at 6 jobs), printed
+
+    SIGNOFF PASS berneray_mme: 30 passed; not applicable: frozen, rebuilt, levels, faults
+
+``make -j3 views views-check views-check-fault VIEWS_THREADS=2`` in the
+same checkout (run views_release_1_3, 24.5 min, beside the sign-off of
+the make signoff run) wrote all 22 views; the LEF, pin order, six
+Liberty pair, parasitics and both SDC checks passed, each of the five
+planted faults was caught, and the pin file equals
+``runs/berneray_mme.pins``.
+
+The worst paths of each mode (release_1_3_a) are listed below.
+
+=======  ======  =====  ==========  ==================================================  ===========================================
+Mode     Corner  Check  Slack (ns)  Path                                                What limits it
+=======  ======  =====  ==========  ==================================================  ===========================================
+func     slow    setup  +0.108      ``u_regfile/transaction_index[3]`` (s_axi_aclk)     the table port's write-mask decode: nets of
+                                    to ``u_table_port/kernel_port[0].``                 138 fF on a sg13g2_nor2b_1 and 262 fF (16
+                                    ``write_mask[10].value``                            loads) on a sg13g2_buf_1
+func     slow    hold   +0.055      ``u_table_port/kernel_port[1].write_data[32]``      the BOC kernel memory's clock lead
+                                    to ``u_kernel_boc/u_macro`` ``A_DIN[32]``           (0.843 ns) against its data hold
+func     fast    hold   +0.023      ``vec_data[19]`` to                                 the input's hold budget at the port
+                                    ``u_vector_input/port_data[19]``
+shift    slow    setup  +17.846     ``scan_lockup_4`` to ``u_regfile/table_select[1]``  the 40 ns shift period
+shift    fast    hold   +0.023      as in func                                          as in func
+=======  ======  =====  ==========  ==================================================  ===========================================
