@@ -1167,7 +1167,10 @@ runs/release_1_3.rst). ``make compare-builds FIRST=... SECOND=...``
 compares two builds stage by stage: the DEF of every stage database with
 paths taken out, the synthesized and final netlists, the detailed
 router's violation counts pass by pass, the flow's reports and metrics,
-the own checks' reports and the sign-off figures.
+the own checks' reports and the sign-off figures. Release 1.3 was built
+so from two clean checkouts in folders of different path lengths, side by
+side at 7 threads with address-space randomization on (runs
+release_1_3_a and release_1_3_b), and all 107 items compared equal.
 
 8 Size
 ======

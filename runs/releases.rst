@@ -42,6 +42,11 @@ verdict of its release run.
      - rebuild_1_2
      - ``SIGNOFF FAIL berneray_mme (not signed off): 29 passed; failed: electrical; not applicable: frozen, rebuilt, levels, faults``
      - runs/release_1_3.rst, section 1
+   * - 1.3
+     - 26d0684
+     - release_1_3_a, release_1_3_b, views_release_1_3
+     - ``SIGNOFF PASS berneray_mme: 30 passed; not applicable: frozen, rebuilt, levels, faults`` from both clean checkouts and from the release run
+     - runs/release_1_3.rst, section 5
 
 Releases 1.0 and 1.1 were made from the database of run signoff_seventh,
 with 180 antenna nets and a register skew of 0.469 ns. Release 1.2 closed
@@ -51,6 +56,9 @@ release_1_2). Its release check, a rebuild of 1ca049b from a checkout in
 another folder (run rebuild_1_2), placed the block differently, because
 the flow took the memories in the order of their object handles, and
 failed on one capacitance pin (runs/release_1_3.rst, sections 1 and 2).
+Release 1.3 takes the memories in name order and judges the last change
+to a net on its extraction, and was built twice from clean checkouts in
+different folders with equal results at every stage.
 
 2 Runs of release 1.2
 ---------------------
