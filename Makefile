@@ -29,6 +29,7 @@ include mk/stall_freeze.mk
 
 # scan flush, four-state reset and clock tree checks on a database
 include mk/own_checks.mk
+include mk/measure.mk
 
 # ---------------------------------------------------------------- flow
 -include flow/flow.mk
@@ -56,14 +57,23 @@ ci: cases-check bench stall-freeze stall-freeze-fault place early check-floorpla
 # the sign-off run, but fails the target.
 FINAL_SPEF = $(FLOW_RESULTS)/6_final.spef
 
+OWN_EXITS = build/own-work/exits.txt
+
 own-checks: $(FLOW_STAMPS)/final.done
-	status=0; \
-	$(MAKE) --no-print-directory -k scan-flush scan-flush-fault reset-x reset-x-fault clock-report-fault \
-	    ODB=$(FLOW_RESULTS)/6_final.odb || status=1; \
-	$(MAKE) --no-print-directory clock-report ODB=$(FLOW_RESULTS)/6_final.odb SPEF=$(FINAL_SPEF) || status=1; \
-	$(MAKE) --no-print-directory -k hold-cells hold-cells-fault ODB=$(FLOW_RESULTS)/6_final.odb SPEF=$(FINAL_SPEF) || status=1; \
-	$(MAKE) --no-print-directory stall-freeze-netlist NETLIST=$(FLOW_RESULTS)/6_final.v || status=1; \
-	exit $$status
+	mkdir -p $(dir $(OWN_EXITS))
+	: > $(OWN_EXITS)
+	for check in scan-flush scan-flush-fault reset-x reset-x-fault clock-report-fault dead-cells dead-cells-fault; do \
+	    $(MAKE) --no-print-directory $$check ODB=$(FLOW_RESULTS)/6_final.odb; \
+	    echo "$$check $$?" >> $(OWN_EXITS); \
+	done
+	for check in clock-report hold-cells hold-cells-fault; do \
+	    $(MAKE) --no-print-directory $$check ODB=$(FLOW_RESULTS)/6_final.odb SPEF=$(FINAL_SPEF); \
+	    echo "$$check $$?" >> $(OWN_EXITS); \
+	done
+	$(MAKE) --no-print-directory stall-freeze-netlist NETLIST=$(FLOW_RESULTS)/6_final.v; \
+	echo "stall-freeze-netlist $$?" >> $(OWN_EXITS)
+	@echo "own check exits:"; sed 's/^/  /' $(OWN_EXITS)
+	@! grep -qv ' 0$$' $(OWN_EXITS)
 
 # SIGNOFF_ARGS=--record writes the run's figures to runs/signoff.csv.
 SIGNOFF_ARGS ?=

@@ -151,7 +151,8 @@ clock-report:
 # A macro clock pin moved onto the fullest register leaf net must fail the
 # report on that macro, and on that net's fanout once it passes 8. A
 # register moved across a memory from its leaf buffer must fail it on that
-# net's span.
+# net's span. The report names the first memory it finds between the two
+# pins, which can be another one of the same stack.
 CLOCK_FAULT_WORK = $(OWN_WORK)/clock-report-fault
 
 clock-report-fault:
@@ -159,7 +160,8 @@ clock-report-fault:
 	mkdir -p $(CLOCK_FAULT_WORK)/macro $(CLOCK_FAULT_WORK)/span
 	FAULT_ODB=$(ODB) FAULT_KIND=macro FAULT_OUT=$(CLOCK_FAULT_WORK)/macro/fault.odb \
 	    FAULT_PLANTED=$(CLOCK_FAULT_WORK)/macro/planted.txt \
-	    openroad -threads $(OWN_THREADS) -no_splash -exit scripts/clock_report_fault.tcl
+	    openroad -threads $(OWN_THREADS) -no_splash -exit scripts/clock_report_fault.tcl || \
+	    { echo "clock-report-fault: FAIL, the macro fault was not planted"; exit 1; }
 	! $(MAKE) --no-print-directory -f $(OWN_MAKEFILE) clock-report ODB=$(CLOCK_FAULT_WORK)/macro/fault.odb SPEF= \
 	    CLOCK_REPORT_WORK=$(CLOCK_FAULT_WORK)/macro > $(CLOCK_FAULT_WORK)/macro/check.log 2>&1
 	grep "FAIL" $(CLOCK_FAULT_WORK)/macro/check.log
@@ -168,13 +170,42 @@ clock-report-fault:
 	    grep -qF "FAIL  clock net $$(sed -n 2p $(CLOCK_FAULT_WORK)/macro/planted.txt) (clk) drives" $(CLOCK_FAULT_WORK)/macro/check.log
 	FAULT_ODB=$(ODB) FAULT_KIND=span FAULT_OUT=$(CLOCK_FAULT_WORK)/span/fault.odb \
 	    FAULT_PLANTED=$(CLOCK_FAULT_WORK)/span/planted.txt \
-	    openroad -threads $(OWN_THREADS) -no_splash -exit scripts/clock_report_fault.tcl
+	    openroad -threads $(OWN_THREADS) -no_splash -exit scripts/clock_report_fault.tcl || \
+	    { echo "clock-report-fault: FAIL, the span fault was not planted"; exit 1; }
 	! $(MAKE) --no-print-directory -f $(OWN_MAKEFILE) clock-report ODB=$(CLOCK_FAULT_WORK)/span/fault.odb SPEF= \
 	    CLOCK_REPORT_WORK=$(CLOCK_FAULT_WORK)/span > $(CLOCK_FAULT_WORK)/span/check.log 2>&1
 	grep "FAIL" $(CLOCK_FAULT_WORK)/span/check.log
-	grep -F "FAIL  clock leaf net $$(sed -n 2p $(CLOCK_FAULT_WORK)/span/planted.txt) spans memory $$(sed -n 3p $(CLOCK_FAULT_WORK)/span/planted.txt)," \
+	grep -F "FAIL  clock leaf net $$(sed -n 2p $(CLOCK_FAULT_WORK)/span/planted.txt) spans memory " \
 	    $(CLOCK_FAULT_WORK)/span/check.log | grep -qF "$$(sed -n 1p $(CLOCK_FAULT_WORK)/span/planted.txt)"
 	@echo "clock-report-fault: the report failed on both altered databases, as it must"
+
+# ---------------------------------------------------------------- dead cells
+DEAD_CELLS_WORK ?= $(OWN_WORK)/dead-cells
+
+.PHONY: dead-cells dead-cells-fault
+
+dead-cells:
+	@test -n "$(ODB)" || { echo "$@: give ODB=..."; exit 1; }
+	mkdir -p $(DEAD_CELLS_WORK)
+	$(call logged,$(DEAD_CELLS_WORK)/dead_cells.log,DEAD_ODB=$(ODB) DEAD_REPORT=$(DEAD_CELLS_WORK)/dead_cells.rpt \
+	    openroad -threads $(OWN_THREADS) -no_splash -exit scripts/dead_cells.tcl)
+
+# A signal buffer whose loads are moved onto its input net must fail the
+# check under its own name.
+DEAD_FAULT_WORK = $(OWN_WORK)/dead-cells-fault
+
+dead-cells-fault:
+	@test -n "$(ODB)" || { echo "$@: give ODB=..."; exit 1; }
+	mkdir -p $(DEAD_FAULT_WORK)
+	rm -f $(DEAD_FAULT_WORK)/fault.odb $(DEAD_FAULT_WORK)/planted.txt $(DEAD_FAULT_WORK)/dead_cells.rpt
+	FAULT_ODB=$(ODB) FAULT_OUT=$(DEAD_FAULT_WORK)/fault.odb FAULT_PLANTED=$(DEAD_FAULT_WORK)/planted.txt \
+	    openroad -threads $(OWN_THREADS) -no_splash -exit scripts/dead_cells_fault.tcl || \
+	    { echo "dead-cells-fault: FAIL, the fault was not planted"; exit 1; }
+	! $(MAKE) --no-print-directory -f $(OWN_MAKEFILE) dead-cells ODB=$(DEAD_FAULT_WORK)/fault.odb \
+	    DEAD_CELLS_WORK=$(DEAD_FAULT_WORK) > $(DEAD_FAULT_WORK)/check.log 2>&1
+	grep "FAIL" $(DEAD_FAULT_WORK)/check.log
+	grep -qF "FAIL  dead cell $$(sed -n 1p $(DEAD_FAULT_WORK)/planted.txt) (" $(DEAD_FAULT_WORK)/dead_cells.rpt
+	@echo "dead-cells-fault: the check failed on the altered database, as it must"
 
 # ---------------------------------------------------------------- hold delay cells
 # No hold delay cell on a path with less than 0.5 ns of setup slack at the

@@ -21,7 +21,8 @@ set block [ord::get_db_block]
 
 # ---------------------------------------------------------------- leaf net
 # The clk net with the most loads among those that feed register clock pins
-# straight from a clock buffer.
+# straight from a clock buffer. A net that drives no register is no leaf:
+# a buffer left without loads would otherwise pass for one.
 set port [$block findBTerm clk]
 set pending [list [$port getNet]]
 set seen [dict create]
@@ -59,7 +60,7 @@ while {[llength $pending]} {
             set driver [[$iterm getInst] getMaster]
         }
     }
-    if {$driver ne "" && [string match sg13g2_buf_* [$driver getName]] && $registers == $loads} {
+    if {$driver ne "" && [string match sg13g2_buf_* [$driver getName]] && $registers > 0 && $registers == $loads} {
         lappend leaf_nets $net
         if {$loads > $leaf_loads} {
             set leaf_net $net
@@ -68,7 +69,7 @@ while {[llength $pending]} {
     }
 }
 if {$leaf_net eq ""} {
-    puts "FAIL  no clk net from a clock buffer to register clock pins alone: no tree is built"
+    puts "FAIL  cannot plant the $kind fault: no clk net from a clock buffer to register clock pins alone"
     exit 1
 }
 
@@ -126,6 +127,10 @@ if {$kind eq "span"} {
                 lappend registers [$iterm getInst]
             }
         }
+        if {![llength $registers]} {
+            puts "FAIL  cannot plant the span fault: leaf net [$net getName] has no register"
+            exit 1
+        }
         set register [lindex $registers 0]
         set width  [[$register getMaster] getWidth]
         set height [[$register getMaster] getHeight]
@@ -160,7 +165,7 @@ if {$kind eq "span"} {
         }
     }
     if {![llength $planted]} {
-        puts "FAIL  no leaf buffer over a macro's width with room beyond the macro"
+        puts "FAIL  cannot plant the span fault: no leaf buffer over a macro's width with room beyond the macro"
         exit 1
     }
 
