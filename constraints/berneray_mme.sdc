@@ -23,6 +23,11 @@ set_timing_derate -late  1.05 -net_delay
 
 set_max_fanout 8 [current_design]
 
+# Data edges stay well inside the slow corner's delay tables, whose last
+# step runs from 1.263 to 2.507 ns, because the flow has no crosstalk
+# analysis and slow edges are where a coupling delay would hide.
+set_max_transition 1.00 [current_design]
+
 # ---------------------------------------------------------------- test controls
 # The flow exports FLOW_SCAN_FREE to read this file with scan_en and
 # test_mode left free, so that repair also sees the shift and reset bypass

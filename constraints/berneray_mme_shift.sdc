@@ -21,6 +21,11 @@ set_timing_derate -late  1.05 -net_delay
 
 set_max_fanout 8 [current_design]
 
+# Data edges stay well inside the slow corner's delay tables, whose last
+# step runs from 1.263 to 2.507 ns, because the flow has no crosstalk
+# analysis and slow edges are where a coupling delay would hide.
+set_max_transition 1.00 [current_design]
+
 # ---------------------------------------------------------------- test controls
 # scan shift on
 set_case_analysis 1 [get_ports scan_en]

@@ -547,6 +547,30 @@ chain that passes from one clock to the other has a lockup latch at the
 change. The clock gates take ``scan_en`` on their test enable, so every
 register shifts.
 
+5.4 Electrical limits
+---------------------
+
+The constraints of both modes hold every net to 8 loads, the kit's fanout
+limit, and every pin to a transition of at most 1.00 ns. The kit gives no
+data transition limit of its own below the edge of its slow-corner tables
+(2.507 ns, its default limit). The tables are characterised at 0.641,
+1.263 and 2.507 ns of input transition, so a delay beyond 1.26 ns is read
+from the widest step of the table, and the flops' setup and hold tables
+step from 1.263 to 2.507 ns as well. The limit is set at 1.00 ns, 14% of
+the ``clk`` period, inside the step below.
+
+The flow has no crosstalk analysis, and the delay that a switching
+neighbour adds to an edge grows with the edge's transition. On the
+sign-off extraction of run release_1_3_a, coupling is 40% of the wire
+capacitance of the median net above 50 fF and 73% at the 99th percentile,
+so slow edges are where such a delay would hide. With no limit set, 217
+driver pins of that run switched slower than 1.0 ns at the slow corner,
+48 slower than 1.5 ns and 6 slower than 2.0 ns (the slowest
+``u_engine/_0765_/Y``, a ``sg13g2_nand3_1``, at 2.23 ns). Placement, the
+clock tree step and the repair after routing repair to the limit, and the
+sign-off reads it from the constraints (``max_slew_ns`` of its
+configuration).
+
 6 Memories
 ==========
 

@@ -34,6 +34,11 @@ sdc  = ["constraints/berneray_mme.sdc"]
 name = "shift"
 sdc  = ["constraints/berneray_mme_shift.sdc"]
 
+# ---------------------------------------------------------------- limits
+# The data transition limit that both modes' constraints set
+[timing]
+max_slew_ns = 1.0
+
 # ---------------------------------------------------------------- decks
 # The kit's main rules, as a release run of a block over 10,000 cells
 # takes them. The extra rules run on one core for over an hour here.
