@@ -178,9 +178,10 @@ The own clock report failed on three items (make signoff exits 2 on it):
   across the Gram memory. The split step of the clock tree moves only
   registers and gates across a memory, not clock buffers.
 
-Scan flush, four-state reset, stall freeze, hold delay cells (1,002
-cells, the least at 4.127 ns of setup slack) and every planted fault
-passed.
+Scan flush, four-state reset, stall freeze and hold delay cells (1,002
+cells, the least at 4.127 ns of setup slack) passed, and so did every
+planted fault except the clock report's span fault, which stopped with a
+Tcl error (section 6).
 
 5 Release 1.3: runs release_1_3_a and release_1_3_b
 ---------------------------------------------------
@@ -197,9 +198,10 @@ folder and an empty HOME, ``make signoff`` side by side at 7 threads with
     SIGNOFF PASS berneray_mme: 30 passed; not applicable: frozen, rebuilt, levels, faults
 
 ``make signoff`` then ended with an error in both, because the own clock
-report fails on the three items of section 4, listed in signoff/pending;
-scan flush, four-state reset, stall freeze, hold delay cells and every
-planted fault passed. ``make compare-builds`` found all 107 items equal (the full
+report fails on the three items of section 4, listed in signoff/pending,
+and because the clock report's span fault stopped with a Tcl error
+(section 6). Scan flush, four-state reset, stall freeze, hold delay cells
+and the other planted faults passed. ``make compare-builds`` found all 107 items equal (the full
 table is runs/compare_release_1_3.txt). Up to the routed repair's last
 round the stage databases equal those of repeat_a; the router's pass counts of both detailed routes are equal to
 repeat_a's too, and the databases from ``5_4_eco`` on differ from
@@ -234,3 +236,24 @@ func     fast    hold   +0.023      ``vec_data[19]`` to                         
 shift    slow    setup  +17.846     ``scan_lockup_4`` to ``u_regfile/table_select[1]``  the 40 ns shift period
 shift    fast    hold   +0.023      as in func                                          as in func
 =======  ======  =====  ==========  ==================================================  ===========================================
+
+6 Correction
+------------
+
+An earlier text of this record and of the README said that every planted
+fault passed in runs repeat_a, release_1_3_a and release_1_3_b. That was
+wrong. In all three runs the span fault of ``make clock-report-fault``
+took the first leaf net of its walk, ``u_engine/delaynet_10_clk``, whose
+buffer the clock tree's split step had left without a load. The test
+"every load is a register" then held at zero loads, and the script
+stopped with
+
+    Error: clock_report_fault.tcl, 180 Empty command name ""
+
+so that ``make own-checks`` failed for this as well as for the clock
+report. The logs show it, and the records were written from the summary
+lines of the checks that ran. From release 1.4 on, a net with no
+register load is no leaf, a fault that cannot be planted fails by name,
+and ``make own-checks`` writes the exit of every own check to
+``build/own-work/exits.txt`` and prints them.
+
