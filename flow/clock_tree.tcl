@@ -12,15 +12,15 @@ set report [open $::env(REPORTS_DIR)/clock_tree.rpt w]
 
 set stage_master  [[ord::get_db] findMaster sg13g2_buf_8]
 set root_master   [[ord::get_db] findMaster sg13g2_buf_16]
-set macro_ahead   1.10
-set ahead_window  0.10
+set macro_ahead   1.20
 
 # ---------------------------------------------------------------- macro clock pins
 # The SRAMs leave the register tree before it is built. They get a branch of
-# their own from the clk pin afterwards, timed to reach them 1.10 ns ahead
-# of the register leaves on placement parasitics. With no net of the branch
-# over about 300 um, the lead on the extracted parasitics of the route is
-# expected within about 0.1 ns of that (specification, section 7.4).
+# their own from the clk pin afterwards, timed to reach them 1.20 ns ahead
+# of the register leaves on placement parasitics. The routed register trees
+# come out faster than their estimate (in release 1.3 the mean lead fell
+# from 0.980 to 0.840 ns), which brings the routed lead to the middle of the
+# 0.8 to 1.3 ns window (specification, section 7.4).
 set macro_pins {}
 foreach inst [$block getInsts] {
     if {[[$inst getMaster] isBlock]} {
@@ -64,8 +64,12 @@ detailed_placement
 puts $report [format "%-34s %3d" "clock gates at their registers" $gates_moved]
 
 # ---------------------------------------------------------------- register trees
-# Liberty's fanout limit of 8 binds clock nets too.
+# Liberty's fanout limit of 8 binds clock nets too. The tree builder's
+# dummy loads are left out: on release 1.3's placement they changed the
+# skew within a gated branch by 0.01 ns at most and cost 1.24 mW of clock
+# power (specification, section 7.4).
 log_cmd clock_tree_synthesis \
+    -dont_use_dummy_load \
     -sink_clustering_enable \
     -sink_clustering_size     $::env(CTS_CLUSTER_SIZE) \
     -distance_between_buffers $::env(CTS_BUF_DISTANCE) \
@@ -73,8 +77,10 @@ log_cmd clock_tree_synthesis \
 
 # ---------------------------------------------------------------- leaves across memories
 source $::env(FLOW_DIR)/clock_leaves.tcl
-lassign [split_clock_leaves] leaves_split loads_moved
+lassign [split_clock_leaves] leaves_split loads_moved drivers_moved spans_left
 puts $report [format "%-34s %3d nets, %d loads" "clock leaves split at memories" $leaves_split $loads_moved]
+puts $report [format "%-34s %3d" "clock drivers moved to loads" $drivers_moved]
+puts $report [format "%-34s %3d" "clock nets still across" $spans_left]
 detailed_placement
 
 # ---------------------------------------------------------------- geometry
@@ -360,6 +366,74 @@ for {set round 0} {$round < 4} {incr round} {
     }
     set stages $next
 }
+
+# ---------------------------------------------------------------- register root delay
+# At its least length the macro branch can still lead by too little, and
+# the lead is then whatever the register trees' latency happens to be. A
+# chain beside the clk pin, ahead of the register trees' root net, delays
+# every register leaf alike, sized from the measured lead as the macro
+# branch is.
+proc build_root_chain {stages} {
+    global clock_net
+    set block [ord::get_db_block]
+    set root [odb::dbNet_create $block clk_regs_root]
+    $root setSigType CLOCK
+    foreach iterm [$clock_net getITerms] {
+        if {[$iterm isInputSignal] && ![string match clk_macro_* [[$iterm getInst] getName]]} {
+            $iterm disconnect
+            $iterm connect $root
+        }
+    }
+    lassign [port_point clk] x y
+    return [add_chain clk_root_delay $stages [list $x $y] [list $x [expr {$y + 40000}]] $clock_net $root]
+}
+
+proc remove_root_chain {} {
+    global clock_net
+    set block [ord::get_db_block]
+    set root [$block findNet clk_regs_root]
+    foreach iterm [$root getITerms] {
+        if {[$iterm isInputSignal]} {
+            $iterm disconnect
+            $iterm connect $clock_net
+        }
+    }
+    foreach inst [$block getInsts] {
+        if {[string match clk_root_delay_* [$inst getName]]} {
+            odb::dbInst_destroy $inst
+        }
+    }
+    foreach net [$block getNets] {
+        if {[string match clk_root_delay_* [$net getName]]} {
+            odb::dbNet_destroy $net
+        }
+    }
+    odb::dbNet_destroy $root
+}
+
+set root_stages 0
+if {$stages == $chain_least && $ahead < $macro_ahead - $stage_delay} {
+    set root_start $ahead
+    set root_stages 4
+    build_root_chain $root_stages
+    set latencies [leaf_latencies]
+    set ahead [macro_ahead_of $latencies]
+    set root_stage_delay [expr {max(0.02, ($ahead - $root_start) / $root_stages)}]
+    puts $report [format "%-34s %3d stages %8.3f ns ahead (%.3f ns a stage)" "register root chain, first" $root_stages $ahead $root_stage_delay]
+    for {set round 0} {$round < 3} {incr round} {
+        set next [expr {max(1, $root_stages + int(round(($macro_ahead - $ahead) / $root_stage_delay)))}]
+        if {$next == $root_stages} {
+            break
+        }
+        remove_root_chain
+        set root_stages $next
+        build_root_chain $root_stages
+        set latencies [leaf_latencies]
+        set ahead [macro_ahead_of $latencies]
+        puts $report [format "%-34s %3d stages %8.3f ns ahead" "register root chain" $root_stages $ahead]
+    }
+}
+puts $report [format "%-34s %3d stages" "register root chain" $root_stages]
 
 # ---------------------------------------------------------------- AXI clock root
 # The s_axi_aclk tree is small and would reach the register file about 2 ns

@@ -21,7 +21,7 @@ ORFS = env -u MAKEFLAGS -u MFLAGS -u MAKELEVEL TMPDIR=/tmp \
        $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
        DESIGN_CONFIG=$(CURDIR)/flow/config.mk NUM_CORES=$(FLOW_CORES)
 
-.PHONY: FORCE synth floorplan place cts grt route eco final cells check-floorplan check-floorplan-fault
+.PHONY: FORCE synth floorplan place cts grt grt-judge route eco final cells check-floorplan check-floorplan-fault
 
 # ---------------------------------------------------------------- stage inputs
 # A stage is redone when the content of its inputs changes, not their dates.
@@ -34,7 +34,7 @@ PLACE_INPUTS     = flow/placement.tcl flow/memory_ports.tcl flow/after_global_pl
                    flow/placed_repair.tcl flow/placed_timing.tcl flow/placed_picture.tcl flow/placed_picture.py
 CTS_INPUTS       = flow/clock_tree.tcl flow/clock_leaves.tcl flow/clock_skew.tcl flow/hold_apart.tcl constraints/flow_test_ports.sdc
 GRT_INPUTS       = flow/global_route.tcl flow/route_capacity.tcl flow/grt_antennas.tcl flow/grt_diodes.tcl \
-                   flow/eco_antennas.tcl
+                   flow/eco_antennas.tcl flow/grt_skew.tcl
 ECO_INPUTS       = flow/routed_eco.tcl flow/eco_antennas.tcl flow/eco_skew.tcl flow/eco_electrical.tcl flow/eco_setup.tcl
 FINAL_INPUTS     = flow/routed_picture.tcl flow/routed_picture.py
 
@@ -61,6 +61,11 @@ GRT_ANTENNAS ?= 0
 GRT_DIODE_MARGIN    ?= 0.3
 GRT_DIODE_ROUNDS    ?= 3
 GRT_DIODE_NET_RATIO ?= 0
+
+# GRT_SKEW_GOAL above 0 delays the earliest clk leaves on the global
+# routes until every register lies within the goal of the latest
+# (flow/grt_skew.tcl).
+GRT_SKEW_GOAL       ?= 0
 
 # The repair on the routed database extracts with the kit's OpenRCX rules,
 # as sign-off does. Setup repair is bounded, since with extracted
@@ -139,7 +144,7 @@ FLOORPLAN_HASH := $(call flow_hash,$(FLOORPLAN_INPUTS),$(SYNTH_HASH))
 PLACE_HASH     := $(call flow_hash,$(PLACE_INPUTS),$(FLOORPLAN_HASH))
 CTS_HASH       := $(call flow_hash,$(CTS_INPUTS),$(PLACE_HASH))
 GRT_HASH       := $(call flow_hash,$(GRT_INPUTS),$(CTS_HASH) antennas $(GRT_ANTENNAS) \
-                  diodes $(GRT_DIODE_MARGIN) $(GRT_DIODE_ROUNDS) $(GRT_DIODE_NET_RATIO))
+                  diodes $(GRT_DIODE_MARGIN) $(GRT_DIODE_ROUNDS) $(GRT_DIODE_NET_RATIO) skew $(GRT_SKEW_GOAL))
 ROUTE_HASH     := $(call flow_hash,/dev/null,$(GRT_HASH) $(ROUTE_FILL))
 ECO_HASH       := $(call flow_hash,$(ECO_INPUTS),$(ROUTE_HASH) $(ECO_SETTINGS))
 ifeq ($(ROUTED_ECO),1)
@@ -213,6 +218,7 @@ $(FLOW_STAMPS)/cts.done: $(FLOW_STAMPS)/cts.hash $(FLOW_STAMPS)/place.done
 $(FLOW_STAMPS)/grt.done: $(FLOW_STAMPS)/grt.hash $(FLOW_STAMPS)/cts.done
 	rm -f $(FLOW_RESULTS)/5_*
 	$(FLOW_RUN) GRT_DIODE_MARGIN=$(GRT_DIODE_MARGIN) GRT_DIODE_ROUNDS=$(GRT_DIODE_ROUNDS) GRT_DIODE_NET_RATIO=$(GRT_DIODE_NET_RATIO) \
+	    GRT_SKEW_GOAL=$(GRT_SKEW_GOAL) \
 	    RUN_SCRIPT=$(CURDIR)/flow/global_route.tcl RUN_LOG_NAME_STEM=5_1_1_grt_routed run
 ifeq ($(GRT_ANTENNAS),1)
 	$(FLOW_RUN) RUN_SCRIPT=$(CURDIR)/flow/grt_antennas.tcl RUN_LOG_NAME_STEM=5_1_grt run
@@ -221,6 +227,11 @@ else
 	cp $(FLOW_RESULTS)/5_1_1_grt_routed.sdc $(FLOW_RESULTS)/5_1_grt.sdc
 endif
 	touch $@
+
+# A trial's timing, clock pin slew, delay cells and antennas on its global
+# routes (scripts/grt_judge.tcl), into the log 5_9_grt_judge.log.
+grt-judge: $(FLOW_STAMPS)/grt.done
+	$(FLOW_RUN) RUN_SCRIPT=$(CURDIR)/scripts/grt_judge.tcl RUN_LOG_NAME_STEM=5_9_grt_judge run
 
 $(FLOW_STAMPS)/route.done: $(FLOW_STAMPS)/route.hash $(FLOW_STAMPS)/grt.done
 	rm -f $(FLOW_RESULTS)/5_2_* $(FLOW_RESULTS)/5_3_* $(FLOW_RESULTS)/5_route*

@@ -27,6 +27,7 @@ set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set moved 0
 set reconnected 0
+set buffers_removed 0
 foreach diode [$block getInsts] {
     set property [odb::dbStringProperty_find $diode antenna_gate]
     if {$property eq "NULL"} {
@@ -39,9 +40,21 @@ foreach diode [$block getInsts] {
     set data_net [[$register findITerm D] getNet]
     set pin [$diode findITerm A]
     if {$data_net ne "NULL" && [$pin getNet] ne $data_net} {
+        set old_net [$pin getNet]
         $pin disconnect
         $pin connect $data_net
         incr reconnected
+        # Placement's repair can put a buffer between the D net and the
+        # diode alone, which the move back leaves driving nothing.
+        if {$old_net ne "NULL" && [llength [$old_net getITerms]] == 1 && [llength [$old_net getBTerms]] == 0} {
+            set buffer [[lindex [$old_net getITerms] 0] getInst]
+            if {[string match sg13g2_buf_* [[$buffer getMaster] getName]]} {
+                puts "global_route: [$buffer getName] drove only the diode of [$register getName], removed"
+                odb::dbInst_destroy $buffer
+                odb::dbNet_destroy $old_net
+                incr buffers_removed
+            }
+        }
     }
     lassign [$register getLocation] x y
     lassign [$diode getLocation] diode_x diode_y
@@ -50,13 +63,14 @@ foreach diode [$block getInsts] {
         incr moved
     }
 }
-puts "global_route: $reconnected port diodes put back on their register's D net, $moved moved beside it"
+puts "global_route: $reconnected port diodes put back on their register's D net, $moved moved beside it, $buffers_removed buffers removed"
 
 # ---------------------------------------------------------------- first route
 set_propagated_clock [all_clocks]
 route_all
 report_tns
 report_wns
+
 
 # ---------------------------------------------------------------- repair
 # The routes of the pair evaluator and the minimum compare near the Gram
@@ -91,6 +105,22 @@ route_all
 report_tns
 report_wns
 report_worst_slack -min
+
+# ---------------------------------------------------------------- register skew on the global routes
+# The trim changes the arrivals, so hold is repaired again and the block
+# routed once more.
+if {$::env(GRT_SKEW_GOAL) > 0} {
+    source $::env(FLOW_DIR)/grt_skew.tcl
+    grt_skew_trim $::env(GRT_SKEW_GOAL) 3
+    repair_timing -hold -setup_margin $hold_setup_floor -hold_margin $::env(HOLD_SLACK_MARGIN) \
+        -match_cell_footprint -verbose
+    detailed_placement
+    check_placement -verbose
+    route_all
+    report_tns
+    report_wns
+    report_worst_slack -min
+}
 
 # ---------------------------------------------------------------- antenna diodes
 # Diodes go in before the detailed route. A gate whose net's metal on the

@@ -33,6 +33,29 @@ foreach pin [get_pins -of_objects [all_registers] -filter "is_clock == 1"] {
 }
 puts [format "JUDGE clock pin slew (slow) %.3f at %s" $worst $worst_pin]
 
+# ---------------------------------------------------------------- clk leaves
+# Late rising arrival at each clk register clock pin and each memory clock
+# pin, at the slow corner.
+set registers {}
+set macros {}
+foreach pin [all_registers -clock clk -clock_pins] {
+    set latency [get_property $pin arrival_max_rise]
+    if {[[[sta::sta_to_db_inst [get_cells -of_objects $pin]] getMaster] isBlock]} {
+        lappend macros [list [get_full_name $pin] $latency]
+    } else {
+        lappend registers $latency
+    }
+}
+set mean [expr {[tcl::mathop::+ 0.0 {*}$registers] / [llength $registers]}]
+set earliest [tcl::mathfunc::min {*}$registers]
+set latest [tcl::mathfunc::max {*}$registers]
+puts [format "JUDGE clk registers %d min %.3f mean %.3f max %.3f skew %.3f" \
+    [llength $registers] $earliest $mean $latest [expr {$latest - $earliest}]]
+foreach entry [lsort -index 0 $macros] {
+    lassign $entry pin latency
+    puts [format "JUDGE memory clock %s latency %.3f lead %.3f" $pin $latency [expr {$mean - $latency}]]
+}
+
 # ---------------------------------------------------------------- delay cells
 set delays 0
 set tight 0
