@@ -34,7 +34,7 @@ PLACE_INPUTS     = flow/placement.tcl flow/memory_ports.tcl flow/after_global_pl
                    flow/placed_repair.tcl flow/placed_timing.tcl flow/placed_picture.tcl flow/placed_picture.py
 CTS_INPUTS       = flow/clock_tree.tcl flow/clock_leaves.tcl flow/clock_skew.tcl flow/hold_apart.tcl constraints/flow_test_ports.sdc
 GRT_INPUTS       = flow/global_route.tcl flow/route_capacity.tcl flow/grt_antennas.tcl flow/grt_diodes.tcl \
-                   flow/eco_antennas.tcl flow/grt_skew.tcl
+                   flow/eco_antennas.tcl flow/grt_skew.tcl flow/grt_skew_step.tcl
 ECO_INPUTS       = flow/routed_eco.tcl flow/eco_antennas.tcl flow/eco_skew.tcl flow/eco_electrical.tcl flow/eco_setup.tcl
 FINAL_INPUTS     = flow/routed_picture.tcl flow/routed_picture.py
 
@@ -64,7 +64,8 @@ GRT_DIODE_NET_RATIO ?= 0
 
 # GRT_SKEW_GOAL above 0 delays the earliest clk leaves on the global
 # routes until every register lies within the goal of the latest
-# (flow/grt_skew.tcl).
+# (flow/grt_skew.tcl), in a step of its own ahead of the global route
+# stage (flow/grt_skew_step.tcl).
 GRT_SKEW_GOAL       ?= 0
 
 # The repair on the routed database extracts with the kit's OpenRCX rules,
@@ -217,8 +218,11 @@ $(FLOW_STAMPS)/cts.done: $(FLOW_STAMPS)/cts.hash $(FLOW_STAMPS)/place.done
 
 $(FLOW_STAMPS)/grt.done: $(FLOW_STAMPS)/grt.hash $(FLOW_STAMPS)/cts.done
 	rm -f $(FLOW_RESULTS)/5_*
+ifneq ($(GRT_SKEW_GOAL),0)
+	$(FLOW_RUN) GRT_SKEW_GOAL=$(GRT_SKEW_GOAL) RUN_SCRIPT=$(CURDIR)/flow/grt_skew_step.tcl RUN_LOG_NAME_STEM=5_0_grt_skew run
+endif
 	$(FLOW_RUN) GRT_DIODE_MARGIN=$(GRT_DIODE_MARGIN) GRT_DIODE_ROUNDS=$(GRT_DIODE_ROUNDS) GRT_DIODE_NET_RATIO=$(GRT_DIODE_NET_RATIO) \
-	    GRT_SKEW_GOAL=$(GRT_SKEW_GOAL) \
+	    GRT_START=$(if $(filter 0,$(GRT_SKEW_GOAL)),4_cts,5_0_grt_skew) \
 	    RUN_SCRIPT=$(CURDIR)/flow/global_route.tcl RUN_LOG_NAME_STEM=5_1_1_grt_routed run
 ifeq ($(GRT_ANTENNAS),1)
 	$(FLOW_RUN) RUN_SCRIPT=$(CURDIR)/flow/grt_antennas.tcl RUN_LOG_NAME_STEM=5_1_grt run

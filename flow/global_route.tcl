@@ -3,7 +3,9 @@
 # ============================================================================
 
 source $::env(SCRIPTS_DIR)/load.tcl
-load_design 4_cts.odb 4_cts.sdc
+# The clock tree database, or that of the skew trim on the global routes
+# (flow/grt_skew_step.tcl, GRT_SKEW_GOAL above 0).
+load_design $::env(GRT_START).odb $::env(GRT_START).sdc
 source $::env(FLOW_DIR)/route_capacity.tcl
 set_dont_use $::env(DONT_USE_CELLS)
 
@@ -106,21 +108,6 @@ report_tns
 report_wns
 report_worst_slack -min
 
-# ---------------------------------------------------------------- register skew on the global routes
-# The trim changes the arrivals, so hold is repaired again and the block
-# routed once more.
-if {$::env(GRT_SKEW_GOAL) > 0} {
-    source $::env(FLOW_DIR)/grt_skew.tcl
-    grt_skew_trim $::env(GRT_SKEW_GOAL) 3
-    repair_timing -hold -setup_margin $hold_setup_floor -hold_margin $::env(HOLD_SLACK_MARGIN) \
-        -match_cell_footprint -verbose
-    detailed_placement
-    check_placement -verbose
-    route_all
-    report_tns
-    report_wns
-    report_worst_slack -min
-}
 
 # ---------------------------------------------------------------- antenna diodes
 # Diodes go in before the detailed route. A gate whose net's metal on the
