@@ -826,15 +826,35 @@ a net is joined only across the memory or round the west end of its row:
 in trial antenna_ports_f, with TopMetal1 held back over the memories, the
 leaf net ``clknet_4_12_0_u_engine/u_sequencer/step_clk`` ran 1,442 um
 round the kernel memories and its 16 clock pins reached 289 ps of slew.
-After the tree is built, the loads of every leaf net that lie across a
-memory from its buffer move to a new buffer of the same cell, driven from
-the leaf buffer's input and placed at their centre, so that the two halves
-stay on one level of the tree (``flow/clock_leaves.tcl``). In trial
-track_grid_a this split 17 leaf nets and moved 58 loads, most of them of
-the sequencer's gated tree, whose registers stand in the channels and in
-the rows south of the macro block; in run release_1_2_d it split 10. The
-split is part of the default flow from release 1.2 on, and the clock pin
-slew limit held in runs release_1_2_b and release_1_2_d.
+After the tree is built, the loads of every clock net that drives a
+register or a clock gate and that lie across a memory from its buffer,
+clock buffers among them, move to a new buffer of the same cell, driven
+from the buffer's input and placed at their centre, so that the two
+halves stay on one level of the tree (``flow/clock_leaves.tcl``). Where
+every load lies across, the buffer itself moves to their centre, since a
+new one would leave it driving nothing: in release 1.3 the split moved
+registers and gates only and left four ``sg13g2_buf_16`` without a load
+(``clkbuf_4_8_0``, ``clkbuf_4_10_0`` and ``clkbuf_4_11_0`` of the
+sequencer's step tree, whose branch points fell on ``u_tap_bank_2``,
+and ``u_engine/delaybuf_10_clk``), and one net,
+``clknet_6_55_0_clk_regs``, drove registers and a leaf buffer across the
+Gram memory. A moved buffer can make its own input net span a memory, so
+the pass repeats until no net changes. Nets that drive only clock buffers
+are the tree's trunks and are left alone. In trial track_grid_a the first
+form of the split moved 58 loads of 17 leaf nets, most of them of the
+sequencer's gated tree, whose registers stand in the channels and in the
+rows south of the macro block.
+
+The tree builder's dummy loads are left out
+(``clock_tree_synthesis -dont_use_dummy_load``). Release 1.3 carried 405
+of them (221 ``sg13g2_inv_1`` among them). Built on release 1.3's placed
+database with and without them, the tree kept the same 2,063 buffers, the
+skew within each of the five largest gated branches changed by 0.01 ns
+at most, and the whole spread moved by about one buffer stage either way
+(0.462 ns with them and 0.400 ns without, on placement parasitics, after
+the flow's gate moves and split). The clock network's power at the typical
+corner was 27.68 mW with them and 26.44 mW without: 0.82 mW in the dummy
+loads themselves and 0.41 mW of extra switching in the tree.
 
 The clock trunks, the clock nets whose loads are all clock buffers or
 clock gates, route with a rule of twice the width on Metal3 to Metal5
@@ -893,8 +913,26 @@ of its own, along the same edge and then east along its pin channel to its
 clock pin. Every leg has the same number of buffers, and no net of the
 branch is longer than about 300 um. The chain's length is sized from the
 measured register latency, and corrected until the macro clock pins lead
-the mean register leaf by 1.10 ns at the slow corner on placement
+the mean register leaf by 1.20 ns at the slow corner on placement
 parasitics, within one stage, but never below one buffer for each 300 um.
+
+At that least length the branch can still lead by too little, and the
+lead is then whatever the register trees' latency turns out to be: in
+release 1.3 the branch stood at its least five stages, led by 0.998 ns
+on placement parasitics, and the Gram memory by 0.773 ns once routed. A
+chain of ``sg13g2_buf_8`` then goes in beside the ``clk`` pin, ahead of
+the net that feeds the register trees' root buffers, and delays every
+register leaf alike. Its length is sized from the measured lead as the
+branch's is: a first chain of four stages measures the delay of a stage,
+and the length is corrected until the lead is within one stage of its
+target. The target is above the middle of the window because the routed
+register trees come out faster than their estimate while the macro
+branch does not. In release 1.3, 0.279 ns of the 0.319 ns by which the
+mean register latency fell once routed came from the tree builder's root
+net alone, about 1 mm from the ``clk`` pin to ``clkbuf_0_clk``, which the
+macro branch never crosses; the mean lead fell from 0.980 ns on the flow's
+placement estimate to 0.840 ns routed. The leads on placement parasitics
+are therefore expected about 0.15 to 0.2 ns above their routed values.
 
 The earlier branch, a chain to the middle of the macro block and one spine
 net from there to a buffer at each macro, lost its balance once routed: in
