@@ -26,8 +26,9 @@ to FR-9 come from a review of the floorplan of section 7.2 by a reading
 that had no part in it and was given the requirements, the specification
 and the placed picture of the clean run of 75698cd. The rows R1-1 to R1-4
 come from a review of release 1.0 and its records, the rows R2-1 to
-R2-3 from a review of release 1.1 and its records, and the rows R3-1 to
-R3-5 from a review of release 1.2 and a rebuild of its commit.
+R2-3 from a review of release 1.1 and its records, the rows R3-1 to
+R3-5 from a review of release 1.2 and a rebuild of its commit, and the
+rows R4-1 to R4-6 from a review of release 1.3.
 
 .. list-table::
    :header-rows: 1
@@ -558,3 +559,85 @@ R3-5 from a review of release 1.2 and a rebuild of its commit.
        view files they read. ``make -j3`` on release_1_2's database gave
        views equal to the serial run's, and every check and fault passed.
      - views_parallel, views_release_1_3
+   * - R4-1
+     - ``clknet_6_55_0_clk_regs`` drove registers on one side of the Gram
+       memory and the leaf buffer ``clkbuf_leaf_120_clk_regs`` on the
+       other, because the split step moved registers and gates across a
+       memory but left clock buffers. Such a net routes round the macro
+       block (289 ps of pin slew in trial antenna_ports_f).
+     - high
+     - Closed. The split moves every load across a memory from its
+       driver, buffers included, on each clock net that drives a register
+       or a gate, and repeats until nothing changes; the own clock report
+       counts any pair of pins on such a net across a memory, buffers and
+       gates included (specification, section 7.4).
+     - clock_trial_b, release_1_4_a, release_1_4_b (runs/release_1_4.rst)
+   * - R4-2
+     - The Gram memory led the register leaves by 0.773 ns, under the
+       0.8 ns bound, and the other five by 0.818 to 0.902 ns, because the
+       macro branch stood at its least length and the lead was whatever
+       the register trees' latency turned out to be. It fell by about
+       0.19 ns from placement to route, 0.279 ns of the registers' fall
+       coming from the tree builder's 1 mm root net, which the macro
+       branch never crosses.
+     - high
+     - Closed. Where the macro branch at its least length leads too
+       little, a chain beside the ``clk`` pin delays every register leaf
+       alike, sized from the measured lead, against a target of 1.20 ns
+       on placement parasitics that allows for the routed fall
+       (specification, section 7.4).
+     - clock_trial_b, release_1_4_a, release_1_4_b
+   * - R4-3
+     - The ``clk`` register skew was 0.536 ns against 0.40 ns, with its
+       cause not measured on release 1.3's layout; the same spread fed the
+       hold repair (1,002 delay cells).
+     - high
+     - Measured (runs/release_1_4.rst, section 1): the skew lies between
+       gated branches, set by where each gate taps the main tree, and
+       routing widens it because the placement estimate weights long
+       clock nets more than their routes and short ones less. A fourth
+       attempt, a trim on the global routes, missed at global route (the
+       arrivals move by 0.1 to 0.2 ns with each whole reroute) and was not
+       taken to a full run. The row stays in signoff/pending with the
+       release's figure, 0.406 ns. On release 1.4's routed database, the
+       routed repair's trim of section 7.4 with a goal of 0.38 ns (trial
+       skew_eco_a, four buffers) gave 0.329 ns with every own check and
+       every sign-off item but the record passing; it is not part of
+       release 1.4.
+     - skew_grt_a, skew_grt_b, skew_grt_c, skew_eco_a, release_1_4_a
+   * - R4-4
+     - Six cells of release 1.3's final database drove nothing: four
+       ``sg13g2_buf_16`` emptied by the split step and two
+       ``sg13g2_buf_1`` left driving only a port diode, which the global
+       route stage put back on its register's data net. The tree builder
+       left 405 dummy loads, with no weighing of their skew benefit
+       against their power.
+     - medium
+     - Closed. The split moves a driver whose loads are all across, the
+       global route stage removes a buffer left driving nothing, and the
+       dummy loads are left out after a measurement with and without them
+       (specification, section 7.4). The own check ``make dead-cells``
+       fails on any cell that drives nothing and on its planted fault.
+     - clock_trial_b, dead-cells, dead-cells-fault, release_1_4_a
+   * - R4-5
+     - The span fault of ``make clock-report-fault`` took a net with no
+       load as a leaf on release 1.3 and stopped with a Tcl error, while
+       the records said every planted fault passed.
+     - medium
+     - Closed. A net with no register load is no leaf, a fault script
+       that cannot plant its fault fails by name, and ``make own-checks``
+       writes and prints the exit of every own check. Release 1.3's
+       record is corrected (its section 6).
+     - clock-report-fault on release_1_3_a's and on a placed database,
+       release_1_4_a
+   * - R4-6
+     - No data transition limit below the Liberty table edge of 2.507 ns:
+       on release_1_3_a's final database 217 driver pins switched slower
+       than 1.0 ns at the slow corner, the slowest at 2.23 ns.
+     - medium
+     - Closed. Both modes' constraints set 1.00 ns, derived in the
+       specification (section 5.4); the repairs of placement, clock tree,
+       global route and routed repair meet it, and sign-off judges it
+       (``max_slew_ns``).
+     - release_1_4_a, release_1_4_b
+

@@ -905,6 +905,16 @@ guard counts setup of the paths that a delayed register launches, not
 the hold of the paths that it captures, so the trim is off by default
 and the register skew stays open.
 
+A trim on the global routes (``flow/grt_skew.tcl`` in a step of its own,
+``GRT_SKEW_GOAL``) was tried for release 1.4, because the global routes
+rank the branches far better than the placement estimate. It misses for
+another reason: each whole reroute moves the clock arrivals by 0.1 to
+0.2 ns, so that the trim chases a moving target, and its chains lift the
+mean register latency and with it the memories' leads (trials skew_grt_a
+to skew_grt_c, runs/release_1_4.rst). It is off by default. With the
+register root chain, the moved drivers and no dummy loads, the routed
+skew of release 1.4 is 0.406 ns, still over the 0.40 ns.
+
 The macros are taken off the ``clk`` tree before it is built and get a
 branch of their own. A chain of buffers runs from the ``clk`` pin north
 along the west edge of the macro block, 20 um off it, to a hub level with
@@ -978,7 +988,12 @@ placement of the port registers, with a lead of 0.65 ns, took a
 The ``s_axi_aclk`` tree feeds the register file only and would reach it
 about 1.7 ns before ``clk`` reaches the core. A chain of buffers at its root
 brings its mean register latency to that of ``clk``, so the crossings
-between the two clocks need no hold buffers for skew.
+between the two clocks need no hold buffers for skew. The chain is sized
+on placement parasitics, where the ``clk`` trees are estimated slower
+than they route, so the routed ``s_axi_aclk`` leaves come after the mean
+``clk`` leaf: by 0.16 ns in release 1.3 and by 0.36 ns in release 1.4
+(run clock_trial_b). The crossings are timed paths, and sign-off passes
+on them.
 
 7.5 Repair after routing
 ------------------------

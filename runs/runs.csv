@@ -90,3 +90,13 @@ repeat_b,1,signoff,+0.108,0,+0.023,0 (global),9467 routing; 6 M2.b,949468,63729,
 release_1_3_a,1,signoff,+0.108,0,+0.023,0 (global),0,949468,63729,26d0684 make signoff from a clean clone in /work/rel13a with an empty build and HOME (7 threads; 2 h 9 min; side by side with release_1_3_b): SIGNOFF PASS (30 passed); own clock report fails on register skew 0.536 ns and Gram memory clock lead 0.773 ns and one clock net across the Gram memory (pending),release_1_3.rst
 release_1_3_b,1,signoff,+0.108,0,+0.023,0 (global),0,949468,63729,26d0684 as release_1_3_a from /work/release-1.3-b-second-checkout (2 h 10 min): SIGNOFF PASS (30 passed); every one of 107 compared items equal to release_1_3_a's,release_1_3.rst
 views_release_1_3,1,views,+0.108,0,+0.023,not run,not run,949468,63729,26d0684 make -j3 views views-check views-check-fault VIEWS_THREADS=2 in release_1_3_a's checkout (24.5 min beside its sign-off): 22 views; LEF and pin order and six Liberty pairs and parasitics and both SDC checks pass; each of five planted faults caught; pin file equals runs/berneray_mme.pins,release_1_3.rst
+measure_1_3,1,cts and signoff,+0.108,0,+0.023,not run,not run,949468,63729,release_1_3_a's databases: make clock-branches on 4_1_cts.odb (placement parasitics) and on 6_final.odb (sign-off slow extraction) and make hold-classes on 6_final.odb: branches from 2.128 to 2.627 ns routed; 1002 delay cells (447 at memory pins),release_1_4.rst
+clock_trial_a,1,grt,-0.122,-0.24,-0.053,0 (global),not run,not recorded,65128 at global route,a2deab7 flow before its last changes (register root chain from the clk pin towards clkbuf_0_clk; dummy loads kept) from a clean clone with an empty build: clock tree skew 0.710 ns and 778 hold buffers; skew 0.664 ns on the global routes,release_1_4.rst
+clock_trial_b,1,signoff,+0.089,0,+0.044,0 (global),0,962169,64394,flow of 5453dbe without its disabled global-route trim step (register root chain beside the clk pin; no dummy loads; drivers moved) from clock_trial_a's placed database: SIGNOFF FAIL on record only (power 71.31 against 68.57 mW); own clock report skew 0.406 ns; leads 1.018 to 1.115 ns; no clock net across a memory; 713 delay cells,release_1_4.rst
+clock_trial_c,1,cts,not run,not run,not run,not run,not run,not run,not run,clock_trial_b with clock_tree_synthesis -balance_levels: clock tree report equal to clock_trial_b's line by line; stopped after the clock tree,release_1_4.rst
+skew_grt_a,1,grt,not run,not run,not run,not run,not run,not run,not run,clock_trial_b with a skew trim on the first global route (goal 0.25 ns): 3048 buffers and a spread of 1.150 ns; stopped on EST-0104 in the repair,release_1_4.rst
+skew_grt_b,1,grt,not run,not run,not run,not run,not run,not run,not run,clock_trial_b with the trim after the second global route: 436 buffers and 0.347 ns between leaf nets; stopped on EST-0104 in the hold repair,release_1_4.rst
+skew_grt_c,1,grt,-0.048,-0.05,-0.009,0 (global),not run,not recorded,65728 at global route,4d47beb with GRT_SKEW_GOAL=0.25 from clock_trial_b's clock tree: 1499 buffers; skew 0.473 ns on the global routes against 0.440 ns without; leads 1.397 to 1.508 ns; not taken to a full run,release_1_4.rst
+skew_eco_a,1,signoff,+0.085,0,+0.030,0 (global),0,963216,64459,clock_trial_b's routed database with make signoff ECO_SKEW_GOAL=0.38 (routed repair onward): eco_skew put 4 buffers on one chain; own clock report PASS (clk skew 0.329 ns) and every own check exits 0; SIGNOFF FAIL on record only (power 71.35 against 68.57 mW); 773 delay cells,release_1_4.rst
+release_1_4_a,1,signoff,+0.089,0,+0.044,0 (global),0,962169,64394,5453dbe make signoff from a clean clone in /work/rel14a with an empty build and HOME (7 threads; side by side with release_1_4_b): SIGNOFF FAIL on record only (power 71.31 against release 1.3's 68.57 mW); every figure equal to clock_trial_b's; own clock report fails on clk skew 0.406 ns (pending),release_1_4.rst
+release_1_4_b,1,signoff,+0.089,0,+0.044,0 (global),0,962169,64394,5453dbe as release_1_4_a from /work/release-1.4-b-second-checkout: SIGNOFF FAIL on record only; every figure equal to release_1_4_a's,release_1_4.rst
