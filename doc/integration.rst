@@ -13,18 +13,19 @@ Berneray-MME integration
 1,218.72 x 1,931.58 um, its long side on the west. It routes on Metal1 to
 TopMetal1 and leaves TopMetal2 to the die grid. The core clock ``clk`` runs
 at 7.30 ns and the AXI4-Lite clock ``s_axi_aclk`` at 14.60 ns from the same
-source. The block is signed off (release 1.3, runs release_1_3_a and
-release_1_3_b: SIGNOFF PASS). Its known limitations, the register skew of
-``clk`` among them, are listed in section 12.
+source. The sign-off command passes on it (release 1.4, runs
+release_1_4_a and release_1_4_b: SIGNOFF PASS), but the register skew of
+``clk`` misses the specification's own limit, so the block is not signed
+off by the specification's rule. Its known limitations are listed in
+section 12.
 
-Every figure names the run that gave it. Runs release_1_3_a and
-release_1_3_b are the recorded sign-off runs of the routed block: two
-clean checkouts of 26d0684 in different folders, each with an empty
+Every figure names the run that gave it. Runs release_1_4_a and
+release_1_4_b are the recorded sign-off runs of the routed block: two
+clean checkouts of 5453dbe in different folders, each with an empty
 build folder and an empty HOME, through ``make signoff`` side by side at
-7 threads, with equal results at every stage. Release 1.3 is that commit.
-Figures named release_1_2 and views_release_1_2 are those of release 1.2
-(0811ee2), whose layout was another one: they are kept where the views
-of release 1.3 (run views_release_1_3) were not transcribed, and say so.
+7 threads, with equal results at every stage. Release 1.4 is 41c9ccc,
+which adds the recorded figures. Run views_release_1_4 wrote and checked
+the views of that database.
 Releases 1.0 (f4520cd)
 and 1.1 (82d19cd) were made from the database of run signoff_seventh,
 which was not signed off (180 antenna nets); its figures, and those of
@@ -136,18 +137,18 @@ at 40 ns in phase.
 Inside the block the ``s_axi_aclk`` tree is brought to the mean latency of
 the ``clk`` tree, so both clocks reach their registers at about the same time
 after their pins. The insertion delays at the slow corner are listed below,
-from the clock report of run release_1_3_a on extracted parasitics (with
+from the clock report of run release_1_4_a on extracted parasitics (with
 the slow corner's capacitance), with the constraints' ``sg13g2_buf_8``
 driving each clock pin.
 
 ==============  ===============  ========  =========  ========
 Clock           Register leaves  Min (ns)  Mean (ns)  Max (ns)
 ==============  ===============  ========  =========  ========
-``clk``         5,742            2.100     2.309      2.636
-``s_axi_aclk``  207              2.320     2.468      2.502
+``clk``         5,741            2.252     2.401      2.658
+``s_axi_aclk``  207              2.618     2.758      2.801
 ==============  ===============  ========  =========  ========
 
-The six memory clock pins of ``clk`` lie at 1.406 to 1.536 ns in the same
+The six memory clock pins of ``clk`` lie at 1.286 to 1.383 ns in the same
 report. Each timing model gives the least early and the greatest late
 insertion delay of each clock from its pin at its own corner, derated as
 in section 10.1 (``min_clock_tree_path`` and ``max_clock_tree_path``). The top level should balance the registers that
@@ -228,7 +229,7 @@ receiver that waits for ``res_valid`` stops the block for good.
 Every register is a scan flop on one of eight chains from ``scan_in[i]`` to
 ``scan_out[i]``. The chains hold 743 flops each, with lockup
 latches where a chain passes from ``clk`` to ``s_axi_aclk`` (run
-release_1_3_a, scan flush on the final netlist, 5,944 scan flops). ``scan_en`` shifts the
+release_1_4_a, scan flush on the final netlist, 5,944 scan flops). ``scan_en`` shifts the
 chains and also drives the test enable of every clock gate, and
 ``test_mode`` bypasses the reset synchronizers. The chains shift at 25 MHz
 with both clocks in phase.
@@ -277,9 +278,9 @@ VDD    TopMetal1  3.00        70.78                       75.24       15     22.
 =====  =========  ==========  ==========================  ==========  =====  ======================
 
 Static IR drop adds across the levels, so the block and the die grid share
-the limit of 3% on each rail. The block's own drop at 68.6 mW on the workload
-was 0.16% (1.89 mV) on the worse rail (run release_1_3_a, typical corner), with
-each strap fed along its whole length. That leaves the die grid 2.84% of the
+the limit of 3% on each rail. The block's own drop at 71.3 mW on the workload
+was 0.14% (1.66 mV) on the worse rail (run release_1_4_a, typical corner), with
+each strap fed along its whole length. That leaves the die grid 2.86% of the
 supply down to the TopMetal1 straps. With feed points only at the TopMetal2
 crossings the block's own share grows with the distance between them, which
 has not been measured.
@@ -373,16 +374,16 @@ the clocks ``sg13g2_buf_8``) gives at that pin, rounded down to 0.1 ps.
 Every output carries a ``max_capacitance`` of its own wire and the
 signed-off load (10 fF, 20 fF on the AXI4-Lite outputs). The transition
 limits of the functional models are listed below by corner (run
-views_release_1_2).
+views_release_1_4).
 
 ===============================  =================  =================  =================
 Inputs                           Slow (ns)          Typical (ns)       Fast (ns)
 ===============================  =================  =================  =================
-``clk``                          0.1612             0.0886             0.0454
-``s_axi_aclk``                   0.0310             0.0193             0.0127
-``vec_*`` and ``res_ready``      0.0332 to 0.0752   0.0204 to 0.0449   0.0137 to 0.0276
-``s_axi_*``                      0.0284 to 0.2491   0.0173 to 0.1435   0.0118 to 0.0793
-Scan, test and reset inputs      0.0343 to 0.0804   0.0210 to 0.0480   0.0141 to 0.0294
+``clk``                          0.0356             0.0226             0.0154
+``s_axi_aclk``                   0.0304             0.0191             0.0125
+``vec_*`` and ``res_ready``      0.0331 to 0.0658   0.0203 to 0.0396   0.0137 to 0.0246
+``s_axi_*``                      0.0284 to 0.1587   0.0173 to 0.0938   0.0118 to 0.0558
+Scan, test and reset inputs      0.0337 to 0.1038   0.0206 to 0.0616   0.0139 to 0.0374
 ===============================  =================  =================  =================
 
 A top level that drives a pin harder than this is within the models. A
@@ -434,13 +435,13 @@ corners loaded together, and writes the view without the helper's
 ``source`` line and with that pin named, so one view serves every corner.
 A pin is kept rather than a latency figure, because its arrival follows
 the corner and the early or late analysis. The pins are listed below with
-their distance from the mean (run views_release_1_2).
+their distance from the mean (run views_release_1_4).
 
 ==============  ==================================================================  ======================
 Clock           Reference pin                                                       Slow, typ, fast (ps)
 ==============  ==================================================================  ======================
-``clk``         ``u_engine/pair[0].u_pair_evaluator/cross_index[2]$_DFF_P_/CLK``    -0.8, +1.6, -0.4
-``s_axi_aclk``  ``u_regfile/kernel_select[18]$_SDFFE_PN0P_/CLK``                    -0.7, +0.2, +1.6
+``clk``         ``u_engine/pair[0].u_pair_evaluator/product_direct[46]$_DFF_P_/CLK``  -0.6, -0.1, +0.8
+``s_axi_aclk``  ``u_regfile/transaction_data[17]$_DFFE_PP_/CLK``                    -0.1, -0.7, -0.2
 ==============  ==================================================================  ======================
 
 Sign-off picks the register at each corner alone, so the view's port
@@ -450,17 +451,17 @@ signoff_seventh (run views_sdc); this was not measured again on the
 release database. With the slow, typical and fast corners loaded in plain
 OpenSTA, the views give the worst slacks below, the same to 0.001 ps as
 the signed-off constraints with the helper in that session (run
-views_release_1_2).
+views_release_1_4).
 
 =========  ======  ================  ===============
 Mode       Corner  Worst setup (ns)  Worst hold (ns)
 =========  ======  ================  ===============
-``func``   slow    +0.109931         +0.008521
-``func``   typ     +2.336189         +0.044667
-``func``   fast    +2.771805         +0.049796
-``shift``  slow    +18.023934        +0.008493
-``shift``  typ     +18.686196        +0.044626
-``shift``  fast    +19.121812        +0.049788
+``func``   slow    +0.089314         +0.097231
+``func``   typ     +2.522602         +0.094365
+``func``   fast    +2.852838         +0.044466
+``shift``  slow    +18.367601        +0.097203
+``shift``  typ     +18.872599        +0.094327
+``shift``  fast    +19.202840        +0.044449
 =========  ======  ================  ===============
 
 11 Checks of the views
@@ -520,18 +521,10 @@ are listed below.
      - In the functional view: the helper's ``source`` line restored, the
        ``clk`` reference pin left out
 
-Run views_release_1_3 (``make -j3 views views-check views-check-fault``
-in the checkout of run release_1_3_a, on release 1.3's final database)
-wrote all 22 views, and every check passed and failed on its planted
-faults; its pin file equals ``runs/berneray_mme.pins``. Its figures have
-not been transcribed here: the figures of this section and of sections
-10.2 and 10.4 are those of run views_release_1_2, on release 1.2's
-database.
-
 The least margins of the models against the derated block are listed below
-for each mode and corner, from run views_release_1_2 (``make views
-views-check views-check-fault`` in the release checkout, on the final
-database of run release_1_2, at 4 threads). A margin is the model's figure
+for each mode and corner, from run views_release_1_4 (``make -j3 views
+views-check views-check-fault VIEWS_THREADS=2`` in the checkout of run
+release_1_4_a, on release 1.4's final database). A margin is the model's figure
 less the block's for a late figure and the reverse for an early one. The
 least margin over every arc, case and load is given first, and then the
 greatest margin of the setup arcs, hold arcs, late delays and early
@@ -541,23 +534,23 @@ favourable case.
 ==========  ======  ============  ============  ============  ============  ============
 Mode        Corner  Least (ns)    Setup (ns)    Hold (ns)     Late (ns)     Early (ns)
 ==========  ======  ============  ============  ============  ============  ============
-``func``    slow    0.000         0.122         0.125         0.084         0.076
-``func``    typ     0.000         0.065         0.066         0.043         0.039
-``func``    fast    0.000         0.031         0.032         0.019         0.017
-``shift``   slow    0.000         0.122         0.125         0.084         0.076
-``shift``   typ     0.000         0.065         0.066         0.043         0.039
-``shift``   fast    0.000         0.031         0.032         0.019         0.017
+``func``    slow    0.000         0.094         0.088         0.022         0.020
+``func``    typ     0.000         0.050         0.047         0.012         0.011
+``func``    fast    0.000         0.024         0.023         0.007         0.006
+``shift``   slow    0.000         0.094         0.088         0.022         0.020
+``shift``   typ     0.000         0.050         0.047         0.012         0.011
+``shift``   fast    0.000         0.024         0.023         0.007         0.006
 ==========  ======  ============  ============  ============  ============  ============
 
 The least margins print as -0.00000 ns, under 0.005 ps. Every transition
 limit lay within 0.1 ps below the signed-off transition on 160 inputs,
 every load limit equalled the pin's own wire and the signed-off load on
 131 outputs, and every pin capacitance was within 0.1 fF of the block on
-291 ports. The parasitics check read 2,405,842 lines in each SPEF with
-only the capacitance unit changed, and all 63,943 instances that the
-typical SPEF names were found in the timing netlist, 1,698 antenna diodes
-among them. The 421 unannotated drivers have no load. The LEF check
-passed (291 signal pins, 156 with gate area, 186 with diffusion area, 15
+291 ports. The parasitics check read 2,419,156 lines in each SPEF with
+only the capacitance unit changed, and all 64,400 instances that the
+typical SPEF names were found in the timing netlist, 1,682 antenna diodes
+among them. The 4 unannotated drivers have no load. The LEF check
+passed (291 signal pins, 156 with gate area, 181 with diffusion area, 15
 VDD and 16 VSS straps on TopMetal1), the pin order check passed (163 west
 pins in the tracking block's order), and each check failed on its planted
 faults. Both SDC views read alone in plain OpenSTA and agreed with the
@@ -584,12 +577,13 @@ their figures and the run that gave each.
    * - There is no slow or fast extraction. The slow and fast parasitics
        are the typical extraction with scaled capacitance, as in sign-off.
      - Capacitance x 1.12 and x 0.88, resistance unscaled
-     - views_release_1_2
+     - views_release_1_4
    * - The arcs are scalars at the worst transition case, so they are
        pessimistic at any other transition. The clock pin's transition range
-       is the largest part of this.
-     - Up to 0.125 ns at the slow corner (section 11)
-     - views_release_1_2
+       was the largest part of this until release 1.3; in release 1.4
+       the ``clk`` pin drives two buffers beside it.
+     - Up to 0.094 ns at the slow corner (section 11)
+     - views_release_1_4
    * - The clock-to-output tables are measured at three loads within the
        load limit. Between the table's points and beyond the limit they
        follow the model writer's shape.
@@ -613,28 +607,25 @@ their figures and the run that gave each.
      - Up to 4.34 ps; the worst slack of each mode is the same
      - views_sdc
    * - The register skew of ``clk`` exceeds the specification's 0.40 ns.
-     - 0.536 ns on the extracted parasitics
-     - release_1_3_a
-   * - The Gram memory's clock pin leads the mean ``clk`` register leaf by
-       less than the specification's 0.8 ns. Hold at its pins is met at
-       every corner.
-     - 0.773 ns (the other memories 0.818 to 0.902 ns)
-     - release_1_3_a
-   * - One clock net, ``clknet_6_55_0_clk_regs``, drives registers and a
-       leaf buffer across the Gram memory.
-     - clock pin slew 62.5 ps at most
-     - release_1_3_a
+     - 0.406 ns on the extracted parasitics
+     - release_1_4_a
+   * - The ``s_axi_aclk`` leaves come after the mean ``clk`` leaf inside
+       the block, because its root chain is sized on placement
+       parasitics. The crossings are timed paths and pass at every corner.
+     - 0.357 ns between the two means
+     - release_1_4_a
 
-Setup and hold are met at every corner in both modes (setup +0.108 ns at
-the slow corner, hold +0.023 ns at the fast corner at worst, run
-release_1_3_a), every pin is within its slew and capacitance limits, no
-net breaks the kit's antenna ratios, and routing, DRC and LVS are clean.
+Setup and hold are met at every corner in both modes (setup +0.089 ns at
+the slow corner, hold +0.044 ns at the fast corner at worst, run
+release_1_4_a), every pin is within its slew and capacitance limits and
+within the data transition limit of 1.00 ns, no net breaks the kit's
+antenna ratios, and routing, DRC and LVS are clean.
 
 The models describe the block at its ports. Its internal paths were
 signed off with the clock uncertainty of the sign-off limits (50 ps for
-hold); the least internal hold slack is +0.055 ns at the slow corner, at
-a data pin of the BOC kernel memory, and the least hold slack of all is
-+0.023 ns at the fast corner, from ``vec_data[19]`` under its port
-budget (run release_1_3_a), so a top level
+hold); the least hold slack is +0.044 ns at the fast corner, on a scan
+path from ``u_solver/gram_q[34]`` into ``u_vector_input/exponents[73]``,
+and +0.097 ns at the slow corner, at a data pin of the Gram memory (run
+release_1_4_a), so a top level
 that adds clock variation at the block's clock pins beyond that
 uncertainty should time the block flat with the netlist and the SPEF.

@@ -47,6 +47,11 @@ verdict of its release run.
      - release_1_3_a, release_1_3_b, views_release_1_3
      - ``SIGNOFF PASS berneray_mme: 30 passed; not applicable: frozen, rebuilt, levels, faults`` from both clean checkouts and from the release run
      - runs/release_1_3.rst, section 5
+   * - 1.4
+     - 41c9ccc (layout of 5453dbe)
+     - release_1_4_a, release_1_4_b, views_release_1_4
+     - ``SIGNOFF PASS berneray_mme: 30 passed; not applicable: frozen, rebuilt, levels, faults`` from both checkouts at 41c9ccc and from the release run; both clean builds at 5453dbe failed on the record only
+     - runs/release_1_4.rst, section 5
 
 Releases 1.0 and 1.1 were made from the database of run signoff_seventh,
 with 180 antenna nets and a register skew of 0.469 ns. Release 1.2 closed
@@ -58,7 +63,12 @@ the flow took the memories in the order of their object handles, and
 failed on one capacitance pin (runs/release_1_3.rst, sections 1 and 2).
 Release 1.3 takes the memories in name order and judges the last change
 to a net on its extraction, and was built twice from clean checkouts in
-different folders with equal results at every stage.
+different folders with equal results at every stage. Release 1.4 closes
+the clock nets across memories, the memory clock leads, the cells that
+drive nothing and the data transitions, and takes the register skew of
+``clk`` from 0.536 to 0.406 ns, still over the specification's 0.40 ns.
+Its two clean builds of 5453dbe failed sign-off on the record of release
+1.3 alone, and passed once 41c9ccc had recorded their figures.
 
 2 Runs of release 1.2
 ---------------------

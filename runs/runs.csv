@@ -98,5 +98,6 @@ skew_grt_a,1,grt,not run,not run,not run,not run,not run,not run,not run,clock_t
 skew_grt_b,1,grt,not run,not run,not run,not run,not run,not run,not run,clock_trial_b with the trim after the second global route: 436 buffers and 0.347 ns between leaf nets; stopped on EST-0104 in the hold repair,release_1_4.rst
 skew_grt_c,1,grt,-0.048,-0.05,-0.009,0 (global),not run,not recorded,65728 at global route,4d47beb with GRT_SKEW_GOAL=0.25 from clock_trial_b's clock tree: 1499 buffers; skew 0.473 ns on the global routes against 0.440 ns without; leads 1.397 to 1.508 ns; not taken to a full run,release_1_4.rst
 skew_eco_a,1,signoff,+0.085,0,+0.030,0 (global),0,963216,64459,clock_trial_b's routed database with make signoff ECO_SKEW_GOAL=0.38 (routed repair onward): eco_skew put 4 buffers on one chain; own clock report PASS (clk skew 0.329 ns) and every own check exits 0; SIGNOFF FAIL on record only (power 71.35 against 68.57 mW); 773 delay cells,release_1_4.rst
-release_1_4_a,1,signoff,+0.089,0,+0.044,0 (global),0,962169,64394,5453dbe make signoff from a clean clone in /work/rel14a with an empty build and HOME (7 threads; side by side with release_1_4_b): SIGNOFF FAIL on record only (power 71.31 against release 1.3's 68.57 mW); every figure equal to clock_trial_b's; own clock report fails on clk skew 0.406 ns (pending),release_1_4.rst
-release_1_4_b,1,signoff,+0.089,0,+0.044,0 (global),0,962169,64394,5453dbe as release_1_4_a from /work/release-1.4-b-second-checkout: SIGNOFF FAIL on record only; every figure equal to release_1_4_a's,release_1_4.rst
+release_1_4_a,1,signoff,+0.089,0,+0.044,0 (global),0,962169,64394,5453dbe make signoff from a clean clone in /work/rel14a with an empty build and HOME (7 threads; side by side with release_1_4_b): SIGNOFF FAIL on record only (power 71.31 against release 1.3's 68.57 mW); every figure equal to clock_trial_b's; own clock report fails on clk skew 0.406 ns (pending); moved to 41c9ccc (recorded figures) make signoff reran own checks and sign-off: SIGNOFF PASS (30 passed) in 20 min; release run SIGNOFF PASS (30 passed) in 16.3 min,release_1_4.rst
+release_1_4_b,1,signoff,+0.089,0,+0.044,0 (global),0,962169,64394,5453dbe as release_1_4_a from /work/release-1.4-b-second-checkout: SIGNOFF FAIL on record only; every figure equal to release_1_4_a's; at 41c9ccc SIGNOFF PASS (30 passed); make compare-builds 109 of 109 items equal,release_1_4.rst
+views_release_1_4,1,views,+0.089,0,+0.044,not run,not run,962169,64394,5453dbe make -j3 views views-check views-check-fault VIEWS_THREADS=2 in release_1_4_a's checkout (24.5 min beside its sign-off): 22 views; LEF and pin order and six Liberty pairs and parasitics and both SDC checks pass; each planted fault caught; pin file equals runs/berneray_mme.pins,release_1_4.rst

@@ -14,80 +14,97 @@ registers at its pins.
 
 <img src="runs/routed.png" alt="Routed layout" width="240">
 
-**Release 1.3** is commit 26d0684. It was built twice, from two clean
-checkouts in different folders with empty build folders and empty HOME
-folders, side by side at the default 7 threads with address-space
-randomization on (runs `release_1_3_a` and `release_1_3_b`). Both
-`make signoff` runs printed
+**Release 1.4** is commit 41c9ccc. Its layout was built twice, from two
+clean checkouts of 5453dbe in different folders with empty build folders
+and empty HOME folders, side by side at the default 7 threads with
+address-space randomization on (runs `release_1_4_a` and
+`release_1_4_b`), and every stage database, the router's violation
+counts pass by pass and every sign-off figure were equal between the two
+(`make compare-builds`). Both first printed SIGNOFF FAIL on the record alone, which still held
+release 1.3's figures. 41c9ccc adds only `runs/signoff.csv`, recorded on
+the build of trial `clock_trial_b` from the same stage inputs, whose
+figures equal theirs, and documents, so that no stage changes;
+`make signoff` in both checkouts after moving them to 41c9ccc reran the own
+checks and the sign-off and printed
 
     SIGNOFF PASS berneray_mme: 30 passed; not applicable: frozen, rebuilt, levels, faults
 
-and every stage database, the router's violation counts pass by pass and
-every sign-off figure were equal between the two (`make compare-builds`,
-`runs/release_1_3.rst`). `signoff run signoff/berneray_mme.toml --release` in the checkout of `release_1_3_a` (own output folder, 15.3 min at 6 jobs) printed
+`signoff run signoff/berneray_mme.toml --release` in the checkout of
+`release_1_4_a` (own output folder, 16.3 min at 6 jobs) printed
 
     SIGNOFF PASS berneray_mme: 30 passed; not applicable: frozen, rebuilt, levels, faults
 
-and `make -j3 views views-check views-check-fault` there (run `views_release_1_3`) wrote all 22 views, every check passing and each failing on its planted fault. The picture is the routed layout of
-`release_1_3_a`.
+and `make -j3 views views-check views-check-fault` there (run
+`views_release_1_4`) wrote all 22 views, every check passing and each
+failing on its planted fault. The picture is the routed layout of
+`release_1_4_a`. The own clock report still fails on the register skew
+of `clk` (0.406 ns against 0.40 ns), so `make signoff` ends with an
+error and the block is not signed off by the specification's own rule.
 
 ## Targets and results
 
-Each figure is from run `release_1_3_a` and equal in `release_1_3_b`,
+Each figure is from run `release_1_4_a` and equal in `release_1_4_b`,
 unless the table names another run.
 
 | Target | Specification | Measured |
 |---|---|---|
-| Setup, slow corner | 7.30 ns, slack not negative | +0.108 ns |
-| Setup, typical and fast corners | not negative | +2.216 ns, +2.681 ns |
-| Hold, 50 ps uncertainty | not negative at every corner | +0.055 ns slow, +0.061 ns typical, +0.023 ns fast |
-| Scan shift (`shift`, 40 ns) | setup and hold not negative | setup +17.846 ns, hold +0.023 ns fast |
-| Placed timing | no worse than -0.37 ns | +0.179 ns, ideal clocks |
-| Clock pin slew | 150 ps at typical | 62.5 ps |
-| Port register skew | 300 ps of the mean | 0.139 ns |
-| Register skew of `clk` | 0.40 ns (specification, section 7.4) | 0.536 ns on the extracted parasitics, **not met** (0.425 ns in release_1_2) |
-| Macro clock lead | 0.8 to 1.3 ns | 0.773 to 0.902 ns, **not met** at the Gram memory (0.773 ns) |
-| Clock nets across a memory | none (specification, section 7.4) | 1 of 1,162 leaf nets, **not met** |
-| Clock net fanout | 8 loads, a diode counting as capacitance | 8 at most (51 diodes on clock nets) |
+| Setup, slow corner | 7.30 ns, slack not negative | +0.089 ns |
+| Setup, typical and fast corners | not negative | +2.523 ns, +2.853 ns |
+| Hold, 50 ps uncertainty | not negative at every corner | +0.097 ns slow, +0.094 ns typical, +0.044 ns fast |
+| Scan shift (`shift`, 40 ns) | setup and hold not negative | setup +18.368 ns, hold +0.044 ns fast |
+| Placed timing | no worse than -0.37 ns | +0.454 ns, ideal clocks |
+| Data transition | 1.00 ns (specification, section 5.4) | every pin within it at every corner, both modes |
+| Clock pin slew | 150 ps at typical | 70.1 ps |
+| Port register skew | 300 ps of the mean | 0.176 ns |
+| Register skew of `clk` | 0.40 ns (specification, section 7.4) | 0.406 ns on the extracted parasitics, **not met** (0.536 ns in release 1.3) |
+| Macro clock lead | 0.8 to 1.3 ns | 1.018 to 1.115 ns |
+| Clock nets across a memory | none (specification, section 7.4) | none of 1,164 |
+| Cells that drive nothing | none | none, no dummy loads |
+| Clock net fanout | 8 loads, a diode counting as capacitance | 8 at most (41 diodes on clock nets) |
 | Die area | at most 2,354,100 um2 | 2,354,055 um2 (1,218.72 x 1,931.58 um) |
-| Cells | 66,000 at most | 63,729 placed (55,513 at synthesis) |
+| Cells | 66,000 at most | 64,394 placed (55,513 at synthesis) |
 | Epoch of 48 channels | at most 49,320 cycles (360 us) | 49,205 cycles |
 | First read to result | at most 1,120 cycles | 1,077 cycles |
 | Bit-exact to the model | every result of the workload | all nine bench runs pass on the RTL and the final netlist |
 | Stall freezes every pipeline register | the cycle after the registered ready falls | passes on the RTL and the final netlist |
 | Coverage | 90% of lines and branches | 100% and 100% |
 | Mutants | 85% of 30, 70% of 20 in control | all caught |
-| Static IR drop | 3% per rail | 0.16% (1.89 mV) at 68.6 mW on the workload |
+| Static IR drop | 3% per rail | 0.14% (1.66 mV) at 71.3 mW on the workload |
 | Routing, DRC, LVS | no violation, clean | 0 router violations, DRC and LVS clean |
 | Slew, capacitance | Liberty and SDC limits | every pin within its limit at every corner, both modes |
 | Antenna | no violation | no net |
-| Hold delay cells | at least 0.5 ns of setup slack at each output (specification, section 7.5) | 1,002 delay cells, the least at 4.127 ns |
+| Hold delay cells | at least 0.5 ns of setup slack at each output (specification, section 7.5) | 713 delay cells (1,002 in release 1.3), the least at 3.369 ns |
 | Scan | 8 chains balanced within one flop | 743 flops each, flushed on the final netlist |
-| Repeatable build | two clean checkouts give equal results | 107 of 107 items equal (stage databases, router passes, reports, sign-off figures) |
-| Hand-off views | every view, each check passing | all 22 views made; LEF, pin order, twelve Liberty models, the parasitics and both SDC views pass their checks, each fails on its fault (views_release_1_3) |
+| Repeatable build | two clean checkouts give equal results | 109 of 109 items equal (stage databases, router passes, reports, own reports, sign-off figures) |
+| Hand-off views | every view, each check passing | all 22 views made; LEF, pin order, twelve Liberty models, the parasitics and both SDC views pass their checks, each fails on its fault (views_release_1_4) |
 
 ## Closed and open
 
 Closed: the specification, interface and review table; the reference
 model and its cases; the RTL, frozen at de8813d with four changes since,
 each from a report and bit-exact to the model (specification, sections
-3.2, 3.5, 3.9, 3.10 and 6.1); the testbench with full line and branch coverage and every mutant
-caught; the constraints of both modes; the flow from synthesis to GDS,
-made by `make` alone and repeatable from any folder (specification,
+3.2, 3.5, 3.9, 3.10 and 6.1); the testbench with full line and branch
+coverage and every mutant caught; the constraints of both modes, with a
+data transition limit from release 1.4 on; the flow from synthesis to
+GDS, made by `make` alone and repeatable from any folder (specification,
 section 7.7); setup, hold, slew and capacitance at every corner in both
 modes; antenna; routing, DRC, LVS and the RTL comparison; the clock pin
-slew and port register skew; the own floorplan, scan flush, four-state
-reset, stall-freeze and hold delay cell checks, each seen to fail on a
-planted fault; the hand-off views and their checks. The review findings
-R3-1 to R3-5 are closed (`doc/design_review.rst`).
+slew, port register skew and memory clock leads; no clock net across a
+memory and no cell that drives nothing; the own floorplan, scan flush,
+four-state reset, stall-freeze, hold delay cell, clock report and
+dead-cell checks, each seen to fail on a planted fault; the hand-off
+views and their checks. The review findings R4-1, R4-2 and R4-4 to R4-6
+are closed (`doc/design_review.rst`).
 
-Open, in `signoff/pending` with their figures: three items of the own
-clock report. The register skew of `clk` is 0.536 ns against 0.40 ns,
-after three attempts that missed. The Gram memory's clock lead is
-0.773 ns against the lower bound of 0.8 ns, and one clock net drives a
-leaf buffer across the Gram memory; neither has been attempted yet.
-Because the clock report fails, `make signoff` ends with an error after
-sign-off has passed. The block is flat, so flat timing across levels
+Open, in `signoff/pending` with its figure: the register skew of `clk`,
+0.406 ns against the specification's 0.40 ns, after four attempts that
+missed (the fourth, a trim on the global routes, in `runs/release_1_4.rst`,
+section 4). A trim on the extracted parasitics with a goal of 0.38 ns on
+the same routed database (trial `skew_eco_a`) reached 0.329 ns with every
+own check passing; it is not part of this release. This own target is
+not met, so `make signoff` ends with an
+error after sign-off has passed, and the block is not signed off by the
+specification's rule. The block is flat, so flat timing across levels
 does not apply, and the kit's extra DRC rules are left out, as a release
 run of a block over 10,000 cells does.
 
