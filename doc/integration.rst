@@ -437,12 +437,12 @@ A pin is kept rather than a latency figure, because its arrival follows
 the corner and the early or late analysis. The pins are listed below with
 their distance from the mean (run views_release_1_4).
 
-==============  ==================================================================  ======================
-Clock           Reference pin                                                       Slow, typ, fast (ps)
-==============  ==================================================================  ======================
+==============  ====================================================================  ======================
+Clock           Reference pin                                                         Slow, typ, fast (ps)
+==============  ====================================================================  ======================
 ``clk``         ``u_engine/pair[0].u_pair_evaluator/product_direct[46]$_DFF_P_/CLK``  -0.6, -0.1, +0.8
-``s_axi_aclk``  ``u_regfile/transaction_data[17]$_DFFE_PP_/CLK``                    -0.1, -0.7, -0.2
-==============  ==================================================================  ======================
+``s_axi_aclk``  ``u_regfile/transaction_data[17]$_DFFE_PP_/CLK``                      -0.1, -0.7, -0.2
+==============  ====================================================================  ======================
 
 Sign-off picks the register at each corner alone, so the view's port
 slacks can differ from sign-off's by a few picoseconds: up to 3.95 ps at

@@ -132,8 +132,8 @@ check, ``make dead-cells``, fails on any cell of a database whose outputs
 drive no load, dummy loads included, and its planted fault (a buffer
 whose loads are moved onto its input net) must fail it by name.
 
-Dummy loads. The tree builder's 405 dummy loads are left out (section 5,
-specification section 7.4).
+Dummy loads. The tree builder's 405 dummy loads are left out
+(specification, section 7.4).
 
 Memory clock lead. Where the macro branch at its least length still leads
 by too little, a chain of ``sg13g2_buf_8`` beside the ``clk`` pin now
