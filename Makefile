@@ -5,7 +5,7 @@
 SIGNOFF_CONFIG := signoff/berneray_mme.toml
 PYTHON         ?= python3
 
-.PHONY: all ci cases cases-check bench early placed-checks own-checks signoff lock compare-builds \
+.PHONY: all ci cases cases-check bench eco-bench early placed-checks own-checks eco-own-checks signoff lock compare-builds \
         compare-builds-fault clean
 
 all: bench
@@ -24,6 +24,10 @@ lock:
 bench:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out build/signoff-bench
 
+# the patched testbench on the patched RTL, and its planted faults
+eco-bench: $(ECO_WORK)/source.done
+	signoff run $(ECO_SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants,faults --out build/signoff-eco-bench
+
 # stall freeze on the RTL and on netlists
 include mk/stall_freeze.mk
 
@@ -33,6 +37,9 @@ include mk/measure.mk
 
 # ---------------------------------------------------------------- flow
 -include flow/flow.mk
+
+# patched sources, synthesis and layout of the table read ECO
+include mk/eco.mk
 
 # hand-off views of the final database
 include mk/views.mk
@@ -47,7 +54,7 @@ placed-checks: $(FLOW_STAMPS)/place.done
 	    ODB=$(FLOW_RESULTS)/3_6_place_repair_timing.odb
 
 # ---------------------------------------------------------------- CI
-ci: cases-check bench stall-freeze stall-freeze-fault place early check-floorplan check-floorplan-fault \
+ci: cases-check bench eco-bench stall-freeze stall-freeze-fault place early check-floorplan check-floorplan-fault \
     placed-checks
 
 # ---------------------------------------------------------------- sign-off
@@ -57,31 +64,45 @@ ci: cases-check bench stall-freeze stall-freeze-fault place early check-floorpla
 # the sign-off run, but fails the target.
 FINAL_SPEF = $(FLOW_RESULTS)/6_final.spef
 
-OWN_EXITS = build/own-work/exits.txt
-
-own-checks: $(FLOW_STAMPS)/final.done
-	mkdir -p $(dir $(OWN_EXITS))
-	: > $(OWN_EXITS)
+# Own checks of one layout: its results folder, a work folder and the RTL
+# that the stall freeze test lists the registers from. Each check's exit
+# goes into the work folder's exits.txt.
+define own_checks
+	mkdir -p $(2)
+	: > $(2)/exits.txt
 	for check in scan-flush scan-flush-fault reset-x reset-x-fault clock-report-fault dead-cells dead-cells-fault; do \
-	    $(MAKE) --no-print-directory $$check ODB=$(FLOW_RESULTS)/6_final.odb; \
-	    echo "$$check $$?" >> $(OWN_EXITS); \
+	    $(MAKE) --no-print-directory $$check ODB=$(1)/6_final.odb OWN_WORK=$(2); \
+	    echo "$$check $$?" >> $(2)/exits.txt; \
 	done
 	for check in clock-report hold-cells hold-cells-fault; do \
-	    $(MAKE) --no-print-directory $$check ODB=$(FLOW_RESULTS)/6_final.odb SPEF=$(FINAL_SPEF); \
-	    echo "$$check $$?" >> $(OWN_EXITS); \
+	    $(MAKE) --no-print-directory $$check ODB=$(1)/6_final.odb SPEF=$(1)/6_final.spef OWN_WORK=$(2); \
+	    echo "$$check $$?" >> $(2)/exits.txt; \
 	done
-	$(MAKE) --no-print-directory stall-freeze-netlist NETLIST=$(FLOW_RESULTS)/6_final.v; \
-	echo "stall-freeze-netlist $$?" >> $(OWN_EXITS)
-	@echo "own check exits:"; sed 's/^/  /' $(OWN_EXITS)
-	@! grep -qv ' 0$$' $(OWN_EXITS)
+	$(MAKE) --no-print-directory stall-freeze-netlist NETLIST=$(1)/6_final.v STALL_WORK=$(3) STALL_RTL=$(4); \
+	echo "stall-freeze-netlist $$?" >> $(2)/exits.txt
+	@echo "own check exits:"; sed 's/^/  /' $(2)/exits.txt
+	@! grep -qv ' 0$$' $(2)/exits.txt
+endef
+
+own-checks: $(FLOW_STAMPS)/final.done
+	$(call own_checks,$(FLOW_RESULTS),build/own-work,build/stall-work,rtl)
+
+# the same checks on the ECO's layout, with the patched RTL
+eco-own-checks: $(ECO_STAMPS)/final.done
+	$(call own_checks,$(ECO_RESULTS),build/own-work-eco,build/stall-work-eco,$(ECO_SOURCE)/rtl)
 
 # SIGNOFF_ARGS=--record writes the run's figures to runs/signoff.csv.
 SIGNOFF_ARGS ?=
+ECO_SIGNOFF_CONFIG := signoff/berneray_mme_eco.toml
 
-signoff: $(FLOW_STAMPS)/final.done
+# The frozen design and the ECO on its database, each with its own checks
+# and its own sign-off configuration.
+signoff: $(FLOW_STAMPS)/final.done $(ECO_STAMPS)/final.done
 	status=0; \
 	$(MAKE) --no-print-directory own-checks || status=1; \
 	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_ARGS) || status=1; \
+	$(MAKE) --no-print-directory eco-own-checks || status=1; \
+	signoff run $(ECO_SIGNOFF_CONFIG) $(SIGNOFF_ARGS) || status=1; \
 	exit $$status
 
 # ---------------------------------------------------------------- repeat

@@ -15,7 +15,7 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 # ---------------------------------------------------------------- core grid
 # The TopMetal1 straps are the block's supply pins, and the die grid joins
 # them from TopMetal2. The rails reach them through via stacks at every
-# crossing. The pitch is 33 TopMetal1 tracks.
+# crossing. The pitch of 75.24 um is 22.9 TopMetal1 tracks of 3.28 um.
 define_pdn_grid -name core -voltage_domains CORE -pins TopMetal1
 add_pdn_stripe -grid core -layer Metal1    -width 0.44 -followpins
 add_pdn_stripe -grid core -layer TopMetal1 -width 3.00 -pitch 75.24 -offset 13.00

@@ -6,6 +6,7 @@ PYTHON   ?= python3
 PDK_ROOT ?= /opt/pdk
 
 STALL_WORK       ?= build/stall-work
+STALL_RTL        ?= rtl
 STALL_THREADS    ?= 2
 STALL_CHANNELS   ?= 48
 STALL_SEED       ?= 1
@@ -52,7 +53,7 @@ endef
 
 # ---------------------------------------------------------------- RTL
 stall-freeze:
-	$(call stall_freeze_build,$(STALL_WORK)/rtl,--rtl rtl,rtl/*.v)
+	$(call stall_freeze_build,$(STALL_WORK)/rtl,--rtl $(STALL_RTL),$(STALL_RTL)/*.v)
 	$(call stall_freeze_run,$(STALL_WORK)/rtl,+channels=$(STALL_CHANNELS))
 	test "$$(cat $(STALL_WORK)/rtl/run.status)" = 0
 	grep -q "^STALL FREEZE PASS" $(STALL_WORK)/rtl/run.log
@@ -88,7 +89,7 @@ $(STALL_WORK)/placed.v: $(STALL_PLACED_ODB)
 	NETLIST_ODB=$< NETLIST_OUT=$@ openroad -exit -no_splash -threads 1 $(STALL_DIR)/write_netlist.tcl
 
 stall-freeze-netlist: $(NETLIST)
-	$(call stall_freeze_build,$(STALL_WORK)/netlist,--rtl rtl --netlist $(NETLIST),$(NETLIST) $(STALL_WORK)/netlist/cell_models.v)
+	$(call stall_freeze_build,$(STALL_WORK)/netlist,--rtl $(STALL_RTL) --netlist $(NETLIST),$(NETLIST) $(STALL_WORK)/netlist/cell_models.v)
 	$(call stall_freeze_run,$(STALL_WORK)/netlist,+channels=$(STALL_CHANNELS))
 	test "$$(cat $(STALL_WORK)/netlist/run.status)" = 0
 	grep -q "^STALL FREEZE PASS" $(STALL_WORK)/netlist/run.log

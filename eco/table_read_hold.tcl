@@ -1,0 +1,255 @@
+# ============================================================================
+# table_read_hold.tcl : hold muxes for the table read word
+# ============================================================================
+
+source $::env(SCRIPTS_DIR)/load.tcl
+load_design 5_5_eco_start.odb 5_5_eco_start.sdc
+set_dont_use $::env(DONT_USE_CELLS)
+set_propagated_clock [all_clocks]
+
+set block [ord::get_db_block]
+define_process_corner -ext_model_index 0 X
+source $::env(FLOW_DIR)/eco_antennas.tcl
+source $::env(FLOW_DIR)/eco_electrical.tcl
+source $::env(FLOW_DIR)/eco_setup.tcl
+
+# ---------------------------------------------------------------- extraction
+# Kit's OpenRCX rules, with the slow and fast corners' capacitance scaled as
+# flow/parasitics.tcl sets for the estimates. The procedures of
+# flow/eco_setup.tcl call these two by name.
+proc extract_and_load {tag} {
+    extract_parasitics -ext_model_file $::env(ECO_RCX_RULES)
+    set spef $::env(RESULTS_DIR)/5_5_table_read_hold_$tag.spef
+    write_spef $spef
+    set in [open $spef r]
+    set text [read $in]
+    close $in
+    foreach corner $::env(CORNERS) {
+        set scale [dict get $::capacitance_scale $corner]
+        if {[regsub -line {^\*C_UNIT 1 PF$} $text "*C_UNIT $scale PF" scaled] != 1} {
+            error "table_read_hold: no '*C_UNIT 1 PF' line in $spef"
+        }
+        set corner_spef $::env(RESULTS_DIR)/5_5_table_read_hold_${tag}_$corner.spef
+        set out [open $corner_spef w]
+        puts -nonewline $out $scaled
+        close $out
+        read_spef -corner $corner $corner_spef
+    }
+}
+
+proc report_state {title} {
+    puts "table_read_hold: $title"
+    report_tns
+    report_wns
+    report_worst_slack -max
+    report_worst_slack -min
+    report_check_types -max_slew -max_capacitance -max_fanout -format slack_only
+}
+
+extract_and_load before
+report_state "extracted parasitics of the frozen design"
+
+# ---------------------------------------------------------------- registers
+# The 64 read word registers, and the one-hot state register of the select
+# state, which synthesis gave its own flip-flop.
+set word_registers [dict create]
+set select_register NULL
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[regexp {^u_table_port/table_read_data\\\[(\d+)\\\]\$_DFF_P_$} $name -> bit]} {
+        dict set word_registers $bit $inst
+    } elseif {$name eq {u_table_port/state\[4\]$_DFF_PN0_}} {
+        set select_register $inst
+    }
+}
+if {[dict size $word_registers] != 64} {
+    error "table_read_hold: [dict size $word_registers] read word registers found, not 64"
+}
+if {$select_register eq "NULL"} {
+    error "table_read_hold: no register of the select state"
+}
+
+# The select state follows the capture state in every access, so the
+# register must load from the capture state's register.
+set select_net [[$select_register findITerm Q] getNet]
+set capture_net [[$select_register findITerm D] getNet]
+if {[$capture_net getName] ne "u_table_port/capture_state"} {
+    error "table_read_hold: the select state register loads [$capture_net getName], not the capture state"
+}
+
+# ---------------------------------------------------------------- edit
+# Cells and nets as they stand, to count the change
+set cells_before [llength [$block getInsts]]
+remove_fillers
+global_route -start_incremental
+
+set mux_master [[ord::get_db] findMaster sg13g2_mux2_1]
+set buffer_master [[ord::get_db] findMaster sg13g2_buf_2]
+set root_master [[ord::get_db] findMaster sg13g2_buf_4]
+
+# Each register's data now passes a multiplexer that keeps its own output
+# outside the select state.
+set new_cells {}
+set touched_nets [list $select_net]
+dict for {bit register} $word_registers {
+    set data_pin [$register findITerm D]
+    set data_net [$data_pin getNet]
+    set word_net [[$register findITerm Q] getNet]
+    set mux [odb::dbInst_create $block $mux_master eco_table_hold_$bit]
+    set hold_net [odb::dbNet_create $block eco_table_hold_$bit]
+    $data_pin disconnect
+    $data_pin connect $hold_net
+    [$mux findITerm A0] connect $word_net
+    [$mux findITerm A1] connect $data_net
+    [$mux findITerm X] connect $hold_net
+    lassign [$register getLocation] x y
+    $mux setLocation $x $y
+    $mux setPlacementStatus PLACED
+    lappend new_cells $mux
+    lappend touched_nets $data_net $word_net $hold_net
+}
+
+# ---------------------------------------------------------------- select tree
+# 64 select pins against the kit's fanout limit of 8: the multiplexers are
+# split in halves across the wider side of their spread until eight groups
+# of eight are left, each fed by a buffer at its centre, and a root buffer
+# at the centre of those eight drives them.
+proc split_groups {cells size} {
+    if {[llength $cells] <= $size} {
+        return [list $cells]
+    }
+    set xs {}
+    set ys {}
+    foreach cell $cells {
+        lassign [$cell getLocation] x y
+        lappend xs $x
+        lappend ys $y
+    }
+    set xs [lsort -integer $xs]
+    set ys [lsort -integer $ys]
+    set axis [expr {[lindex $xs end] - [lindex $xs 0] >= [lindex $ys end] - [lindex $ys 0] ? 0 : 1}]
+    set keyed {}
+    foreach cell $cells {
+        lappend keyed [list [lindex [$cell getLocation] $axis] [$cell getName] $cell]
+    }
+    set sorted {}
+    foreach entry [lsort -index 0 -integer [lsort -index 1 $keyed]] {
+        lappend sorted [lindex $entry 2]
+    }
+    set half [expr {[llength $sorted] / 2}]
+    return [concat [split_groups [lrange $sorted 0 [expr {$half - 1}]] $size] \
+                   [split_groups [lrange $sorted $half end] $size]]
+}
+
+proc centre_of {cells} {
+    set sum_x 0
+    set sum_y 0
+    foreach cell $cells {
+        lassign [$cell getLocation] x y
+        incr sum_x $x
+        incr sum_y $y
+    }
+    return [list [expr {$sum_x / [llength $cells]}] [expr {$sum_y / [llength $cells]}]]
+}
+
+set root [odb::dbInst_create $block $root_master eco_table_select_root]
+set root_net [odb::dbNet_create $block eco_table_select_root]
+[$root findITerm A] connect $select_net
+[$root findITerm X] connect $root_net
+lappend new_cells $root
+lappend touched_nets $root_net
+
+set group_buffers {}
+set group 0
+foreach cells [split_groups [lrange $new_cells 0 63] 8] {
+    set buffer [odb::dbInst_create $block $buffer_master eco_table_select_$group]
+    set group_net [odb::dbNet_create $block eco_table_select_$group]
+    [$buffer findITerm A] connect $root_net
+    [$buffer findITerm X] connect $group_net
+    foreach mux $cells {
+        [$mux findITerm S] connect $group_net
+    }
+    lassign [centre_of $cells] x y
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+    lappend group_buffers $buffer
+    lappend new_cells $buffer
+    lappend touched_nets $group_net
+    incr group
+}
+lassign [centre_of $group_buffers] x y
+$root setLocation $x $y
+$root setPlacementStatus PLACED
+puts "table_read_hold: [llength $new_cells] cells added, $group select groups"
+
+# ---------------------------------------------------------------- legalize
+# Every cell of the frozen design is locked, so that only the new cells
+# move into free sites next to their registers.
+set locked {}
+foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] eq "PLACED" && $inst ni $new_cells} {
+        $inst setPlacementStatus LOCKED
+        lappend locked $inst
+    }
+}
+set_placement_padding -global -left 0 -right 0
+detailed_placement
+foreach inst $locked {
+    $inst setPlacementStatus PLACED
+}
+global_connect
+check_placement -verbose
+foreach cell $new_cells {
+    lassign [$cell getLocation] x y
+    puts [format "table_read_hold: %-28s at %.2f %.2f" [$cell getName] [expr {$x / 1000.0}] [expr {$y / 1000.0}]]
+}
+
+# ---------------------------------------------------------------- route
+global_route -end_incremental -allow_congestion \
+    -congestion_report_file $::env(REPORTS_DIR)/table_read_hold_congestion.rpt
+set rerouted 0
+foreach net [lsort -unique $touched_nets] {
+    if {[$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+    }
+    incr rerouted
+}
+puts "table_read_hold: $rerouted nets routed again"
+set route_args [list -output_drc $::env(REPORTS_DIR)/5_5_table_read_hold_drc.rpt -verbose 1]
+detailed_route {*}$route_args
+if {![design_is_routed]} {
+    error "table_read_hold: the design has unrouted nets after the edit"
+}
+
+# ---------------------------------------------------------------- last judgement
+# As in the routed repair (flow/routed_eco.tcl): the filled database is
+# written ahead of each judging extraction, which drops the router's
+# patches, and rounds of repair follow until an extraction finds nothing
+# to change.
+proc write_filled {} {
+    filler_placement $::env(FILL_CELLS)
+    global_connect
+    check_placement
+    orfs_write_db  $::env(RESULTS_DIR)/5_5_table_read_hold.odb
+    orfs_write_sdc $::env(RESULTS_DIR)/5_5_table_read_hold.sdc
+}
+
+set last_clean 0
+for {set round 1} {$round <= $::env(ECO_LAST_ROUNDS)} {incr round} {
+    write_filled
+    if {[eco_last_round $::env(ECO_ELECTRICAL_MARGIN) $::env(ECO_SETUP_ITERATIONS) $round $route_args] == 0} {
+        set last_clean 1
+        break
+    }
+}
+if {!$last_clean} {
+    puts "table_read_hold: every one of $::env(ECO_LAST_ROUNDS) last rounds changed cells; the extraction below judges the last"
+    write_filled
+}
+
+set antenna_nets [check_antennas -report_file $::env(REPORTS_DIR)/5_5_table_read_hold_antennas.rpt]
+puts "table_read_hold: $antenna_nets nets over the antenna ratios"
+puts "table_read_hold: [expr {[llength [$block getInsts]] - $cells_before}] cells more than the frozen design, fill included"
+
+extract_and_load after
+report_state "extracted parasitics after the edit"

@@ -1,0 +1,18 @@
+# ============================================================================
+# berneray_mme_eco.toml : sign-off configuration of the table read ECO
+# ============================================================================
+
+include  = ["signoff/berneray_mme_eco.limits.toml", "signoff/berneray_mme_common.toml"]
+design   = "designs/berneray_mme_eco.json"
+
+[files]
+synth = "build/eco-flow/results/ihp-sg13g2/berneray_mme/base/1_2_yosys.v"
+odb   = "build/eco-flow/results/ihp-sg13g2/berneray_mme/base/6_final.odb"
+gds   = "build/eco-flow/results/ihp-sg13g2/berneray_mme/base/6_final.gds"
+
+# ---------------------------------------------------------------- frozen
+# The ECO starts from the frozen design's final database and keeps its
+# ports, pins, outline, cell placement and clock trees.
+[frozen]
+start  = "build/flow/results/ihp-sg13g2/berneray_mme/base/6_final.odb"
+keep   = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
