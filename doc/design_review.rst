@@ -27,8 +27,9 @@ that had no part in it and was given the requirements, the specification
 and the placed picture of the clean run of 75698cd. The rows R1-1 to R1-4
 come from a review of release 1.0 and its records, the rows R2-1 to
 R2-3 from a review of release 1.1 and its records, the rows R3-1 to
-R3-5 from a review of release 1.2 and a rebuild of its commit, and the
-rows R4-1 to R4-6 from a review of release 1.3.
+R3-5 from a review of release 1.2 and a rebuild of its commit, the
+rows R4-1 to R4-6 from a review of release 1.3, and the row R5-1 from
+release 1.4, whose fix is an ECO.
 
 .. list-table::
    :header-rows: 1
@@ -640,4 +641,19 @@ rows R4-1 to R4-6 from a review of release 1.3.
        global route and routed repair meet it, and sign-off judges it
        (``max_slew_ns``).
      - release_1_4_a, release_1_4_b
+   * - R5-1
+     - A table read whose acknowledgement is followed in the next ``clk``
+       cycle by a core reset is answered OKAY with data 0, and a read of
+       TABLE_DATA_HI advances TABLE_ADDR. The read data register loaded in
+       every cycle from the table choice, which the core reset clears,
+       while the AXI side sees the reset two ``s_axi_aclk`` edges later.
+       The cover of DR-5 reset the core in each cycle of a table write but
+       never of a read.
+     - high
+     - The read word loads only in the select state and holds until the
+       next table read, in an ECO patch of the table port (interface,
+       section 4.3).
+     - ``table_resets``: each table and half read with a core reset of
+       minimum length in each ``clk`` cycle from the take to the answer,
+       which fails on the frozen RTL
 

@@ -111,19 +111,27 @@ started, each channel once per completed vector.
 4.1 Transfers
 -------------
 
-The slave handles one transaction at a time. A write is taken when both
-``s_axi_awvalid`` and ``s_axi_wvalid`` are high: ``s_axi_awready`` and
-``s_axi_wready`` then rise together for one cycle, and the response follows
-on the B channel. A read is taken when ``s_axi_arvalid`` is high and the
-slave is idle. When a complete write and a read are offered in the same
-cycle, the write is taken first and the read after the write's response has
-been accepted. The next transaction is taken in the cycle after the previous
-response has been accepted.
+The slave handles one transaction at a time. A write is offered while both
+``s_axi_awvalid`` and ``s_axi_wvalid`` are high, and a read while
+``s_axi_arvalid`` is high. An idle slave raises the request's ready
+(``s_axi_awready`` with ``s_axi_wready``, or ``s_axi_arready``) for one
+cycle at the first ``s_axi_aclk`` edge of the offer, and the request is
+taken at the next edge, at which valid and ready are both high. When a
+complete write and a read are offered in the same cycle, the write is taken
+first and the read after the write's response has been accepted. A request
+that waits is taken at the edge after the one at which the previous
+response is accepted.
+
+The response can be accepted at the second ``s_axi_aclk`` edge after the
+take for a register access, at the fifth for a table write and at the sixth
+for a table read. A table access that ends with SLVERR can be accepted at
+the seventh edge at the latest.
 
 Addresses are byte addresses. Bits 1:0 are ignored. An address that the
-map does not name gives SLVERR, with read data 0 and no effect of a write.
-Write strobes select the bytes of a register that a write changes, and of a
-table word.
+map does not name gives SLVERR, and a write to it has no effect. A write to
+a read-only register or bit is answered OKAY and has no effect. Every read
+answered SLVERR returns 0. Write strobes select the bytes of a register that
+a write changes, and of a table word.
 
 While ``s_axi_aresetn`` is asserted, and after its release until the
 synchronized AXI reset has been released for two cycles, every ready and
@@ -136,34 +144,37 @@ the release waits and is then taken.
 ----------------
 
 The registers are listed below. Reset values are those after
-``s_axi_aresetn``; the core reset changes none of them.
+``s_axi_aresetn``, and the core reset changes none of them but STATUS.
 
-======  ===============  ======  =====================================================  =========
+======  ===============  ======  =====================================================  ==================
 Offset  Name             Access  Fields                                                 Reset
-======  ===============  ======  =====================================================  =========
+======  ===============  ======  =====================================================  ==================
 0x000   CTRL             RW      Bit 0 RUN                                              0
-0x004   STATUS           RO/W1C  Bit 0 IDLE (RO), bit 1 CORE_RESET (RO),                 see text
+0x004   STATUS           RO/W1C  Bit 0 IDLE (RO), bit 1 CORE_RESET (RO),                see text
                                  bit 8 ORDER_ERROR (W1C), bit 9 CHANNEL_ERROR (W1C)
 0x008   ENABLE_LO        RW      Channel enables 31:0                                   0
-0x00C   ENABLE_HI        RW      Bits 15:0 channel enables 47:32, bits 31:16 read 0     0
+0x00C   ENABLE_HI        RW      Bits 15:0 channel enables 47:32                        0
 0x010   KERNEL_LO        RW      Kernel selects of channels 31:0 (0 BPSK, 1 BOC)        0
 0x014   KERNEL_HI        RW      Bits 15:0 kernel selects of channels 47:32             0
 0x020   TABLE_ADDR       RW      Bits 7:0 word address, bits 9:8 table                  0
 0x024   TABLE_DATA_LO    RW      Bits 31:0 of the table word at TABLE_ADDR              ..
 0x028   TABLE_DATA_HI    RW      Bits 63:32 of the table word at TABLE_ADDR             ..
-0x030   ID               RO      Bits 31:8 0x4D4D45, bits 3:0 LANES                      0x4D4D4502
-======  ===============  ======  =====================================================  =========
+0x030   ID               RO      Bits 31:8 0x4D4D45, bits 3:0 LANES                     0x4D4D4500 + LANES
+======  ===============  ======  =====================================================  ==================
 
+Bits that the map does not name read 0, and writes to them have no effect.
 The table field of TABLE_ADDR selects kernel BPSK (0), kernel BOC (1) or the
 inverse Gram table (2). Table 3 is reserved, and an access to it gives
 SLVERR. The Gram word has 48 bits, so TABLE_DATA_HI holds its bits 47:32 in
 bits 15:0, and bits 31:16 are written nowhere and read 0.
 
-IDLE is high when no channel is being read or in the pipeline's tail.
-CORE_RESET is high while the core domain is in reset, as seen through a
-two-stage synchronizer. The sticky error bits are set by the vector input
-(section 2), cleared by writing 1, and cleared by the core reset. A write of
-1 to a sticky bit in the same cycle as a new error leaves it set.
+IDLE is high when no channel is being read or in the pipeline's tail. IDLE
+reads 1 while the core is in reset. CORE_RESET is high while the core domain
+is in reset, as seen through a two-stage synchronizer. The sticky error bits
+are set by the vector input (section 2), cleared by writing 1, and cleared
+by the core reset. The AXI reset leaves them unchanged. An error of a vector
+word transferred after the ``s_axi_aclk`` edge at which the write of 1 is
+taken leaves the bit set.
 
 4.3 Table access
 ----------------
@@ -175,15 +186,21 @@ Gram table goes to every lane's copy at once. A read of TABLE_DATA_LO or
 TABLE_DATA_HI reads the table word and returns that half; the inverse Gram
 table is read from lane 0's copy. After each access to TABLE_DATA_HI that
 ends with OKAY, TABLE_ADDR's word address advances by one and wraps from 255
-to 0. A table is loaded with two writes a word.
+to 0. An access that ends with SLVERR leaves TABLE_ADDR unchanged. A table
+is loaded with two writes a word. Neither reset changes the kernel or inverse
+Gram tables.
 
 A table access is a request to the core domain. It is carried out and
 answered OKAY only while the engine is idle with RUN clear and the core out
 of reset. Otherwise it ends with SLVERR and no effect. The response comes
 from the core's acknowledgement, or is SLVERR once the synchronized core
-reset is seen, so a write is never answered OKAY without being done. A write
-that is done and then overtaken by a core reset can be answered SLVERR; the
-host then repeats it.
+reset is seen, so a write is never answered OKAY without being done. An
+access that the core has acknowledged is answered OKAY, a read with its half
+of the word, even when a core reset arrives after the acknowledgement and
+before the AXI side sees it. A core reset before the acknowledgement gives
+SLVERR. A write that meets a core reset at the edge that writes the memory
+can be done and still be answered SLVERR, so the host repeats a write that
+ends with SLVERR.
 
 The tap banks are written by the vector input only and cannot be read over
 AXI.
@@ -199,8 +216,9 @@ Requests                                                    Outcome
 ==========================================================  ==============================================================
 Table access while a channel is being read or in the tail   SLVERR, no effect
 Table access with RUN set and the engine idle               SLVERR, no effect
-Table access during or just after a core reset              SLVERR once the core reset is seen, no effect on the table
-                                                            unless the core acknowledged before its reset
+Table access during or just after a core reset              OKAY, a read with its half, if the core acknowledged before
+                                                            its reset, otherwise SLVERR with TABLE_ADDR unchanged
+                                                            (section 4.3)
 AXI read and write offered in the same cycle                Write first, then read (section 4.1)
 Write to CTRL clearing RUN in mid-channel                   The channel runs to its result; no new channel starts
 Enable cleared while the channel is pending                 Pending bit cleared, no result; a held word is released
@@ -209,7 +227,8 @@ Kernel select written while the channel is being read       Takes effect at the 
 Vector word for a pending channel, or one being read        Held (section 2)
 Vector words out of order, repeated or for channel >= 48    Dropped and flagged (section 2)
 Vector write and engine read on one tap bank                The read goes first; the write waits one cycle at most
-Error set and W1C of the same bit in one cycle              The bit stays set
+W1C of a sticky bit around a new error                      The bit stays set for a word transferred after the write is
+                                                            taken (section 4.2)
 ``rst_n`` in mid-transfer on the vector port                The word in the port register and buffer is lost, and its
                                                             channel's count returns to 0
 ``rst_n`` while a result waits                              The result is lost

@@ -29,16 +29,16 @@ of search lanes. A lane holds two correlation delays, each with an I and a Q
 multiply-accumulate, one pair evaluator and one inverse Gram memory. The main
 figures follow from ``LANES`` as listed below.
 
-=====================================  ==========  ==========  ==========
-Figure                                 LANES = 1   LANES = 2   LANES = 3
-=====================================  ==========  ==========  ==========
-Delays per group (2 x LANES)           2           4           6
-Groups per channel                     32          16          11
-Cycles per channel                     1,024       512         352
-Result latency bound (cycles)          1,120       600         450
-Epoch of 48 channels at 7.30 ns        360 us      180 us      124 us
-Inverse Gram memories                  1           2           3
-=====================================  ==========  ==========  ==========
+===========================================  ==========  ==========  ==========
+Figure                                       LANES = 1   LANES = 2   LANES = 3
+===========================================  ==========  ==========  ==========
+Delays per group (2 x LANES)                 2           4           6
+Groups per channel                           32          16          11
+Cycles per channel                           1,024       512         352
+Result bound from first tap read (cycles)    1,120       600         450
+Epoch of 48 channels at 7.30 ns              360 us      180 us      124 us
+Inverse Gram memories                        1           2           3
+===========================================  ==========  ==========  ==========
 
 The ports, registers and the outcome of colliding requests are specified in
 the interface description (Berneray-MME interface, all sections). The review
@@ -119,7 +119,10 @@ signed. The coefficients are the inverse of the pair's 2 x 2 Gram matrix
 scaled by ``2^F`` with ``F`` = 31 fraction bits (section 2.8), so
 ``g11`` belongs to the direct delay and ``g22`` to the reflected one. The
 table is written by the host, which computes it from the kernel and
-saturates any coefficient beyond 16 bits.
+saturates any coefficient beyond 16 bits. The coefficients depend only on
+the kernel, the offset and the grid phase ``d1 mod 4``. This holds for a
+kernel that is zero outside entries 63 to 124, which lie inside the replica
+of every delay (section 2.2).
 
 With ``r1 = r(d1)`` and ``r2 = r(d2)`` the cost of a pair is
 
@@ -399,9 +402,8 @@ iterations in parallel. The result word then enters the result buffer.
 
 The budget below counts cycles at ``LANES = 2`` from a channel's first tap
 read to the cycle in which its result is valid at the port. The
-requirement's bound is 600 cycles from the last word of the vector, of which
-the vector input and the sequencer's start take at most 6. Extra pipeline
-stages must not spend the remaining margin.
+requirement's bound of 600 cycles counts from the same first tap read.
+Extra pipeline stages must not spend the remaining margin.
 
 =======================================================  ======
 Step                                                     Cycles
@@ -419,6 +421,11 @@ Total, at most                                           564
 At one lane the same steps give at most 1,080 cycles, and at three lanes at
 most 404. The select stage of section 3.2 adds one cycle to each of these
 figures.
+
+A channel that starts at once (engine idle, RUN set) has its first tap read
+5 cycles after the transfer of its word 15. From that transfer its result is
+therefore valid within the budget plus 5 cycles: 1,086 at one lane, 570 at
+two and 410 at three.
 
 3.10 Vector input and pending table
 -----------------------------------
@@ -457,10 +464,14 @@ its fanout buffers. Function and latency are unchanged.
 
 While RUN is set the sequencer takes the next pending, enabled channel in
 round-robin order after the last one started, clears its pending bit and
-latches its context. The choice for the next channel is made ahead, so that
-it starts in the cycle after the current channel's last tap read. With RUN
-clear no new channel starts, and a channel that has started runs to its
-result.
+latches its context. After a core reset the lowest pending channel starts
+first. The choice for the next channel is made ahead, so that it starts in
+the cycle after the current channel's last tap read. A channel is in the
+choice for a start when its word 15 has been transferred at least 5 cycles
+before that start's first tap read, with no word waiting ahead of it in the
+input buffer. A channel that becomes pending later may wait for the
+following start. With RUN clear no new channel starts, and a channel that
+has started runs to its result.
 
 4 Stall
 =======
@@ -501,8 +512,10 @@ synchronous clocks, so the crossings between them carry no synchronizers. A
 signal from ``clk`` to ``s_axi_aclk`` is held for at least two ``clk``
 cycles, because a one-cycle pulse can fall between ``s_axi_aclk`` edges. A
 signal from ``s_axi_aclk`` to ``clk`` is held for a whole ``s_axi_aclk``
-cycle, which is two ``clk`` cycles, and the core domain acts on a level,
-never on a single sampled edge.
+cycle, which is two ``clk`` cycles, and the core domain acts on its level.
+The one exception is the W1C clear of the sticky STATUS bits, which acts in
+the first core cycle of its level only, so that an error set at the end of
+that cycle is not cleared in the next.
 
 5.2 Resets
 ----------
@@ -512,9 +525,12 @@ Each domain has its own active-low reset, ``rst_n`` for ``clk`` and
 released through a two-stage synchronizer in its own domain. A register
 whose output is read in the other domain takes its reset synchronously from
 its own domain's synchronized reset, so it changes only on its own clock's
-edges and every crossing stays timed. Each domain learns of the other's
-reset through a two-stage synchronizer. In test mode the synchronizers are
-bypassed, so that both resets are controlled from their ports.
+edges and every crossing stays timed. The AXI domain learns of the core
+reset through a two-stage synchronizer (STATUS.CORE_RESET). The core domain
+has no synchronizer of the AXI reset and sees it through the registers that
+the AXI reset clears synchronously: RUN, the channel enables and the table
+request. In test mode the synchronizers are bypassed, so that both resets
+are controlled from their ports.
 
 A reset must last at least 8 ``clk`` cycles (four ``s_axi_aclk`` cycles).
 That covers the two synchronizer stages of the other domain, one full
@@ -525,7 +541,9 @@ A core reset alone (``rst_n``) returns the engine, the vector input, the
 pending table and the result buffer to idle. Words in flight are lost, every
 channel's next-word count returns to 0, and ``vec_ready`` and ``res_valid``
 are low while it lasts. Register accesses go on, and table accesses end with
-SLVERR and no effect. STATUS shows the core reset.
+SLVERR and no effect, except one that the core acknowledged before the
+reset, which ends with OKAY (Berneray-MME interface, section 4.3). STATUS
+shows the core reset.
 
 An AXI reset alone (``s_axi_aresetn``) holds every AXI ready and valid low
 and returns the registers to their reset values. RUN and all channel enables
@@ -615,7 +633,8 @@ load with their memory's read enable, and the vector input's copies load
 only a word for their own bank. The table port's copies load in every cycle
 from the AXI request, which is held until it is acknowledged. A table read
 is captured behind its memory and selected into the AXI read data one cycle
-later, which delays its acknowledgement by one cycle. The vector input's
+later, which delays its acknowledgement by one cycle. The selected word is
+loaded only then and held until the next table read. The vector input's
 copies and the table port's capture registers have six clock gates of their
 own, which are not stage gates and do not take the stall. The ``keep``
 attribute on the processes of the copies stops synthesis from merging

@@ -62,7 +62,7 @@ unless the table names another run.
 | Cells that drive nothing | none | none, no dummy loads |
 | Clock net fanout | 8 loads, a diode counting as capacitance | 8 at most (41 diodes on clock nets) |
 | Die area | at most 2,354,100 um2 | 2,354,055 um2 (1,218.72 x 1,931.58 um) |
-| Cells | 66,000 at most | 64,394 placed (55,513 at synthesis) |
+| Cells | about 33,000 (estimate of the requirements) | 55,513 synthesized, 64,394 placed |
 | Epoch of 48 channels | at most 49,320 cycles (360 us) | 49,205 cycles |
 | First read to result | at most 1,120 cycles | 1,077 cycles |
 | Bit-exact to the model | every result of the workload | all nine bench runs pass on the RTL and the final netlist |
