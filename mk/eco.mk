@@ -83,3 +83,6 @@ $(ECO_STAMPS)/final.done: $(ECO_STAMPS)/final.hash $(ECO_STAMPS)/layout.done
 	$(ECO_FLOW_RUN) do-gds
 	$(ECO_FLOW_RUN) RUN_SCRIPT=$(CURDIR)/flow/routed_picture.tcl RUN_LOG_NAME_STEM=6_routed_picture run
 	touch $@
+
+# the final stage's results, for the views and checks that read them
+$(addprefix $(ECO_RESULTS)/6_final.,odb gds v spef): $(ECO_STAMPS)/final.done ;

@@ -1,5 +1,5 @@
 # ============================================================================
-# measure.mk : clock branches and hold delay cells of a database
+# measure.mk : clock branches, hold cells and crossing margins
 # ============================================================================
 
 PDK_ROOT        ?= /opt/pdk
@@ -49,3 +49,37 @@ hold-classes:
 	$(call measure_logged,$(HOLD_CLASSES_WORK)/hold_classes.log, \
 	    HOLD_ODB=$(ODB) HOLD_LIBS="$(MEASURE_LIBS)" HOLD_REPORT=$(HOLD_CLASSES_WORK)/hold_classes.rpt \
 	    openroad -threads $(MEASURE_THREADS) -no_splash -exit scripts/hold_classes.tcl)
+
+# ---------------------------------------------------------------- crossing margins
+# Least setup and hold slack of the paths between clk and s_axi_aclk at
+# each corner, each in a session of its own, on the flow's typical
+# extraction scaled as sign-off scales it.
+CROSSING_WORK ?= $(MEASURE_WORK)/crossing-margins
+
+MEASURE_LIBS_typ  = $(MEASURE_CELL_DIR)/lib/sg13g2_stdcell_typ_1p20V_25C.lib \
+                    $(foreach m,RM_IHPSG13_1P_256x64_c2_bm_bist RM_IHPSG13_1P_256x48_c2_bm_bist, \
+                        $(MEASURE_SRAM_DIR)/lib/$(m)_typ_1p20V_25C.lib)
+MEASURE_LIBS_fast = $(MEASURE_CELL_DIR)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib \
+                    $(foreach m,RM_IHPSG13_1P_256x64_c2_bm_bist RM_IHPSG13_1P_256x48_c2_bm_bist, \
+                        $(MEASURE_SRAM_DIR)/lib/$(m)_fast_1p32V_m55C.lib)
+MEASURE_LIBS_slow = $(MEASURE_LIBS)
+MEASURE_CAP_slow  = 1.12
+MEASURE_CAP_typ   = 1
+MEASURE_CAP_fast  = 0.88
+
+.PHONY: crossing-margins
+
+define crossing_corner
+	env -u FLOW_SCAN_FREE MARGIN_ODB=$(ODB) MARGIN_SPEF=$(SPEF) MARGIN_CORNER=$(1) \
+	    MARGIN_CAP_SCALE=$(MEASURE_CAP_$(1)) MARGIN_LIBS="$(strip $(MEASURE_LIBS_$(1)))" \
+	    MARGIN_SDC=constraints/berneray_mme.sdc MARGIN_REPORT=$(CROSSING_WORK)/crossing_$(1).rpt \
+	    openroad -threads $(MEASURE_THREADS) -no_splash -exit scripts/crossing_margins.tcl \
+	    > $(CROSSING_WORK)/crossing_$(1).log 2>&1 || { tail -20 $(CROSSING_WORK)/crossing_$(1).log; exit 1; }
+
+endef
+
+crossing-margins:
+	@test -n "$(ODB)" -a -n "$(SPEF)" || { echo "$@: give ODB=... SPEF=..."; exit 1; }
+	mkdir -p $(CROSSING_WORK)
+	$(foreach corner,slow typ fast,$(call crossing_corner,$(corner)))
+	cat $(CROSSING_WORK)/crossing_slow.rpt $(CROSSING_WORK)/crossing_typ.rpt $(CROSSING_WORK)/crossing_fast.rpt

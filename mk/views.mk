@@ -4,8 +4,9 @@
 
 VIEWS_DIR     ?= build/views
 VIEWS_WORK    ?= build/views-work
-VIEWS_ODB     ?= $(FLOW_RESULTS)/6_final.odb
-VIEWS_GDS     ?= $(FLOW_RESULTS)/6_final.gds
+# The delivered block is the ECO's layout.
+VIEWS_ODB     ?= $(ECO_RESULTS)/6_final.odb
+VIEWS_GDS     ?= $(ECO_RESULTS)/6_final.gds
 VIEWS_THREADS ?= 4
 
 # extract on a routed database; estimate takes the placement estimate
@@ -23,10 +24,11 @@ VIEW_RC       = $(VIEW_PLATFORM)/setRC.tcl
 
 # Every rule that reads the database or writes into the views folders
 # depends, directly or through the views that it reads, on the folders'
-# stamp (below), and on the flow's final stage when the views are made of
-# the flow's own results.
+# stamp (below), and on the final stage of the flow or of the ECO when the
+# views are made of their own results.
 VIEW_STAMP  = $(VIEWS_WORK)/views.settings
-VIEW_FINAL  = $(if $(filter $(FLOW_RESULTS)/%,$(VIEWS_ODB) $(VIEWS_GDS)),$(FLOW_STAMPS)/final.done)
+VIEW_FINAL  = $(if $(filter $(FLOW_RESULTS)/%,$(VIEWS_ODB) $(VIEWS_GDS)),$(FLOW_STAMPS)/final.done) \
+              $(if $(filter $(ECO_RESULTS)/%,$(VIEWS_ODB) $(VIEWS_GDS)),$(ECO_STAMPS)/final.done)
 VIEW_SOURCE = $(VIEWS_ODB) $(VIEW_FINAL) $(VIEW_STAMP)
 
 # ---------------------------------------------------------------- corners and modes
