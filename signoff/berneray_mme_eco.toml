@@ -16,3 +16,11 @@ gds   = "build/eco-flow/results/ihp-sg13g2/berneray_mme/base/6_final.gds"
 [frozen]
 start  = "build/flow/results/ihp-sg13g2/berneray_mme/base/6_final.odb"
 keep   = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
+
+# ---------------------------------------------------------------- faults
+# The table read test must fail on the frozen RTL, which answers a read
+# acknowledged just ahead of a core reset with data 0.
+[[fault]]
+name  = "frozen_table_read"
+build = "make eco-source ECO_PATCHES=eco/table_read_reset_test.patch"
+fails = "bench:test=table_resets"
