@@ -24,10 +24,6 @@ lock:
 bench:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out build/signoff-bench
 
-# the patched testbench on the patched RTL, and its planted faults
-eco-bench: $(ECO_WORK)/source.done
-	signoff run $(ECO_SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants,faults --out build/signoff-eco-bench
-
 # stall freeze on the RTL and on netlists
 include mk/stall_freeze.mk
 

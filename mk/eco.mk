@@ -28,6 +28,11 @@ $(ECO_WORK)/source.done: $(ECO_WORK)/source.hash
 	mv $(ECO_SOURCE).new $(ECO_SOURCE)
 	touch $@
 
+# the patched testbench on the patched RTL, and its planted fault
+.PHONY: eco-bench
+eco-bench: $(ECO_WORK)/source.done
+	signoff run signoff/berneray_mme_eco.toml --only lock,design,bench,coverage,mutants,faults --out build/signoff-eco-bench
+
 # ---------------------------------------------------------------- synthesis
 # The patched RTL goes through the frozen design's own synthesis step, in a
 # work folder of its own. Its netlist is the ECO's synthesized netlist.

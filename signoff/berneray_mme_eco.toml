@@ -23,4 +23,4 @@ keep   = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
 [[fault]]
 name  = "frozen_table_read"
 build = "make eco-source ECO_PATCHES=eco/table_read_reset_test.patch"
-fails = "bench:test=table_resets"
+fails = "bench:run/test=table_resets"
