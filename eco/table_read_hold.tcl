@@ -9,45 +9,6 @@ set_propagated_clock [all_clocks]
 
 set block [ord::get_db_block]
 define_process_corner -ext_model_index 0 X
-source $::env(FLOW_DIR)/eco_antennas.tcl
-source $::env(FLOW_DIR)/eco_electrical.tcl
-source $::env(FLOW_DIR)/eco_setup.tcl
-
-# ---------------------------------------------------------------- extraction
-# Kit's OpenRCX rules, with the slow and fast corners' capacitance scaled as
-# flow/parasitics.tcl sets for the estimates. The procedures of
-# flow/eco_setup.tcl call these two by name.
-proc extract_and_load {tag} {
-    extract_parasitics -ext_model_file $::env(ECO_RCX_RULES)
-    set spef $::env(RESULTS_DIR)/5_5_table_read_hold_$tag.spef
-    write_spef $spef
-    set in [open $spef r]
-    set text [read $in]
-    close $in
-    foreach corner $::env(CORNERS) {
-        set scale [dict get $::capacitance_scale $corner]
-        if {[regsub -line {^\*C_UNIT 1 PF$} $text "*C_UNIT $scale PF" scaled] != 1} {
-            error "table_read_hold: no '*C_UNIT 1 PF' line in $spef"
-        }
-        set corner_spef $::env(RESULTS_DIR)/5_5_table_read_hold_${tag}_$corner.spef
-        set out [open $corner_spef w]
-        puts -nonewline $out $scaled
-        close $out
-        read_spef -corner $corner $corner_spef
-    }
-}
-
-proc report_state {title} {
-    puts "table_read_hold: $title"
-    report_tns
-    report_wns
-    report_worst_slack -max
-    report_worst_slack -min
-    report_check_types -max_slew -max_capacitance -max_fanout -format slack_only
-}
-
-extract_and_load before
-report_state "extracted parasitics of the frozen design"
 
 # ---------------------------------------------------------------- registers
 # The 64 read word registers, and the one-hot state register of the select
@@ -207,49 +168,66 @@ foreach cell $new_cells {
 # ---------------------------------------------------------------- route
 global_route -end_incremental -allow_congestion \
     -congestion_report_file $::env(REPORTS_DIR)/table_read_hold_congestion.rpt
-set rerouted 0
-foreach net [lsort -unique $touched_nets] {
+set rerouted [dict create]
+foreach net $touched_nets {
+    dict set rerouted [$net getName] $net
+}
+foreach name [lsort [dict keys $rerouted]] {
+    set net [dict get $rerouted $name]
     if {[$net getWire] ne "NULL"} {
         odb::dbWire_destroy [$net getWire]
     }
-    incr rerouted
 }
-puts "table_read_hold: $rerouted nets routed again"
-set route_args [list -output_drc $::env(REPORTS_DIR)/5_5_table_read_hold_drc.rpt -verbose 1]
-detailed_route {*}$route_args
+puts "table_read_hold: [dict size $rerouted] nets routed again"
+detailed_route -output_drc $::env(REPORTS_DIR)/5_5_table_read_hold_drc.rpt -verbose 1
 if {![design_is_routed]} {
     error "table_read_hold: the design has unrouted nets after the edit"
 }
 
-# ---------------------------------------------------------------- last judgement
-# As in the routed repair (flow/routed_eco.tcl): the filled database is
-# written ahead of each judging extraction, which drops the router's
-# patches, and rounds of repair follow until an extraction finds nothing
-# to change.
-proc write_filled {} {
-    filler_placement $::env(FILL_CELLS)
-    global_connect
-    check_placement
-    orfs_write_db  $::env(RESULTS_DIR)/5_5_table_read_hold.odb
-    orfs_write_sdc $::env(RESULTS_DIR)/5_5_table_read_hold.sdc
-}
+# ---------------------------------------------------------------- write
+filler_placement $::env(FILL_CELLS)
+global_connect
+check_placement
+orfs_write_db  $::env(RESULTS_DIR)/5_5_table_read_hold.odb
+orfs_write_sdc $::env(RESULTS_DIR)/5_5_table_read_hold.sdc
 
-set last_clean 0
-for {set round 1} {$round <= $::env(ECO_LAST_ROUNDS)} {incr round} {
-    write_filled
-    if {[eco_last_round $::env(ECO_ELECTRICAL_MARGIN) $::env(ECO_SETUP_ITERATIONS) $round $route_args] == 0} {
-        set last_clean 1
-        break
+# ---------------------------------------------------------------- judgement
+# The extraction comes after the write, because it rewrites the router's
+# wires: the detailed router then stops on the wires to off-grid memory and
+# port pins (DRT-1010), so no repair follows it in this session. Any miss
+# stops the step instead.
+extract_parasitics -ext_model_file $::env(ECO_RCX_RULES)
+set spef $::env(RESULTS_DIR)/5_5_table_read_hold.spef
+write_spef $spef
+set in [open $spef r]
+set text [read $in]
+close $in
+foreach corner $::env(CORNERS) {
+    set scale [dict get $::capacitance_scale $corner]
+    if {[regsub -line {^\*C_UNIT 1 PF$} $text "*C_UNIT $scale PF" scaled] != 1} {
+        error "table_read_hold: no '*C_UNIT 1 PF' line in $spef"
     }
-}
-if {!$last_clean} {
-    puts "table_read_hold: every one of $::env(ECO_LAST_ROUNDS) last rounds changed cells; the extraction below judges the last"
-    write_filled
+    set corner_spef $::env(RESULTS_DIR)/5_5_table_read_hold_$corner.spef
+    set out [open $corner_spef w]
+    puts -nonewline $out $scaled
+    close $out
+    read_spef -corner $corner $corner_spef
 }
 
-set antenna_nets [check_antennas -report_file $::env(REPORTS_DIR)/5_5_table_read_hold_antennas.rpt]
-puts "table_read_hold: $antenna_nets nets over the antenna ratios"
+report_tns
+report_wns
+report_worst_slack -max
+report_worst_slack -min
+report_check_types -max_slew -max_capacitance -max_fanout -format slack_only
+set setup [sta::time_sta_ui [sta::worst_slack_cmd max]]
+set hold [sta::time_sta_ui [sta::worst_slack_cmd min]]
+set slew [sta::max_slew_violation_count]
+set capacitance [sta::max_capacitance_violation_count]
+set fanout [sta::max_fanout_violation_count]
+set antenna [check_antennas -report_file $::env(REPORTS_DIR)/5_5_table_read_hold_antennas.rpt]
+puts [format "table_read_hold: setup %.3f ns, hold %.3f ns, %d slew, %d capacitance, %d fanout, %d antenna misses" \
+          $setup $hold $slew $capacitance $fanout $antenna]
+if {$setup < 0 || $hold < 0 || $slew + $capacitance + $fanout + $antenna > 0} {
+    error "table_read_hold: the extraction after the edit finds a miss"
+}
 puts "table_read_hold: [expr {[llength [$block getInsts]] - $cells_before}] cells more than the frozen design, fill included"
-
-extract_and_load after
-report_state "extracted parasitics after the edit"

@@ -60,7 +60,7 @@ $(ECO_STAMPS)/synth.done: $(ECO_STAMPS)/synth.hash | $(ECO_WORK)/source.done $(F
 # The ECO's script edits a copy of the frozen design's final database
 # (eco/table_read_hold.tcl), and the flow's final stage then reports, fills
 # and streams the result as for the frozen design.
-ECO_LAYOUT_INPUTS = eco/table_read_hold.tcl flow/eco_setup.tcl flow/eco_antennas.tcl flow/eco_electrical.tcl
+ECO_LAYOUT_INPUTS = eco/table_read_hold.tcl
 
 ECO_LAYOUT_HASH := $(call flow_hash,$(ECO_LAYOUT_INPUTS),$(FINAL_HASH) $(ECO_SYNTH_HASH) $(ROUTE_FILL) $(ECO_SETTINGS))
 ECO_FINAL_HASH  := $(call flow_hash,$(FINAL_INPUTS),$(ECO_LAYOUT_HASH))
