@@ -21,6 +21,24 @@ The testbench never reads inside the design. Outputs are sampled 0.1 ns ahead
 of each ``clk`` edge and inputs change 0.2 ns after it. The result ready is
 drawn from a plan made before the run and never waits for ``res_valid``.
 
+The RTL and testbench of the frozen design are kept as they are. The table
+read ECO (design review, row R5-1) changes both by patches, which
+``make eco-source`` applies to a copy of the sources. Its testbench patch adds the run
+``table_resets`` and requires a write to ID to be answered OKAY (interface,
+section 4.1), where the frozen testbench accepted OKAY or SLVERR. The two
+sign-off configurations run the testbenches as listed below.
+
+=================================  ==================  ========================  =================================
+Configuration                      Testbench           Runs                      Design simulated
+=================================  ==================  ========================  =================================
+``signoff/berneray_mme.toml``      Frozen              Nine, all of section 3    Frozen RTL, and its synthesized
+                                                       but ``table_resets``      and final netlists
+``signoff/berneray_mme_eco.toml``  With the ECO patch  Ten, all of section 3     Patched RTL, and its synthesized
+                                                                                 and final netlists
+=================================  ==================  ========================  =================================
+
+The gate-level results of the ECO come from its sign-off run.
+
 2 Reference results
 ===================
 
@@ -107,10 +125,21 @@ specification (S) or interface (I) that each covers.
        once with ready high and once with a random ready
      - Exact results; equal residuals at ``e - 1``, ``e`` and ``e + 1``
      - DR-1, DR-3, R2-1, SR-1, S 3.6
+   * - ``table_resets``
+     - Reads of each table and half, of words whose halves are both
+       non-zero, on an idle engine with RUN clear and RREADY high. A core
+       reset of minimum length falls in each ``clk`` cycle from the take to 4
+       cycles past the latest answer (at least to cycle 14), at 0.04, 0.5
+       and 0.9 of the cycle
+     - One response within 14 ``clk`` cycles of the take. OKAY carries the
+       word's half and SLVERR carries 0, and both outcomes occur.
+       TABLE_ADDR advances only after an OKAY read of TABLE_DATA_HI. The
+       next read returns its own word
+     - R5-1, S 5.2, I 4.3, I 5
 
 Every run also polls STATUS right after the first reset release, and
-STATUS.IDLE must read 1 in each poll. The nine runs simulate 816,327 ``clk``
-cycles together.
+STATUS.IDLE must read 1 in each poll. The nine runs of the frozen testbench
+simulate 821,635 ``clk`` cycles together, and ``table_resets`` adds 55,335.
 
 4 Directed compare cases
 ========================
@@ -137,7 +166,7 @@ Tie across the low index byte   26       14        Two pairs tie with indices eq
 5 Mutants
 =========
 
-The mutant and bench figures below were given by
+The mutant and bench figures below were given by the frozen configuration:
 
 ::
 
@@ -181,12 +210,12 @@ Another draw of mutants, given by the same command with ``--only mutants
 --seed 2``, catches 28 of 30 over all modules and 17 of 20 in control logic.
 It first showed that a core reset with channels pending was not tested,
 which the ``tail_resets`` run now covers. Its five survivors are listed in
-section 8.
+section 9.
 
 6 Coverage
 ==========
 
-The coverage figures below were given by
+The coverage figures below were given by the frozen configuration:
 
 ::
 
@@ -225,7 +254,73 @@ Module                     Line                                  Reason
                                                                  it low.
 =========================  ====================================  ==============================================
 
-8 Known weaknesses
+8 Table read ECO
+================
+
+The ECO configuration was run as ``make eco-bench`` (run eco_bench_a):
+
+::
+
+    signoff run signoff/berneray_mme_eco.toml --only lock,design,bench,coverage,mutants,faults --out build/signoff-eco-bench
+
+Its lock, design, bench, coverage and mutant checks passed. Its fault check
+failed because the configuration named the bench item ``test=table_resets``
+instead of ``run/test=table_resets``, although the planted fault made that
+run fail. With the name corrected, run eco_fault_a gave the fault result:
+
+::
+
+    signoff run signoff/berneray_mme_eco.toml --only bench,faults --out build/signoff-eco-fault
+
+The planted fault ``frozen_table_read`` applies the testbench patch alone,
+so the ten runs meet the frozen RTL, and it must make ``table_resets``
+fail. The results of the ECO configuration are listed below.
+
+=================================  ===========  ==============================
+Figure                             Run          Result
+=================================  ===========  ==============================
+Bench items passing                eco_bench_a  14 of 14 (ten runs, ``dut``,
+                                                both clocks and ``rst_n``)
+Lines, with exclusions             eco_bench_a  100% (706 of 706)
+Branches, with exclusions          eco_bench_a  100% (291 of 291)
+Mutants caught, all modules        eco_bench_a  30 of 30 (100%)
+Mutants caught, control logic      eco_bench_a  20 of 20 (100%)
+Simulation, all runs               eco_bench_a  10.6 s
+Bench items passing                eco_fault_a  14 of 14
+Planted faults caught              eco_fault_a  1 of 1
+=================================  ===========  ==============================
+
+Coverage uses the exclusions of section 7, and the simulation time is the
+command's ``rtl_simulation_s`` as in section 5. Two mutants of the draw were
+set aside by the command's rule and redrawn: the Gram port 0 enable without
+its reset, which changes only a memory's pins while it is idle, and a clock
+gate's scan enable stuck at 0, which shows only when the test pin rises.
+
+Each table and half of ``table_resets`` is swept over core reset offsets 0
+to 18, and the latest answer came 14 ``clk`` cycles after the take. The
+outcomes on the frozen RTL (the planted fault of run eco_fault_a) and on the
+patched RTL (runs eco_bench_a and eco_fault_a) are listed below, with the
+count of one sweep in parentheses.
+
+=================================  ==================  ==================
+Figure                             Frozen RTL          Patched RTL
+=================================  ==================  ==================
+Trials                             342 (57)            342 (57)
+Answered SLVERR                    144 (24)            144 (24)
+Answered OKAY                      198 (33)            198 (33)
+Failed trials                      18 (3)              0
+Run result                         BENCH FAIL          BENCH PASS
+=================================  ==================  ==================
+
+On the frozen RTL every failure is a read answered OKAY with data 0 after a
+core reset 8 ``clk`` cycles after the take, at each of the three points of
+the cycle, in every table and half. The first is reported as
+
+::
+
+    BENCH FAIL table 0 word 71 low half, core reset 8 cycles and 0.29 ns after the take: OKAY with data 00000000, expected 4200cc46 (cycle 16959)
+
+9 Known weaknesses
 ==================
 
 - The order conditions of the compare cases hold at one lane. At two or
@@ -256,3 +351,6 @@ Module                     Line                                  Reason
   stuck at 1 shows only for a negative amplitude whose 25 low bits are zero,
   which the project's Gram table cannot give, so it needs a case with a table
   of its own.
+- ``table_resets`` holds RREADY high, so a read response that waits on a
+  low RREADY while the core is reset is not tested. Table writes under a
+  core reset are covered by ``crossings``.
