@@ -192,10 +192,10 @@ orfs_write_db  $::env(RESULTS_DIR)/5_5_table_read_hold.odb
 orfs_write_sdc $::env(RESULTS_DIR)/5_5_table_read_hold.sdc
 
 # ---------------------------------------------------------------- judgement
-# The extraction comes after the write, because it rewrites the router's
-# wires: the detailed router then stops on the wires to off-grid memory and
-# port pins (DRT-1010), so no repair follows it in this session. Any miss
-# stops the step instead.
+# The extraction comes after the write. On wires read from a database, an
+# extraction ahead of the detailed route made the router stop on the wires
+# to the off-grid memory and port pins (DRT-1010), so no repair and reroute
+# follows it here, and any miss stops the step instead.
 extract_parasitics -ext_model_file $::env(ECO_RCX_RULES)
 set spef $::env(RESULTS_DIR)/5_5_table_read_hold.spef
 write_spef $spef
