@@ -45,19 +45,35 @@ close $out
 read_spef $spef
 
 # ---------------------------------------------------------------- crossings
+# Functional paths between registers only: the scan data pins keep their
+# checks with scan_en held low, and ports are timed against budgets, not
+# against the other clock's pin.
+proc functional_end {end} {
+    set pin [get_property $end endpoint]
+    if {[get_property $pin is_port]} {
+        return 0
+    }
+    return [expr {[get_property $pin lib_pin_name] ni {SCD SCE}}]
+}
+
 set lines {}
 foreach {launch capture} {clk s_axi_aclk s_axi_aclk clk} {
     set line [format "%-5s %-10s to %-10s" $::env(MARGIN_CORNER) $launch $capture]
     foreach {delay label} {max setup min hold} {
-        set ends [find_timing_paths -from [get_clocks $launch] -to [get_clocks $capture] \
-                      -path_delay $delay -group_path_count 1 -sort_by_slack]
-        if {[llength $ends] == 0} {
-            puts "FAIL  no $label path from $launch to $capture"
+        set found ""
+        foreach end [find_timing_paths -from [get_clocks $launch] -to [get_clocks $capture] \
+                         -path_delay $delay -group_path_count 500 -endpoint_path_count 1 -sort_by_slack] {
+            if {[functional_end $end]} {
+                set found $end
+                break
+            }
+        }
+        if {$found eq ""} {
+            puts "FAIL  no functional $label path from $launch to $capture"
             exit 1
         }
-        set end [lindex $ends 0]
-        append line [format "  %s %+.3f ns at %s" $label [get_property $end slack] \
-                         [get_full_name [get_property $end endpoint]]]
+        append line [format "  %s %+.3f ns at %s" $label [get_property $found slack] \
+                         [get_full_name [get_property $found endpoint]]]
     }
     puts $line
     lappend lines $line
