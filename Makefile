@@ -92,13 +92,18 @@ SIGNOFF_ARGS ?=
 ECO_SIGNOFF_CONFIG := signoff/berneray_mme_eco.toml
 
 # The frozen design and the ECO on its database, each with its own checks
-# and its own sign-off configuration.
-signoff: $(FLOW_STAMPS)/final.done $(ECO_STAMPS)/final.done
+# and its own sign-off configuration. A failing ECO layout step fails the
+# target after the frozen design's sign-off has run.
+signoff: $(FLOW_STAMPS)/final.done
 	status=0; \
 	$(MAKE) --no-print-directory own-checks || status=1; \
 	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_ARGS) || status=1; \
-	$(MAKE) --no-print-directory eco-own-checks || status=1; \
-	signoff run $(ECO_SIGNOFF_CONFIG) $(SIGNOFF_ARGS) || status=1; \
+	if $(MAKE) --no-print-directory eco-final; then \
+	    $(MAKE) --no-print-directory eco-own-checks || status=1; \
+	    signoff run $(ECO_SIGNOFF_CONFIG) $(SIGNOFF_ARGS) || status=1; \
+	else \
+	    echo "signoff: the ECO's layout step failed"; status=1; \
+	fi; \
 	exit $$status
 
 # ---------------------------------------------------------------- repeat

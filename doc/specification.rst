@@ -1268,6 +1268,57 @@ so from two clean checkouts in folders of different path lengths, side by
 side at 7 threads with address-space randomization on (runs
 release_1_3_a and release_1_3_b), and all 107 items compared equal.
 
+7.8 Table read ECO
+------------------
+
+The table read word of section 6.1 is mended on the frozen design's final
+database, so that its placement, clock trees and every path that the change
+does not touch keep their signed-off figures. The frozen RTL and testbench
+stay as they are. The change is a patch of the table port, which makes the
+read word load only in the select state, and a patch of the testbench, which
+adds the run ``test=table_resets``. ``make`` applies both to a copy of the
+RTL and testbench. The patched RTL goes through the frozen design's own
+synthesis step into a work folder of its own, and that netlist is the ECO's
+synthesized netlist for the equivalence check.
+
+Synthesis gives the select state a flip-flop of its own (the state machine
+is one-hot), so the change needs no decoding. Each of the 64 read word
+registers gets a 2-input multiplexer (``sg13g2_mux2_1``) in front of its
+``D`` pin that feeds back its own output outside the select state. The 64
+select pins exceed the kit's fanout limit of 8, so the select register
+drives a root buffer (``sg13g2_buf_4``) that feeds eight group buffers
+(``sg13g2_buf_2``), each driving eight multiplexers. The groups are formed
+by halving the registers' spread across its wider side until eight groups
+of eight remain, and each group buffer is placed at its group's centre.
+The patch therefore adds 73 cells and no register, so the scan chains,
+the clock trees and the register count stay as they are.
+
+The ECO script runs these steps on a copy of the frozen final database:
+
+1. Fill cells out, and the incremental global route opened.
+2. The 64 multiplexers, each placed on its register, and the select tree.
+3. Legalization of the new cells alone, with every cell of the frozen
+   design locked.
+4. The incremental global route closed, the wires of the 202 nets that the
+   change touches taken out (each register's data, output and new input,
+   the select net and the tree's nine nets), and a detailed route.
+5. Fill, and the database written.
+6. Extraction with the kit's OpenRCX rules, on which a setup, hold, slew,
+   capacitance, fanout or antenna miss stops the step.
+
+No repair and reroute follows the extraction. On the wires of a database
+read from file, an extraction ahead of the detailed route made the router
+stop on the wires to the off-grid memory and port pins (DRT-1010), in a
+rehearsal of the step on the frozen design's detailed route, and the same
+route without the extraction ended clean.
+
+The flow's final stage then reports, streams and pictures the result as
+for the frozen design. The ECO's own sign-off configuration keeps the
+frozen design's ports, pins, pin order, outline, cell placement and clock
+trees, and bounds what the change may touch. The bounds follow from the
+patch: 73 added cells, no removed, moved or resized cell of the frozen
+design, and the 202 touched nets.
+
 8 Size
 ======
 
