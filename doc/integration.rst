@@ -131,8 +131,26 @@ edge of ``clk``. The block times the crossings between the two as
 synchronous paths, with no synchronizer (Berneray-MME specification, section
 5.1). The top level must therefore deliver both clocks with their rising
 edges aligned at the block's pins, because any skew between the two pins
-counts fully against those paths. In shift mode the tester drives both pins
-at 40 ns in phase.
+counts fully against those paths. The least slack of the functional
+register paths between the two clocks sets the skew that they tolerate,
+on top of the constraints' uncertainty. The table below gives it at each
+corner (``make crossing-margins`` on the final database and the flow's
+extraction of run rebuild_1_4_c, whose 15 recorded sign-off figures
+equal release_1_4_a's).
+
+======  =====================  =====================  =====================  =====================
+Corner  ``clk`` to AXI setup   ``clk`` to AXI hold    AXI to ``clk`` setup   AXI to ``clk`` hold
+======  =====================  =====================  =====================  =====================
+slow    +2.028 ns              +0.421 ns              +0.238 ns              +0.590 ns
+typ     +4.040 ns              +0.240 ns              +2.947 ns              +0.325 ns
+fast    +5.185 ns              +0.118 ns              +4.411 ns              +0.179 ns
+======  =====================  =====================  =====================  =====================
+
+A late ``s_axi_aclk`` pin takes from the hold slack of the paths into the
+AXI domain and from the setup slack of the paths out of it, so it may lag
+``clk`` by at most 0.118 ns (fast corner). An early one takes from the
+other two, so it may lead by at most 0.179 ns (fast corner). In shift mode
+the tester drives both pins at 40 ns in phase.
 
 Inside the block the ``s_axi_aclk`` tree is brought to the mean latency of
 the ``clk`` tree, so both clocks reach their registers at about the same time
@@ -574,6 +592,14 @@ their figures and the run that gave each.
    * - Limitation
      - Figure
      - Run
+   * - The delivered layout has the frozen RTL's table read. A table read
+       that the core has acknowledged is answered OKAY with data 0, and a
+       TABLE_DATA_HI read advances TABLE_ADDR, when a core reset follows in
+       the next ``clk`` cycle. The host should repeat a table read around a
+       core reset. The mend (Berneray-MME interface, section 4.3) is in the
+       RTL as an ECO whose layout is not closed.
+     - 18 of 342 trials of the run ``test=table_resets`` on the frozen RTL
+     - eco_fault_a
    * - There is no slow or fast extraction. The slow and fast parasitics
        are the typical extraction with scaled capacitance, as in sign-off.
      - Capacitance x 1.12 and x 0.88, resistance unscaled

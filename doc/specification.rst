@@ -1312,12 +1312,19 @@ stop on the wires to the off-grid memory and port pins (DRT-1010), in a
 rehearsal of the step on the frozen design's detailed route, and the same
 route without the extraction ended clean.
 
+The first run of the step on the rebuilt release 1.4 database did not
+close: the detailed route broke a register clock root net, and the
+extraction read a hold miss at a memory input, so the step stopped and
+the ECO has no layout yet (runs/table_read_eco.rst, section 4).
+
 The flow's final stage then reports, streams and pictures the result as
 for the frozen design. The ECO's own sign-off configuration keeps the
 frozen design's ports, pins, pin order, outline, cell placement and clock
-trees, and bounds what the change may touch. The bounds follow from the
-patch: 73 added cells, no removed, moved or resized cell of the frozen
-design, and the 202 touched nets.
+trees. The bounds on what the change may touch follow from the patch:
+73 added cells, no removed, moved or resized cell of the frozen design,
+and the 202 touched nets with the neighbours that the router moves. They
+go into the configuration as goals once a run has measured how the
+sign-off command counts fill cells and rerouted nets.
 
 8 Size
 ======

@@ -101,3 +101,10 @@ skew_eco_a,1,signoff,+0.085,0,+0.030,0 (global),0,963216,64459,clock_trial_b's r
 release_1_4_a,1,signoff,+0.089,0,+0.044,0 (global),0,962169,64394,5453dbe make signoff from a clean clone in /work/rel14a with an empty build and HOME (7 threads; side by side with release_1_4_b): SIGNOFF FAIL on record only (power 71.31 against release 1.3's 68.57 mW); every figure equal to clock_trial_b's; own clock report fails on clk skew 0.406 ns (pending); moved to 41c9ccc (recorded figures) make signoff reran own checks and sign-off: SIGNOFF PASS (30 passed) in 20 min; release run SIGNOFF PASS (30 passed) in 16.3 min,release_1_4.rst
 release_1_4_b,1,signoff,+0.089,0,+0.044,0 (global),0,962169,64394,5453dbe as release_1_4_a from /work/release-1.4-b-second-checkout: SIGNOFF FAIL on record only; every figure equal to release_1_4_a's; at 41c9ccc SIGNOFF PASS (30 passed); make compare-builds 109 of 109 items equal,release_1_4.rst
 views_release_1_4,1,views,+0.089,0,+0.044,not run,not run,962169,64394,5453dbe make -j3 views views-check views-check-fault VIEWS_THREADS=2 in release_1_4_a's checkout (24.5 min beside its sign-off): 22 views; LEF and pin order and six Liberty pairs and parasitics and both SDC checks pass; each planted fault caught; pin file equals runs/berneray_mme.pins,release_1_4.rst
+rebuild_1_4_c,1,signoff,+0.089,0,+0.044,0 (global),0,962169,64394,265563c stage inputs (equal through a80c1df) make final in the working checkout at 7 threads beside other runs; signoff run berneray_mme.toml: SIGNOFF PASS (30 passed) in 22.5 min with all 15 recorded figures equal to release_1_4_a's; make own-checks exits as release 1.4 (clock report 2 on clk skew 0.406 ns),table_read_eco.rst
+eco_bench_a,1,bench,not run,not run,not run,not run,not run,not run,not run,make eco-bench at 265563c plus the testbench patch: lock design bench (14) coverage (100% lines and branches) mutants (30 of 30 and 20 of 20) pass; faults failed on a misnamed item (bench:test=table_resets),table_read_eco.rst
+eco_fault_a,1,bench,not run,not run,not run,not run,not run,not run,not run,signoff run berneray_mme_eco.toml --only bench faults with the item bench:run/test=table_resets: bench 14 of 14 and the planted frozen RTL fault caught (18 of 342 trials OKAY with data 0),table_read_eco.rst
+eco_rehearsal_a,1,eco,not run,not run,not run,not run,not run,not run,not run,eco/table_read_hold.tcl with an extraction ahead of the edit on rebuild_1_4_c's 5_3_fillcell.odb (4 threads): detailed route stopped with DRT-1010 on 30 wires at ports and memory pin rows,table_read_eco.rst
+eco_rehearsal_b,1,eco,not recorded,not recorded,not recorded,0 (global),0,not recorded,not recorded,as eco_rehearsal_a without the extraction ahead of the edit: 73 cells added; route 1632 then 0 violations after 5 passes; judgement found the routed repair's misses not yet repaired (82 slew pins and 13 antenna nets); clk_regs_root kept 1101 um,table_read_eco.rst
+patched_rtl_a,1,route,not recorded,not recorded,not recorded,not recorded,not run,not recorded,not recorded,make final of the patched RTL (FLOW_WORK=build/flow-patched) at 7 threads and low priority as a fallback; stopped in its detailed route once eco_rehearsal_b routed clean,table_read_eco.rst
+table_read_eco_a,1,eco,+0.095,not recorded,-0.220,0 (global),0,not recorded,not recorded,make eco-final on rebuild_1_4_c's 6_final.odb at 7 threads: 73 cells added; route 1867 then 0 violations after 8 passes; extraction: hold -0.220 ns at a Gram memory A_DIN (clk_regs_root open: 314 against 1099 um); step stopped,table_read_eco.rst

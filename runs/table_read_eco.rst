@@ -61,3 +61,84 @@ A new run of the patched RTL from synthesis (trial patched_rtl_a, 7
 threads, at low priority) was started beside the rebuild as a fallback in
 case the ECO could not be closed. It was stopped in its detailed route
 once the second rehearsal had routed clean.
+
+3 Rebuild of release 1.4
+------------------------
+
+The frozen design was built again from every stage in the working
+checkout (run rebuild_1_4_c, 7 threads, stage inputs as at 265563c and
+since, beside the other runs of this record). ``signoff run
+signoff/berneray_mme.toml`` printed
+
+::
+
+    SIGNOFF PASS berneray_mme: 30 passed; not applicable: frozen, rebuilt, levels, faults
+
+in 22.5 minutes, and all 15 figures of ``runs/signoff.csv`` came out equal
+(setup +0.089314 ns, hold +0.044449 ns, power 71.309 mW, 55,513
+synthesized cells). ``make own-checks`` gave the exits of release 1.4:
+every check 0 but the clock report, 2, on the ``clk`` register skew of
+0.406 ns. ``make crossing-margins`` on its final database gave the
+margins of the integration notes, section 3.
+
+4 The ECO on the final database
+-------------------------------
+
+Run table_read_eco_a ran ``make eco-final`` on rebuild_1_4_c's
+``6_final.odb`` (7 threads, beside the frozen sign-off and own checks). The
+edit added the 73 cells and the legalizer moved only them. The detailed
+route of the 202 touched nets needed its stubborn-tile passes:
+
+=========  ==========
+Pass       Violations
+=========  ==========
+0          1,867
+1          1,211
+2          1,217
+3          47
+4          4
+5          3
+6          3
+7          0
+=========  ==========
+
+Its extraction then stopped the step:
+
+::
+
+    table_read_hold: setup 0.095 ns, hold -0.220 ns, 0 slew, 0 capacitance, 0 fanout, 0 antenna misses
+    Error: table_read_hold.tcl, 232 table_read_hold: the extraction after the edit finds a miss
+
+The hold miss is at the Gram memory's ``A_DIN[0]`` at the slow corner, from
+``u_table_port/gram_port[0].write_data[0]``, whose clock arrived at
+1.89 ns against 2.22 ns in the frozen design. The register clock root net
+``clk_regs_root`` from ``clk_root_delay_0`` lost its vertical segment of
+about 790 um between y = 215 um and y = 1,003 um: its wire is 314 um long
+against 1,099 um, its ends still at both pins, and its capacitance read
+0.05 pF against 0.16 pF. ``clknet_2_3_1_clk_regs`` (599 um against
+864 um) and ``clknet_6_53_0_clk_regs`` (388 um against 573 um) shortened
+too. The router counts no open as a violation, so it ended with 0. Their
+guides are the frozen design's, so the incremental global route did not
+change them. In the rehearsal on the detailed route the same root net kept
+its 1,101 um.
+
+The ECO's layout is therefore not closed, and the ECO's sign-off
+configuration has no database to judge. The next attempt has to keep the
+clock nets' wires as they are: either by restoring the wires of every
+untouched clock net from the start database after the route and routing
+again around them, or by routing the change in a scratch session in
+which the held nets are special wiring, as the flow's notes on ECOs
+describe, or by keeping the new cells away from the clock trunks.
+
+5 Not run or not met
+--------------------
+
+- The ECO's sign-off, own checks, hand-off views and picture were not
+  made, because its layout step stopped.
+- The ECO's goals (cells added, removed and moved, nets rerouted) are
+  derived in the specification, section 7.8, but not yet in the ECO's
+  configuration, since no run has measured them.
+- ``make compare-builds`` was not run on rebuild_1_4_c: its equality with
+  release 1.4 rests on the 15 recorded figures and the own-check exits.
+- The new run of the patched RTL (trial patched_rtl_a) was stopped in its
+  detailed route and gives no figures.

@@ -14,32 +14,24 @@ registers at its pins.
 
 <img src="runs/routed.png" alt="Routed layout" width="240">
 
-**Release 1.4** is commit 41c9ccc. Its layout was built twice, from two
-clean checkouts of 5453dbe in different folders with empty build folders
-and empty HOME folders, side by side at the default 7 threads with
-address-space randomization on (runs `release_1_4_a` and
-`release_1_4_b`), and every stage database, the router's violation
-counts pass by pass and every sign-off figure were equal between the two
-(`make compare-builds`). Both first printed SIGNOFF FAIL on the record alone, which still held
-release 1.3's figures. 41c9ccc adds only `runs/signoff.csv`, recorded on
-the build of trial `clock_trial_b` from the same stage inputs, whose
-figures equal theirs, and documents, so that no stage changes;
-`make signoff` in both checkouts after moving them to 41c9ccc reran the own
-checks and the sign-off and printed
+**Release 1.4** (41c9ccc) is the signed-off layout: `signoff run
+signoff/berneray_mme.toml` prints SIGNOFF PASS on it, and the own clock
+report fails on the register skew of `clk` (0.406 ns against 0.40 ns), so
+`make signoff` ends with an error. Its records are in
+`runs/release_1_4.rst`. A rebuild of every stage from the same stage
+inputs (run `rebuild_1_4_c`, commit 265563c on) gave SIGNOFF PASS again,
+all 15 figures of `runs/signoff.csv` equal and the same own-check exits.
 
-    SIGNOFF PASS berneray_mme: 30 passed; not applicable: frozen, rebuilt, levels, faults
-
-`signoff run signoff/berneray_mme.toml --release` in the checkout of
-`release_1_4_a` (own output folder, 16.3 min at 6 jobs) printed
-
-    SIGNOFF PASS berneray_mme: 30 passed; not applicable: frozen, rebuilt, levels, faults
-
-and `make -j3 views views-check views-check-fault` there (run
-`views_release_1_4`) wrote all 22 views, every check passing and each
-failing on its planted fault. The picture is the routed layout of
-`release_1_4_a`. The own clock report still fails on the register skew
-of `clk` (0.406 ns against 0.40 ns), so `make signoff` ends with an
-error and the block is not signed off by the specification's own rule.
+A table read that the core has acknowledged is answered OKAY with data 0
+when a core reset follows in the next `clk` cycle (review row R5-1). The
+mend and its test are an ECO on release 1.4 (specification, section 7.8):
+the patched RTL passes the patched testbench, its coverage and mutants, and
+the new run fails on the frozen RTL (runs `eco_bench_a`, `eco_fault_a`).
+**The ECO's layout is not closed.** In run `table_read_eco_a` the detailed
+router shortened the register clock root net from 1,099 um to 314 um, and
+the step's extraction read a hold slack of -0.220 ns at a Gram memory
+input, so the step stopped (`runs/table_read_eco.rst`). The delivered
+layout and views are release 1.4's, which still have the fault.
 
 ## Targets and results
 
@@ -64,8 +56,9 @@ unless the table names another run.
 | Die area | at most 2,354,100 um2 | 2,354,055 um2 (1,218.72 x 1,931.58 um) |
 | Cells | about 33,000 (estimate of the requirements) | 55,513 synthesized, 64,394 placed |
 | Epoch of 48 channels | at most 49,320 cycles (360 us) | 49,205 cycles |
-| First read to result | at most 1,120 cycles | 1,077 cycles |
+| Result latency | at most 1,120 cycles from the first tap read, 5 cycles after word 15 | 1,077 cycles from the transfer of word 15 |
 | Bit-exact to the model | every result of the workload | all nine bench runs pass on the RTL and the final netlist |
+| Table read under a core reset | OKAY with the word's half, or SLVERR (interface, section 4.3) | release 1.4: OKAY with data 0 after a reset in the cycle after the acknowledgement, **not met**; RTL with the ECO: 342 of 342 trials pass (eco_bench_a), its layout not closed |
 | Stall freezes every pipeline register | the cycle after the registered ready falls | passes on the RTL and the final netlist |
 | Coverage | 90% of lines and branches | 100% and 100% |
 | Mutants | 85% of 30, 70% of 20 in control | all caught |
@@ -94,16 +87,24 @@ memory and no cell that drives nothing; the own floorplan, scan flush,
 four-state reset, stall-freeze, hold delay cell, clock report and
 dead-cell checks, each seen to fail on a planted fault; the hand-off
 views and their checks. The review findings R4-1, R4-2 and R4-4 to R4-6
-are closed (`doc/design_review.rst`).
+are closed (`doc/design_review.rst`). The mend of review row R5-1 and its
+test are closed on the RTL as ECO patches (`eco/`), with the ECO's own
+coverage, mutants and planted fault in CI.
 
-Open, in `signoff/pending` with its figure: the register skew of `clk`,
-0.406 ns against the specification's 0.40 ns, after four attempts that
-missed (the fourth, a trim on the global routes, in `runs/release_1_4.rst`,
-section 4). A trim on the extracted parasitics with a goal of 0.38 ns on
-the same routed database (trial `skew_eco_a`) reached 0.329 ns with every
-own check passing; it is not part of this release. This own target is
-not met, so `make signoff` ends with an
-error after sign-off has passed, and the block is not signed off by the
+Open, in `signoff/pending` with their figures:
+
+- The register skew of `clk`, 0.406 ns against the specification's
+  0.40 ns, after four attempts that missed (the fourth in
+  `runs/release_1_4.rst`, section 4). A trim on the extracted parasitics
+  with a goal of 0.38 ns (trial `skew_eco_a`) reached 0.329 ns and is not
+  part of release 1.4.
+- The table read ECO's layout (`runs/table_read_eco.rst`): its detailed
+  route cut a clock root net and left a hold miss of -0.220 ns, so the
+  ECO's configuration has no layout to judge. The RTL mend and its test
+  pass (`make eco-bench`, in CI).
+
+Neither is met, so `make signoff` ends with an error after the frozen
+design's sign-off has passed, and the block is not signed off by the
 specification's rule. The block is flat, so flat timing across levels
 does not apply, and the kit's extra DRC rules are left out, as a release
 run of a block over 10,000 cells does.
@@ -121,7 +122,10 @@ a sign-off.
 | Command | What it does |
 |---|---|
 | `make ci` | The test command of CI: test cases against their generator, `signoff run ... --only lock,design,bench,coverage,mutants`, the stall-freeze test, synthesis and placement, `signoff --early`, and the floorplan, scan flush and four-state reset checks, each with its planted fault |
-| `make signoff` | Every stage to GDS (`make final`), the own checks on the final database and netlist (`make own-checks`), then `signoff run signoff/berneray_mme.toml`; `SIGNOFF_ARGS=--record` writes `runs/signoff.csv` |
+| `make signoff` | Every stage to GDS (`make final`), the own checks on the final database and netlist (`make own-checks`), `signoff run signoff/berneray_mme.toml`, then the same for the table read ECO (`make eco-final`, `make eco-own-checks`, `signoff run signoff/berneray_mme_eco.toml`); `SIGNOFF_ARGS=--record` writes `runs/signoff.csv` |
+| `make eco-bench` | The ECO's patched testbench on the patched RTL (`eco/*.patch`, applied to a copy in `build/eco`), with coverage, mutants and the planted frozen RTL |
+| `make eco-synth`, `make eco-layout`, `make eco-final` | The ECO's synthesis of the patched RTL, its edit of the frozen final database (`eco/table_read_hold.tcl`) and its final stage, in `build/eco-flow` |
+| `make crossing-margins ODB=... SPEF=...` | The least setup and hold slack between `clk` and `s_axi_aclk` at each corner |
 | `make views views-check views-check-fault` | The hand-off views in `build/views`, their checks, and each check failing on its planted fault; safe under `make -j` (`doc/integration.rst`) |
 | `make compare-builds FIRST=... SECOND=...` | Two builds compared stage by stage; `make compare-builds-fault FIRST=...` must see it fail on one moved cell |
 | `make cells`, `make place`, `make cts`, `make grt`, `make route`, `make eco` | Cell counts at one to three lanes, and the flow up to a stage |
@@ -129,7 +133,7 @@ a sign-off.
 `FLOW_CORES` sets the flow's thread count (7 by default). It is part of
 every stage's hash, because placement, repair and routing repeat exactly
 only at one count. The flow's settings and their reasons are in the
-specification, sections 7.3 to 7.7, and the runs behind them in `runs/`.
+specification, sections 7.3 to 7.8, and the runs behind them in `runs/`.
 
 ## Documents
 
