@@ -597,7 +597,7 @@ their figures and the run that gave each.
        TABLE_DATA_HI read advances TABLE_ADDR, when a core reset follows in
        the next ``clk`` cycle. The host should repeat a table read around a
        core reset. The mend (Berneray-MME interface, section 4.3) is in the
-       RTL as an ECO whose layout is not closed.
+       RTL as an ECO whose layout is not signed off.
      - 18 of 342 trials of the run ``test=table_resets`` on the frozen RTL
      - eco_fault_a
    * - There is no slow or fast extraction. The slow and fast parasitics

@@ -1301,7 +1301,9 @@ The ECO script runs these steps on a copy of the frozen final database:
    design locked.
 4. The incremental global route closed, the wires of the 202 nets that the
    change touches taken out (each register's data, output and new input,
-   the select net and the tree's nine nets), and a detailed route.
+   the select net and the tree's nine nets) together with those of the
+   1,758 clock trunk nets that carry a non-default rule, and a detailed
+   route.
 5. Fill, and the database written.
 6. Extraction with the kit's OpenRCX rules, on which a setup, hold, slew,
    capacitance, fanout or antenna miss stops the step.
@@ -1312,10 +1314,12 @@ stop on the wires to the off-grid memory and port pins (DRT-1010), in a
 rehearsal of the step on the frozen design's detailed route, and the same
 route without the extraction ended clean.
 
-The first run of the step on the rebuilt release 1.4 database did not
-close: the detailed route broke a register clock root net, and the
-extraction read a hold miss at a memory input, so the step stopped and
-the ECO has no layout yet (runs/table_read_eco.rst, section 4).
+The clock trunk nets are routed again because, kept as they were, the
+router's later passes cut the register clock root net, and the extraction
+read a hold miss of 0.220 ns at a memory input (run table_read_eco_a).
+Routed again from their own guides, they left no miss on the extraction
+(trial table_read_eco_b, runs/table_read_eco.rst, section 4). The final
+stage, the own checks and the sign-off of that layout have not been run.
 
 The flow's final stage then reports, streams and pictures the result as
 for the frozen design. The ECO's own sign-off configuration keeps the

@@ -172,6 +172,16 @@ set rerouted [dict create]
 foreach net $touched_nets {
     dict set rerouted [$net getName] $net
 }
+
+# The clock trunk nets, which carry a non-default rule, are routed again
+# from their own guides too. Kept as they were, the router's later passes
+# cut the register clock root net (314 um of its 1,099 um left, a hold miss
+# of 0.220 ns at a memory input in run table_read_eco_a).
+foreach net [$block getNets] {
+    if {[$net getNonDefaultRule] ne "NULL"} {
+        dict set rerouted [$net getName] $net
+    }
+}
 foreach name [lsort [dict keys $rerouted]] {
     set net [dict get $rerouted $name]
     if {[$net getWire] ne "NULL"} {

@@ -108,3 +108,4 @@ eco_rehearsal_a,1,eco,not run,not run,not run,not run,not run,not run,not run,ec
 eco_rehearsal_b,1,eco,not recorded,not recorded,not recorded,0 (global),0,not recorded,not recorded,as eco_rehearsal_a without the extraction ahead of the edit: 73 cells added; route 1632 then 0 violations after 5 passes; judgement found the routed repair's misses not yet repaired (82 slew pins and 13 antenna nets); clk_regs_root kept 1101 um,table_read_eco.rst
 patched_rtl_a,1,route,not recorded,not recorded,not recorded,not recorded,not run,not recorded,not recorded,make final of the patched RTL (FLOW_WORK=build/flow-patched) at 7 threads and low priority as a fallback; stopped in its detailed route once eco_rehearsal_b routed clean,table_read_eco.rst
 table_read_eco_a,1,eco,+0.095,not recorded,-0.220,0 (global),0,not recorded,not recorded,make eco-final on rebuild_1_4_c's 6_final.odb at 7 threads: 73 cells added; route 1867 then 0 violations after 8 passes; extraction: hold -0.220 ns at a Gram memory A_DIN (clk_regs_root open: 314 against 1099 um); step stopped,table_read_eco.rst
+table_read_eco_b,1,eco,+0.096,not recorded,+0.046,0 (global),0,not recorded,not recorded,as table_read_eco_a with the 1758 clock trunk nets (non-default rule) routed again from their guides (1960 nets): route 7004 then 0 violations after 5 passes; extraction with no miss; make clock-report PASS (clk skew 0.392 ns; memory leads 1.025 to 1.120 ns); final stage and sign-off not run,table_read_eco.rst

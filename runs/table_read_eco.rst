@@ -122,19 +122,31 @@ guides are the frozen design's, so the incremental global route did not
 change them. In the rehearsal on the detailed route the same root net kept
 its 1,101 um.
 
-The ECO's layout is therefore not closed, and the ECO's sign-off
-configuration has no database to judge. The next attempt has to keep the
-clock nets' wires as they are: either by restoring the wires of every
-untouched clock net from the start database after the route and routing
-again around them, or by routing the change in a scratch session in
-which the held nets are special wiring, as the flow's notes on ECOs
-describe, or by keeping the new cells away from the clock trunks.
+The second trial (table_read_eco_b, the same start database and 7
+threads) also took out the wires of the 1,758 clock trunk nets that carry
+a non-default rule, so that the router lays them again from their own
+guides, 1,960 nets in all. The route went from 7,004 violations after the
+first pass to 1,420, 921, 97 and 0 after the fifth, and the extraction
+found no miss:
+
+::
+
+    table_read_hold: setup 0.096 ns, hold 0.046 ns, 0 slew, 0 capacitance, 0 fanout, 0 antenna misses
+
+``make clock-report`` on that database and its extraction printed
+``clock report: PASS``: ``clk`` register skew 0.392 ns (0.406 ns in
+release 1.4), ``s_axi_aclk`` 0.181 ns, memory clocks 1.025 to 1.120 ns
+ahead, fanout 8 at most and no clock leaf net across a memory. The ECO's
+script now takes the clock trunk nets along as in this trial. Its final
+stage, the other own checks and the ECO's sign-off were not run on it.
 
 5 Not run or not met
 --------------------
 
-- The ECO's sign-off, own checks, hand-off views and picture were not
-  made, because its layout step stopped.
+- The ECO's final stage, sign-off, own checks but the clock report,
+  hand-off views and picture were not made: run table_read_eco_a stopped,
+  and trial table_read_eco_b ended with this session. ``make eco-final``
+  from the committed script repeats trial table_read_eco_b's commands.
 - The ECO's goals (cells added, removed and moved, nets rerouted) are
   derived in the specification, section 7.8, but not yet in the ECO's
   configuration, since no run has measured them.

@@ -27,11 +27,15 @@ when a core reset follows in the next `clk` cycle (review row R5-1). The
 mend and its test are an ECO on release 1.4 (specification, section 7.8):
 the patched RTL passes the patched testbench, its coverage and mutants, and
 the new run fails on the frozen RTL (runs `eco_bench_a`, `eco_fault_a`).
-**The ECO's layout is not closed.** In run `table_read_eco_a` the detailed
-router shortened the register clock root net from 1,099 um to 314 um, and
-the step's extraction read a hold slack of -0.220 ns at a Gram memory
-input, so the step stopped (`runs/table_read_eco.rst`). The delivered
-layout and views are release 1.4's, which still have the fault.
+**The ECO's layout is not signed off.** In run `table_read_eco_a` the
+detailed router cut the register clock root net (314 um of its 1,099 um
+left), and the step's extraction read a hold slack of -0.220 ns at a Gram
+memory input, so the step stopped. Trial `table_read_eco_b`, which routes
+the clock trunk nets again from their guides, passed that extraction
+(setup +0.096 ns, hold +0.046 ns) and the own clock report (`clk` skew
+0.392 ns), but its final stage and sign-off were not run
+(`runs/table_read_eco.rst`). The delivered layout and views are
+release 1.4's, which still have the fault.
 
 ## Targets and results
 
@@ -98,10 +102,11 @@ Open, in `signoff/pending` with their figures:
   `runs/release_1_4.rst`, section 4). A trim on the extracted parasitics
   with a goal of 0.38 ns (trial `skew_eco_a`) reached 0.329 ns and is not
   part of release 1.4.
-- The table read ECO's layout (`runs/table_read_eco.rst`): its detailed
-  route cut a clock root net and left a hold miss of -0.220 ns, so the
-  ECO's configuration has no layout to judge. The RTL mend and its test
-  pass (`make eco-bench`, in CI).
+- The table read ECO's layout (`runs/table_read_eco.rst`): the first run
+  stopped on a hold miss of -0.220 ns, and the second, whose commands the
+  committed script now holds, passed its own extraction and clock report
+  but was not taken to sign-off. The RTL mend and its test pass
+  (`make eco-bench`, in CI).
 
 Neither is met, so `make signoff` ends with an error after the frozen
 design's sign-off has passed, and the block is not signed off by the
