@@ -49,7 +49,8 @@ set buffer_master [[ord::get_db] findMaster sg13g2_buf_2]
 set root_master [[ord::get_db] findMaster sg13g2_buf_4]
 
 # Each register's data now passes a multiplexer that keeps its own output
-# outside the select state.
+# outside the select state. A new net never takes the name of a new cell:
+# the written Verilog netlist and SPEF hold both in one scope.
 set new_cells {}
 set touched_nets [list $select_net]
 dict for {bit register} $word_registers {
@@ -57,7 +58,7 @@ dict for {bit register} $word_registers {
     set data_net [$data_pin getNet]
     set word_net [[$register findITerm Q] getNet]
     set mux [odb::dbInst_create $block $mux_master eco_table_hold_$bit]
-    set hold_net [odb::dbNet_create $block eco_table_hold_$bit]
+    set hold_net [odb::dbNet_create $block eco_table_hold_net_$bit]
     $data_pin disconnect
     $data_pin connect $hold_net
     [$mux findITerm A0] connect $word_net
@@ -114,7 +115,7 @@ proc centre_of {cells} {
 }
 
 set root [odb::dbInst_create $block $root_master eco_table_select_root]
-set root_net [odb::dbNet_create $block eco_table_select_root]
+set root_net [odb::dbNet_create $block eco_table_select_root_net]
 [$root findITerm A] connect $select_net
 [$root findITerm X] connect $root_net
 lappend new_cells $root
@@ -124,7 +125,7 @@ set group_buffers {}
 set group 0
 foreach cells [split_groups [lrange $new_cells 0 63] 8] {
     set buffer [odb::dbInst_create $block $buffer_master eco_table_select_$group]
-    set group_net [odb::dbNet_create $block eco_table_select_$group]
+    set group_net [odb::dbNet_create $block eco_table_select_net_$group]
     [$buffer findITerm A] connect $root_net
     [$buffer findITerm X] connect $group_net
     foreach mux $cells {
