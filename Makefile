@@ -91,12 +91,13 @@ eco-own-checks: $(ECO_STAMPS)/final.done
 SIGNOFF_ARGS ?=
 ECO_SIGNOFF_CONFIG := signoff/berneray_mme_eco.toml
 
-# The frozen design and the ECO on its database, each with its own checks
-# and its own sign-off configuration. A failing ECO layout step fails the
-# target after the frozen design's sign-off has run.
+# The delivered layout is the table read ECO on the frozen design's final
+# database. The frozen design is signed off first, as the ECO's start; the
+# ECO's layout step, its own checks and its own sign-off follow. A failing
+# ECO layout step fails the target. The frozen design's own checks are
+# make own-checks.
 signoff: $(FLOW_STAMPS)/final.done
 	status=0; \
-	$(MAKE) --no-print-directory own-checks || status=1; \
 	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_ARGS) || status=1; \
 	if $(MAKE) --no-print-directory eco-final; then \
 	    $(MAKE) --no-print-directory eco-own-checks || status=1; \

@@ -4,10 +4,10 @@
 
 VIEWS_DIR     ?= build/views
 VIEWS_WORK    ?= build/views-work
-# The frozen design's layout; VIEWS_ODB and VIEWS_GDS in the ECO's results
-# folder make the ECO's views.
-VIEWS_ODB     ?= $(FLOW_RESULTS)/6_final.odb
-VIEWS_GDS     ?= $(FLOW_RESULTS)/6_final.gds
+# The delivered layout, the table read ECO's; VIEWS_ODB and VIEWS_GDS in the
+# frozen design's results folder make release 1.4's views.
+VIEWS_ODB     ?= $(ECO_RESULTS)/6_final.odb
+VIEWS_GDS     ?= $(ECO_RESULTS)/6_final.gds
 VIEWS_THREADS ?= 4
 
 # extract on a routed database; estimate takes the placement estimate

@@ -24,3 +24,31 @@ keep   = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
 name  = "frozen_table_read"
 build = "make eco-source ECO_PATCHES=eco/table_read_reset_test.patch"
 fails = "bench:run/test=table_resets"
+
+# ---------------------------------------------------------------- goals of the change
+# From the patch (specification, section 7.8): 64 multiplexers, a root
+# buffer and eight group buffers are added, and no cell of the frozen design
+# is removed, resized or moved. The script takes out the wires of the 202
+# nets that the change touches and of the 1,758 clock trunk nets with a
+# non-default rule, and the router lays them again; a net that it lays as
+# before does not count.
+[[goal]]
+figure = "cells_added"
+min    = 73
+max    = 73
+
+[[goal]]
+figure = "cells_removed"
+max    = 0
+
+[[goal]]
+figure = "cells_resized"
+max    = 0
+
+[[goal]]
+figure = "cells_moved"
+max    = 0
+
+[[goal]]
+figure = "nets_rerouted"          # 202 touched nets and 1,758 clock trunk nets
+max    = 1960
