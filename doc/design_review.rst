@@ -652,7 +652,8 @@ release 1.4, whose fix is an ECO.
      - high
      - The read word loads only in the select state and holds until the
        next table read, in an ECO patch of the table port (interface,
-       section 4.3).
+       section 4.3), laid out by the ECO of the specification, section
+       7.8, which is the delivered layout.
      - ``table_resets``: each table and half read with a core reset of
        minimum length in each ``clk`` cycle from the take to the answer,
        which fails on the frozen RTL

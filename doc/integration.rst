@@ -13,30 +13,45 @@ Berneray-MME integration
 1,218.72 x 1,931.58 um, its long side on the west. It routes on Metal1 to
 TopMetal1 and leaves TopMetal2 to the die grid. The core clock ``clk`` runs
 at 7.30 ns and the AXI4-Lite clock ``s_axi_aclk`` at 14.60 ns from the same
-source. The sign-off command passes on it (release 1.4, runs
-release_1_4_a and release_1_4_b: SIGNOFF PASS), but the register skew of
-``clk`` misses the specification's own limit, so the block is not signed
-off by the specification's rule. Its known limitations are listed in
-section 12.
+source.
 
-Every figure names the run that gave it. Runs release_1_4_a and
-release_1_4_b are the recorded sign-off runs of the routed block: two
-clean checkouts of 5453dbe in different folders, each with an empty
-build folder and an empty HOME, through ``make signoff`` side by side at
-7 threads, with equal results at every stage. Release 1.4 is 41c9ccc,
-which adds the recorded figures. Run views_release_1_4 wrote and checked
-the views of that database.
-Releases 1.0 (f4520cd)
-and 1.1 (82d19cd) were made from the database of run signoff_seventh,
-which was not signed off (180 antenna nets); its figures, and those of
-runs views_seventh, views_pessimistic and views_sdc on it, are kept
-where they are named. Figures
-named views_pairs come from estimates on an earlier database (the trial
-floorplan_pairs, placement parasitics) and were not measured again.
+The delivered layout is the table read ECO on release 1.4's final database
+(Berneray-MME specification, section 7.8). The ECO places 64
+``sg13g2_mux2_1`` hold multiplexers in front of the table read word
+registers and a select tree of one ``sg13g2_buf_4`` and eight
+``sg13g2_buf_2``, 73 cells in all, and routes the 202 nets that it touches
+and the 1,758 clock trunk nets again. No cell of release 1.4 is removed,
+resized or moved, and the ports, pins, pin order, outline, cell placement
+and clock tree cells are release 1.4's (frozen check of run eco_signoff_b).
+The ECO mends a table read that the core had acknowledged just before a
+core reset, which release 1.4 answered OKAY with data 0. The run
+``test=table_resets`` passes 342 of 342 trials on the patched RTL (run
+eco_bench_a), and it passes on the synthesized and final netlists in the
+gate simulation of run eco_signoff_b.
 
-``make views`` writes the hand-off views of the final database to
-``build/views``, and ``make views-check`` checks them (section 11). The views
-are listed below.
+The sign-off command passes on the delivered layout (run eco_signoff_b:
+SIGNOFF PASS), and every own check passes on it (run eco_own_b).
+``make signoff`` on the same builds repeated both and exited 0 (run
+eco_make_signoff_a). These runs used a rebuild of release 1.4 in the
+working checkout (run rebuild_1_4_c), and no clean checkout has built the
+ECO. The register skew of ``clk`` in the clock report of run eco_own_b is 0.392 ns
+against the specification's 0.40 ns (release 1.4: 0.406 ns). The known
+limitations are listed in section 12.
+
+Every figure names the run that gave it. Runs eco_signoff_b, eco_own_b,
+views_table_read_eco and eco_crossing_a were made on the delivered layout
+with the ECO's own sign-off configuration, ``make eco-own-checks``, ``make
+-j3 views views-check views-check-fault`` and ``make crossing-margins``.
+Release 1.4 (41c9ccc) is the ECO's start. Runs signoff_seventh,
+views_seventh, views_pessimistic and views_sdc were made on the database of
+releases 1.0 and 1.1, which was not signed off (180 antenna nets), and run
+views_pairs on the trial floorplan_pairs with placement parasitics. Their
+figures are kept where they are named and were not measured again.
+
+``make views`` writes the hand-off views of the delivered layout to
+``build/views``, and ``make views-check`` checks them (section 11).
+``VIEWS_ODB`` and ``VIEWS_GDS`` in the frozen design's results folder make
+the views of release 1.4 instead. The views are listed below.
 
 ==========================================  ===================================================
 File                                        Content
@@ -73,7 +88,10 @@ Every signal pin is a 0.30 x 1.00 um rectangle that touches the outline. The
 west edge carries the tracking block's interface in its order from the north
 end, and the south edge carries AXI4-Lite, the clocks, the resets and the
 scan ports. The pin groups are listed below, with positions from the pin
-order of run signoff_second, which runs signoff_third, views_fifth and views_seventh repeat exactly.
+order of run views_table_read_eco. They are the positions of run
+signoff_second, which runs signoff_third, views_fifth and views_seventh
+repeat exactly, and the ECO changes no pin (frozen check of run
+eco_signoff_b).
 
 .. list-table::
    :header-rows: 1
@@ -134,16 +152,15 @@ edges aligned at the block's pins, because any skew between the two pins
 counts fully against those paths. The least slack of the functional
 register paths between the two clocks sets the skew that they tolerate,
 on top of the constraints' uncertainty. The table below gives it at each
-corner (``make crossing-margins`` on the final database and the flow's
-extraction of run rebuild_1_4_c, whose 15 recorded sign-off figures
-equal release_1_4_a's).
+corner (run eco_crossing_a, ``make crossing-margins`` on the delivered
+layout and the extraction of the ECO's layout step).
 
 ======  =====================  =====================  =====================  =====================
 Corner  ``clk`` to AXI setup   ``clk`` to AXI hold    AXI to ``clk`` setup   AXI to ``clk`` hold
 ======  =====================  =====================  =====================  =====================
-slow    +2.028 ns              +0.421 ns              +0.238 ns              +0.590 ns
-typ     +4.040 ns              +0.240 ns              +2.947 ns              +0.325 ns
-fast    +5.185 ns              +0.118 ns              +4.411 ns              +0.179 ns
+slow    +2.036 ns              +0.422 ns              +0.236 ns              +0.586 ns
+typ     +4.045 ns              +0.240 ns              +2.945 ns              +0.325 ns
+fast    +5.189 ns              +0.118 ns              +4.409 ns              +0.179 ns
 ======  =====================  =====================  =====================  =====================
 
 A late ``s_axi_aclk`` pin takes from the hold slack of the paths into the
@@ -155,23 +172,24 @@ the tester drives both pins at 40 ns in phase.
 Inside the block the ``s_axi_aclk`` tree is brought to the mean latency of
 the ``clk`` tree, so both clocks reach their registers at about the same time
 after their pins. The insertion delays at the slow corner are listed below,
-from the clock report of run release_1_4_a on extracted parasitics (with
-the slow corner's capacitance), with the constraints' ``sg13g2_buf_8``
-driving each clock pin.
+from the clock report of run eco_own_b on extracted parasitics (with the
+slow corner's capacitance), with the constraints' ``sg13g2_buf_8`` driving
+each clock pin.
 
 ==============  ===============  ========  =========  ========
 Clock           Register leaves  Min (ns)  Mean (ns)  Max (ns)
 ==============  ===============  ========  =========  ========
-``clk``         5,741            2.252     2.401      2.658
-``s_axi_aclk``  207              2.618     2.758      2.801
+``clk``         5,741            2.267     2.407      2.659
+``s_axi_aclk``  207              2.615     2.759      2.796
 ==============  ===============  ========  =========  ========
 
-The six memory clock pins of ``clk`` lie at 1.286 to 1.383 ns in the same
-report. Each timing model gives the least early and the greatest late
-insertion delay of each clock from its pin at its own corner, derated as
-in section 10.1 (``min_clock_tree_path`` and ``max_clock_tree_path``). The top level should balance the registers that
-exchange data with the block against the mean register latency, because
-every port budget of section 4 counts from it.
+The six memory clock pins of ``clk`` lie at 1.287 to 1.382 ns in the same
+report, 1.025 to 1.120 ns ahead of the mean register leaf. Each timing
+model gives the least early and the greatest late insertion delay of each
+clock from its pin at its own corner, derated as in section 10.1
+(``min_clock_tree_path`` and ``max_clock_tree_path``). The top level should
+balance the registers that exchange data with the block against the mean
+register latency, because every port budget of section 4 counts from it.
 
 4 Port budgets
 ==============
@@ -245,10 +263,10 @@ receiver that waits for ``res_valid`` stops the block for good.
 ======================
 
 Every register is a scan flop on one of eight chains from ``scan_in[i]`` to
-``scan_out[i]``. The chains hold 743 flops each, with lockup
-latches where a chain passes from ``clk`` to ``s_axi_aclk`` (run
-release_1_4_a, scan flush on the final netlist, 5,944 scan flops). ``scan_en`` shifts the
-chains and also drives the test enable of every clock gate, and
+``scan_out[i]``. The chains hold 743 flops each, with lockup latches where
+a chain passes from ``clk`` to ``s_axi_aclk`` (run eco_own_b, scan flush
+on the final netlist, 5,944 scan flops). ``scan_en`` shifts the chains and
+also drives the test enable of every clock gate, and
 ``test_mode`` bypasses the reset synchronizers. The chains shift at 25 MHz
 with both clocks in phase.
 
@@ -285,19 +303,21 @@ The grid runs from Metal1 rails through Metal5 straps over the memories to
 TopMetal1 straps, which are the block's only supply pins (Berneray-MME
 specification, section 7.3). The die grid must cross them with its TopMetal2
 straps and join them with TopVia2 at the crossings. The straps are listed
-below, from the abstract of run views_pairs. The grid script places them
-the same way in every run with this outline.
+below, from the abstract of run views_table_read_eco.
 
 =====  =========  ==========  ==========================  ==========  =====  ======================
 Net    Layer      Width (um)  First centre x (um)         Pitch (um)  Count  y (um)
 =====  =========  ==========  ==========================  ==========  =====  ======================
 VSS    TopMetal1  3.00        33.16                       75.24       16     22.05 to 1,909.12
-VDD    TopMetal1  3.00        70.78                       75.24       15     22.46 to 1,909.12
+VDD    TopMetal1  3.00        70.78                       75.24       15     22.46 to 1,909.53
 =====  =========  ==========  ==========================  ==========  =====  ======================
+
+The five western VDD straps reach y = 1,909.53 um, and the other ten end at
+1,909.12 um.
 
 Static IR drop adds across the levels, so the block and the die grid share
 the limit of 3% on each rail. The block's own drop at 71.3 mW on the workload
-was 0.14% (1.66 mV) on the worse rail (run release_1_4_a, typical corner), with
+was 0.14% (1.66 mV) on the worse rail (run eco_signoff_b, typical corner), with
 each strap fed along its whole length. That leaves the die grid 2.86% of the
 supply down to the TopMetal1 straps. With feed points only at the TopMetal2
 crossings the block's own share grows with the distance between them, which
@@ -392,7 +412,7 @@ the clocks ``sg13g2_buf_8``) gives at that pin, rounded down to 0.1 ps.
 Every output carries a ``max_capacitance`` of its own wire and the
 signed-off load (10 fF, 20 fF on the AXI4-Lite outputs). The transition
 limits of the functional models are listed below by corner (run
-views_release_1_4).
+views_table_read_eco).
 
 ===============================  =================  =================  =================
 Inputs                           Slow (ns)          Typical (ns)       Fast (ns)
@@ -453,33 +473,33 @@ corners loaded together, and writes the view without the helper's
 ``source`` line and with that pin named, so one view serves every corner.
 A pin is kept rather than a latency figure, because its arrival follows
 the corner and the early or late analysis. The pins are listed below with
-their distance from the mean (run views_release_1_4).
+their distance from the mean (run views_table_read_eco).
 
-==============  ====================================================================  ======================
-Clock           Reference pin                                                         Slow, typ, fast (ps)
-==============  ====================================================================  ======================
-``clk``         ``u_engine/pair[0].u_pair_evaluator/product_direct[46]$_DFF_P_/CLK``  -0.6, -0.1, +0.8
-``s_axi_aclk``  ``u_regfile/transaction_data[17]$_DFFE_PP_/CLK``                      -0.1, -0.7, -0.2
-==============  ====================================================================  ======================
+==============  ======================================================================  ======================
+Clock           Reference pin                                                           Slow, typ, fast (ps)
+==============  ======================================================================  ======================
+``clk``         ``u_engine/pair[0].u_pair_evaluator/product_reflected[9]$_DFF_P_/CLK``  +2.4, -1.9, -3.0
+``s_axi_aclk``  ``u_regfile/transaction_data[28]$_DFFE_PP_/CLK``                        +4.6, +4.0, +4.3
+==============  ======================================================================  ======================
 
 Sign-off picks the register at each corner alone, so the view's port
 slacks can differ from sign-off's by a few picoseconds: up to 3.95 ps at
 the slow corner and 4.34 ps at the typical one on the database of run
-signoff_seventh (run views_sdc); this was not measured again on the
-release database. With the slow, typical and fast corners loaded in plain
-OpenSTA, the views give the worst slacks below, the same to 0.001 ps as
+signoff_seventh (run views_sdc). This difference was not measured again
+on the delivered layout. With the slow, typical and fast corners loaded in
+plain OpenSTA, the views give the worst slacks below, the same to 0.001 ps as
 the signed-off constraints with the helper in that session (run
-views_release_1_4).
+views_table_read_eco) and equal to the worst slacks of run eco_signoff_b.
 
 =========  ======  ================  ===============
 Mode       Corner  Worst setup (ns)  Worst hold (ns)
 =========  ======  ================  ===============
-``func``   slow    +0.089314         +0.097231
-``func``   typ     +2.522602         +0.094365
-``func``   fast    +2.852838         +0.044466
-``shift``  slow    +18.367601        +0.097203
-``shift``  typ     +18.872599        +0.094327
-``shift``  fast    +19.202840        +0.044449
+``func``   slow    +0.096192         +0.121761
+``func``   typ     +2.526882         +0.109463
+``func``   fast    +2.857278         +0.045857
+``shift``  slow    +18.372225        +0.121738
+``shift``  typ     +18.876884        +0.109421
+``shift``  fast    +19.207281        +0.045854
 =========  ======  ================  ===============
 
 11 Checks of the views
@@ -540,14 +560,13 @@ are listed below.
        ``clk`` reference pin left out
 
 The least margins of the models against the derated block are listed below
-for each mode and corner, from run views_release_1_4 (``make -j3 views
-views-check views-check-fault VIEWS_THREADS=2`` in the checkout of run
-release_1_4_a, on release 1.4's final database). A margin is the model's figure
-less the block's for a late figure and the reverse for an early one. The
-least margin over every arc, case and load is given first, and then the
-greatest margin of the setup arcs, hold arcs, late delays and early
-delays, which shows how far the scalar arcs exceed the block in the most
-favourable case.
+for each mode and corner, from run views_table_read_eco (``make -j3 views
+views-check views-check-fault`` on the delivered layout). A margin is the
+model's figure less the block's for a late figure and the reverse for an
+early one. The least margin over every arc, case and load is given first,
+and then the greatest margin of the setup arcs, hold arcs, late delays and
+early delays, which shows how far the scalar arcs exceed the block in the
+most favourable case.
 
 ==========  ======  ============  ============  ============  ============  ============
 Mode        Corner  Least (ns)    Setup (ns)    Hold (ns)     Late (ns)     Early (ns)
@@ -564,8 +583,8 @@ The least margins print as -0.00000 ns, under 0.005 ps. Every transition
 limit lay within 0.1 ps below the signed-off transition on 160 inputs,
 every load limit equalled the pin's own wire and the signed-off load on
 131 outputs, and every pin capacitance was within 0.1 fF of the block on
-291 ports. The parasitics check read 2,419,156 lines in each SPEF with
-only the capacitance unit changed, and all 64,400 instances that the
+291 ports. The parasitics check read 2,426,535 lines in each SPEF with
+only the capacitance unit changed, and all 64,473 instances that the
 typical SPEF names were found in the timing netlist, 1,682 antenna diodes
 among them. The 4 unannotated drivers have no load. The LEF check
 passed (291 signal pins, 156 with gate area, 181 with diffusion area, 15
@@ -573,11 +592,12 @@ VDD and 16 VSS straps on TopMetal1), the pin order check passed (163 west
 pins in the tracking block's order), and each check failed on its planted
 faults. Both SDC views read alone in plain OpenSTA and agreed with the
 signed-off constraints to 0.001 ps at every corner, on 281 ports in the
-functional mode and 279 in shift. Runs views_sdc, views_pessimistic,
-views_seventh and views_fifth had passed these checks, or the earlier
-ones, on the databases of runs signoff_seventh and signoff_fifth, and run
-views_pairs ran them on the trial floorplan_pairs with placement
-parasitics.
+functional mode and 279 in shift. Run views_release_1_4 had passed the
+same checks on release 1.4's final database. Runs views_sdc,
+views_pessimistic, views_seventh and views_fifth had passed these checks,
+or the earlier ones, on the databases of runs signoff_seventh and
+signoff_fifth, and run views_pairs ran them on the trial floorplan_pairs
+with placement parasitics.
 
 12 Known limitations
 ====================
@@ -592,24 +612,16 @@ their figures and the run that gave each.
    * - Limitation
      - Figure
      - Run
-   * - The delivered layout has the frozen RTL's table read. A table read
-       that the core has acknowledged is answered OKAY with data 0, and a
-       TABLE_DATA_HI read advances TABLE_ADDR, when a core reset follows in
-       the next ``clk`` cycle. The host should repeat a table read around a
-       core reset. The mend (Berneray-MME interface, section 4.3) is in the
-       RTL as an ECO whose layout is not signed off.
-     - 18 of 342 trials of the run ``test=table_resets`` on the frozen RTL
-     - eco_fault_a
    * - There is no slow or fast extraction. The slow and fast parasitics
        are the typical extraction with scaled capacitance, as in sign-off.
      - Capacitance x 1.12 and x 0.88, resistance unscaled
-     - views_release_1_4
+     - views_table_read_eco
    * - The arcs are scalars at the worst transition case, so they are
        pessimistic at any other transition. The clock pin's transition range
-       was the largest part of this until release 1.3; in release 1.4
+       was the largest part of this until release 1.3. Since release 1.4
        the ``clk`` pin drives two buffers beside it.
      - Up to 0.094 ns at the slow corner (section 11)
-     - views_release_1_4
+     - views_table_read_eco
    * - The clock-to-output tables are measured at three loads within the
        load limit. Between the table's points and beyond the limit they
        follow the model writer's shape.
@@ -632,26 +644,23 @@ their figures and the run that gave each.
        sign-off's (section 10.4).
      - Up to 4.34 ps; the worst slack of each mode is the same
      - views_sdc
-   * - The register skew of ``clk`` exceeds the specification's 0.40 ns.
-     - 0.406 ns on the extracted parasitics
-     - release_1_4_a
    * - The ``s_axi_aclk`` leaves come after the mean ``clk`` leaf inside
        the block, because its root chain is sized on placement
        parasitics. The crossings are timed paths and pass at every corner.
-     - 0.357 ns between the two means
-     - release_1_4_a
+     - 0.352 ns between the two means
+     - eco_own_b
 
-Setup and hold are met at every corner in both modes (setup +0.089 ns at
-the slow corner, hold +0.044 ns at the fast corner at worst, run
-release_1_4_a), every pin is within its slew and capacitance limits and
+Setup and hold are met at every corner in both modes (setup +0.096 ns at
+the slow corner, hold +0.046 ns at the fast corner at worst, run
+eco_signoff_b), every pin is within its slew and capacitance limits and
 within the data transition limit of 1.00 ns, no net breaks the kit's
 antenna ratios, and routing, DRC and LVS are clean.
 
 The models describe the block at its ports. Its internal paths were
 signed off with the clock uncertainty of the sign-off limits (50 ps for
-hold); the least hold slack is +0.044 ns at the fast corner, on a scan
-path from ``u_solver/gram_q[34]`` into ``u_vector_input/exponents[73]``,
-and +0.097 ns at the slow corner, at a data pin of the Gram memory (run
-release_1_4_a), so a top level
+hold). The least hold slack is +0.046 ns at the fast corner, on a scan
+path from ``u_engine/correlator[0].u_correlator/sum_i[16]`` into
+``u_engine/select_entries[13]``, and +0.122 ns at the slow corner, at the
+data pin ``A_DIN[32]`` of ``u_tap_bank_1`` (run eco_signoff_b). A top level
 that adds clock variation at the block's clock pins beyond that
 uncertainty should time the block flat with the netlist and the SPEF.

@@ -932,7 +932,10 @@ another reason: each whole reroute moves the clock arrivals by 0.1 to
 mean register latency and with it the memories' leads (trials skew_grt_a
 to skew_grt_c, runs/release_1_4.rst). It is off by default. With the
 register root chain, the moved drivers and no dummy loads, the routed
-skew of release 1.4 is 0.406 ns, still over the 0.40 ns.
+skew of release 1.4 is 0.406 ns, still over the 0.40 ns. The table read
+ECO (section 7.8) routes the clock trunk nets again from their guides,
+with the same clock cells in the same places, and its layout, the
+delivered one, has a register skew of 0.392 ns (run eco_own_b).
 
 The macros are taken off the ``clk`` tree before it is built and get a
 branch of their own. A chain of buffers runs from the ``clk`` pin north
@@ -1318,17 +1321,20 @@ The clock trunk nets are routed again because, kept as they were, the
 router's later passes cut the register clock root net, and the extraction
 read a hold miss of 0.220 ns at a memory input (run table_read_eco_a).
 Routed again from their own guides, they left no miss on the extraction
-(trial table_read_eco_b, runs/table_read_eco.rst, section 4). The final
-stage, the own checks and the sign-off of that layout have not been run.
+(run table_read_eco_d, runs/table_read_eco.rst, section 5). Each new net
+has a name of its own, apart from its cell's, because the written Verilog
+netlist and parasitics hold nets and cells in one scope.
 
 The flow's final stage then reports, streams and pictures the result as
 for the frozen design. The ECO's own sign-off configuration keeps the
 frozen design's ports, pins, pin order, outline, cell placement and clock
-trees. The bounds on what the change may touch follow from the patch:
-73 added cells, no removed, moved or resized cell of the frozen design,
-and the 202 touched nets with the neighbours that the router moves. They
-go into the configuration as goals once a run has measured how the
-sign-off command counts fill cells and rerouted nets.
+trees. Its goals follow from the patch: 73 added cells, no removed,
+resized or moved cell of the frozen design, and at most 1,960 rerouted
+nets, the 202 touched nets and the 1,758 clock trunk nets whose wires the
+script takes out (a net that the router lays as before does not count).
+The ECO's layout is the delivered layout: its sign-off passes with 73
+cells added and 1,633 nets rerouted (run eco_signoff_b), and every own
+check passes on it (run eco_own_b).
 
 8 Size
 ======

@@ -37,7 +37,8 @@ Configuration                      Testbench           Runs                     
                                                                                  and final netlists
 =================================  ==================  ========================  =================================
 
-The gate-level results of the ECO come from its sign-off run.
+The gate-level results of the ECO come from its sign-off run
+(eco_signoff_b, section 8).
 
 2 Reference results
 ===================
@@ -319,6 +320,25 @@ the cycle, in every table and half. The first is reported as
 ::
 
     BENCH FAIL table 0 word 71 low half, core reset 8 cycles and 0.29 ns after the take: OKAY with data 00000000, expected 4200cc46 (cycle 16959)
+
+The ECO's sign-off run on its final database (run eco_signoff_b) gave the
+gate-level results below. Each gate-level run passed from each of the
+four start states that the sign-off command names (seed1, seed2, seed3
+and ones).
+
+=================================  =============  ==============================
+Figure                             Run            Result
+=================================  =============  ==============================
+Bench runs, synthesized netlist    eco_signoff_b  10 of 10, ``table_resets`` and
+                                                  ``workload`` among them
+Bench runs, final netlist          eco_signoff_b  10 of 10
+Equivalence, final to synthesized  eco_signoff_b  5,944 of 5,944 registers,
+                                                  123 of 123 outputs
+Lines and branches                 eco_signoff_b  100% and 100%
+Mutants caught                     eco_signoff_b  30 of 30, 20 of 20
+Planted faults caught              eco_signoff_b  1 of 1
+Stall freeze, final netlist        eco_own_b      STALL FREEZE PASS
+=================================  =============  ==============================
 
 9 Known weaknesses
 ==================

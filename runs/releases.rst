@@ -70,6 +70,15 @@ drive nothing and the data transitions, and takes the register skew of
 Its two clean builds of 5453dbe failed sign-off on the record of release
 1.3 alone, and passed once 41c9ccc had recorded their figures.
 
+The table read ECO on release 1.4's final database is the delivered
+layout, but it is not yet a release by the rule above. Its layout is that
+of 189c118, and ``make signoff`` at 7cc6056 passed on it in the working
+checkout, on a rebuild of release 1.4 there (runs rebuild_1_4_c,
+table_read_eco_d and eco_make_signoff_a: ``SIGNOFF PASS berneray_mme: 30
+passed`` and ``SIGNOFF PASS berneray_mme_eco: 32 passed; not applicable:
+rebuilt, levels``, every own check passing). No clean checkout has built
+it (runs/table_read_eco.rst, sections 5 to 7).
+
 2 Runs of release 1.2
 ---------------------
 

@@ -109,3 +109,10 @@ eco_rehearsal_b,1,eco,not recorded,not recorded,not recorded,0 (global),0,not re
 patched_rtl_a,1,route,not recorded,not recorded,not recorded,not recorded,not run,not recorded,not recorded,make final of the patched RTL (FLOW_WORK=build/flow-patched) at 7 threads and low priority as a fallback; stopped in its detailed route once eco_rehearsal_b routed clean,table_read_eco.rst
 table_read_eco_a,1,eco,+0.095,not recorded,-0.220,0 (global),0,not recorded,not recorded,make eco-final on rebuild_1_4_c's 6_final.odb at 7 threads: 73 cells added; route 1867 then 0 violations after 8 passes; extraction: hold -0.220 ns at a Gram memory A_DIN (clk_regs_root open: 314 against 1099 um); step stopped,table_read_eco.rst
 table_read_eco_b,1,eco,+0.096,not recorded,+0.046,0 (global),0,not recorded,not recorded,as table_read_eco_a with the 1758 clock trunk nets (non-default rule) routed again from their guides (1960 nets): route 7004 then 0 violations after 5 passes; extraction with no miss; make clock-report PASS (clk skew 0.392 ns; memory leads 1.025 to 1.120 ns); final stage and sign-off not run,table_read_eco.rst
+table_read_eco_c,1,eco,+0.096,not recorded,+0.046,0 (global),0,not recorded,not recorded,make eco-final at 02c51bb on rebuild_1_4_c's 6_final.odb at 7 threads: route 7004 then 0 violations after 5 passes; extraction with no miss; final stage written; own checks and sign-off stopped on new nets named as their cells (Verilog netlist and SPEF),table_read_eco.rst
+table_read_eco_d,1,eco,+0.096,not recorded,+0.046,0 (global),0,963417,64467,make eco-final at 189c118 (new nets named apart from their cells) on the same start at 7 threads: route 7004 then 0 violations after 5 passes; extraction with no miss; the delivered layout,table_read_eco.rst
+eco_own_b,1,signoff,not run,not run,not run,not run,not run,not run,not run,make eco-own-checks on table_read_eco_d: every own check exits 0; clock report PASS (clk skew 0.392 ns; s_axi_aclk 0.181 ns; memory leads 1.025 to 1.120 ns); 713 hold delay cells (least 3.148 ns); scan flush 8 of 8 chains of 743,table_read_eco.rst
+eco_signoff_b,1,signoff,+0.096,0,+0.046,0 (global),0,963417,64467,signoff run berneray_mme_eco.toml --record on table_read_eco_d (189c118): SIGNOFF PASS (31 passed); frozen: 73 cells added and 0 removed resized or moved; 1633 nets rerouted; 71.316 mW,table_read_eco.rst
+views_table_read_eco,1,views,not run,not run,not run,not run,not run,not run,not run,make -j3 views views-check views-check-fault on table_read_eco_d: all views made; every check passes and fails on its planted fault,table_read_eco.rst
+eco_make_signoff_a,1,signoff,+0.096,0,+0.046,0 (global),0,963417,64467,make signoff at 7cc6056 in the working checkout on the builds of rebuild_1_4_c and table_read_eco_d (no stage rebuilt): SIGNOFF PASS berneray_mme (30 passed); eco-own-checks every exit 0; SIGNOFF PASS berneray_mme_eco (32 passed; record 17 of 17; goals 9 of 9); exit 0,table_read_eco.rst
+eco_crossing_a,1,measure,not run,not run,not run,not run,not run,not run,not run,make crossing-margins on table_read_eco_d's 6_final.odb and 6_final.spef: least functional slack between clk and s_axi_aclk per corner; s_axi_aclk may lag by 0.118 ns and lead by 0.179 ns (fast),table_read_eco.rst

@@ -137,20 +137,138 @@ found no miss:
 ``clock report: PASS``: ``clk`` register skew 0.392 ns (0.406 ns in
 release 1.4), ``s_axi_aclk`` 0.181 ns, memory clocks 1.025 to 1.120 ns
 ahead, fanout 8 at most and no clock leaf net across a memory. The ECO's
-script now takes the clock trunk nets along as in this trial. Its final
-stage, the other own checks and the ECO's sign-off were not run on it.
+script takes the clock trunk nets along as in this trial.
 
-5 Not run or not met
+5 The ECO's final stage and sign-off
+------------------------------------
+
+Run table_read_eco_c was the first ``make eco-final`` from the committed
+script (7 threads, on rebuild_1_4_c's ``6_final.odb``). Its route went
+through the same passes as trial table_read_eco_b (7,004, 1,420, 921, 97
+and 0 violations) to the same extraction, and its final stage wrote the
+database, GDS, netlist and parasitics. ``make eco-own-checks`` and
+``signoff run signoff/berneray_mme_eco.toml`` on it then stopped on the
+names: the script had given each new net the name of its new cell, and
+the written Verilog netlist declares both in one scope.
+
+::
+
+    final.v:70922: ERROR: Cannot add cell `\eco_table_hold_0' because a signal with the same name was already created at final.v:63029.7-63029.23!
+
+Yosys and Icarus Verilog stopped on the netlist (equiv, rtl, structure,
+crossings, frozen, power, ir and the gate simulation; the scan flush,
+four-state reset and stall freeze checks), and the parasitics check found
+44 loaded nets without parasitics (the new nets, whose SPEF names map to
+the cells). Its other checks passed, DRC and LVS among them. The script's
+new nets now take names of their own (``eco_table_hold_net_N``,
+``eco_table_select_root_net``, ``eco_table_select_net_N``; commit 189c118).
+
+Run table_read_eco_d repeated ``make eco-final`` with that script (7
+threads, the same start). Its route went through the same five passes to
+0 violations, and its extraction gave
+
+::
+
+    table_read_hold: setup 0.096 ns, hold 0.046 ns, 0 slew, 0 capacitance, 0 fanout, 0 antenna misses
+
+On its final database:
+
+- ``make eco-own-checks`` (run eco_own_b): every own check exits 0, the
+  scan flush through the eight chains, the four-state reset, the stall
+  freeze on the final netlist, the dead-cell and hold delay cell checks,
+  each fault check, and the clock report:
+
+  ::
+
+      clock          leaves   min ns  mean ns   max ns  skew ns   nets   fanout
+      clk              5741    2.267    2.407    2.659    0.392   2855        8
+      s_axi_aclk        207    2.615    2.759    2.796    0.181     73        8
+      clock report: PASS
+
+  with the memory clocks 1.025 to 1.120 ns ahead, fanout 8 at most, 41
+  antenna diodes on clock nets and no clock leaf net across a memory. The
+  ``clk`` register skew is 0.392 ns against 0.406 ns in release 1.4: the
+  clock trunk nets that the router laid again from their guides.
+- ``signoff run signoff/berneray_mme_eco.toml --record`` (run
+  eco_signoff_b, beside the own checks and views) printed
+
+  ::
+
+      SIGNOFF PASS berneray_mme_eco: 31 passed; not applicable: rebuilt, levels, record
+
+  and wrote its 15 figures to ``runs/signoff.csv`` (setup +0.096192 ns,
+  hold +0.045854 ns, power 71.316 mW, 55,685 synthesized cells). Its
+  frozen check kept ports, pins, pin order, outline, placement and clock
+  trees and measured 73 cells added, 0 removed, resized or moved, and
+  1,633 nets rerouted; the equivalence check proved the final netlist
+  against the ECO's synthesis (5,944 of 5,944 registers, 123 of 123
+  outputs, 1,628 of 1,628 memory inputs, with scan off), and the gate
+  simulation passed the ten bench runs, the 48-channel workload and
+  ``table_resets`` among them, on the synthesized and the final netlist,
+  each from four start states. The
+  goals of the change (specification, section 7.8) were added after this
+  run from those figures' meaning, with bounds from the patch alone.
+
+=======================================  ==============  ====================
+Figure                                   Run             Result
+=======================================  ==============  ====================
+Setup, slow, typical, fast (``func``)    eco_signoff_b   +0.096, +2.527, +2.857 ns
+Hold, slow, typical, fast (``func``)     eco_signoff_b   +0.122, +0.109, +0.046 ns
+Scan shift setup (slow), hold (fast)     eco_signoff_b   +18.372, +0.046 ns
+Clock pin slew (typical)                 eco_signoff_b   70.1 ps
+Port register skew                       eco_signoff_b   0.172 ns
+Placed cells, logic cells, registers     eco_signoff_b   64,467, 48,289, 5,944
+Power on the workload                    eco_signoff_b   71.316 mW
+Static IR drop                           eco_signoff_b   0.14% (1.66 mV)
+Router and DRC violations                eco_signoff_b   0, 0
+Cells added, removed, resized, moved     eco_signoff_b   73, 0, 0, 0
+Nets rerouted                            eco_signoff_b   1,633
+``clk`` register skew (own report)       eco_own_b       0.392 ns
+=======================================  ==============  ====================
+
+6 make signoff on the ECO
+-------------------------
+
+Run eco_make_signoff_a was ``make signoff`` at 7cc6056 (the goals of
+section 5 in the ECO's configuration, the recorded figures committed, the
+target as it now stands) in the working checkout, on the builds of runs
+rebuild_1_4_c and table_read_eco_d, 54 minutes beside the views and the
+crossing margins. Every stage was up to date by its content hash, so no
+stage ran again. It printed
+
+::
+
+    SIGNOFF PASS berneray_mme: 30 passed; not applicable: frozen, rebuilt, levels, faults
+    own check exits: every one 0
+    SIGNOFF PASS berneray_mme_eco: 32 passed; not applicable: rebuilt, levels
+
+and exited 0. The ECO's record check passed on all 17 items and its goals
+check on all nine, among them 73 cells added (at least and at most 73), 0
+removed, resized and moved, and 1,633 nets rerouted (at most 1,960).
+
+``make -j3 views views-check views-check-fault`` with ``VIEWS_ODB`` and
+``VIEWS_GDS`` in the ECO's results folder (run views_table_read_eco)
+wrote all 22 views of the ECO's database, every check passed, and each
+failed on its planted fault. ``make crossing-margins`` on the ECO's
+database and extraction (run eco_crossing_a) gave the margins of the
+integration notes, section 3, within 8 ps of rebuild_1_4_c's, and the
+same tolerated skew (0.118 ns late, 0.179 ns early, fast corner).
+
+7 Not run or not met
 --------------------
 
-- The ECO's final stage, sign-off, own checks but the clock report,
-  hand-off views and picture were not made: run table_read_eco_a stopped,
-  and trial table_read_eco_b ended with this session. ``make eco-final``
-  from the committed script repeats trial table_read_eco_b's commands.
-- The ECO's goals (cells added, removed and moved, nets rerouted) are
-  derived in the specification, section 7.8, but not yet in the ECO's
-  configuration, since no run has measured them.
-- ``make compare-builds`` was not run on rebuild_1_4_c: its equality with
-  release 1.4 rests on the 15 recorded figures and the own-check exits.
+- No clean checkout has built and signed off the ECO. Its runs used the
+  working checkout's build of run rebuild_1_4_c, and a clean build of
+  every stage takes about four hours at 7 threads before the ECO's hour.
+- ``make compare-builds`` was run on neither rebuild_1_4_c nor the ECO.
+  The ECO's layout was laid twice from one start (table_read_eco_c and
+  table_read_eco_d) with the same router passes and the same extraction,
+  but the two differ in the new nets' names and were not compared.
+- The ``clk`` register skew of 0.392 ns is 8 ps inside its limit, and it
+  comes from the clock trunk nets routed again, not from a change to the
+  tree. Another route of those nets can move it back over 0.40 ns.
+- The views were made with the views folders' defaults overridden, before
+  ``make views`` took the ECO's database by default. The commands are the
+  same.
 - The new run of the patched RTL (trial patched_rtl_a) was stopped in its
   detailed route and gives no figures.
