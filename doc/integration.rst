@@ -29,10 +29,10 @@ core reset, which release 1.4 answered OKAY with data 0. The run
 eco_bench_a), and it passes on the synthesized and final netlists in the
 gate simulation of run eco_signoff_b.
 
-The sign-off command passes on the delivered layout (run eco_signoff_b:
-SIGNOFF PASS), and every own check passes on it (run eco_own_b).
-``make signoff`` on the same builds repeated both and exited 0 (run
-eco_make_signoff_a). These runs used a rebuild of release 1.4 in the
+The sign-off command passes on the delivered layout, the layout of commit
+189c118 (run eco_signoff_b: SIGNOFF PASS), and every own check passes on
+it (run eco_own_b). ``make signoff`` at commit 7cc6056 on the same builds
+repeated both and exited 0 (run eco_make_signoff_a). These runs used a rebuild of release 1.4 in the
 working checkout (run rebuild_1_4_c), and no clean checkout has built the
 ECO. The register skew of ``clk`` in the clock report of run eco_own_b is 0.392 ns
 against the specification's 0.40 ns (release 1.4: 0.406 ns). The known
